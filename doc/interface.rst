@@ -1,0 +1,180 @@
+Orographic-HSR interfaces
+=========================
+
+This is what you see at the ports and registers of ``hsr_top`` and of the
+slice ``hsr_slice``. The behaviour behind them is in the specification.
+
+Top-level ports
+---------------
+
+=====================  =====  ==========  ===========  ===============================================
+Port                   Dir    Width       Clock        Function
+=====================  =====  ==========  ===========  ===============================================
+``clk``                in     1                        core clock, 128 MHz
+``rst_n``              in     1           async        core reset, active low
+``cfg_clk``            in     1                        register clock, ``clk`` divided by two
+``cfg_rst_n``          in     1           async        register reset, active low
+``m_axis_tdata``       out    128         ``clk``      eight rows of 16 bits
+``m_axis_tuser``       out    16          ``clk``      {band[5:0], scene column[9:0]}
+``m_axis_tvalid``      out    1           ``clk``
+``m_axis_tlast``       out    1           ``clk``      second beat of a packet
+``m_axis_tready``      in     1           ``clk``
+``s_axil_awaddr``      in     12          ``cfg_clk``
+``s_axil_awvalid``     in     1           ``cfg_clk``
+``s_axil_awready``     out    1           ``cfg_clk``
+``s_axil_wdata``       in     32          ``cfg_clk``
+``s_axil_wstrb``       in     4           ``cfg_clk``  ignored: every write is a whole word
+``s_axil_wvalid``      in     1           ``cfg_clk``
+``s_axil_wready``      out    1           ``cfg_clk``
+``s_axil_bresp``       out    2           ``cfg_clk``  OKAY (0) or SLVERR (2)
+``s_axil_bvalid``      out    1           ``cfg_clk``
+``s_axil_bready``      in     1           ``cfg_clk``
+``s_axil_araddr``      in     12          ``cfg_clk``
+``s_axil_arvalid``     in     1           ``cfg_clk``
+``s_axil_arready``     out    1           ``cfg_clk``
+``s_axil_rdata``       out    32          ``cfg_clk``
+``s_axil_rresp``       out    2           ``cfg_clk``  OKAY (0) or SLVERR (2)
+``s_axil_rvalid``      out    1           ``cfg_clk``
+``s_axil_rready``      in     1           ``cfg_clk``
+``irq``                out    1           ``cfg_clk``  high while any enabled ``IRQ_STATUS`` bit is set
+``scan_en``            in     1           ``clk``      scan shift enable
+``scan_mode``          in     1           static       test clock and reset bypass; 0 in function
+``scan_in``            in     8           ``clk``      chain inputs
+``scan_out``           out    8           ``clk``      chain outputs
+=====================  =====  ==========  ===========  ===============================================
+
+AXI4-Lite
+---------
+
+The port has a 12-bit byte address and 32-bit data; the two low address bits
+are ignored. It takes one write and one read at a time. A write needs both its
+address and its data, which may come in either order or together; the response
+follows. A read returns one cycle or more after its address. A write and a
+read may be outstanding together; when both are accepted in the same cycle the
+write takes effect first, so the read returns the new value. Addresses that
+are not listed read as zero and ignore writes, with OKAY.
+
+While ``cfg_rst_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
+and ``rvalid`` are low.
+
+Registers
+---------
+
+=========  =====================  ======  ==================================================================
+Offset     Name                   Access  Fields
+=========  =====================  ======  ==================================================================
+0x000      ``CTRL``               RW      [0] ENABLE, [1] TRAIN; reset 0
+0x004      ``COMMAND``            W       [0] FLUSH: write 1 to start a flush sequence; reads 0
+0x008      ``STATUS``             R       [0] RUNNING, [1] FLUSH_BUSY, [2] FRAME_STORED, [3] BANKS_VALID,
+                                          [4] CORE_RESET, [15:8] LANE_LOCK
+0x00C      ``IRQ_STATUS``         RW1C    [0] FRAME_DONE, [1] FLUSH_DONE, [2] SCAN_END, [3] DROP,
+                                          [4] SATURATED, [5] MERGE_ERROR, [6] BAD_FRAME
+0x010      ``IRQ_ENABLE``         RW      same bits as ``IRQ_STATUS``; reset 0
+0x014      ``FRAME_COUNT``        R       [15:0] processing passes completed (FRAME_DONE events)
+0x018      ``BAD_FRAME_COUNT``    R       [15:0] bad frames
+0x01C      ``DROP_COUNT``         R       [15:0] packets dropped at the AXI4-Stream FIFO
+0x020      ``SATURATE_COUNT``     R       [15:0] steps with a skipped update
+0x024      ``MERGE_ERROR_COUNT``  R       [15:0] packets discarded for disagreeing tags
+0x028      ``OFFSET``             R       [13:0] cumulative offset O of the last estimated frame, 1/16 column
+0x02C      ``SHIFT``              R       [9:0] last increment D, signed, 1/16 column
+0x030      ``DESKEW``             RW      [23:0] static deskew bits to the PHY; reset 0
+0x034      ``LANE_LOCK``          R       [7:0] lock of each lane
+0x040      ``LANE_ERRORS[k]``     R, W    [15:0] error bits of lane k at 0x040 + 4k; a write clears it
+0x800      ``COLUMN_TABLE[i]``    RW      word i (0 to 255) at 0x800 + 4i: [15:0] column 2i,
+                                          [31:16] column 2i+1; each entry {weight[9:0], band[5:0]}
+=========  =====================  ======  ==================================================================
+
+The counters saturate at 65,535 and are cleared by ``rst_n``. ``LANE_ERRORS``
+are also cleared by ``rst_n``. ``IRQ_STATUS`` bits are set by their events and
+cleared by writing 1; an event in the same cycle as the clearing write wins.
+
+Accesses that reach the core:
+
+=============================  =================================================================
+Access                         Response
+=============================  =================================================================
+``COLUMN_TABLE`` read or write  SLVERR while ``CTRL.ENABLE`` is set or the core is in reset
+                               (a refused read returns 0, a refused write changes nothing)
+``COMMAND`` write              SLVERR while the core is in reset
+=============================  =================================================================
+
+The column-table memory is not reset; read an entry only after writing it.
+
+AXI4-Stream
+-----------
+
+A packet is one finished scene column and band, in two beats. Beat 0 holds
+rows 0 to 7 and beat 1 rows 8 to 15, row i at bits [16(i mod 8)+15 :
+16(i mod 8)]. ``m_axis_tuser`` carries {band[5:0], scene column[9:0]} on both
+beats, and ``m_axis_tlast`` is high on beat 1. The values are the mean pixel
+in 12.4 format. Scene columns count modulo 1,024 from the start of a scan.
+``m_axis_tvalid`` stays high until ``m_axis_tready`` takes the beat, and
+``tdata``, ``tuser`` and ``tlast`` are stable meanwhile.
+
+PHY
+---
+
+``u_phy`` (module ``sensor_rx_phy``) is a black box with its own supply
+``VDDRX`` and ``VSSRX``.
+
+=======================  =====  =====  ===============================================================
+Pin                      Dir    Width  Function
+=======================  =====  =====  ===============================================================
+``pix_clk``              out    1      pixel clock, 100 MHz
+``lane_data``            out    96     lane k's pixel at [12k+11:12k]
+``lane_line_valid``      out    8      line valid of each lane
+``lane_frame_valid``     out    8      frame valid of each lane
+``deskew``               in     24     static deskew setting, three bits a lane
+=======================  =====  =====  ===============================================================
+
+The outputs are launched 0.8 to 2.8 ns after the rising edge of ``pix_clk`` at
+every corner, and are captured on the next rising edge.
+
+Slice ports
+-----------
+
+Every input is registered inside the slice next to its port, and every output
+comes from a register. A *step* is one cycle in which ``lane_valid`` is high;
+all other inputs but ``active`` are read only with it.
+
+========================  =====  =====  ========================================================================
+Port                      Dir    Width  Function
+========================  =====  =====  ========================================================================
+``clk``                   in     1      core clock
+``rst_n``                 in     1      core reset, asynchronous assertion, released on ``clk``
+``active``                in     1      clock-gate enable of the slice tree; high at least 2 cycles before a step
+``lane_valid``            in     1      a step
+``lane_store``            in     1      the step carries a pixel of each lane to store
+``lane_phase``            in     1      0: first pixel of the pair, the memory is read; 1: second, the pair is written
+``lane_read``             in     1      with phase 0: read the memory (the stored frame is processed)
+``lane_addr``             in     9      delay-memory address of the slot
+``lane_slot``             in     2      slot number [1:0]: the read word goes to buffer [slot[1]][slot[0]]
+``lane_data``             in     24     lane A's pixel [11:0], lane B's [23:12]
+``frame_start``           in     1      first step of a processing pass; latches ``frame_init``
+``frame_init``            in     1      the pass is in init mode
+``col_valid``             in     1      the step processes one pixel of each lane
+``col_index``             in     3      {pair parity j[0], column parity, row}: the pixel in buffer [j[0]][row]
+``col_x``                 in     10     scene column x0 of the left update
+``col_share_left``        in     6      left share, 0 to 32
+``col_share_right``       in     6      right share, 0 to 32
+``col_left_en``           in     1      make the left update
+``col_right_en``          in     1      make the right update (to x0 + 1)
+``col_left_first``        in     1      the left update is the word's first touch (column 0)
+``col_left_finish``       in     1      finish the left word's old value
+``col_right_finish``      in     1      finish the right word's old value
+``col_left_tag``          in     16     {band, scene column} of the left word's old value
+``col_right_tag``         in     16     {band, scene column} of the right word's old value
+``col_drain``             in     1      drain step: finish word (row, ``col_x``) with ``col_left_tag`` unless empty
+``result_valid``          out    2      a result of lane A [0] and lane B [1]
+``result_row``            out    1      the row within the lane, 0 then 1
+``result_value``          out    32     lane A's value [15:0], lane B's [31:16], 12.4 format
+``result_tag``            out    32     lane A's tag [15:0], lane B's [31:16]
+``result_saturated``      out    1      one cycle for each step with a skipped update
+``scan_en``               in     1      scan shift enable
+``scan_in``               in     2      chain inputs
+``scan_out``              out    2      chain outputs
+========================  =====  =====  ========================================================================
+
+The right update is always a first touch. ``col_left_finish`` and
+``col_right_finish`` are read only for first touches in a normal pass; in an
+init pass a first touch stores the share.

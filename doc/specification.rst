@@ -1,0 +1,374 @@
+Orographic-HSR specification
+============================
+
+Orographic-HSR rebuilds the spectral cube of a linear-variable-filter imager.
+The sensor strip has 512 columns and 16 rows, and each 8-column stripe sees one
+of 64 bands. As the satellite scans, every scene point crosses every stripe.
+The block estimates the motion between frames, places each pixel on the scene
+grid with a bilinear split, accumulates a weighted mean for each scene column,
+row and band, and streams every finished value out on AXI4-Stream.
+
+It is built in IHP SG13G2 as the top level ``hsr_top`` with four hardened
+slices (``u_slice0`` to ``u_slice3``, module ``hsr_slice``) and the receive
+PHY (``u_phy``, module ``sensor_rx_phy``) as a black box. Ports and registers
+are listed in the interface description; this document gives the behaviour
+behind them. Every number that the testbench and the reference model depend
+on is given here once.
+
+Data order and rates
+--------------------
+
+Each of the eight PHY lanes carries two sensor rows as two lines of 512
+pixels, first row first. Lane k carries rows 2k and 2k+1. A frame is 1,024
+pixel clocks of pixels and at least 64 of blanking, so at the sensor rate a
+frame arrives every 1,088 pixel clocks (10.88 us at 100 MHz).
+
+Pixel n of a frame (0 to 1,023, counted per lane in arrival order) lies on
+line n/512 (integer division) at column n mod 512. Arrival pair t (0 to 511)
+is pixels 2t and 2t+1, so it carries line t/256, columns 2(t mod 256) and
+2(t mod 256)+1.
+
+The core runs at 128 MHz and takes one word of eight pixels per cycle from the
+capture FIFO, 1.28 times the sensor rate, so it never back-pressures the PHY.
+Every word taken from the FIFO is one *step* of the core. The core also makes
+steps of its own that carry no pixel: four tail steps after each frame, and
+the steps of a flush (see below). Steps are at most one per cycle.
+
+A slice holds frame N in its delay memory and processes it while frame N+1
+arrives, with frame N's offset. Processing runs in lockstep with the steps,
+two pairs (four steps) behind the arrivals.
+
+Frame structure and malformed frames
+------------------------------------
+
+The frame and line structure is taken from lane 0's ``lane_frame_valid`` and
+``lane_line_valid``. A pixel is captured in every pixel clock in which lane 0's
+line valid is high. A frame starts when frame valid rises and ends when it
+falls. A frame whose eight lanes do not all show the same line valid and frame
+valid in every pixel clock is marked bad; the pixels are still taken as lane 0's
+timing gives them.
+
+The core makes every frame well-formed before it is stored:
+
+=====================================================  ==========================================================
+Fault                                                  Action
+=====================================================  ==========================================================
+a line longer than 512 pixels                          the pixels after 512 are dropped; the frame is bad
+a third or later line                                  dropped; the frame is bad
+the second line ends short, at most 64 pixels missing  zero pixels are padded in the blanking; the frame is bad
+the second line ends short by more than 64 pixels      the scan ends (see scan end)
+the first line ends short by any number of pixels      the scan ends, since the second line follows with no gap
+frame valid falls during the first line, or no second  the scan ends
+line arrives
+lanes disagree on line or frame valid                  the frame is bad
+=====================================================  ==========================================================
+
+A bad frame keeps the delay-memory schedule in step: it is stored and walked
+like a good one. It updates neither the motion estimate nor the accumulators.
+``BAD_FRAME_COUNT`` counts bad frames.
+
+When the scan ends, the frame in progress is abandoned, the core runs the
+flush sequence, and it then waits for the next rising frame valid, which
+starts a new scan exactly as after enable. Pixels that arrive during the flush
+sequence are discarded.
+
+Training mode
+-------------
+
+While ``CTRL.TRAIN`` is set, every captured word goes to the eight lane
+checkers and to nothing else: no frame is stored or processed. Each checker
+is a self-synchronizing PRBS15 checker for x^15 + x^14 + 1 (primitive). A
+lane's 12-bit word is taken most significant bit first. Each received bit
+b[n] is predicted as b[n-14] xor b[n-15] from the last 15 received bits; a
+bit that differs from its prediction is an error. A 15-bit history of all
+zeros also counts as one error for every bit checked against it, since a
+valid PRBS15 sequence never holds 15 zeros in a row; a lane that is stuck at
+zero therefore never locks.
+
+The checker of a lane counts the error bits in ``LANE_ERRORS[k]`` (16 bits,
+saturating, cleared by a write). It reports lock in ``LANE_LOCK`` bit k after
+64 consecutive words without an error, and drops lock on the first word with
+an error. The first 15 bits after the checker starts (after reset or when
+``CTRL.TRAIN`` rises) only fill the history and are not checked. Lock and the
+error counters hold their values when training ends.
+
+Units
+-----
+
+================  =====  ==============================================================================
+Unit              Level  Job
+================  =====  ==============================================================================
+capture           top    registers the eight lanes on ``pix_clk`` at the PHY and writes the FIFO
+FIFO              top    asynchronous, Gray-coded pointers, depth 8, ``pix_clk`` to ``clk``
+framer            top    counts pixels and lines, drops, pads or ends the scan as above
+lane check        top    eight PRBS15 checkers, lock and error counters
+motion            top    column profile, SAD over 33 shifts, minimum, subpixel fit, cumulative offset
+sequencer         top    frame state, delay-memory schedule, tail and flush steps, gate enables
+broadcast         top    reads the column table ahead and sends the share weights and finish flags
+merge             top    joins the 16 rows of each finished scene column, checks tags, drives AXI4-Stream
+registers         top    AXI4-Lite on ``cfg_clk``, interrupt, column-table access, deskew
+delay             slice  one frame of two lanes in the 512x64 memory, with the reorder
+split             slice  pixel times share weight for the left and right scene column
+accumulate        slice  four banks (lane by column parity), read-modify-write with forwarding
+divide            slice  one pipelined divider per lane behind its queue
+================  =====  ==============================================================================
+
+Delay memory and reorder
+------------------------
+
+Each slice stores one frame of its two lanes in one 512x64 single-port
+memory. A word holds one arrival pair of both lanes: bits [11:0] and [23:12]
+are lane A's pixels 2t and 2t+1, bits [35:24] and [47:36] lane B's. Bits
+[63:48] are written as zero.
+
+Pair t is slot t. In slot t the memory is read at the slot's first pixel and
+written with pair t at its second pixel, at the same address:
+
+    address(t) = t rotated right by r bits (9-bit rotate), r = (k + 1) mod 9
+
+where k counts the frames stored since the scan started (the first frame has
+k = 0). The read in slot t returns the word that the previous frame stored in
+pair rotr1(t): slot 2j reads line 0 pair j, and slot 2j+1 reads line 1 pair j.
+So both rows of the column pair j (columns 2j and 2j+1) are read by the end of
+slot 2j+1, and the memory is exactly full at every moment.
+
+The stored frame is processed pixel by pixel, column by column, with the two
+rows of each lane interleaved. Step 4j+4+i of the new frame (i = 0 to 3)
+processes column 2j + i/2, row i mod 2 of each lane: (2j, first row),
+(2j, second row), (2j+1, first row), (2j+1, second row). Column pair 255 is
+processed in the four tail steps that follow the frame's last pixel.
+
+Motion
+------
+
+The column profile of a frame is P(c) = the sum of the 16 rows at column c,
+16 bits. The first line's partial sums are kept in the partial-profile memory
+and completed during the second line.
+
+For a good frame with a valid last profile L, the sum of absolute differences
+for each shift s from -16 to +16 is
+
+    SAD(s) = sum over c = 16 .. 495 of | P(c) - L(c + s) |
+
+(25 bits). The chosen shift s* minimizes SAD. Ties take the shift nearest the
+previous chosen shift s_prev, and of two equally near the smaller one.
+s_prev is 0 at the start of a scan.
+
+The fraction is found by a parabola through the minimum and its neighbours.
+With a = SAD(s*-1), m = SAD(s*), b = SAD(s*+1) and den = a + b - 2m:
+
+* if s* is -16 or +16, or den is 0, the fraction d16 is 0;
+* otherwise d16 = sign(a - b) * floor((16 |a - b| + den) / (2 den)), which lies
+  in -8 to +8.
+
+The increment is D = 16 s* + d16 in 1/16 column. The cumulative offset O is
+14 bits in 1/16 column, modulo 2^14; its integer part is I = O[13:4] (a scene
+column, modulo 1,024) and its fraction is f = O[3:0]. A good frame with a
+valid last profile gets O = O_prev + D, where O_prev is the offset of the last
+good frame, and its profile becomes the last profile.
+
+The first good frame of a scan gets O = 0 and D = 0, and its profile becomes
+the last profile. A bad frame gets no estimate: its offset is that of the last
+good frame, and the last profile and s_prev are kept.
+
+The estimate is ready within 64 cycles of the frame's last pixel, so it is in
+place before the frame's processing starts with the next frame.
+
+Frame modes
+-----------
+
+Each stored frame is processed in one of three modes:
+
+=========  ================================================================================
+Mode       When
+=========  ================================================================================
+skip       the frame is bad, or no good frame has yet been stored in this scan
+init       the first good frame of a scan
+normal     every later good frame
+=========  ================================================================================
+
+A skip pass walks the memory schedule but writes no bank and finishes nothing.
+An init pass initializes every bank word: the first touch of a word in the
+frame stores the share, the second adds to it, and nothing is finished. The
+banks hold valid words once the init pass has completed. Until then no bank
+read can reach a finish, so no unwritten memory data reaches control or the
+output.
+
+Split and share weights
+-----------------------
+
+The column table gives each sensor column c a weight w(c) (10 bits, in 1/32;
+values above 32 are taken as 32) and a band b(c) (6 bits). For a frame with
+integer offset I and fraction f, pixel p at column c adds to two scene
+columns:
+
+    x0 = (c + I) mod 1024, left share  sL = wc - sR_raw
+    x0 + 1,                right share sR = sR_raw, or 0 when dropped
+
+with wc = min(w(c), 32) and sR_raw = floor((wc * f + 8) / 16). The right share
+is dropped when b(c+1) differs from b(c). Column 511 makes no right update at
+all. Each update adds the product p * s (17 bits) to the word's weighted sum and
+s to its weight sum.
+
+Accumulator words
+-----------------
+
+Each slice has four two-port 512x32 banks, one for each lane and column
+parity. The word of scene column x and row r of a lane is in the bank of
+x[0], at address {r, x[8:1]}; it holds {weighted sum [21:0], weight sum
+[9:0]}. Port A reads and port B writes.
+
+In each frame every word is touched once or twice, and the window of scene
+columns I to I+511 covers every address exactly once. The first touch of word
+x in a frame is the right update from column x - I - 1, or, for x = I, the
+left update from column 0. The second touch is the left update from column
+x - I.
+
+The first touch of a word in a normal pass decides whether the word's old
+contents are finished. With I_last the integer offset of the last frame
+processed in init or normal mode, dI = (I - I_last) taken as a signed 10-bit
+number, and c' the column that the word has in this frame (c + 1 for a right
+update, 0 for the left update of column 0):
+
+    c_old = (c' + dI) mod 512
+    x_old = (c_old + I_last) mod 1024
+    finish when x_old differs from x = (c' + I) mod 1024, or b(c_old) differs from b(c')
+
+x_old and b(c_old) are the scene column and band that the word held in the
+last processed frame; they form the finished value's tag. A finished word is
+replaced by the new share alone.
+
+Every other touch adds. An add that would take the weight sum past 1,023 is
+skipped whole: the word keeps its value, ``SATURATE_COUNT`` counts the step and
+``IRQ_STATUS.SATURATED`` is set. The weighted sum cannot overflow, since it is
+at most 4,095 times the weight sum.
+
+The weight sum of a word is the same in every row and every slice, since the
+shares depend on the column alone. So all 16 rows of a scene column are
+finished together, and the packet is whole.
+
+Bank pipeline
+-------------
+
+A step issues the read of both words of each lane in its first cycle, the
+read data is registered at the macro pins in the second, and the third
+selects the forward path, adds, and writes. A word is touched again two steps
+later (the other row lies between), so with back-to-back steps its second read
+is taken at the same clock edge as the write of its first update, and the
+macro gives no defined data then. Each read address is therefore compared with
+the write taken at the same edge and with the one behind it, and the newest
+match supplies the data. With bubbles between steps the memory is again the
+right source.
+
+Finishing, the divider and the queue
+------------------------------------
+
+A finished word with a weight sum of zero is discarded. Every other finished
+word enters its lane's queue with its tag. The quotient is the mean pixel in
+12.4 format:
+
+    value = min(floor(16 * weighted sum / weight sum), 65535)
+
+Each lane has one pipelined divider (26 by 10 bits) that takes one word per
+cycle. In front of it a queue of four entries for each row releases the first
+row and then the second row of one scene column, so both rows of a column
+leave the lane together, even when one step finishes two words (the left and
+right updates of column 0). Within a step the left word enters before the
+right word.
+
+Packets leave in the order in which their words were finished: by processing
+column, and within column 0 the left word before the right word.
+
+Flush sequence
+--------------
+
+The flush sequence runs on a ``COMMAND.FLUSH`` write and when a malformed
+frame ends the scan. While ``CTRL.ENABLE`` is clear, or while a flush sequence
+runs, a FLUSH command is ignored.
+
+1. The pixel arriving frame, if any, is abandoned.
+2. If a complete frame is stored, its processing pass is completed: from the
+   first step that has not been made, the sequencer makes the remaining
+   steps of the schedule (with reads, without writes) and the tail steps, with
+   the stored frame's mode and offset. A pass that an abandoned frame
+   interrupted is continued where it stopped.
+3. If the banks hold valid words, a drain pass reads every word: for each
+   scene column x from I_last to I_last + 511, first row then second row, the
+   word is finished with the tag {b(x - I_last), x} unless its weight sum is
+   zero. Nothing is written.
+4. The core returns to the state after enable: no frame stored, k = 0, the
+   last profile invalid, the banks not valid, O = 0 and s_prev = 0.
+
+``IRQ_STATUS.FLUSH_DONE`` is set at the end. A drain makes one step a cycle;
+its packets are subject to the usual drop rule.
+
+Merge and AXI4-Stream
+---------------------
+
+All slices finish the same words in the same cycles, so the merge takes the
+first rows of the eight lanes in one cycle and the second rows in the next.
+It checks that all 16 tags agree. A packet whose tags disagree is discarded
+and counted in ``MERGE_ERROR_COUNT``.
+
+A packet is two beats: beat 0 holds rows 0 to 7, beat 1 rows 8 to 15, row i
+at bits 16(i mod 8) + 15 to 16(i mod 8). ``m_axis_tuser`` = {band[5:0], scene
+column[9:0]} on both beats and ``m_axis_tlast`` marks beat 1. The FIFO holds
+four whole packets (eight beats). The core never stalls on ``m_axis_tready``:
+a packet that finds fewer than two free beats is dropped whole and counted in
+``DROP_COUNT``, so every delivered packet is complete.
+
+Clocks, resets and modes
+------------------------
+
+=============  ========================================  ==========  ==========================================
+Clock          Source                                    Period      Domain
+=============  ========================================  ==========  ==========================================
+``clk``        top port                                  7.8125 ns   core, slices, SRAMs
+``cfg_clk``    top port, ``clk`` divided by two,         15.625 ns   AXI4-Lite and registers
+               rising edges aligned at the boundary
+``pix_clk``    PHY output ``u_phy/pix_clk``              10 ns       capture and FIFO write side, asynchronous
+=============  ========================================  ==========  ==========================================
+
+``clk`` and ``cfg_clk`` are timed as related clocks, and signals between the
+core and the registers need no synchronizer. ``pix_clk`` is crossed only by
+the FIFO and by the pixel domain's reset synchronizer.
+
+Both resets are active low, assert asynchronously and release synchronously.
+Each must last at least 16 ``cfg_clk`` cycles (250 ns), which covers the
+three-stage reset synchronizer of the pixel domain and every pipeline and
+handshake that it clears.
+
+=================  ============================================================================================
+Reset              Effect
+=================  ============================================================================================
+``rst_n`` alone    Resets the core, the slices and, through a synchronizer, the capture side and the FIFO.
+                   Frames, passes, queued results and packets in flight are lost, and ``m_axis_tvalid`` is
+                   low from the assertion on. Registers keep their values; an access that reaches the core
+                   (the column table, FLUSH) gets SLVERR while the core is in reset. With ``CTRL.ENABLE``
+                   still set the core starts as after enable once the reset has ended.
+``cfg_rst_n``      Resets the registers: ``CTRL`` clears, so the core stops as if disabled. The registers
+alone              that feed the core take the reset at a ``cfg_clk`` edge, so the core never sees a
+                   half-cleared setting. The AXI4-Lite port accepts nothing during the reset.
+both               Everything starts as after power-up.
+=================  ============================================================================================
+
+Clearing ``CTRL.ENABLE`` stops the core at once: the stored frame, the passes
+and the bank contents are abandoned (run FLUSH first to keep them). Packets
+already in the merge FIFO still leave. Setting it starts a scan at the next
+rising frame valid.
+
+The modes are ``func`` and ``shift``. In scan mode ``scan_mode`` selects
+``clk`` for the pixel and register domains through test clock muxes and
+bypasses the reset synchronizers, so every chain shifts on one clock at
+25 MHz. Full scan covers the top and the slices, not the PHY.
+
+Power
+-----
+
+Each slice gates its clock tree with ``active``; the top gates motion,
+broadcast and merge. The enables follow busy state and are held by flops on
+the free-running clock: a unit is on while frames arrive, for one frame period
+after the last one, while any of its queues holds data, and while a flush
+sequence or a column-table access is pending or running. ``active`` rises at
+least 2 cycles before the first step reaches a slice. Every SRAM has its
+enables low when unused.
