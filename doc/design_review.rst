@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through the requirements and the plan. A second review
+of the plan added cases S1 to S5. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the testbench run
+(``+test=NAME``) or layout run that covers it. Runs are listed in the
+testbench's own table; a row whose cover has not passed yet is marked open in
+the project's pending list.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - One pixel finishes two words (the offset falls by 2 or more at column 0).
+       One divider per lane behind a plain FIFO then interleaves the rows of two
+       scene columns, and the merge pairs them under one tag.
+     - A queue for each row releases both rows of one scene column before the
+       next. The merge checks that all 16 tags agree.
+     - ``motion`` (steady motion of -2 and +9 columns a frame), every packet
+       against the model
+   * - R2
+     - serious
+     - Column pair 255 is read in the last two slots of the next frame, so it
+       would wait a whole frame and be split with the wrong offset.
+     - Processing runs four steps behind the arrivals, four tail steps follow
+       each frame, and the offset changes with the pass.
+     - ``motion`` (column 511 checked in every frame with changing motion)
+   * - R3
+     - serious
+     - After enable the last profile was never written, so its reads are
+       unknown and reach the offset, every address and the tag. A flat scene
+       makes the fit divide by zero.
+     - The first good frame's profile becomes the last profile with increment
+       0. The fraction is 0 for a zero denominator. No SRAM read reaches control
+       before it was written.
+     - ``motion`` (flat first scene), four-state reset simulation
+   * - R4
+     - serious
+     - With ``tready`` low the beat FIFO fills and a packet leaves with one beat.
+     - The FIFO admits and drops whole packets and counts the drops.
+     - ``stalls``
+   * - R5
+     - serious
+     - A slice's enable flop on its own gated clock never wakes it, and gating
+       by frame timing stops the blanking work.
+     - Enables are held on the free-running clock and follow busy state.
+       ``active`` leads the first step by 2 cycles.
+     - ``workload`` (idle stretch and restart), ``flush``, idle-power script
+   * - R6
+     - serious
+     - FLUSH leaves the last frame stored, so the next scan processes it again
+       and stale values leave under new columns.
+     - FLUSH ends in the after-enable state.
+     - ``flush`` (two scans, no stale packet)
+   * - R7
+     - serious
+     - At 20 um2 a cell the planned slice holds its cells at 37%, not 62%, and a
+       2:1 outline leaves 18 um beside the delay macro.
+     - Utilization counts the core less macros and halos. Slice width comes from
+       the side strip, height from the measured cell area.
+     - floorplan check script, first placement of each level
+   * - R8
+     - minor
+     - A single last-write register forwards the wrong row's sum.
+     - Each read is compared with the write at the same edge and the one
+       behind it, newest first.
+     - ``workload`` and ``stalls`` (back-to-back and bubbly steps)
+   * - R9
+     - minor
+     - A reading of the reorder as "read slots 0, 2, 4" is wrong for slot 1.
+     - The read address is stated as rotr(t, (k+1) mod 9).
+     - ``workload`` (more than nine frames)
+   * - R10
+     - minor
+     - Column 511's right share can land in scene column I in the same frame.
+     - Column 511 makes no right update.
+     - ``motion`` (uniform band table)
+   * - R11
+     - minor
+     - Separately saturating sums give a wrong mean after 40 frames at rest.
+     - An update past a weight sum of 1,023 is skipped whole and counted.
+     - ``saturate``
+   * - R12
+     - minor
+     - A table write while running relabels finished words.
+     - Table accesses get SLVERR while enabled.
+     - ``registers``
+   * - R13
+     - minor
+     - With ``rst_n`` alone the registers accept a table write that the core
+       cannot take, and ``cfg_rst_n`` changes core settings mid-cycle.
+     - SLVERR for core accesses during core reset; core-facing registers take
+       ``cfg_rst_n`` at a ``cfg_clk`` edge.
+     - ``resets``
+   * - R14
+     - minor
+     - A frame that stops after one line needs 448 pads per lane but has 64
+       pixel clocks of blanking.
+     - Pad only the end of the second line, at most 64 pixels. Otherwise end
+       the scan as FLUSH does.
+     - ``malformed``
+   * - R15
+     - minor
+     - A test clock mux outside the 0.6 ns insertion budget breaks capture hold.
+     - The budget includes the test clock mux.
+     - placed and routed timing of the capture paths at both corners
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A scan that ends in mid-frame finishes words that the stored frame has
+       not yet reached, so no single offset tags every word right, and some
+       words still hold a column that left.
+     - The flush sequence first completes the stored frame's pass from the
+       delay memory without writes, then drains every word with the offset of
+       that pass.
+     - ``malformed`` (frame that stops after its first line), model unit test
+   * - S2
+     - serious
+     - A bad first frame leaves the last profile and the banks uninitialized,
+       and a scan end then outputs power-up contents.
+     - The first-frame rules apply to the first good frame. Passes before it
+       are skip passes, and a drain runs only once the banks are valid.
+     - ``malformed`` (first frame bad), model unit test
+   * - S3
+     - serious
+     - FLUSH after the clocks have gated off, or one that outlasts the gated
+       period, never completes.
+     - A pending or running flush, and a pending column-table access, keep the
+       clocks on; a flush starts only once its clocks run.
+     - ``flush`` (FLUSH 20 us and 5 us after the last frame)
+   * - S4
+     - serious
+     - A lane stuck at zero passes the self-synchronizing check and locks.
+     - An all-zero history counts as an error.
+     - ``training``
+   * - S5
+     - minor
+     - Motion is undefined for tied SADs and at the ends of the range.
+     - Ties take the shift nearest the previous shift, then the smaller. The
+       fraction is 0 at either end and for a zero denominator.
+     - ``motion`` (flat scene), motion unit bench
