@@ -194,6 +194,10 @@ banks hold valid words once the init pass has completed. Until then no bank
 read can reach a finish, so no unwritten memory data reaches control or the
 output.
 
+Every completed pass, in any mode, sets ``IRQ_STATUS.FRAME_DONE`` and counts in
+``FRAME_COUNT``. The first frame of a scan makes no pass while it arrives,
+because nothing is stored yet.
+
 Split and share weights
 -----------------------
 
