@@ -63,6 +63,13 @@ def estimate_shift(profile, last, previous):
     return best, subpixel_fraction(sads[best - 1], sads[best], sads[best + 1])
 
 
+def split_shares(weight, fraction, band_change):
+    """Return (left, right) shares of a pixel, in 1/32."""
+    share = min(weight, FULL_SHARE)
+    right = (share * fraction + 8) // 16
+    return share - right, 0 if band_change else right
+
+
 def mean_value(weighted, total):
     return min(16 * weighted // total, VALUE_LIMIT)
 
@@ -93,7 +100,7 @@ class HsrModel:
         for weight, band in table:
             if not (0 <= weight <= 1023 and 0 <= band <= 63):
                 raise ValueError("table entry out of range: %r" % ((weight, band),))
-        self.shares = [min(weight, FULL_SHARE) for weight, _ in table]
+        self.weights = [weight for weight, _ in table]
         self.bands = [band for _, band in table]
         self.enabled = True
         self.packets = []
@@ -284,14 +291,9 @@ class HsrModel:
                 pixels.append((word >> (24 * lane_position + 12 * (column & 1))) & 0xFFF)
 
         # shares and scene columns
-        share = self.shares[column]
-        right_raw = (share * run.fraction + 8) // 16
-        left_share = share - right_raw
         right_enabled = column < COLUMNS - 1
-        if right_enabled and self.bands[column + 1] == self.bands[column]:
-            right_share = right_raw
-        else:
-            right_share = 0
+        band_change = not right_enabled or self.bands[column + 1] != self.bands[column]
+        left_share, right_share = split_shares(self.weights[column], run.fraction, band_change)
         left_x = (column + run.integer) % SCENE_COLUMNS
         right_x = (left_x + 1) % SCENE_COLUMNS
 
