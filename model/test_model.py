@@ -154,6 +154,25 @@ class FinishRuleTest(unittest.TestCase):
         self.assertEqual(len(model.packets), 514)
 
 
+class SceneTest(unittest.TestCase):
+
+    def test_integer_motion_returns_scene(self):
+        # Each word only ever sees one scene column, so any weights give back the scene.
+        weights = [32, 0, 5, 40, 1023, 20]
+        table = [(weights[c % 6], 63 - c // 8 if c % 37 == 0 else c // 8) for c in range(512)]
+        model = HsrModel(table)
+        position = 0
+        for step in (0, 1, -2, 9, 16, 0, 3, -1, -16):
+            position += step
+            model.frame(frame_at(position))
+            self.assertEqual(model.estimates[-1]["shift"], 16 * step)
+        model.flush()
+        self.assertGreater(len(model.packets), 900)
+        for band, x, values in model.packets:
+            scene_x = x - 1024 if x >= 768 else x
+            self.assertEqual(values, scene_values(scene_x), "band %d x %d" % (band, x))
+
+
 class SaturationTest(unittest.TestCase):
 
     def test_zero_motion_past_32_frames(self):
