@@ -107,7 +107,6 @@ class HsrModel:
         self.counters = {"frame_done": 0, "flush_done": 0, "bad_frames": 0,
                          "scan_end": 0, "saturate": 0, "merge_error": 0}
         self.estimates = []
-        self.shift_register = 0
         self._restart()
 
     # scan state after enable
@@ -119,6 +118,7 @@ class HsrModel:
         self.frames_stored = 0
         self.last_profile = None
         self.offset = 0
+        self.shift_register = 0
         self.s_prev = 0
         self.banks_valid = False
         self.i_last = 0
