@@ -65,7 +65,8 @@ lanes disagree on line or frame valid                  the frame is bad
 
 A bad frame keeps the delay-memory schedule in step: it is stored and walked
 like a good one. It updates neither the motion estimate nor the accumulators.
-``BAD_FRAME_COUNT`` counts bad frames.
+``BAD_FRAME_COUNT`` counts bad frames. A frame that ends the scan is not
+counted there and gets no estimate; it sets ``IRQ_STATUS.SCAN_END``.
 
 When the scan ends, the frame in progress is abandoned, the core runs the
 flush sequence, and it then waits for the next rising frame valid, which
@@ -210,8 +211,9 @@ columns:
     x0 + 1,                right share sR = sR_raw, or 0 when dropped
 
 with wc = min(w(c), 32) and sR_raw = floor((wc * f + 8) / 16). The right share
-is dropped when b(c+1) differs from b(c). Column 511 makes no right update at
-all. Each update adds the product p * s (17 bits) to the word's weighted sum and
+is dropped when b(c+1) differs from b(c). A dropped right share is still made
+as an update of share 0, so it remains the word's first touch and can finish
+it. Column 511 makes no right update at all. Each update adds the product p * s (17 bits) to the word's weighted sum and
 s to its weight sum.
 
 Accumulator words
@@ -243,7 +245,8 @@ last processed frame; they form the finished value's tag. A finished word is
 replaced by the new share alone.
 
 Every other touch adds. An add that would take the weight sum past 1,023 is
-skipped whole: the word keeps its value, ``SATURATE_COUNT`` counts the step and
+skipped whole: the word keeps its value, ``SATURATE_COUNT`` counts the step
+(once, however many lanes and updates of the step were skipped) and
 ``IRQ_STATUS.SATURATED`` is set. The weighted sum cannot overflow, since it is
 at most 4,095 times the weight sum.
 
@@ -303,7 +306,9 @@ runs, a FLUSH command is ignored.
 4. The core returns to the state after enable: no frame stored, k = 0, the
    last profile invalid, the banks not valid, O = 0 and s_prev = 0.
 
-``IRQ_STATUS.FLUSH_DONE`` is set at the end. A drain makes one step a cycle;
+``IRQ_STATUS.FLUSH_DONE`` is set at the end, also when a scan end started the
+sequence. ``OFFSET`` and ``SHIFT`` are cleared with the return to the state
+after enable; for a bad frame they keep the last good frame's values. A drain makes one step a cycle;
 its packets are subject to the usual drop rule.
 
 Merge and AXI4-Stream
@@ -356,7 +361,8 @@ alone              that feed the core take the reset at a ``cfg_clk`` edge, so t
 both               Everything starts as after power-up.
 =================  ============================================================================================
 
-Clearing ``CTRL.ENABLE`` stops the core at once: the stored frame, the passes
+Frames that arrive while ``CTRL.ENABLE`` is clear are ignored and counted
+nowhere. Clearing ``CTRL.ENABLE`` stops the core at once: the stored frame, the passes
 and the bank contents are abandoned (run FLUSH first to keep them). Packets
 already in the merge FIFO still leave. Setting it starts a scan at the next
 rising frame valid.
