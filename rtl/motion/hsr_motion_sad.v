@@ -1,0 +1,175 @@
+// Motion SAD and minimum
+module hsr_motion_sad (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        abort,
+  input  wire        setup,
+  input  wire        enable,
+  input  wire        profile_valid,
+  input  wire [8:0]  profile_column,
+  input  wire [15:0] profile_value,
+  output wire        last_read_enable,
+  output wire [7:0]  last_read_addr,
+  input  wire [31:0] last_rdata,
+  input  wire [5:0]  shift_previous,
+  output reg         scan_done,
+  output reg  [5:0]  best_shift,
+  output reg  [24:0] sad_low,
+  output reg  [24:0] sad_best,
+  output reg  [24:0] sad_high
+);
+
+  localparam SHIFTS = 33;
+
+  reg                   enabled;
+  reg  [4:0]            preload_count;
+  reg  [8:0]            read_word;
+  reg  [SHIFTS*16-1:0]  window;
+  reg  [15:0]           spare;
+
+  reg                   diff_valid;
+  reg                   diff_in_range;
+  reg                   diff_final;
+  reg  [SHIFTS*16-1:0]  diff;
+  reg  [SHIFTS*25-1:0]  sad;
+
+  reg                   scan_active;
+  reg  [5:0]            scan_count;
+  reg  [5:0]            best_distance;
+  reg  [24:0]           previous_sad;
+  reg                   high_pending;
+
+  // Step the window once per column
+  wire preload_step = (preload_count != 5'd0) & (preload_count != 5'd18);
+  wire line_step = profile_valid & enabled;
+  wire step = preload_step | line_step;
+  wire step_odd = preload_step ? preload_count[0] : profile_column[0];
+
+  // Read one word of the last profile every second column, ten words ahead
+  assign last_read_enable = (setup & enable) | (step & step_odd & ~read_word[8]);
+  assign last_read_addr = setup ? 8'd0 : read_word[7:0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+      preload_count <= 5'd0;
+      read_word <= 9'd256;
+    end else if (abort) begin
+      enabled <= 1'b0;
+      preload_count <= 5'd0;
+      read_word <= 9'd256;
+    end else if (setup) begin
+      enabled <= enable;
+      preload_count <= enable ? 5'd18 : 5'd0;
+      read_word <= enable ? 9'd1 : 9'd256;
+    end else begin
+      if (preload_count != 5'd0)
+        preload_count <= preload_count - 5'd1;
+      if (last_read_enable)
+        read_word <= read_word + 9'd1;
+    end
+  end
+
+  // Shift in the next column of the last profile
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= {SHIFTS*16{1'b0}};
+      spare <= 16'd0;
+    end else if (step) begin
+      window <= {(step_odd ? last_rdata[15:0] : spare), window[SHIFTS*16-1:16]};
+      if (step_odd)
+        spare <= last_rdata[31:16];
+    end
+  end
+
+  // Form the absolute differences
+  wire [SHIFTS*16-1:0] diff_next;
+  wire [SHIFTS*25-1:0] sad_sum;
+
+  genvar k;
+  generate
+    for (k = 0; k < SHIFTS; k = k + 1) begin : g_shift
+      wire [15:0] reference = window[16*k +: 16];
+      wire [16:0] forward = {1'b0, profile_value} - {1'b0, reference};
+      wire [15:0] backward = reference - profile_value;
+      assign diff_next[16*k +: 16] = forward[16] ? backward : forward[15:0];
+      assign sad_sum[25*k +: 25] = sad[25*k +: 25] + {9'd0, diff[16*k +: 16]};
+    end
+  endgenerate
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff_valid <= 1'b0;
+      diff_in_range <= 1'b0;
+      diff_final <= 1'b0;
+      diff <= {SHIFTS*16{1'b0}};
+    end else begin
+      diff_valid <= line_step;
+      if (line_step) begin
+        diff_in_range <= (profile_column >= 9'd16) & (profile_column <= 9'd495);
+        diff_final <= profile_column == 9'd495;
+        diff <= diff_next;
+      end
+    end
+  end
+
+  // Accumulate, then shift the sums out for the minimum
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sad <= {SHIFTS*25{1'b0}};
+    else if (abort | setup)
+      sad <= {SHIFTS*25{1'b0}};
+    else if (scan_active)
+      sad <= {25'd0, sad[SHIFTS*25-1:25]};
+    else if (diff_valid & diff_in_range)
+      sad <= sad_sum;
+  end
+
+  // Compare the head against the best so far
+  wire [24:0] head = sad[24:0];
+  wire [5:0]  scan_shift = scan_count - 6'd16;
+  wire [6:0]  offset_from_previous = {scan_shift[5], scan_shift} - {shift_previous[5], shift_previous};
+  wire [5:0]  distance = offset_from_previous[6] ? (6'd0 - offset_from_previous[5:0]) : offset_from_previous[5:0];
+  wire        better = (scan_count == 6'd0) | (head < sad_best) | ((head == sad_best) & (distance < best_distance));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scan_count <= 6'd0;
+      scan_done <= 1'b0;
+      best_shift <= 6'd0;
+      best_distance <= 6'd0;
+      sad_low <= 25'd0;
+      sad_best <= 25'd0;
+      sad_high <= 25'd0;
+      previous_sad <= 25'd0;
+      high_pending <= 1'b0;
+    end else if (abort | setup) begin
+      scan_active <= 1'b0;
+      scan_count <= 6'd0;
+      scan_done <= 1'b0;
+    end else begin
+      scan_done <= scan_active & (scan_count == 6'd32);
+      if (diff_valid & diff_final) begin
+        scan_active <= 1'b1;
+        scan_count <= 6'd0;
+      end else if (scan_active) begin
+        previous_sad <= head;
+        scan_count <= scan_count + 6'd1;
+        if (scan_count == 6'd32)
+          scan_active <= 1'b0;
+        if (better) begin
+          best_shift <= scan_shift;
+          best_distance <= distance;
+          sad_best <= head;
+          sad_low <= previous_sad;
+          high_pending <= 1'b1;
+        end else if (high_pending) begin
+          sad_high <= head;
+          high_pending <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
