@@ -37,6 +37,7 @@ module hsr_broadcast #(
   localparam GEN_NEW     = 3'd2;
   localparam GEN_OLD     = 3'd3;
   localparam GEN_DUMMY   = 3'd4;
+  localparam GEN_PAUSE   = 3'd5;
 
   localparam DESC_WIDTH = 58;
 
@@ -131,8 +132,11 @@ module hsr_broadcast #(
             gen_state <= GEN_OLD;
         end
         GEN_OLD: begin
-          gen_state <= (pair == 9'd255) ? GEN_DUMMY : GEN_NEW;
+          gen_state <= (pair == 9'd255) ? GEN_PAUSE : GEN_NEW;
           pair      <= pair + 9'd1;
+        end
+        GEN_PAUSE: begin
+          gen_state <= GEN_DUMMY;
         end
         GEN_DUMMY: begin
           if (pair_fits)
