@@ -387,6 +387,8 @@ module hsr_slice_tb;
     if (dut.u_accumulate.u_update_a_even.use_newer || dut.u_accumulate.u_update_a_even.use_older ||
         dut.u_accumulate.u_update_a_odd.use_newer || dut.u_accumulate.u_update_a_odd.use_older)
       forward_cases++;
+    if (rst_n && $isunknown({result_valid, result_saturated}))
+      fail("unknown result_valid or result_saturated");
     if (result_saturated)
       saturated_seen++;
     if (rst_n && result_valid != 2'b00) begin
