@@ -1,0 +1,83 @@
+// Testbench shared state
+`timescale 1ns/1ps
+
+package hsr_tb_pkg;
+
+  localparam int SCENE_ROWS  = 16;
+  localparam int SCENE_WIDTH = 2048;
+
+  localparam int JOB_FRAME = 0;
+  localparam int JOB_TRAIN = 1;
+
+  // One frame on the lanes. A training job carries PRBS15 words in the same
+  // frame and line structure.
+  typedef struct packed {
+    int kind;
+    int position;
+    int flat;
+    int line0;
+    int line1;
+    int extra;
+    int disagree_mask;
+    int disagree_at;
+    int disagree_length;
+    int disagree_frame;
+    int lead;
+    int gap;
+    int tail;
+    int blank;
+  } phy_job_t;
+
+  // Bench to PHY
+  phy_job_t    phy_jobs[$];
+  logic [11:0] scene [SCENE_ROWS*SCENE_WIDTH];
+  bit   [7:0]  phy_stuck;
+  bit          phy_prbs_restart;
+  int          inject_lane[$];
+  int          inject_word[$];
+  int          inject_bit[$];
+
+  // PHY to bench
+  longint      phy_cycles;
+  int          phy_jobs_started;
+  int          phy_jobs_ended;
+  int          phy_job_cycle;
+  bit          phy_busy;
+  logic [23:0] phy_deskew;
+  longint      phy_frame_end_cycle[$];
+
+  // Bilinear sample of the scene at column + position/16
+  function automatic logic [11:0] scene_pixel(int row, int column, int position, int flat);
+    int base;
+    int fraction;
+    int left;
+    int right;
+    if (flat >= 0)
+      return flat[11:0];
+    base = (position >>> 4) + column;
+    fraction = position & 15;
+    left = scene[row*SCENE_WIDTH + ((base % SCENE_WIDTH) + SCENE_WIDTH) % SCENE_WIDTH];
+    right = scene[row*SCENE_WIDTH + (((base + 1) % SCENE_WIDTH) + SCENE_WIDTH) % SCENE_WIDTH];
+    return 12'(((16 - fraction) * left + fraction * right + 8) >>> 4);
+  endfunction
+
+  function automatic phy_job_t default_job();
+    phy_job_t job;
+    job.kind = JOB_FRAME;
+    job.position = 0;
+    job.flat = -1;
+    job.line0 = 512;
+    job.line1 = 512;
+    job.extra = 0;
+    job.disagree_mask = 0;
+    job.disagree_at = 0;
+    job.disagree_length = 0;
+    job.disagree_frame = 0;
+    job.lead = 2;
+    job.gap = 2;
+    job.tail = 2;
+    job.blank = 58;
+    return job;
+  endfunction
+
+endpackage
