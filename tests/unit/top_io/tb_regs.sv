@@ -1,0 +1,501 @@
+// Register block unit bench
+`timescale 1ns/1ps
+
+module tb_regs;
+
+  localparam logic [11:0] CTRL              = 12'h000;
+  localparam logic [11:0] COMMAND           = 12'h004;
+  localparam logic [11:0] STATUS            = 12'h008;
+  localparam logic [11:0] IRQ_STATUS        = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE        = 12'h010;
+  localparam logic [11:0] FRAME_COUNT       = 12'h014;
+  localparam logic [11:0] BAD_FRAME_COUNT   = 12'h018;
+  localparam logic [11:0] DROP_COUNT        = 12'h01C;
+  localparam logic [11:0] SATURATE_COUNT    = 12'h020;
+  localparam logic [11:0] MERGE_ERROR_COUNT = 12'h024;
+  localparam logic [11:0] OFFSET            = 12'h028;
+  localparam logic [11:0] SHIFT             = 12'h02C;
+  localparam logic [11:0] DESKEW            = 12'h030;
+  localparam logic [11:0] LANE_LOCK         = 12'h034;
+  localparam logic [11:0] LANE_ERRORS       = 12'h040;
+  localparam logic [11:0] COLUMN_TABLE      = 12'h800;
+
+  localparam logic [1:0] OKAY   = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // Related clocks with aligned rising edges
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  initial begin
+    forever begin
+      #3.90625;
+      clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #3.90625;
+      clk = 1'b0;
+    end
+  end
+
+  wire core_rst_n;
+  wire reg_rst_n;
+  wire reg_sync_rst_n;
+
+  hsr_reset_sync #(.STAGES (2)) u_core_reset_sync (
+    .clk (clk), .rst_in_n (rst_n), .test_mode (1'b0), .rst_out_n (core_rst_n));
+
+  hsr_reset_sync #(.STAGES (2)) u_cfg_reset_sync (
+    .clk (cfg_clk), .rst_in_n (cfg_rst_n), .test_mode (1'b0), .rst_out_n (reg_rst_n));
+
+  hsr_sync #(.STAGES (2)) u_cfg_reset_sample (
+    .clk (cfg_clk), .rst_n (1'b1), .d (cfg_rst_n), .q (reg_sync_rst_n));
+
+  logic [11:0]  awaddr = '0;
+  logic         awvalid = 1'b0;
+  wire          awready;
+  logic [31:0]  wdata = '0;
+  logic         wvalid = 1'b0;
+  wire          wready;
+  wire  [1:0]   bresp;
+  wire          bvalid;
+  logic         bready = 1'b0;
+  logic [11:0]  araddr = '0;
+  logic         arvalid = 1'b0;
+  wire          arready;
+  wire  [31:0]  rdata;
+  wire  [1:0]   rresp;
+  wire          rvalid;
+  logic         rready = 1'b0;
+  wire          irq;
+  wire          ctrl_enable;
+  wire          ctrl_train;
+  wire  [23:0]  deskew;
+  wire          cmd_flush;
+  wire  [7:0]   lane_clear;
+  wire          tbl_req;
+  wire          tbl_write;
+  wire  [7:0]   tbl_addr;
+  wire  [31:0]  tbl_wdata;
+  logic         tbl_ack = 1'b0;
+  logic [31:0]  tbl_rdata = '0;
+  logic [6:0]   events = '0;
+  logic [127:0] lane_errors = '0;
+  logic [7:0]   lane_lock = '0;
+
+  hsr_regs dut (
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .cfg_clk           (cfg_clk),
+    .cfg_rst_n         (reg_rst_n),
+    .cfg_sync_rst_n    (reg_sync_rst_n),
+    .s_axil_awaddr     (awaddr),
+    .s_axil_awvalid    (awvalid),
+    .s_axil_awready    (awready),
+    .s_axil_wdata      (wdata),
+    .s_axil_wvalid     (wvalid),
+    .s_axil_wready     (wready),
+    .s_axil_bresp      (bresp),
+    .s_axil_bvalid     (bvalid),
+    .s_axil_bready     (bready),
+    .s_axil_araddr     (araddr),
+    .s_axil_arvalid    (arvalid),
+    .s_axil_arready    (arready),
+    .s_axil_rdata      (rdata),
+    .s_axil_rresp      (rresp),
+    .s_axil_rvalid     (rvalid),
+    .s_axil_rready     (rready),
+    .irq               (irq),
+    .ctrl_enable       (ctrl_enable),
+    .ctrl_train        (ctrl_train),
+    .deskew            (deskew),
+    .cmd_flush         (cmd_flush),
+    .lane_clear        (lane_clear),
+    .tbl_req           (tbl_req),
+    .tbl_write         (tbl_write),
+    .tbl_addr          (tbl_addr),
+    .tbl_wdata         (tbl_wdata),
+    .tbl_ack           (tbl_ack),
+    .tbl_rdata         (tbl_rdata),
+    .core_busy_flush   (1'b0),
+    .stat_frame_stored (1'b1),
+    .stat_banks_valid  (1'b0),
+    .stat_offset       (14'h1ABC),
+    .stat_shift        (10'h3F1),
+    .ev_frame_done     (events[0]),
+    .ev_flush_done     (events[1]),
+    .ev_scan_end       (events[2]),
+    .ev_drop           (events[3]),
+    .ev_saturated      (events[4]),
+    .ev_merge_error    (events[5]),
+    .ev_bad_frame      (events[6]),
+    .lane_lock         (lane_lock),
+    .lane_errors       (lane_errors)
+  );
+
+  // Column table on the core side, answering after three clk cycles
+  logic [31:0] table_memory [256];
+  int          table_accesses = 0;
+  logic        table_answer = 1'b1;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (!core_rst_n) begin
+        tbl_ack <= 1'b0;
+      end else if (tbl_req && !tbl_ack && table_answer) begin
+        repeat (3) @(posedge clk);
+        if (core_rst_n) begin
+          if (tbl_write)
+            table_memory[tbl_addr] = tbl_wdata;
+          tbl_rdata <= table_memory[tbl_addr];
+          tbl_ack <= 1'b1;
+          table_accesses++;
+        end
+      end else if (!tbl_req) begin
+        tbl_ack <= 1'b0;
+      end
+    end
+  end
+
+  // Count command and lane-clear pulses
+  int flush_pulses = 0;
+  int flush_cycles = 0;
+  logic [7:0] lanes_cleared = '0;
+
+  always @(posedge cfg_clk) begin
+    if (cmd_flush)
+      flush_cycles++;
+    lanes_cleared |= lane_clear;
+  end
+
+  always @(posedge cmd_flush)
+    flush_pulses++;
+
+  // Note when an event reaches the edge that takes a clearing write
+  logic race_seen = 1'b0;
+
+  always @(posedge cfg_clk)
+    if (dut.irq_status_write && dut.event_seen[1] && dut.w_data[1])
+      race_seen <= 1'b1;
+
+  // Core-facing outputs may change only at a cfg_clk edge
+  int   failures = 0;
+  realtime last_cfg_edge = 0;
+
+  always @(posedge cfg_clk)
+    last_cfg_edge = $realtime;
+
+  always @(ctrl_enable or ctrl_train or deskew or tbl_req)
+    if ($realtime > 0 && $realtime - last_cfg_edge > 1.0) begin
+      $display("FAIL: core-facing register changed %0.3f ns after a cfg_clk edge", $realtime - last_cfg_edge);
+      failures++;
+    end
+
+  task automatic check(string name, logic [31:0] value, logic [31:0] expected);
+    if (value !== expected) begin
+      $display("FAIL: %s: %h, expected %h", name, value, expected);
+      failures++;
+    end
+  endtask
+
+  // AXI4-Lite master; order 0 sends address and data together, 1 address first, 2 data first.
+  // Handshakes are judged at the falling edge before the rising edge that takes them.
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response, input int order = 0);
+    logic aw_taken;
+    logic w_taken;
+    @(negedge cfg_clk);
+    awaddr = address;
+    wdata = data;
+    awvalid = (order != 2);
+    wvalid = (order != 1);
+    forever begin
+      aw_taken = awvalid && awready;
+      w_taken = wvalid && wready;
+      @(negedge cfg_clk);
+      if (aw_taken)
+        awvalid = 1'b0;
+      if (w_taken)
+        wvalid = 1'b0;
+      if (order == 1 && aw_taken)
+        wvalid = 1'b1;
+      if (order == 2 && w_taken)
+        awvalid = 1'b1;
+      if (!awvalid && !wvalid)
+        break;
+    end
+    bready = 1'b1;
+    while (!bvalid)
+      @(negedge cfg_clk);
+    response = bresp;
+    @(negedge cfg_clk);
+    bready = 1'b0;
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    @(negedge cfg_clk);
+    araddr = address;
+    arvalid = 1'b1;
+    while (!arready)
+      @(negedge cfg_clk);
+    @(negedge cfg_clk);
+    arvalid = 1'b0;
+    rready = 1'b1;
+    while (!rvalid)
+      @(negedge cfg_clk);
+    data = rdata;
+    response = rresp;
+    @(negedge cfg_clk);
+    rready = 1'b0;
+  endtask
+
+  task automatic write_ok(logic [11:0] address, logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, response);
+    check($sformatf("write %h response", address), 32'(response), 32'(OKAY));
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [1:0] expected_response = OKAY);
+    logic [31:0] data;
+    logic [1:0]  response;
+    axi_read(address, data, response);
+    check($sformatf("read %h", address), data, expected);
+    check($sformatf("read %h response", address), 32'(response), 32'(expected_response));
+  endtask
+
+  task automatic pulse_event(int index, int count);
+    repeat (count) begin
+      @(negedge clk);
+      events[index] = 1'b1;
+      @(negedge clk);
+      events[index] = 1'b0;
+      repeat ($urandom_range(2)) @(negedge clk);
+    end
+  endtask
+
+  logic [31:0] value;
+  logic [1:0]  response;
+
+  initial begin
+    $display("Reset");
+    repeat (4) @(posedge cfg_clk);
+    #1;
+    check("awready in reset", 32'(awready), 0);
+    check("wready in reset", 32'(wready), 0);
+    check("arready in reset", 32'(arready), 0);
+    check("bvalid in reset", 32'(bvalid), 0);
+    check("rvalid in reset", 32'(rvalid), 0);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+
+    // Access in the first cycle after the reset ends
+    $display("Plain registers");
+    write_ok(CTRL, 32'h1);
+    read_expect(CTRL, 32'h1);
+    check("ctrl_enable", 32'(ctrl_enable), 1);
+    write_ok(CTRL, 32'hFFFF_FFFE);
+    read_expect(CTRL, 32'h2);
+    write_ok(CTRL, 32'h0);
+    write_ok(DESKEW, 32'hFFAB_CDEF);
+    read_expect(DESKEW, 32'h00AB_CDEF);
+    check("deskew port", 32'(deskew), 32'h00AB_CDEF);
+    write_ok(IRQ_ENABLE, 32'hFFFF_FFFF);
+    read_expect(IRQ_ENABLE, 32'h7F);
+    read_expect(OFFSET, 32'h1ABC);
+    read_expect(SHIFT, 32'h3F1);
+    read_expect(COMMAND, 32'h0);
+    read_expect(12'h03C, 32'h0);
+    read_expect(12'hC00, 32'h0);
+    write_ok(12'h03C, 32'h1234);
+    write_ok(FRAME_COUNT, 32'h1234);
+    read_expect(FRAME_COUNT, 32'h0);
+    lane_lock = 8'hA5;
+    read_expect(LANE_LOCK, 32'hA5);
+    read_expect(STATUS, 32'h0000_A504);
+
+    $display("Write channel orders");
+    begin : orders
+      logic [1:0] order_response;
+      axi_write(DESKEW, 32'h111111, order_response, 1);
+      read_expect(DESKEW, 32'h111111);
+      axi_write(DESKEW, 32'h222222, order_response, 2);
+      read_expect(DESKEW, 32'h222222);
+    end
+
+    $display("Write and read accepted together");
+    @(negedge cfg_clk);
+    awaddr = DESKEW;
+    wdata = 32'h333333;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    araddr = DESKEW;
+    arvalid = 1'b1;
+    #1;
+    check("all three ready together", 32'({awready, wready, arready}), 32'h7);
+    @(negedge cfg_clk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    bready = 1'b1;
+    rready = 1'b1;
+    while (!rvalid)
+      @(negedge cfg_clk);
+    check("read returns the new value", rdata, 32'h333333);
+    @(negedge cfg_clk);
+    bready = 1'b0;
+    rready = 1'b0;
+
+    $display("Lane error counters");
+    for (int lane = 0; lane < 8; lane++)
+      lane_errors[16 * lane +: 16] = 16'(lane * 1000 + 7);
+    for (int lane = 0; lane < 8; lane++)
+      read_expect(LANE_ERRORS + 12'(4 * lane), 32'(lane * 1000 + 7));
+    write_ok(LANE_ERRORS + 12'd20, 32'h0);
+    check("lane 5 cleared alone", 32'(lanes_cleared), 32'h20);
+
+    $display("Column table");
+    write_ok(COLUMN_TABLE + 12'd8, 32'hDEAD_BEEF);
+    write_ok(COLUMN_TABLE + 12'h3FC, 32'h0123_4567);
+    read_expect(COLUMN_TABLE + 12'd8, 32'hDEAD_BEEF);
+    read_expect(COLUMN_TABLE + 12'h3FC, 32'h0123_4567);
+    check("table accesses", 32'(table_accesses), 4);
+    write_ok(CTRL, 32'h1);
+    axi_write(COLUMN_TABLE + 12'd8, 32'h5555_5555, response);
+    check("table write while enabled", 32'(response), 32'(SLVERR));
+    read_expect(COLUMN_TABLE + 12'd8, 32'h0, SLVERR);
+    check("no table access while enabled", 32'(table_accesses), 4);
+    write_ok(CTRL, 32'h0);
+    read_expect(COLUMN_TABLE + 12'd8, 32'hDEAD_BEEF);
+
+    $display("Commands");
+    write_ok(COMMAND, 32'h1);
+    write_ok(COMMAND, 32'h0);
+    check("one flush pulse", 32'(flush_pulses), 1);
+    check("flush lasts one cfg_clk cycle", 32'(flush_cycles), 1);
+
+    $display("Events, counters and interrupt");
+    write_ok(IRQ_ENABLE, 32'h0);
+    pulse_event(0, 5);
+    pulse_event(6, 3);
+    pulse_event(3, 2);
+    pulse_event(4, 1);
+    pulse_event(5, 4);
+    read_expect(FRAME_COUNT, 32'd5);
+    read_expect(BAD_FRAME_COUNT, 32'd3);
+    read_expect(DROP_COUNT, 32'd2);
+    read_expect(SATURATE_COUNT, 32'd1);
+    read_expect(MERGE_ERROR_COUNT, 32'd4);
+    read_expect(IRQ_STATUS, 32'h79);
+    check("irq off while disabled", 32'(irq), 0);
+    write_ok(IRQ_ENABLE, 32'h40);
+    repeat (2) @(posedge cfg_clk);
+    #0.1;
+    check("irq on when enabled", 32'(irq), 1);
+    write_ok(IRQ_STATUS, 32'h40);
+    repeat (2) @(posedge cfg_clk);
+    #0.1;
+    check("irq off after clear", 32'(irq), 0);
+    read_expect(IRQ_STATUS, 32'h39);
+
+    // An event in the same cycle as the clearing write wins
+    write_ok(IRQ_STATUS, 32'h7F);
+    read_expect(IRQ_STATUS, 32'h0);
+    begin : clear_race
+      // Align the event so that its stretched pulse is sampled at the edge that takes the write
+      @(negedge cfg_clk);
+      awaddr = IRQ_STATUS;
+      wdata = 32'h02;
+      awvalid = 1'b1;
+      wvalid = 1'b1;
+      @(posedge cfg_clk);
+      @(negedge clk);
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+      events[1] = 1'b1;
+      @(negedge clk);
+      events[1] = 1'b0;
+      bready = 1'b1;
+      while (!bvalid)
+        @(negedge cfg_clk);
+      @(negedge cfg_clk);
+      bready = 1'b0;
+    end
+    check("event met the clearing write", 32'(race_seen), 1);
+    read_expect(IRQ_STATUS, 32'h02);
+
+    $display("Counter saturation");
+    @(negedge clk);
+    events[3] = 1'b1;
+    repeat (65600) @(negedge clk);
+    events[3] = 1'b0;
+    read_expect(DROP_COUNT, 32'hFFFF);
+
+    $display("Core reset alone");
+    rst_n = 1'b0;
+    repeat (16) @(posedge cfg_clk);
+    read_expect(STATUS, 32'h0000_A514);
+    read_expect(DROP_COUNT, 32'h0);
+    read_expect(DESKEW, 32'h333333);
+    axi_write(COMMAND, 32'h1, response);
+    check("command in core reset", 32'(response), 32'(SLVERR));
+    axi_write(COLUMN_TABLE, 32'h1, response);
+    check("table write in core reset", 32'(response), 32'(SLVERR));
+    read_expect(COLUMN_TABLE, 32'h0, SLVERR);
+    check("no flush pulse in core reset", 32'(flush_pulses), 1);
+    rst_n = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+    read_expect(COLUMN_TABLE + 12'h3FC, 32'h0123_4567);
+
+    $display("Core reset during a table access");
+    table_answer = 1'b0;
+    fork
+      begin
+        axi_write(COLUMN_TABLE + 12'd4, 32'h77, response);
+        check("table write cut by core reset", 32'(response), 32'(SLVERR));
+      end
+      begin
+        repeat (6) @(posedge cfg_clk);
+        rst_n = 1'b0;
+        repeat (16) @(posedge cfg_clk);
+        rst_n = 1'b1;
+      end
+    join
+    table_answer = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    write_ok(COLUMN_TABLE + 12'd4, 32'h78);
+    read_expect(COLUMN_TABLE + 12'd4, 32'h78);
+
+    $display("Register reset alone");
+    pulse_event(0, 2);
+    write_ok(CTRL, 32'h3);
+    #3.3;
+    cfg_rst_n = 1'b0;
+    #0.5;
+    check("ctrl holds until a cfg_clk edge", 32'(ctrl_enable), 1);
+    check("awready falls at once", 32'(awready), 0);
+    repeat (16) @(posedge cfg_clk);
+    #0.1;
+    check("ctrl cleared", 32'({ctrl_train, ctrl_enable}), 0);
+    check("deskew cleared", 32'(deskew), 0);
+    cfg_rst_n = 1'b1;
+    read_expect(CTRL, 32'h0);
+    read_expect(IRQ_ENABLE, 32'h0);
+    read_expect(IRQ_STATUS, 32'h0);
+    read_expect(FRAME_COUNT, 32'd2);
+
+    if (failures == 0)
+      $display("PASS");
+    else
+      $display("FAIL: %0d errors", failures);
+    $finish;
+  end
+
+  // Stop a hung bench
+  initial begin
+    #3ms;
+    $display("FAIL: timeout");
+    $finish;
+  end
+
+endmodule
