@@ -119,6 +119,7 @@ module hsr_tb;
   string  test_name;
   int     errors;
   int     errors_shown;
+  int     packet_errors_shown;
   real    watchdog_us = 2000.0;
   bit     running = 1'b1;
 
@@ -166,10 +167,14 @@ module hsr_tb;
     return $realtime / 1000.0;
   endfunction
 
-  function automatic void fail(string message);
+  // Show the first packet mismatches and every other error up to a limit
+  function automatic void fail(string message, bit packet = 1'b0);
     errors++;
-    if (errors_shown < 20) begin
-      errors_shown++;
+    if (packet ? packet_errors_shown < 10 : errors_shown < 50) begin
+      if (packet)
+        packet_errors_shown++;
+      else
+        errors_shown++;
       $display("[%10.3f us] ERROR %s", now_us(), message);
     end
   endfunction
@@ -463,13 +468,13 @@ module hsr_tb;
     received_segment++;
     if (!allow_drops) begin
       if (expected_index >= expected_limit) begin
-        fail($sformatf("packet %0d not expected (model has %0d here): %s", received - 1, expected_limit, packet_text(packet)));
+        fail($sformatf("packet %0d not expected (model has %0d here): %s", received - 1, expected_limit, packet_text(packet)), 1'b1);
         return;
       end
       if (packet !== expected_packets[expected_index])
         fail($sformatf("packet %0d (model packet %0d) mismatch during job %0d\n      got      %s\n      expected %s",
                        received - 1, expected_index, phy_jobs_started - 1, packet_text(packet),
-                       packet_text(expected_packets[expected_index])));
+                       packet_text(expected_packets[expected_index])), 1'b1);
       expected_index++;
       return;
     end
@@ -484,7 +489,7 @@ module hsr_tb;
     if (found < 0) begin
       fail($sformatf("packet %0d is not a later model packet (next model packet %0d): %s\n      next     %s",
                      received - 1, expected_index, packet_text(packet),
-                     packet_text(expected_packets[expected_index])));
+                     packet_text(expected_packets[expected_index])), 1'b1);
       return;
     end
     dropped_seen += found - expected_index;
@@ -619,6 +624,13 @@ module hsr_tb;
   task automatic wait_phy_idle();
     while (phy_jobs.size() != 0 || phy_busy || phy_jobs_started < jobs_pushed)
       wait_ns(100.0);
+  endtask
+
+  // Let the frames on the lanes and their passes end before a register
+  // access that the model places between frames
+  task automatic settle();
+    wait_phy_idle();
+    wait_us(1.0);
   endtask
 
   task automatic wait_irq_bits(input logic [31:0] bits, input real timeout_us, input string what);
@@ -955,23 +967,33 @@ module hsr_tb;
         "table":
           load_table(a[0]);
 
-        "ctrl":
+        "ctrl": begin
+          settle();
           axi_write(CTRL, a[0]);
+        end
 
-        "irq_enable":
+        "irq_enable": begin
+          settle();
           axi_write(IRQ_ENABLE, a[0]);
+        end
 
-        "irq_clear":
+        "irq_clear": begin
+          settle();
           axi_write(IRQ_STATUS, a[0]);
+        end
 
-        "command":
+        "command": begin
+          settle();
           axi_write(COMMAND, a[0]);
+        end
 
-        "irq_status":
+        "irq_status": begin
+          settle();
           check_read(IRQ_STATUS, a[0], a[1], "IRQ_STATUS");
+        end
 
         "irq_line": begin
-          wait_us(0.2);
+          settle();
           if (irq !== a[0][0])
             fail($sformatf("irq is %0d, expected %0d", irq, a[0]));
         end
@@ -1205,7 +1227,7 @@ module hsr_tb;
     wait_us(5.0);
     if (!allow_drops && expected_index != expected_limit)
       fail($sformatf("%0d of %0d model packets came out", expected_index, expected_limit));
-    note($sformatf("%0d packets received, %0d checked against the model", received, expected_index));
+    note($sformatf("%0d packets received, %0d model packets", received, expected_limit));
 
     running = 1'b0;
     if (errors == 0)

@@ -155,6 +155,7 @@ class Case:
         self.model = None
         self.emitted = 0
         self.scan_good = False
+        self.counter_base = {}
 
     def op(self, *fields):
         self.ops.append(fields)
@@ -167,9 +168,16 @@ class Case:
             self.packets.extend(self.model.packets[self.emitted:])
             self.emitted = len(self.model.packets)
 
-    def new_model(self, table):
+    def new_model(self, table, cleared=False):
+        """Replace the model. The counters carry on unless rst_n cleared them."""
         self.collect()
+        if self.model is not None and not cleared:
+            for name, value in self.model.counters.items():
+                self.counter_base[name] = min(self.counter_base.get(name, 0) + value, 65535)
+        else:
+            self.counter_base = {}
         self.model = HsrModel(table)
+        self.model_table = table
         self.emitted = 0
         self.scan_good = False
 
@@ -187,8 +195,12 @@ class Case:
                 self.model.disable()
                 self.scan_good = False
 
-    def frame(self, position, flat=-1, lengths=(512, 512), extra=0, disagree=None, blank=BLANK, check=True):
+    def frame(self, position, flat=-1, lengths=(512, 512), extra=0, disagree=None, blank=None, check=True):
         pixels = frame_pixels(self.scene, position, flat)
+
+        # Keep the sensor's frame period when the second line ends short
+        if blank is None:
+            blank = BLANK + (COLUMNS - lengths[1] if 0 < lengths[1] < COLUMNS else 0)
         mask, at, length, on_frame = disagree if disagree else (0, 0, 0, 0)
         scan_ends = self.model.counters["scan_end"]
         estimates = len(self.model.estimates)
@@ -222,8 +234,9 @@ class Case:
         self.op("expect", len(self.packets))
 
     def counters(self):
-        counters = self.model.counters
-        self.op("counters", counters["frame_done"], counters["bad_frames"], counters["saturate"])
+        total = {name: min(value + self.counter_base.get(name, 0), 65535)
+                 for name, value in self.model.counters.items()}
+        self.op("counters", total["frame_done"], total["bad_frames"], total["saturate"])
 
     def state(self):
         state = self.model.state()
@@ -237,9 +250,7 @@ class Case:
         self.collect()
         self.op("reset", which, at)
         self.op("segment", before, len(self.packets), len(self.packets))
-        self.model = HsrModel(self.model_table)
-        self.emitted = 0
-        self.scan_good = False
+        self.new_model(self.model_table, cleared=bool(which & RESET_CORE))
 
     def write(self):
         self.collect()
@@ -527,12 +538,12 @@ def registers(scene, table):
 def resets(scene, table):
     case = Case("resets", scene, 900)
     case.load_table(table)
-    case.model_table = table
 
     case.note("resets during column-table accesses")
     case.op("reset_sweep", RESET_CORE, 24)
     case.op("reset_sweep", RESET_CONFIG, 24)
     case.op("reset_sweep", RESET_BOTH, 8)
+    case.op("table", 0)
 
     case.ctrl(1)
     position = 6000
