@@ -208,14 +208,12 @@ module hsr_motion (
 
   // Issue the estimate
   //
-  // Cycle budget after arr_last with back-to-back arrivals: column 495 enters
-  // 16 cycles earlier and its sums are complete 8 cycles later (4 adder and
-  // wait stages, profile, difference, accumulate), so the scan starts 8 cycles
-  // before arr_last. The scan takes 33 cycles and its result is registered
-  // one cycle later, the fit 8, fit_ready 1 and the estimate register 1:
-  // est_valid is high 36 cycles after the arr_last cycle, against 64 allowed.
-  // Bad and first frames only wait for the last pixel to leave the profile
-  // pipeline (7 cycles).
+  // Cycle budget from arr_last in cycle T with back-to-back arrivals: column
+  // 495 arrives at T-16 and its differences are added at T-9 (input, two
+  // adder, wait, add, profile and difference stages), so the scan runs from
+  // T-8 to T+24. The fit runs from T+25 to T+32, fit_ready is set at T+34 and
+  // est_valid is high at T+35, against 64 allowed. Bad and first frames only
+  // wait for the last pixel to leave the profile pipeline (T+8).
   wire [13:0] offset_next = offset_previous + {{4{increment[9]}}, increment};
 
   always @(posedge clk or negedge rst_n) begin

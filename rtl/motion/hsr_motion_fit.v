@@ -16,18 +16,14 @@ module hsr_motion_fit (
   reg [5:0]  shift;
   reg        range_end;
   reg        low_greater;
+  reg [25:0] signed_difference;
   reg [24:0] difference;
   reg [25:0] pair_sum;
-  reg [25:0] twice_best;
   reg [25:0] denominator;
   reg        zero_fraction;
   reg [29:0] numerator;
   reg [29:0] divisor;
   reg [3:0]  quotient;
-
-  // Split the neighbours into sign and magnitude
-  wire [25:0] low_minus_high = {1'b0, sad_low} - {1'b0, sad_high};
-  wire [24:0] high_minus_low = sad_high - sad_low;
 
   // Try one quotient bit
   wire [30:0] trial = {1'b0, numerator} - {1'b0, divisor};
@@ -42,9 +38,9 @@ module hsr_motion_fit (
       shift <= 6'd0;
       range_end <= 1'b0;
       low_greater <= 1'b0;
+      signed_difference <= 26'd0;
       difference <= 25'd0;
       pair_sum <= 26'd0;
-      twice_best <= 26'd0;
       denominator <= 26'd0;
       zero_fraction <= 1'b0;
       numerator <= 30'd0;
@@ -59,19 +55,20 @@ module hsr_motion_fit (
       stage <= {stage[5:0], start};
       done <= stage[6];
 
-      // Take the three sums
+      // Take a - b and a + b
       if (start) begin
         shift <= best_shift;
         range_end <= (best_shift == 6'd16) | (best_shift == 6'd48);
-        low_greater <= ~low_minus_high[25] & (low_minus_high[24:0] != 25'd0);
-        difference <= low_minus_high[25] ? high_minus_low : low_minus_high[24:0];
+        signed_difference <= {1'b0, sad_low} - {1'b0, sad_high};
         pair_sum <= {1'b0, sad_low} + {1'b0, sad_high};
-        twice_best <= {sad_best, 1'b0};
       end
 
-      // Form den = a + b - 2m
-      if (stage[0])
-        denominator <= pair_sum - twice_best;
+      // Form |a - b| and den = a + b - 2m
+      if (stage[0]) begin
+        low_greater <= ~signed_difference[25] & (signed_difference != 26'd0);
+        difference <= signed_difference[25] ? (25'd0 - signed_difference[24:0]) : signed_difference[24:0];
+        denominator <= pair_sum - {sad_best, 1'b0};
+      end
 
       // Form 16 |a - b| + den over 2 den, four quotient bits
       if (stage[1]) begin

@@ -27,10 +27,9 @@ module hsr_motion_sad (
   reg  [SHIFTS*16-1:0]  window;
   reg  [15:0]           spare;
 
-  reg                   diff_valid;
-  reg                   diff_in_range;
-  reg                   diff_final;
-  reg  [SHIFTS*16-1:0]  diff;
+  reg  [SHIFTS*17-1:0]  difference;
+  reg                   difference_first;
+  reg                   difference_final;
   reg  [SHIFTS*25-1:0]  sad;
 
   reg                   scan_active;
@@ -82,46 +81,52 @@ module hsr_motion_sad (
     end
   end
 
-  // Form the absolute differences
-  wire [SHIFTS*16-1:0] diff_next;
-  wire [SHIFTS*25-1:0] sad_sum;
+  // Register P(c) - L(c + s) for every shift, zero outside columns 16 to 495
+  wire                  in_range = line_step & (profile_column >= 9'd16) & (profile_column <= 9'd495);
+  wire [SHIFTS*17-1:0]  difference_next;
 
   genvar k;
   generate
-    for (k = 0; k < SHIFTS; k = k + 1) begin : g_shift
-      wire [15:0] reference = window[16*k +: 16];
-      wire [16:0] forward = {1'b0, profile_value} - {1'b0, reference};
-      wire [15:0] backward = reference - profile_value;
-      assign diff_next[16*k +: 16] = forward[16] ? backward : forward[15:0];
-      assign sad_sum[25*k +: 25] = sad[25*k +: 25] + {9'd0, diff[16*k +: 16]};
+    for (k = 0; k < SHIFTS; k = k + 1) begin : g_difference
+      wire [16:0] forward = {1'b0, profile_value} - {1'b0, window[16*k +: 16]};
+      assign difference_next[17*k +: 17] = in_range ? forward : 17'd0;
     end
   endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      diff_valid <= 1'b0;
-      diff_in_range <= 1'b0;
-      diff_final <= 1'b0;
-      diff <= {SHIFTS*16{1'b0}};
+      difference <= {SHIFTS*17{1'b0}};
+      difference_first <= 1'b0;
+      difference_final <= 1'b0;
     end else begin
-      diff_valid <= line_step;
-      if (line_step) begin
-        diff_in_range <= (profile_column >= 9'd16) & (profile_column <= 9'd495);
-        diff_final <= profile_column == 9'd495;
-        diff <= diff_next;
-      end
+      difference <= difference_next;
+      difference_first <= line_step & (profile_column == 9'd16);
+      difference_final <= line_step & (profile_column == 9'd495);
     end
   end
 
-  // Accumulate, then shift the sums out for the minimum
+  // Add the magnitude as (d xor sign) + sign, with the sign as carry in.
+  // Column 16 loads the sums instead of adding, so no clear is needed.
+  wire [SHIFTS*25-1:0]  sad_sum;
+
+  generate
+    for (k = 0; k < SHIFTS; k = k + 1) begin : g_sum
+      wire        negative = difference[17*k + 16];
+      wire [15:0] folded = difference[17*k +: 16] ^ {16{negative}};
+      wire [24:0] base = difference_first ? 25'd0 : sad[25*k +: 25];
+      assign sad_sum[25*k +: 25] = base + {9'd0, folded} + {24'd0, negative};
+    end
+  endgenerate
+
+  // Accumulate, then shift the sums out for the minimum. The sums also load
+  // the adder output in idle cycles, where the zeroed difference adds nothing.
+  // This saves a hold mux on each of the 825 bits.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       sad <= {SHIFTS*25{1'b0}};
-    else if (abort | setup)
-      sad <= {SHIFTS*25{1'b0}};
     else if (scan_active)
       sad <= {25'd0, sad[SHIFTS*25-1:25]};
-    else if (diff_valid & diff_in_range)
+    else
       sad <= sad_sum;
   end
 
@@ -150,7 +155,7 @@ module hsr_motion_sad (
       scan_done <= 1'b0;
     end else begin
       scan_done <= scan_active & (scan_count == 6'd32);
-      if (diff_valid & diff_final) begin
+      if (difference_final) begin
         scan_active <= 1'b1;
         scan_count <= 6'd0;
       end else if (scan_active) begin

@@ -20,4 +20,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 
 echo "running"
 "$build"/tb_hsr_motion | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -q '^PASS$'
+grep -qx PASS "$build/run.log"

@@ -241,6 +241,10 @@ module tb_hsr_motion;
   // Check every estimate against the model, in order
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (rst_n && ($isunknown(est_valid) || $isunknown(busy) || (est_valid && $isunknown({est_good, est_first, est_offset, est_shift})))) begin
+      $display("ERROR: unknown output at cycle %0d", cycle);
+      errors <= errors + 1;
+    end
     if (arr_valid && arr_last)
       last_cycle <= cycle;
     if (est_valid) begin
@@ -308,6 +312,14 @@ module tb_hsr_motion;
     frame("texture", TEXTURE, 0, 6, 0, 0);
     frame("plus2.5", TEXTURE, 5, 6, 0, 15);
     frame("minus1.5", TEXTURE, 2, 6, 0, 0);
+
+    $display("scan start during a scan of the minimum, then scan 3");
+    send(TEXTURE, 9, 6, 0, 0, 1024);
+    idle(12);
+    pulse_scan_start();
+    idle(80);
+    frame("restart", TEXTURE, 0, 7, 0, 20);
+    frame("plus5", TEXTURE, 10, 7, 0, 20);
     idle(20);
 
     // Check the end state
@@ -328,14 +340,13 @@ module tb_hsr_motion;
     if (errors == 0)
       $display("PASS");
     else
-      $display("FAIL: %0d errors", errors);
+      $fatal(1, "FAIL: %0d errors", errors);
     $finish;
   end
 
   initial begin
     #3000000;
-    $display("FAIL: watchdog");
-    $finish;
+    $fatal(1, "FAIL: watchdog");
   end
 
 endmodule
