@@ -60,7 +60,7 @@ for plusargs in "${runs[@]}"; do
   "$build/obj/hsr_tb" $plusargs +period_ns=7.8125 > "$log" 2>&1
   elapsed=$(( ($(date +%s%N) - begin) / 1000000 ))
   total_ms=$(( total_ms + elapsed ))
-  last=$(tail -n 1 "$log")
+  last=$(grep -v -E "^(- |FIGURE )" "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     printf "%-10s PASS %6.1f s\n" "$name" "$(echo "$elapsed / 1000" | bc -l)"
