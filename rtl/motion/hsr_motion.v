@@ -126,7 +126,8 @@ module hsr_motion (
 
   wire [31:0] last_rdata = last_select ? profile1_word : profile0_word;
 
-  // Frame control
+  // Frame control. A frame is set up once the previous estimate has left, and a
+  // new first pixel also restarts a frame that never reached its last pixel.
   wire frame_setup = ~scan_start & frame_pending & ~(frame_open & frame_complete);
   wire emit = ~scan_start & frame_open & frame_complete & (~sad_active | fit_ready);
   wire restart = scan_start | frame_setup;

@@ -38,13 +38,16 @@ module hsr_motion_sad (
   reg  [24:0]           previous_sad;
   reg                   high_pending;
 
-  // Step the window once per column
+  // Step the window once per column. It holds L(c - 16) to L(c + 16), and
+  // the high half of each word waits in spare for the next column. During the
+  // first line 17 preload steps run as if for columns -17 to -1.
   wire preload_step = (preload_count != 5'd0) & (preload_count != 5'd18);
   wire line_step = profile_valid & enabled;
   wire step = preload_step | line_step;
   wire step_odd = preload_step ? preload_count[0] : profile_column[0];
 
-  // Read one word of the last profile every second column, ten words ahead
+  // Read word m + 10 at column 2m + 1, which gives it two cycles before
+  // column 2m + 3 needs it
   assign last_read_enable = (setup & enable) | (step & step_odd & ~read_word[8]);
   assign last_read_addr = setup ? 8'd0 : read_word[7:0];
 
