@@ -1,0 +1,48 @@
+# Synthesis, simulation and equivalence commands
+
+SYNTHESIS := gatesyn
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+TOOL_THREADS ?= 8
+
+# Synthesize one level from its settings in the Makefile ($(1)_TOP, $(1)_SDC and so on)
+define synthesize
+	@mkdir -p $(BUILD)/$(1)/synth
+	@printf '%s\n' $($(1)_RTL) > $(BUILD)/$(1)/synth/files.txt
+	@echo "synthesis: $(1) at the slow corner, log in $(BUILD)/$(1)/synth/synth.log"
+	SYNTH_TOP=$($(1)_TOP) \
+	SYNTH_OUT=$(BUILD)/$(1)/synth \
+	SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
+	SYNTH_FILES=$(BUILD)/$(1)/synth/files.txt \
+	SYNTH_SDC=$($(1)_SDC) \
+	SYNTH_LIBS="$($(1)_LIBS)" \
+	SYNTH_LEFS="$($(1)_LEFS)" \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	SYNTH_RESETS="$($(1)_RESETS)" \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTHESIS) tools/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(BUILD)/$(1)/synth/results.txt
+endef
+
+# Lint the RTL against the kit's cells and memories
+# The kit's own cell models use primitives that the linter can't build, so the cells come from their Liberty view.
+define lint_rtl
+	@mkdir -p $(BUILD)/lint
+	$(SYNTHESIS) models --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib -o $(BUILD)/lint/cells.v 2> $(BUILD)/lint/models.log
+	@echo 'module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK); endmodule' > $(BUILD)/lint/clock_gate.v
+	$(SYNTHESIS) lint --top $(1) --rules chip --empty-blackboxes \
+	  --ours $(BUILD)/lint/clock_gate.v --ours $(BUILD)/lint/cells.v \
+	  $(foreach model,$(SRAM_MODELS),--ours $(model)) $(2)
+	@echo "lint: $(1) clean"
+endef
+
+# Prove a level's synthesized netlist equal to its RTL
+define equivalence
+	tools/eqcheck.sh $(1) $(BUILD)/$(1) "$($(1)_LIBS)"
+endef
+
+# Four-state simulation of one bench: $(call simulate,FILE_LIST,TOP,SEED)
+define simulate
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+endef
