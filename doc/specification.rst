@@ -382,3 +382,56 @@ after the last one, while any of its queues holds data, and while a flush
 sequence or a column-table access is pending or running. ``active`` rises at
 least 2 cycles before the first step reaches a slice. Every SRAM has its
 enables low when unused.
+
+Slice port budgets
+------------------
+
+Every slice port is registered inside the slice next to the port, and the top
+drives and captures each port from the register stage of the north-band
+pipeline above that slice. A port path is therefore one register, one route
+and one register, and the clock period is split between the two levels. Both
+budgets count from the mean clock arrival at the registers of each level, so
+each level must keep its port registers within 0.5 ns of that mean.
+
+The figures below are for the slow corner with the 5% derate. The launch and
+setup figures are those of ``sg13g2_dfrbpq_1``. The top's route is taken as
+600 um from the register stage to the farthest pin on the slice's north edge,
+driven by one ``sg13g2_buf_4``. The slice's route is under 50 um.
+
+==========================================  ========  ==========
+Part of an input path                       Top (ns)  Slice (ns)
+==========================================  ========  ==========
+launch, clock to output                     0.33
+route to the slice pin                      0.35
+route from the pin to the port register               0.05
+setup of the port register                            0.27
+port register away from the mean clock      0.50      0.50
+total needed                                1.18      0.82
+==========================================  ========  ==========
+
+With 0.25 ns of setup uncertainty, 7.56 ns of the 7.8125 ns period are
+available, and the path needs 2.0 ns of them. You give 4.5 ns to the top and
+3.06 ns to the slice, so both keep more than 2 ns of margin. The larger share
+goes to the top because its route depends on where the floorplan puts the
+pipeline registers and pins. The slice's share must also cover ``rst_n``,
+which has no port register and releases about 3,900 flops. At a fanout of 8
+that takes four buffer levels, about 1.5 ns across the slice, plus 0.2 ns of
+recovery. Outputs are split the same way, because the result registers and
+the top's capture stage mirror the input path.
+
+==================  =========  ====================  =======================
+Ports               Direction  Outside the slice     Held for hold
+==================  =========  ====================  =======================
+``rst_n``,          in         4.5 ns after clock    may change at 0 ns
+``active``,
+``lane_*``,
+``frame_*``,
+``col_*``,
+``scan_in``
+``result_*``,       out        4.5 ns before clock   must not change before
+``scan_out``                                         0 ns
+==================  =========  ====================  =======================
+
+The minimum of 0 ns means that the slice fixes its own hold at every port,
+whatever the top's launch delay is. In shift mode every slice port has 8 ns
+outside the slice on the 40 ns clock, as the top's tester budget.
