@@ -1,0 +1,85 @@
+# Orographic-HSR build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+BUILD := build
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW := slow_1p08V_125C
+
+# RTL lists come from the design descriptions
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# Kit views at the slow corner
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SLOW).lib
+KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+sram_lib = $(KIT)/sg13g2_sram/lib/$(1)_$(SLOW).lib
+sram_lef = $(KIT)/sg13g2_sram/lef/$(1).lef
+SRAM_MODELS := $(foreach name,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+                 RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(name).v)
+
+# Slice level
+SLICE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+hsr_slice_TOP := hsr_slice
+hsr_slice_RTL := $(call design_files,designs/hsr_slice.json)
+hsr_slice_SDC := constraints/hsr_slice_func.sdc
+hsr_slice_LIBS := $(CELL_LIB) $(foreach name,$(SLICE_SRAMS),$(call sram_lib,$(name)))
+hsr_slice_LEFS := $(KIT_LEFS) $(foreach name,$(SLICE_SRAMS),$(call sram_lef,$(name)))
+hsr_slice_BLACKBOXES :=
+hsr_slice_RESETS := rst_n
+
+# Top level, with the slice as a black box and the PHY from its views
+# The slice's timing view is used once its layout has written one.
+TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist
+SLICE_VIEW := $(wildcard $(BUILD)/hsr_slice/views/hsr_slice_$(SLOW).lib)
+PHY_VIEWS := views/phy/sensor_rx_phy.lef $(foreach corner,$(SLOW) typ_1p20V_25C fast_1p32V_m40C,views/phy/sensor_rx_phy_$(corner).lib)
+hsr_top_TOP := hsr_top
+hsr_top_RTL := $(filter-out rtl/phy/%,$(call design_files,design.json))
+hsr_top_SDC := constraints/hsr_top_func.sdc
+hsr_top_LIBS := $(CELL_LIB) $(foreach name,$(TOP_SRAMS),$(call sram_lib,$(name))) views/phy/sensor_rx_phy_$(SLOW).lib $(SLICE_VIEW)
+hsr_top_LEFS := $(KIT_LEFS) $(foreach name,$(TOP_SRAMS),$(call sram_lef,$(name))) views/phy/sensor_rx_phy.lef
+hsr_top_BLACKBOXES := hsr_slice
+hsr_top_RESETS := rst_n cfg_rst_n
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: lint bench synth synth-slice synth-top equiv-slice views early early-slice early-top
+
+# Lint
+lint:
+	$(call lint_rtl,hsr_top,$(call design_files,design.json))
+
+# Testbench
+bench:
+	@test -x tb/run_bench.sh || { echo "bench: tb/run_bench.sh is missing"; exit 1; }
+	tb/run_bench.sh
+
+# Synthesis
+synth: synth-slice synth-top
+synth-slice: $(BUILD)/hsr_slice/synth.v
+synth-top: $(BUILD)/hsr_top/synth.v
+
+$(BUILD)/hsr_slice/synth.v: $(hsr_slice_RTL) $(hsr_slice_SDC) designs/hsr_slice.json tools/synth.tcl
+	$(call synthesize,hsr_slice)
+
+$(BUILD)/hsr_top/synth.v: $(hsr_top_RTL) $(hsr_top_SDC) design.json $(PHY_VIEWS) $(SLICE_VIEW) tools/synth.tcl
+	$(call synthesize,hsr_top)
+
+# Equivalence of the slice netlist
+equiv-slice: $(BUILD)/hsr_slice/synth.v
+	$(call equivalence,hsr_slice)
+
+# PHY views, rebuilt beside the committed ones for comparison
+views:
+	tclsh views/phy/make_phy_views.tcl $(BUILD)/phy
+
+# Constraints on the synthesized netlists
+SIGNOFF_OUT ?= $(BUILD)/signoff
+early: early-slice early-top
+early-slice: $(BUILD)/hsr_slice/synth.v
+	signoff run signoff/hsr_slice.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_slice.early
+early-top: $(BUILD)/hsr_top/synth.v
+	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.early

@@ -1,0 +1,85 @@
+include = "signoff/hsr_slice.limits.toml"
+design = "designs/hsr_slice.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsr_slice_shift.sdc"]
+
+# Step bus and results, 4.5 ns outside the slice each way (specification, slice port budgets)
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "active"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "frame_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "col_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Tester budget in scan shift, as at the top
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched after the floorplan, so the RTL ties scan_out low"
+
+[files]
+synth = "build/hsr_slice/synth.v"
+def = "build/hsr_slice/final.def"
+gds = "build/hsr_slice/final.gds"
