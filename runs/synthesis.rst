@@ -61,8 +61,8 @@ from ``u_sad.difference_first`` through a fan-out of 33 accumulators and a
    Endpoint u_core.u_motion.u_fit.numerator[28]$_DFFE_PP0P_/D, slack -1.0162
 
 The estimate, which buffers the fan-out, meets the same path by 7 ps after
-31 cells. The motion RTL was pipelined once for this (commit 64d900b) and
-moved the report from -2.34 ns to -1.13 ns. Placement will show whether the
+31 cells. A trial on the motion RTL from before commit 64d900b, which
+pipelined the SAD and the fit, gave -2.34 ns in ``u_fit.difference``. Placement will show whether the
 remaining fan-out is repaired, and a further register after the difference
 is the fallback.
 
