@@ -115,11 +115,12 @@ module hsr_tb;
     .scan_out          (scan_out)
   );
 
-  // Run state
+  // Run state. Every variable starts from a stated value, since a gate-level
+  // run may fill uninitialized bench variables with random values or ones.
   string  test_name;
-  int     errors;
-  int     errors_shown;
-  int     packet_errors_shown;
+  int     errors = 0;
+  int     errors_shown = 0;
+  int     packet_errors_shown = 0;
   real    watchdog_us = 2000.0;
   bit     running = 1'b1;
 
@@ -127,38 +128,38 @@ module hsr_tb;
   logic [271:0] expected_packets [PACKETS_MAX];
   logic [31:0]  tables [256*TABLES_MAX];
   logic [31:0]  table_shadow [256];
-  int           packets_total;
+  int           packets_total = 0;
 
   // Packet checking
-  bit     monitor_on;
-  bit     allow_drops;
-  int     expected_index;
-  int     expected_limit;
-  int     received;
-  int     received_segment;
-  int     dropped_seen;
-  int     beat_phase;
-  logic [15:0]  beat0_user;
-  logic [127:0] beat0_data;
+  bit     monitor_on = 0;
+  bit     allow_drops = 0;
+  int     expected_index = 0;
+  int     expected_limit = 0;
+  int     received = 0;
+  int     received_segment = 0;
+  int     dropped_seen = 0;
+  int     beat_phase = 0;
+  logic [15:0]  beat0_user = 0;
+  logic [127:0] beat0_data = 0;
 
   // Estimate checking
-  bit     estimate_check [JOBS_MAX];
-  int     estimate_offset [JOBS_MAX];
-  int     estimate_shift [JOBS_MAX];
-  int     jobs_pushed;
-  int     estimates_seen;
+  bit     estimate_check [JOBS_MAX] = '{default: 0};
+  int     estimate_offset [JOBS_MAX] = '{default: 0};
+  int     estimate_shift [JOBS_MAX] = '{default: 0};
+  int     jobs_pushed = 0;
+  int     estimates_seen = 0;
 
   // Frame-done timing
-  bit     measure_on;
+  bit     measure_on = 0;
   longint frame_done_cycles[$];
 
   // Register port lock
-  bit     axi_busy;
+  bit     axi_busy = 0;
 
   // Output ready pattern
-  int     tready_mode;
-  int     tready_low;
-  int     tready_high;
+  int     tready_mode = 0;
+  int     tready_low = 0;
+  int     tready_high = 0;
 
   // ---------------------------------------------------------------------
   // Reporting
@@ -497,10 +498,10 @@ module hsr_tb;
   endtask
 
   initial begin
-    bit           stalled;
-    logic [127:0] stalled_data;
-    logic [15:0]  stalled_user;
-    logic         stalled_last;
+    bit           stalled = 1'b0;
+    logic [127:0] stalled_data = '0;
+    logic [15:0]  stalled_user = '0;
+    logic         stalled_last = 1'b0;
     forever begin
       @(posedge clk);
       #(clk_sample_delay);
@@ -545,7 +546,7 @@ module hsr_tb;
   // Ready pattern: 0 always high, 1 random with tready_low percent low,
   // 2 low for tready_low cycles then high for tready_high cycles
   initial begin
-    int phase;
+    int phase = 0;
     forever begin
       clk_drive_point();
       case (tready_mode)
@@ -590,7 +591,7 @@ module hsr_tb;
   // Frame-done events through irq, with FRAME_DONE the only enabled bit
 
   initial begin
-    bit was_high;
+    bit was_high = 1'b0;
     forever begin
       @(posedge cfg_clk);
       #(cfg_sample_delay);
@@ -797,6 +798,34 @@ module hsr_tb;
         table_shadow[word] = value;
         check_read(COLUMN_TABLE + 12'(4*word), 32'hFFFF_FFFF, value, "table word after reset sweep");
       end
+    end
+  endtask
+
+  // Assert a reset in each clk cycle of a FLUSH command, which crosses from
+  // the registers to the core, then check that a later FLUSH still completes
+  task automatic command_sweep(input int which, input int cycles);
+    int response;
+    note($sformatf("reset %0d in each of %0d cycles of a FLUSH command", which, cycles));
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      fork
+        axi_write_response(COMMAND, 32'h1, response);
+        begin
+          @(posedge s_axil_awvalid);
+          repeat (cycle)
+            clk_drive_point();
+          assert_reset(which);
+        end
+      join
+      wait_ns(250.0);
+      release_reset(which);
+      repeat (8)
+        cfg_drive_point();
+      if (which & RESET_CONFIG)
+        axi_write(CTRL, 32'h1);
+      wait_us(1.0);
+      axi_write(IRQ_STATUS, 32'h7F);
+      axi_write(COMMAND, 32'h1);
+      wait_irq_bits(32'h1 << IRQ_FLUSH_DONE, 30.0, $sformatf("FLUSH after reset %0d in cycle %0d of a FLUSH command", which, cycle));
     end
   endtask
 
@@ -1164,6 +1193,9 @@ module hsr_tb;
 
         "reset_sweep":
           reset_sweep(a[0], a[1]);
+
+        "command_sweep":
+          command_sweep(a[0], a[1]);
 
         "registers":
           register_checks();

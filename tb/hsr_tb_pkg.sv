@@ -31,19 +31,19 @@ package hsr_tb_pkg;
   // Bench to PHY
   phy_job_t    phy_jobs[$];
   logic [11:0] scene [SCENE_ROWS*SCENE_WIDTH];
-  bit   [7:0]  phy_stuck;
-  bit          phy_prbs_restart;
+  bit   [7:0]  phy_stuck = '0;
+  bit          phy_prbs_restart = '0;
   int          inject_lane[$];
   int          inject_word[$];
   int          inject_bit[$];
 
   // PHY to bench
-  longint      phy_cycles;
-  int          phy_jobs_started;
-  int          phy_jobs_ended;
-  int          phy_job_cycle;
-  bit          phy_busy;
-  logic [23:0] phy_deskew;
+  longint      phy_cycles = '0;
+  int          phy_jobs_started = '0;
+  int          phy_jobs_ended = '0;
+  int          phy_job_cycle = '0;
+  bit          phy_busy = '0;
+  logic [23:0] phy_deskew = '0;
   longint      phy_frame_end_cycle[$];
 
   // Bilinear sample of the scene at column + position/16

@@ -546,6 +546,9 @@ def resets(scene, table):
     case.op("table", 0)
 
     case.ctrl(1)
+    case.note("resets during FLUSH commands")
+    case.op("command_sweep", RESET_CORE, 12)
+    case.op("command_sweep", RESET_CONFIG, 12)
     position = 6000
     for which, name in ((RESET_CONFIG, "cfg_rst_n alone"), (RESET_CORE, "rst_n alone"), (RESET_BOTH, "both resets")):
         case.note(name + " in mid-traffic")
