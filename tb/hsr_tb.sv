@@ -148,6 +148,7 @@ module hsr_tb;
   int     estimate_shift [JOBS_MAX] = '{default: 0};
   int     jobs_pushed = 0;
   int     estimates_seen = 0;
+  int     estimates_checked = 0;
 
   // Frame-done timing
   bit     measure_on = 0;
@@ -581,6 +582,7 @@ module hsr_tb;
       axi_read_response(SHIFT, shift, response);
       if (response != RESP_OKAY)
         continue;
+      estimates_checked++;
       if (offset[13:0] !== 14'(estimate_offset[job]) || shift[9:0] !== 10'(estimate_shift[job]))
         fail($sformatf("job %0d estimate OFFSET %0d SHIFT %0d, model O %0d D %0d", job,
                        offset[13:0], $signed(shift[9:0]), estimate_offset[job], estimate_shift[job]));
@@ -1259,7 +1261,7 @@ module hsr_tb;
     wait_us(5.0);
     if (!allow_drops && expected_index != expected_limit)
       fail($sformatf("%0d of %0d model packets came out", expected_index, expected_limit));
-    note($sformatf("%0d packets received, %0d model packets", received, expected_limit));
+    note($sformatf("%0d packets received, %0d model packets, %0d estimates checked", received, expected_limit, estimates_checked));
 
     running = 1'b0;
     if (errors == 0)

@@ -368,6 +368,7 @@ def stalls(scene, table):
     position = case.frames(position, 144, 5)
     case.flush(delay_us=1)
     case.op("drop_check", len(case.model.packets))
+    case.op("irq_status", 1 << 3, 1 << 3)
     case.op("drops", 0)
     return case
 
@@ -429,6 +430,7 @@ def malformed(scene, table):
         position += step
         position = case.frames(position, step, 2)
     case.counters()
+    case.op("irq_status", 1 << 6, 1 << 6)
 
     case.note("second line short by 100 ends the scan")
     case.frame(position, lengths=(512, 412))
