@@ -34,6 +34,7 @@ hsr_slice_RESETS := rst_n
 # The slice's timing view is used once its layout has written one.
 TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist
 SLICE_VIEW := $(wildcard $(BUILD)/hsr_slice/views/hsr_slice_$(SLOW).lib)
+PHY_REBUILT := $(BUILD)/phy/sensor_rx_phy.lef
 PHY_VIEWS := views/phy/sensor_rx_phy.lef $(foreach corner,$(SLOW) typ_1p20V_25C fast_1p32V_m40C,views/phy/sensor_rx_phy_$(corner).lib)
 hsr_top_TOP := hsr_top
 hsr_top_RTL := $(filter-out rtl/phy/%,$(call design_files,design.json))
@@ -65,7 +66,7 @@ synth-top: $(BUILD)/hsr_top/synth.v
 $(BUILD)/hsr_slice/synth.v: $(hsr_slice_RTL) $(hsr_slice_SDC) designs/hsr_slice.json tools/synth.tcl
 	$(call synthesize,hsr_slice)
 
-$(BUILD)/hsr_top/synth.v: $(hsr_top_RTL) $(hsr_top_SDC) design.json $(PHY_VIEWS) $(SLICE_VIEW) tools/synth.tcl
+$(BUILD)/hsr_top/synth.v: $(hsr_top_RTL) $(hsr_top_SDC) design.json $(PHY_VIEWS) $(SLICE_VIEW) tools/synth.tcl | $(PHY_REBUILT)
 	$(call synthesize,hsr_top)
 
 # Equivalence of the slice netlist
@@ -73,7 +74,9 @@ equiv-slice: $(BUILD)/hsr_slice/synth.v
 	$(call equivalence,hsr_slice)
 
 # PHY views, rebuilt beside the committed ones for comparison
-views:
+views: $(PHY_REBUILT)
+
+$(PHY_REBUILT): views/phy/make_phy_views.tcl
 	tclsh views/phy/make_phy_views.tcl $(BUILD)/phy
 
 # Constraints on the synthesized netlists
