@@ -46,3 +46,6 @@ endef
 define simulate
 	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# Four-state reset check
+-include tools/xcheck.mk
