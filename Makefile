@@ -44,10 +44,14 @@ hsr_top_LEFS := $(KIT_LEFS) $(foreach name,$(TOP_SRAMS),$(call sram_lef,$(name))
 hsr_top_BLACKBOXES := hsr_slice
 hsr_top_RESETS := rst_n cfg_rst_n
 
+# Layout targets of each level, which flow/flow.mk names in LAYOUT_SLICE and LAYOUT_TOP
+LAYOUT_SLICE ?=
+LAYOUT_TOP ?=
+
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: lint bench synth synth-slice synth-top equiv-slice views early early-slice early-top
+.PHONY: lint bench synth synth-slice synth-top equiv-slice views early early-slice early-top signoff
 
 # Lint
 lint:
@@ -86,3 +90,10 @@ early-slice: $(BUILD)/hsr_slice/synth.v
 	signoff run signoff/hsr_slice.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_slice.early
 early-top: $(BUILD)/hsr_top/synth.v
 	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.early
+
+# Whole sign-off, one level at a time, the slice first
+signoff: synth views
+	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target")
+	signoff run signoff/hsr_slice.toml -j 8 --out $(SIGNOFF_OUT)/hsr_slice
+	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target")
+	signoff run signoff/hsr_top.toml -j 8 --out $(SIGNOFF_OUT)/hsr_top
