@@ -435,3 +435,18 @@ Ports               Direction  Outside the slice     Held for hold
 The minimum of 0 ns means that the slice fixes its own hold at every port,
 whatever the top's launch delay is. In shift mode every slice port has 8 ns
 outside the slice on the 40 ns clock, as the top's tester budget.
+
+Size
+----
+
+The plan estimated 21,000 cells a slice and 32,000 for the top's own logic.
+The first synthesis of each level (recorded in the runs table, first
+synthesis of both levels) gave 13,069 cells a slice and 38,684 for the top,
+at ``LANES_PER_SLICE`` = 2. The slice's frame, delay line and accumulators
+live in its SRAMs, so its logic is smaller than planned. The top holds more
+than planned in the north-band pipeline (2,268 registers), the merge's packet
+FIFO and the motion unit. ``LANES_PER_SLICE`` = 1 would take the slice further
+from the estimate, so it stays at 2, and the planned sizes are corrected to
+about 13,000 cells a slice and 39,000 for the top, 91,000 standard cells in
+all before scan, clock tree and repair. Only ``LANES_PER_SLICE`` = 2 is built.
+The slice outline follows from the measured area (see the floorplan).
