@@ -1,0 +1,96 @@
+# Floorplan, placement and views of both levels
+
+include tools/layout.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PLATFORM_DIR SRAM_DIR
+
+SLICE_BUILD := $(BUILD)/hsr_slice
+TOP_BUILD := $(BUILD)/hsr_top
+SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
+TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+SLICE_SDC := constraints/hsr_slice_func.sdc
+TOP_SDC := constraints/hsr_top_func.sdc
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/hsr_slice.lef \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SLICE_VIEWS)/hsr_slice_$(corner).lib)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/layout_hook.tcl
+PICTURE_WIDTH ?= 900
+
+# Run one stage: $(call layout_stage,LEVEL_DIR,STAGE,OUT,NETLIST,SDC)
+define layout_stage
+	@mkdir -p $(3)
+	@echo "layout: $(1) $(2), log in $(3)/$(2).log"
+	OUT=$(3) NETLIST=$(4) SDC=$(5) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(LAYOUT_THREADS) FLOW_HOOK=$(LAYOUT_HOOK) \
+	  $(LAYOUT) flow/$(1)/$(2).tcl > $(3)/$(2).log 2>&1 || { tail -n 20 $(3)/$(2).log; exit 1; }
+	@grep -E "^(floorplan|scan|pdn|place|place_global_route|views): " $(3)/$(2).log || true
+endef
+
+.PHONY: layout floorplan-slice place-slice views-slice floorplan-top place-top \
+  check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-test \
+  pictures early-placed early-placed-slice early-placed-top
+
+layout: place-slice views-slice place-top
+floorplan-slice: $(SLICE_BUILD)/floorplan.def
+place-slice: $(SLICE_BUILD)/placed.def
+views-slice: $(SLICE_VIEW_FILES)
+floorplan-top: $(TOP_BUILD)/floorplan.def
+place-top: $(TOP_BUILD)/placed.def
+
+# Slice
+$(SLICE_BUILD)/floorplan.def: $(SLICE_NETLIST) $(SLICE_SDC) flow/slice/config.tcl flow/slice/floorplan.tcl \
+    flow/slice/pins.tcl flow/slice/pdn.tcl $(FLOW_COMMON)
+	$(call layout_stage,slice,floorplan,$(SLICE_BUILD),$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_BUILD)/placed.def: $(SLICE_BUILD)/floorplan.def flow/slice/place.tcl
+	$(call layout_stage,slice,place,$(SLICE_BUILD),$(SLICE_NETLIST),$(SLICE_SDC))
+
+# Each corner's timing view comes from a session of its own
+corner_role = $(if $(filter typ_%,$(1)),typical,$(firstword $(subst _, ,$(1))))
+
+$(SLICE_VIEWS)/hsr_slice_%.lib: $(SLICE_BUILD)/placed.def flow/slice/views.tcl
+	@mkdir -p $(SLICE_VIEWS)
+	@echo "layout: slice view at the $(call corner_role,$*) corner"
+	CORNER=$(call corner_role,$*) DEF=$< OUT=$(SLICE_BUILD) SDC=$(SLICE_SDC) THREADS=$(LAYOUT_THREADS) \
+	  $(LAYOUT) flow/slice/views.tcl > $(SLICE_VIEWS)/views_$*.log 2>&1 || { tail -n 20 $(SLICE_VIEWS)/views_$*.log; exit 1; }
+
+$(SLICE_VIEWS)/hsr_slice.lef: $(SLICE_VIEWS)/hsr_slice_slow_1p08V_125C.lib
+
+# Top
+$(TOP_BUILD)/floorplan.def: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEW_FILES) flow/top/config.tcl flow/top/floorplan.tcl \
+    flow/top/pins.tcl flow/top/pdn.tcl $(FLOW_COMMON)
+	$(call layout_stage,top,floorplan,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/floorplan.def flow/top/place.tcl
+	$(call layout_stage,top,place,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC))
+
+# Floorplan and scan targets of the placed layouts
+CHECK_FLOORPLAN = LEVEL=$(1) DEF=$(2) SLICE_VIEWS=$(SLICE_VIEWS) openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+check-floorplan-slice: $(SLICE_BUILD)/placed.def
+	$(call CHECK_FLOORPLAN,slice,$<)
+check-floorplan-top: $(TOP_BUILD)/placed.def
+	$(call CHECK_FLOORPLAN,top,$<)
+
+# The check must reject the bad slice layout kept in tests/cases
+check-floorplan-test:
+	tests/check_floorplan_test.sh
+
+# Pictures of the placed levels
+pictures: doc/images/hsr_slice_placed.png doc/images/hsr_top_placed.png
+
+doc/images/hsr_%_placed.png: $(BUILD)/hsr_%/placed.def flow/common/picture.tcl
+	@mkdir -p doc/images
+	LEVEL=$* DEF=$< IMAGE=$(BUILD)/hsr_$*/placed_full.png OUT=$(BUILD)/hsr_$* SLICE_VIEWS=$(SLICE_VIEWS) THREADS=4 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/picture.tcl > $(BUILD)/hsr_$*/picture.log 2>&1
+	convert $(BUILD)/hsr_$*/placed_full.png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$@
+	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"
+
+# Sign-off's early checks on the placed layouts
+early-placed: early-placed-slice early-placed-top
+early-placed-slice: $(SLICE_BUILD)/placed.def
+	signoff run signoff/hsr_slice.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_slice.placed.early
+early-placed-top: $(TOP_BUILD)/placed.def
+	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.placed.early

@@ -1,0 +1,35 @@
+# Slice abstract and timing view
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/views.tcl
+
+read_def $::env(DEF)
+
+# Drop the driving cells, which the timing model would count into every arc
+set source [open $::env(SDC)]
+set constraints [read $source]
+close $source
+set view_sdc $out/views/$design.$corner.sdc
+file mkdir $out/views
+set sink [open $view_sdc w]
+foreach line [split $constraints \n] {
+  if {![string match "*set_driving_cell*" $line]} {
+    puts $sink $line
+  }
+}
+close $sink
+read_sdc $view_sdc
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+set library_name ${design}_$cell_corner($corner)
+write_timing_model -library_name $library_name $out/views/$library_name.lib
+puts "views: wrote $library_name.lib"
+
+# Write the abstract once, from the slow session
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+  puts "views: wrote $design.lef"
+}

@@ -1,0 +1,51 @@
+# Top settings
+
+set design hsr_top
+set sram_macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set slice_views $::env(SLICE_VIEWS)
+set block_lefs [list views/phy/sensor_rx_phy.lef $slice_views/hsr_slice.lef]
+set block_libs [dict create \
+  slow [list views/phy/sensor_rx_phy_slow_1p08V_125C.lib $slice_views/hsr_slice_slow_1p08V_125C.lib] \
+  typical [list views/phy/sensor_rx_phy_typ_1p20V_25C.lib $slice_views/hsr_slice_typ_1p20V_25C.lib] \
+  fast [list views/phy/sensor_rx_phy_fast_1p32V_m40C.lib $slice_views/hsr_slice_fast_1p32V_m40C.lib]]
+
+# Floorplan
+set aspect_ratio 2.0
+set west_column 620.0
+set slice_channel 20.0
+set max_slice_channel 30.0
+set phy_keepout 20.0
+set capture_reach 100.0
+set macro_halo 20.0
+set core_margin 0.0
+set pin_layer Metal4
+set pin_edges {top}
+set port_register_reach 40.0
+set register_pins {s_axil_* irq cfg_clk}
+set stream_pins {m_axis_*}
+set stream_span 700.0
+
+# Power grid
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 60.0
+set top_strap_layer TopMetal2
+set top_strap_width 6.0
+set top_strap_pitch 60.0
+set edge_pin_length 10.0
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set phy_supply_width 8.0
+
+# Placement and routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set place_density 0.60
+
+# Scan
+set scan_enable_port scan_en
+set scan_chains 8
+set slice_chains 2
+set scan_row_height 40.0
+set scan_domain_order {u_phy/pix_clk cfg_clk clk}
