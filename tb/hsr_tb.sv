@@ -250,156 +250,103 @@ module hsr_tb;
     axi_busy = 1'b0;
   endtask
 
-  // Each channel task starts and ends at a drive point. A reset of the
-  // register domain abandons the handshake, as the master would be reset too.
-  task automatic aw_channel(input logic [11:0] address, input int delay, output bit aborted, output longint accepted);
-    aborted = 1'b0;
-    repeat (delay)
-      cfg_drive_point();
-    s_axil_awaddr = address;
-    s_axil_awvalid = 1'b1;
-    for (int cycle = 0; ; cycle++) begin
-      #(cfg_sample_delay - drive_delay);
-      if (!cfg_rst_n) begin
-        aborted = 1'b1;
-        break;
-      end
-      if (s_axil_awready)
-        break;
-      if (cycle > 2000) begin
-        fail($sformatf("AXI write address 0x%03h not accepted", address));
-        aborted = 1'b1;
-        break;
-      end
-      cfg_drive_point();
-    end
-    accepted = $time;
-    cfg_drive_point();
-    s_axil_awvalid = 1'b0;
-  endtask
+  // One transaction of up to a write and a read, with all channels driven
+  // from this one process. Valid is raised at a drive point, ready is sampled
+  // just before the next edge, and each channel waits its own number of
+  // cycles first, so address and data can come in either order. A reset of
+  // the register domain abandons the transaction, as the master would be
+  // reset too.
+  task automatic axi_transfer(input bit do_write, input logic [11:0] write_address, input logic [31:0] write_data,
+                              input logic [3:0] strobe, input int address_delay, input int data_delay,
+                              input bit do_read, input logic [11:0] read_address,
+                              output int write_response, output logic [31:0] read_data, output int read_response,
+                              output realtime write_accepted, output realtime read_accepted);
+    bit aw_pending;
+    bit w_pending;
+    bit b_pending;
+    bit ar_pending;
+    bit r_pending;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    int cycle;
 
-  task automatic w_channel(input logic [31:0] data, input logic [3:0] strobe, input int delay, output bit aborted);
-    aborted = 1'b0;
-    repeat (delay)
-      cfg_drive_point();
-    s_axil_wdata = data;
+    aw_pending = do_write;
+    w_pending = do_write;
+    b_pending = do_write;
+    ar_pending = do_read;
+    r_pending = do_read;
+    write_response = RESP_ABORTED;
+    read_response = RESP_ABORTED;
+    read_data = '0;
+    write_accepted = 0;
+    read_accepted = 0;
+    s_axil_awaddr = write_address;
+    s_axil_wdata = write_data;
     s_axil_wstrb = strobe;
-    s_axil_wvalid = 1'b1;
-    for (int cycle = 0; ; cycle++) begin
-      #(cfg_sample_delay - drive_delay);
-      if (!cfg_rst_n) begin
-        aborted = 1'b1;
-        break;
-      end
-      if (s_axil_wready)
-        break;
-      if (cycle > 2000) begin
-        fail("AXI write data not accepted");
-        aborted = 1'b1;
-        break;
-      end
-      cfg_drive_point();
-    end
+    s_axil_araddr = read_address;
     cfg_drive_point();
+
+    for (cycle = 0; aw_pending || w_pending || b_pending || ar_pending || r_pending; cycle++) begin
+      // Raise valid and ready at the drive point
+      s_axil_awvalid = aw_pending && cycle >= address_delay;
+      s_axil_wvalid = w_pending && cycle >= data_delay;
+      s_axil_bready = b_pending && !aw_pending && !w_pending;
+      s_axil_arvalid = ar_pending;
+      s_axil_rready = r_pending && !ar_pending;
+
+      // Sample just before the edge
+      #(cfg_sample_delay - drive_delay);
+      if (!cfg_rst_n)
+        break;
+      aw_done = s_axil_awvalid && s_axil_awready;
+      w_done = s_axil_wvalid && s_axil_wready;
+      b_done = s_axil_bready && s_axil_bvalid;
+      ar_done = s_axil_arvalid && s_axil_arready;
+      r_done = s_axil_rready && s_axil_rvalid;
+      if (b_done)
+        write_response = int'(s_axil_bresp);
+      if (r_done) begin
+        read_response = int'(s_axil_rresp);
+        read_data = s_axil_rdata;
+      end
+      if (aw_done)
+        write_accepted = $realtime;
+      if (ar_done)
+        read_accepted = $realtime;
+      cfg_drive_point();
+      aw_pending &= !aw_done;
+      w_pending &= !w_done;
+      b_pending &= !b_done;
+      ar_pending &= !ar_done;
+      r_pending &= !r_done;
+
+      if (cycle > 2000) begin
+        fail($sformatf("AXI transaction (write 0x%03h %0d, read 0x%03h %0d) did not finish", write_address, do_write,
+                       read_address, do_read));
+        break;
+      end
+    end
+
+    s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
     s_axil_wstrb = 4'hF;
   endtask
 
-  task automatic b_channel(output int response);
-    s_axil_bready = 1'b1;
-    for (int cycle = 0; ; cycle++) begin
-      #(cfg_sample_delay - drive_delay);
-      if (!cfg_rst_n) begin
-        response = RESP_ABORTED;
-        break;
-      end
-      if (s_axil_bvalid) begin
-        response = int'(s_axil_bresp);
-        break;
-      end
-      if (cycle > 2000) begin
-        fail("AXI write response missing");
-        response = RESP_ABORTED;
-        break;
-      end
-      cfg_drive_point();
-    end
-    cfg_drive_point();
-    s_axil_bready = 1'b0;
-  endtask
-
-  task automatic ar_channel(input logic [11:0] address, input int delay, output bit aborted, output longint accepted);
-    aborted = 1'b0;
-    repeat (delay)
-      cfg_drive_point();
-    s_axil_araddr = address;
-    s_axil_arvalid = 1'b1;
-    for (int cycle = 0; ; cycle++) begin
-      #(cfg_sample_delay - drive_delay);
-      if (!cfg_rst_n) begin
-        aborted = 1'b1;
-        break;
-      end
-      if (s_axil_arready)
-        break;
-      if (cycle > 2000) begin
-        fail($sformatf("AXI read address 0x%03h not accepted", address));
-        aborted = 1'b1;
-        break;
-      end
-      cfg_drive_point();
-    end
-    accepted = $time;
-    cfg_drive_point();
-    s_axil_arvalid = 1'b0;
-  endtask
-
-  task automatic r_channel(output logic [31:0] data, output int response);
-    s_axil_rready = 1'b1;
-    for (int cycle = 0; ; cycle++) begin
-      #(cfg_sample_delay - drive_delay);
-      if (!cfg_rst_n) begin
-        response = RESP_ABORTED;
-        data = '0;
-        break;
-      end
-      if (s_axil_rvalid) begin
-        response = int'(s_axil_rresp);
-        data = s_axil_rdata;
-        break;
-      end
-      if (cycle > 2000) begin
-        fail("AXI read data missing");
-        response = RESP_ABORTED;
-        data = '0;
-        break;
-      end
-      cfg_drive_point();
-    end
-    cfg_drive_point();
-    s_axil_rready = 1'b0;
-  endtask
-
-  // Write with address and data in a chosen order: each channel waits its
-  // own number of cycles before it raises valid
   task automatic axi_write_ordered(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                    input int address_delay, input int data_delay, output int response);
-    bit     address_aborted;
-    bit     data_aborted;
-    longint accepted;
+    logic [31:0] unused_data;
+    int          unused_response;
+    realtime      write_accepted;
+    realtime      read_accepted;
     axi_acquire();
-    cfg_drive_point();
-    fork
-      aw_channel(address, address_delay, address_aborted, accepted);
-      w_channel(data, strobe, data_delay, data_aborted);
-    join
-    if (address_aborted || data_aborted) begin
-      s_axil_awvalid = 1'b0;
-      s_axil_wvalid = 1'b0;
-      response = RESP_ABORTED;
-    end else begin
-      b_channel(response);
-    end
+    axi_transfer(1'b1, address, data, strobe, address_delay, data_delay, 1'b0, 12'h0,
+                 response, unused_data, unused_response, write_accepted, read_accepted);
     axi_release();
   endtask
 
@@ -408,18 +355,23 @@ module hsr_tb;
   endtask
 
   task automatic axi_read_response(input logic [11:0] address, output logic [31:0] data, output int response);
-    bit     aborted;
-    longint accepted;
+    int     unused_response;
+    realtime write_accepted;
+    realtime read_accepted;
     axi_acquire();
-    cfg_drive_point();
-    ar_channel(address, 0, aborted, accepted);
-    if (aborted) begin
-      s_axil_arvalid = 1'b0;
-      response = RESP_ABORTED;
-      data = '0;
-    end else begin
-      r_channel(data, response);
-    end
+    axi_transfer(1'b0, 12'h0, 32'h0, 4'hF, 0, 0, 1'b1, address,
+                 unused_response, data, response, write_accepted, read_accepted);
+    axi_release();
+  endtask
+
+  // Write and read presented in the same cycle
+  task automatic axi_write_and_read(input logic [11:0] write_address, input logic [31:0] write_data,
+                                    input logic [11:0] read_address, output int write_response,
+                                    output logic [31:0] read_data, output int read_response,
+                                    output realtime write_accepted, output realtime read_accepted);
+    axi_acquire();
+    axi_transfer(1'b1, write_address, write_data, 4'hF, 0, 0, 1'b1, read_address,
+                 write_response, read_data, read_response, write_accepted, read_accepted);
     axi_release();
   endtask
 
@@ -599,9 +551,9 @@ module hsr_tb;
       #(cfg_sample_delay);
       if (measure_on && irq && !was_high) begin
         frame_done_cycles.push_back(phy_cycles);
-        fork
-          axi_write(IRQ_STATUS, 32'h1 << IRQ_FRAME_DONE);
-        join_none
+        axi_write(IRQ_STATUS, 32'h1 << IRQ_FRAME_DONE);
+        was_high = 1'b0;
+        continue;
       end
       was_high = irq;
     end
@@ -675,22 +627,47 @@ module hsr_tb;
   task automatic pulse_reset(input int which);
     logic [31:0] data;
     int          response;
+    realtime     start;
+    start = $realtime;
     assert_reset(which);
     if (which == RESET_CORE) begin
-      fork
-        wait_ns(250.0);
-        begin
-          axi_read_response(STATUS, data, response);
-          if (response != RESP_OKAY || !data[4])
-            fail($sformatf("STATUS during rst_n: response %0d CORE_RESET %0d", response, data[4]));
-          axi_write_response(COMMAND, 32'h0, response);
-          if (response != RESP_SLVERR)
-            fail($sformatf("COMMAND write during rst_n got response %0d, expected SLVERR", response));
-        end
-      join
-    end else begin
-      wait_ns(250.0);
+      axi_read_response(STATUS, data, response);
+      if (response != RESP_OKAY || !data[4])
+        fail($sformatf("STATUS during rst_n: response %0d CORE_RESET %0d", response, data[4]));
+      axi_write_response(COMMAND, 32'h0, response);
+      if (response != RESP_SLVERR)
+        fail($sformatf("COMMAND write during rst_n got response %0d, expected SLVERR", response));
     end
+    wait_ns(250.0 - ($realtime - start));
+    release_reset(which);
+  endtask
+
+  // Assert a reset a given number of clk cycles after the next AXI valid
+  // rises, from a process of its own so that the access runs meanwhile
+  int      reset_arm_which = 0;
+  int      reset_arm_cycles = 0;
+  real     reset_arm_phase = 0.0;
+  realtime reset_asserted_at = 0;
+
+  initial begin
+    int which;
+    forever begin
+      wait (reset_arm_which != 0);
+      which = reset_arm_which;
+      @(posedge s_axil_awvalid or posedge s_axil_arvalid);
+      wait_ns(1.0);
+      repeat (reset_arm_cycles)
+        clk_drive_point();
+      wait_ns(reset_arm_phase);
+      assert_reset(which);
+      reset_asserted_at = $realtime;
+      reset_arm_which = 0;
+    end
+  end
+
+  task automatic hold_armed_reset(input int which);
+    wait (reset_arm_which == 0);
+    wait_ns(250.0 - ($realtime - reset_asserted_at));
     release_reset(which);
   endtask
 
@@ -699,26 +676,9 @@ module hsr_tb;
     logic [31:0] data;
     int          write_response;
     int          read_response;
-    bit          aborted;
-    longint      accepted;
-    axi_acquire();
-    cfg_drive_point();
-    fork
-      begin
-        bit data_aborted;
-        longint dummy;
-        fork
-          aw_channel(IRQ_ENABLE, 0, aborted, accepted);
-          w_channel(32'h0000_0042, 4'hF, 0, data_aborted);
-        join
-        b_channel(write_response);
-      end
-      begin
-        ar_channel(CTRL, 0, aborted, accepted);
-        r_channel(data, read_response);
-      end
-    join
-    axi_release();
+    realtime      write_accepted;
+    realtime      read_accepted;
+    axi_write_and_read(IRQ_ENABLE, 32'h0000_0042, CTRL, write_response, data, read_response, write_accepted, read_accepted);
     if (write_response != RESP_OKAY || read_response != RESP_OKAY)
       fail($sformatf("access in the first cycle after reset %0d: write response %0d, read response %0d",
                      which, write_response, read_response));
@@ -752,27 +712,33 @@ module hsr_tb;
     int          response;
     int          write_response;
     int          word;
-    note($sformatf("reset %0d in each of %0d cycles of a column-table access", which, cycles));
-    for (int cycle = 0; cycle < cycles; cycle++) begin
+    realtime      write_accepted;
+    realtime      read_accepted;
+    int           cycle;
+    note($sformatf("reset %0d in each half of %0d clk cycles of a column-table access", which, cycles));
+    for (int step = 0; step < 2 * cycles; step++) begin
       for (int is_read = 0; is_read < 2; is_read++) begin
-        word = (cycle * 7 + is_read * 3) % 256;
+        cycle = step / 2;
+        word = (step * 7 + is_read * 3) % 256;
+        reset_arm_phase = (step % 2) * clk_period / 2.0;
         value = {$urandom()} ;
-        fork
-          begin
-            if (is_read)
-              axi_read_response(COLUMN_TABLE + 12'(4*word), data, response);
-            else
-              axi_write_response(COLUMN_TABLE + 12'(4*word), value, write_response);
-          end
-          begin
-            @(posedge s_axil_awvalid or posedge s_axil_arvalid);
-            repeat (cycle)
-              clk_drive_point();
-            assert_reset(which);
-          end
-        join
-        wait_ns(250.0);
-        release_reset(which);
+        reset_arm_cycles = cycle;
+        reset_arm_which = which;
+        axi_acquire();
+        axi_transfer(!is_read, COLUMN_TABLE + 12'(4*word), value, 4'hF, 0, 0, is_read, COLUMN_TABLE + 12'(4*word),
+                     write_response, data, response, write_accepted, read_accepted);
+        axi_release();
+        hold_armed_reset(which);
+
+        // An access that reaches the registers while rst_n is low is refused
+        if ((which & RESET_CORE) && reset_asserted_at < (is_read ? read_accepted : write_accepted)) begin
+          if (is_read && response != RESP_SLVERR && response != RESP_ABORTED)
+            fail($sformatf("table read accepted %0.1f ns into rst_n got response %0d, expected SLVERR",
+                           read_accepted - reset_asserted_at, response));
+          if (!is_read && write_response != RESP_SLVERR && write_response != RESP_ABORTED)
+            fail($sformatf("table write accepted %0.1f ns into rst_n got response %0d, expected SLVERR",
+                           write_accepted - reset_asserted_at, write_response));
+        end
         repeat (8)
           cfg_drive_point();
 
@@ -786,11 +752,11 @@ module hsr_tb;
           if (response != RESP_OKAY)
             fail($sformatf("table read after reset %0d in cycle %0d got response %0d", which, cycle, response));
           if (write_response == RESP_OKAY && data !== value)
-            fail($sformatf("table write answered OKAY before reset %0d in cycle %0d, word holds 0x%08h, expected 0x%08h", which, cycle, data, value));
+            fail($sformatf("table write answered OKAY before reset %0d in cycle %0d.%0d, word holds 0x%08h, expected 0x%08h", which, cycle, 5 * (step % 2), data, value));
           if (write_response == RESP_SLVERR && data !== table_shadow[word])
-            fail($sformatf("table write refused at reset %0d in cycle %0d, word holds 0x%08h, expected 0x%08h", which, cycle, data, table_shadow[word]));
+            fail($sformatf("table write refused at reset %0d in cycle %0d.%0d, word holds 0x%08h, expected 0x%08h", which, cycle, 5 * (step % 2), data, table_shadow[word]));
           if (write_response == RESP_ABORTED && data !== table_shadow[word] && data !== value)
-            fail($sformatf("table word %0d holds 0x%08h after reset %0d in cycle %0d, neither old nor new", word, data, which, cycle));
+            fail($sformatf("table word %0d holds 0x%08h after reset %0d in cycle %0d.%0d, neither old nor new", word, data, which, cycle, 5 * (step % 2)));
           table_shadow[word] = data;
         end
 
@@ -809,17 +775,11 @@ module hsr_tb;
     int response;
     note($sformatf("reset %0d in each of %0d cycles of a FLUSH command", which, cycles));
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      fork
-        axi_write_response(COMMAND, 32'h1, response);
-        begin
-          @(posedge s_axil_awvalid);
-          repeat (cycle)
-            clk_drive_point();
-          assert_reset(which);
-        end
-      join
-      wait_ns(250.0);
-      release_reset(which);
+      reset_arm_cycles = cycle;
+      reset_arm_phase = 0.0;
+      reset_arm_which = which;
+      axi_write_response(COMMAND, 32'h1, response);
+      hold_armed_reset(which);
       repeat (8)
         cfg_drive_point();
       if (which & RESET_CONFIG)
@@ -838,10 +798,8 @@ module hsr_tb;
     logic [31:0] data;
     logic [31:0] old_word;
     int          response;
-    bit          aborted;
-    bit          data_aborted;
-    longint      write_accepted;
-    longint      read_accepted;
+    realtime      write_accepted;
+    realtime      read_accepted;
     int          write_response;
     int          read_response;
     logic [11:0] unlisted [5] = '{12'h038, 12'h03C, 12'h060, 12'h100, 12'h7FC};
@@ -896,22 +854,7 @@ module hsr_tb;
     // Write and read outstanding together: a read accepted in the same
     // cycle as the write, or after it, returns the new value
     axi_write(IRQ_ENABLE, 32'h0);
-    axi_acquire();
-    cfg_drive_point();
-    fork
-      begin
-        fork
-          aw_channel(IRQ_ENABLE, 0, aborted, write_accepted);
-          w_channel(32'h55, 4'hF, 0, data_aborted);
-        join
-        b_channel(write_response);
-      end
-      begin
-        ar_channel(IRQ_ENABLE, 0, aborted, read_accepted);
-        r_channel(data, read_response);
-      end
-    join
-    axi_release();
+    axi_write_and_read(IRQ_ENABLE, 32'h55, IRQ_ENABLE, write_response, data, read_response, write_accepted, read_accepted);
     if (read_accepted >= write_accepted && data[6:0] !== 7'h55)
       fail($sformatf("read accepted with or after the write returned 0x%02h, expected 0x55", data[6:0]));
     if (read_accepted < write_accepted && data[6:0] !== 7'h00)
@@ -1182,6 +1125,14 @@ module hsr_tb;
 
         "limit":
           expected_limit = a[0];
+
+        "disable_at": begin
+          // disable_at AT_CYCLE: clear CTRL.ENABLE during the job now on the lanes
+          while (!(phy_busy && phy_jobs_started == jobs_pushed && phy_job_cycle >= a[0]))
+            wait_ns(10.0);
+          note($sformatf("disable during job %0d", jobs_pushed - 1));
+          axi_write(CTRL, 32'h0);
+        end
 
         "segment": begin
           // segment MIN END NEXT: the packets of the segment that ended at a

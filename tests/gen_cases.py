@@ -252,6 +252,16 @@ class Case:
         self.op("segment", before, len(self.packets), len(self.packets))
         self.new_model(self.model_table, cleared=bool(which & RESET_CORE))
 
+    def disable_in_frame(self, position, at=300):
+        """Clear CTRL.ENABLE during a frame. The model sees the whole frame and then the disable."""
+        self.collect()
+        before = len(self.packets)
+        self.frame(position, check=False)
+        self.collect()
+        self.op("disable_at", at)
+        self.op("segment", before, len(self.packets), len(self.packets))
+        self.new_model(self.model_table)
+
     def write(self):
         self.collect()
         with open(os.path.join(CASES, self.name + ".ops"), "w") as ops:
@@ -400,10 +410,17 @@ def flush(scene, table):
     case.ctrl(1)
 
     case.note("scan after the disable")
-    case.frames(10000, 52, 4)
+    position = case.frames(10000, 52, 4)
     case.flush(delay_us=5)
     case.state()
     case.counters()
+
+    case.note("disable in the middle of a frame and its pass")
+    position = case.frames(position, 52, 3)
+    case.disable_in_frame(position)
+    case.ctrl(1)
+    case.frames(position + 600, 52, 4)
+    case.flush(delay_us=5)
     return case
 
 
