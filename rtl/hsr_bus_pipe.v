@@ -15,6 +15,9 @@ module hsr_bus_pipe (
   output wire [271:0] core_result
 );
 
+  // Every slice sees the bus four cycles after the core drives it, and its results
+  // reach the core four cycles after the slice drives them
+
   // Forward chain, stage k above slice k, each stage drops the lanes of its own slice
   reg [81:0] stage0_forward_common;
   reg [95:0] stage0_forward_lanes;

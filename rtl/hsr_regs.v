@@ -5,6 +5,7 @@ module hsr_regs (
   input  wire         cfg_clk,
   input  wire         cfg_rst_n,
   input  wire         cfg_sync_rst_n,
+  input  wire         test_mode,
   input  wire [11:0]  s_axil_awaddr,
   input  wire         s_axil_awvalid,
   output wire         s_axil_awready,
@@ -70,6 +71,7 @@ module hsr_regs (
   localparam TABLE_IDLE    = 2'd0;
   localparam TABLE_REQUEST = 2'd1;
   localparam TABLE_RELEASE = 2'd2;
+  localparam TABLE_REPLAY  = 2'd3;
 
   // Stretch core events to two clk cycles so one cfg_clk edge sees each
   wire [6:0] events = {ev_bad_frame, ev_merge_error, ev_saturated, ev_drop,
@@ -118,17 +120,18 @@ module hsr_regs (
     end
   end
 
-  // Sample the core reset on cfg_clk
+  // Show the core reset at once, so that an access taken after rst_n falls is
+  // refused, and release it on cfg_clk. A register reset alone does not touch it.
   wire core_out_of_reset;
   wire core_in_reset = ~core_out_of_reset;
 
-  hsr_sync #(
+  hsr_reset_sync #(
     .STAGES (2)
-  ) u_core_reset_sample (
-    .clk   (cfg_clk),
-    .rst_n (cfg_rst_n),
-    .d     (core_rst_n),
-    .q     (core_out_of_reset)
+  ) u_core_reset_seen (
+    .clk       (cfg_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_out_of_reset)
   );
 
   // AXI4-Lite channels
@@ -146,6 +149,7 @@ module hsr_regs (
   reg [6:0]  irq_enable;
   reg        table_done;
   reg        table_error;
+  reg        table_replaying;
   reg [31:0] table_rdata;
   reg [1:0]  table_state;
 
@@ -157,9 +161,14 @@ module hsr_regs (
   wire read_table = (ar_word[9:8] == 2'b10);
   wire table_refused = ctrl_enable | core_in_reset;
 
+  // A column-table access waits while a write is replayed after a core reset
+  wire table_idle = (table_state == TABLE_IDLE);
+  wire write_table_ready = ~write_table | table_idle | table_refused;
+  wire read_table_ready = ~read_table | table_idle | table_refused;
+
   // A write that has both halves goes first, so a read taken with it sees the new value
-  wire write_go = aw_held & w_held & ~write_wait & ~read_wait;
-  wire read_go = ar_held & ~s_axil_rvalid & ~read_wait & ~write_wait & ~(aw_held & w_held);
+  wire write_go = aw_held & w_held & ~write_wait & ~read_wait & write_table_ready;
+  wire read_go = ar_held & ~s_axil_rvalid & ~read_wait & ~write_wait & ~(aw_held & w_held) & read_table_ready;
 
   wire write_refused = write_table ? table_refused : ((aw_word == WORD_COMMAND) & core_in_reset);
   wire write_plain = write_go & ~write_table;
@@ -275,7 +284,7 @@ module hsr_regs (
         aw_held       <= 1'b0;
         w_held        <= 1'b0;
         s_axil_bvalid <= 1'b1;
-        s_axil_bresp  <= table_error ? RESP_SLVERR : RESP_OKAY;
+        s_axil_bresp  <= RESP_OKAY;
       end
       if (table_done && read_wait) begin
         read_wait     <= 1'b0;
@@ -311,36 +320,48 @@ module hsr_regs (
       deskew      <= 24'd0;
       cmd_flush   <= 1'b0;
       lane_clear  <= 8'd0;
-      tbl_req     <= 1'b0;
-      tbl_write   <= 1'b0;
-      tbl_addr    <= 8'd0;
-      tbl_wdata   <= 32'd0;
-      table_state <= TABLE_IDLE;
-      table_done  <= 1'b0;
-      table_error <= 1'b0;
-      table_rdata <= 32'd0;
     end else begin
       cmd_flush  <= command_write & w_data[0] & ~core_in_reset;
       lane_clear <= lane_errors_write ? (8'd1 << aw_word[2:0]) : 8'd0;
-      table_done <= 1'b0;
-
       if (ctrl_write) begin
         ctrl_enable <= w_data[0];
         ctrl_train  <= w_data[1];
       end
       if (deskew_write)
         deskew <= w_data[23:0];
+    end
+  end
+
+  // Column-table handshake. A register reset alone lets an access that the core
+  // has taken run to its end, since dropping the request early would leave the
+  // core half way through it. Only the response is lost.
+  wire table_clear = ~cfg_sync_rst_n & (core_in_reset | table_idle);
+
+  always @(posedge cfg_clk) begin
+    if (table_clear) begin
+      tbl_req         <= 1'b0;
+      tbl_write       <= 1'b0;
+      tbl_addr        <= 8'd0;
+      tbl_wdata       <= 32'd0;
+      table_state     <= TABLE_IDLE;
+      table_done      <= 1'b0;
+      table_error     <= 1'b0;
+      table_rdata     <= 32'd0;
+      table_replaying <= 1'b0;
+    end else begin
+      table_done <= 1'b0;
 
       // Four-phase handshake with the column table
       case (table_state)
         TABLE_IDLE: begin
           if (table_start_write || table_start_read) begin
-            tbl_req     <= 1'b1;
-            tbl_write   <= table_start_write;
-            tbl_addr    <= table_start_write ? aw_word[7:0] : ar_word[7:0];
-            tbl_wdata   <= w_data;
-            table_error <= 1'b0;
-            table_state <= TABLE_REQUEST;
+            tbl_req         <= 1'b1;
+            tbl_write       <= table_start_write;
+            tbl_addr        <= table_start_write ? aw_word[7:0] : ar_word[7:0];
+            tbl_wdata       <= w_data;
+            table_error     <= 1'b0;
+            table_replaying <= 1'b0;
+            table_state     <= TABLE_REQUEST;
           end
         end
 
@@ -350,17 +371,32 @@ module hsr_regs (
             table_rdata <= tbl_rdata;
             table_state <= TABLE_RELEASE;
           end else if (core_in_reset) begin
-            // The core went into reset and will never answer
-            tbl_req     <= 1'b0;
-            table_error <= 1'b1;
-            table_state <= TABLE_RELEASE;
+            // The core may have written the word before its reset, so a cut write is
+            // answered OKAY now and issued again once the reset ends
+            tbl_req <= 1'b0;
+            if (tbl_write) begin
+              table_done      <= ~table_replaying;
+              table_replaying <= 1'b1;
+              table_state     <= TABLE_REPLAY;
+            end else begin
+              table_error <= 1'b1;
+              table_state <= TABLE_RELEASE;
+            end
+          end
+        end
+
+        TABLE_RELEASE: begin
+          if (!tbl_ack) begin
+            table_done      <= ~table_replaying;
+            table_replaying <= 1'b0;
+            table_state     <= TABLE_IDLE;
           end
         end
 
         default: begin
-          if (!tbl_ack) begin
-            table_done  <= 1'b1;
-            table_state <= TABLE_IDLE;
+          if (!core_in_reset) begin
+            tbl_req     <= 1'b1;
+            table_state <= TABLE_REQUEST;
           end
         end
       endcase

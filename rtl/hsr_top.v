@@ -253,6 +253,7 @@ module hsr_top (
     .cfg_clk           (reg_clk),
     .cfg_rst_n         (reg_rst_n),
     .cfg_sync_rst_n    (reg_sync_rst_n),
+    .test_mode         (scan_mode),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),

@@ -90,6 +90,7 @@ module tb_regs;
     .cfg_clk           (cfg_clk),
     .cfg_rst_n         (reg_rst_n),
     .cfg_sync_rst_n    (reg_sync_rst_n),
+    .test_mode         (1'b0),
     .s_axil_awaddr     (awaddr),
     .s_axil_awvalid    (awvalid),
     .s_axil_awready    (awready),
@@ -452,16 +453,30 @@ module tb_regs;
     fork
       begin
         axi_write(COLUMN_TABLE + 12'd4, 32'h77, response);
-        check("table write cut by core reset", 32'(response), 32'(SLVERR));
+        check("cut table write answered", 32'(response), 32'(OKAY));
+        check("cut table write answered during the reset", 32'(rst_n), 0);
       end
       begin
         repeat (6) @(posedge cfg_clk);
         rst_n = 1'b0;
         repeat (16) @(posedge cfg_clk);
+        table_answer = 1'b1;
         rst_n = 1'b1;
       end
     join
-    table_answer = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    read_expect(COLUMN_TABLE + 12'd4, 32'h77);
+    table_answer = 1'b0;
+    fork
+      read_expect(COLUMN_TABLE + 12'd4, 32'h0, SLVERR);
+      begin
+        repeat (6) @(posedge cfg_clk);
+        rst_n = 1'b0;
+        repeat (16) @(posedge cfg_clk);
+        table_answer = 1'b1;
+        rst_n = 1'b1;
+      end
+    join
     repeat (4) @(posedge cfg_clk);
     write_ok(COLUMN_TABLE + 12'd4, 32'h78);
     read_expect(COLUMN_TABLE + 12'd4, 32'h78);
