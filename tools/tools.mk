@@ -49,3 +49,11 @@ endef
 
 # Four-state reset check
 -include tools/xcheck.mk
+
+# Installed tools that the flow calls
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTHESIS) $(SIMULATOR) $(EQUIVALENCE) $(firstword $(LAYOUT)); do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTHESIS) $(SIMULATOR) $(EQUIVALENCE) $(firstword $(LAYOUT)) found"
