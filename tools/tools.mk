@@ -57,3 +57,28 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: $(SYNTHESIS) $(SIMULATOR) $(EQUIVALENCE) $(firstword $(LAYOUT)) found"
+
+# Prove a level's placed netlist equal to its RTL in functional mode.
+# The placed netlist is never rebuilt here, so these run on whatever the layout last wrote.
+hsr_slice_SCAN_PINS :=
+hsr_top_SCAN_PINS := u_slice0.scan_in={scan_in[1],scan_in[0]} u_slice1.scan_in={scan_in[3],scan_in[2]} \
+                     u_slice2.scan_in={scan_in[5],scan_in[4]} u_slice3.scan_in={scan_in[7],scan_in[6]}
+
+define placed_equivalence
+	@PLACED_NETLIST=$(BUILD)/$(1)/placed.v \
+	PLACED_STAGES=$(BUILD)/$(1)/synth/stages \
+	PLACED_WORK=$(BUILD)/$(1)/eqcheck_placed \
+	PLACED_LIBS="$($(1)_LIBS)" \
+	PLACED_RTL="$($(1)_RTL)" \
+	PLACED_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	PLACED_SCAN_OUTPUTS=scan_out \
+	PLACED_SCAN_PINS="$($(1)_SCAN_PINS)" \
+	tools/eqcheck_placed.sh $(1)
+endef
+
+.PHONY: equiv-placed equiv-placed-slice equiv-placed-top
+equiv-placed: equiv-placed-slice equiv-placed-top
+equiv-placed-slice: | $(BUILD)/hsr_slice/placed.v
+	$(call placed_equivalence,hsr_slice)
+equiv-placed-top: | $(BUILD)/hsr_top/placed.v
+	$(call placed_equivalence,hsr_top)
