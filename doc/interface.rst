@@ -152,6 +152,7 @@ Port                      Dir    Width  Function
 ``lane_data``             in     24     lane A's pixel [11:0], lane B's [23:12]
 ``frame_start``           in     1      first step of a processing pass; latches ``frame_init``
 ``frame_init``            in     1      the pass is in init mode
+``frame_clear``           in     1      clear step: empty the row queues and drop the words in flight
 ``col_valid``             in     1      the step processes one pixel of each lane
 ``col_index``             in     3      {pair parity j[0], column parity, row}: the pixel in buffer [j[0]][row]
 ``col_x``                 in     10     scene column x0 of the left update
@@ -178,3 +179,9 @@ Port                      Dir    Width  Function
 The right update is always a first touch. ``col_left_finish`` and
 ``col_right_finish`` are read only for first touches in a normal pass; in an
 init pass a first touch stores the share.
+
+A clear step has ``frame_clear`` high and every other field low. The core
+sends one when it abandons a pass, because the pass may have left a first row
+without its second. The step empties both row queues and drops the unwritten
+updates, finished words and quotients that are still in the slice. Results
+that have already left the result registers are not recalled.

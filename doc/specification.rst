@@ -363,8 +363,10 @@ both               Everything starts as after power-up.
 
 Frames that arrive while ``CTRL.ENABLE`` is clear are ignored and counted
 nowhere. Clearing ``CTRL.ENABLE`` stops the core at once: the stored frame, the passes
-and the bank contents are abandoned (run FLUSH first to keep them). Packets
-already in the merge FIFO still leave. Setting it starts a scan at the next
+and the bank contents are abandoned (run FLUSH first to keep them). The slices
+then empty their row queues and drop the words still in their pipelines, so
+nothing of the abandoned pass reaches the merge. Packets already in the merge
+FIFO still leave. Setting it starts a scan at the next
 rising frame valid.
 
 The modes are ``func`` and ``shift``. In scan mode ``scan_mode`` selects

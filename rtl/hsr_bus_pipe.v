@@ -2,12 +2,12 @@
 module hsr_bus_pipe (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire [81:0]  forward_common,
+  input  wire [82:0]  forward_common,
   input  wire [95:0]  forward_lanes,
-  output wire [105:0] slice0_forward,
-  output wire [105:0] slice1_forward,
-  output wire [105:0] slice2_forward,
-  output wire [105:0] slice3_forward,
+  output wire [106:0] slice0_forward,
+  output wire [106:0] slice1_forward,
+  output wire [106:0] slice2_forward,
+  output wire [106:0] slice3_forward,
   input  wire [67:0]  slice0_result,
   input  wire [67:0]  slice1_result,
   input  wire [67:0]  slice2_result,
@@ -19,24 +19,24 @@ module hsr_bus_pipe (
   // reach the core four cycles after the slice drives them
 
   // Forward chain, stage k above slice k, each stage drops the lanes of its own slice
-  reg [81:0] stage0_forward_common;
+  reg [82:0] stage0_forward_common;
   reg [95:0] stage0_forward_lanes;
-  reg [81:0] stage1_forward_common;
+  reg [82:0] stage1_forward_common;
   reg [71:0] stage1_forward_lanes;
-  reg [81:0] stage2_forward_common;
+  reg [82:0] stage2_forward_common;
   reg [47:0] stage2_forward_lanes;
-  reg [81:0] stage3_forward_common;
+  reg [82:0] stage3_forward_common;
   reg [23:0] stage3_forward_lanes;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage0_forward_common <= 82'd0;
+      stage0_forward_common <= 83'd0;
       stage0_forward_lanes  <= 96'd0;
-      stage1_forward_common <= 82'd0;
+      stage1_forward_common <= 83'd0;
       stage1_forward_lanes  <= 72'd0;
-      stage2_forward_common <= 82'd0;
+      stage2_forward_common <= 83'd0;
       stage2_forward_lanes  <= 48'd0;
-      stage3_forward_common <= 82'd0;
+      stage3_forward_common <= 83'd0;
       stage3_forward_lanes  <= 24'd0;
     end else begin
       stage0_forward_common <= forward_common;
@@ -51,21 +51,21 @@ module hsr_bus_pipe (
   end
 
   // Forward equalizing stages beside each slice
-  reg [105:0] stage0_forward_align1;
-  reg [105:0] stage0_forward_align2;
-  reg [105:0] stage0_forward_align3;
-  reg [105:0] stage1_forward_align1;
-  reg [105:0] stage1_forward_align2;
-  reg [105:0] stage2_forward_align1;
+  reg [106:0] stage0_forward_align1;
+  reg [106:0] stage0_forward_align2;
+  reg [106:0] stage0_forward_align3;
+  reg [106:0] stage1_forward_align1;
+  reg [106:0] stage1_forward_align2;
+  reg [106:0] stage2_forward_align1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage0_forward_align1 <= 106'd0;
-      stage0_forward_align2 <= 106'd0;
-      stage0_forward_align3 <= 106'd0;
-      stage1_forward_align1 <= 106'd0;
-      stage1_forward_align2 <= 106'd0;
-      stage2_forward_align1 <= 106'd0;
+      stage0_forward_align1 <= 107'd0;
+      stage0_forward_align2 <= 107'd0;
+      stage0_forward_align3 <= 107'd0;
+      stage1_forward_align1 <= 107'd0;
+      stage1_forward_align2 <= 107'd0;
+      stage2_forward_align1 <= 107'd0;
     end else begin
       stage0_forward_align1 <= {stage0_forward_common, stage0_forward_lanes[23:0]};
       stage0_forward_align2 <= stage0_forward_align1;

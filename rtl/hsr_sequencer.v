@@ -68,6 +68,7 @@ module hsr_sequencer #(
   output reg  [95:0] bus_lane_data,
   output reg         bus_frame_start,
   output reg         bus_frame_init,
+  output reg         bus_frame_clear,
   output reg         bus_col_valid,
   output reg  [2:0]  bus_col_index,
   output reg  [9:0]  bus_col_x,
@@ -107,6 +108,7 @@ module hsr_sequencer #(
   reg [1:0]  est_pending_mode;
   reg [13:0] est_pending_offset;
   reg        scan_start_pending;
+  reg        clear_pending;
   reg        flush_command_last;
   reg [7:0]  quiet_count;
   reg [10:0] hold_count;
@@ -119,14 +121,16 @@ module hsr_sequencer #(
   wire [9:0] process_index = step_index[9:0] - 10'd4;
   wire       step_ready = clocks_ready & (~processing | desc_valid);
 
-  assign arr_ready = (state == ST_RUN) & step_ready & ~scan_start_pending & ~core_busy_flush;
+  assign arr_ready = (state == ST_RUN) & step_ready & ~scan_start_pending & ~clear_pending &
+                     ~core_busy_flush;
 
   wire arrival_step = arr_valid & arr_ready;
   wire tail_step = (state == ST_TAIL) & step_ready;
   wire walk_step = (state == ST_FLUSH_WALK) & step_ready;
   wire drain_step = (state == ST_DRAIN) & clocks_ready & desc_valid;
+  wire clear_step = clear_pending & clocks_ready;
   wire pass_step = arrival_step | tail_step | walk_step;
-  wire any_step = pass_step | drain_step;
+  wire any_step = pass_step | drain_step | clear_step;
   wire last_pass_step = (tail_step | walk_step) & (step_index == 11'd1027);
 
   assign desc_pop = (pass_step & processing & process_index[0]) | (drain_step & drain_index[0]);
@@ -172,6 +176,7 @@ module hsr_sequencer #(
       est_pending_mode   <= MODE_SKIP;
       est_pending_offset <= 14'd0;
       scan_start_pending <= 1'b0;
+      clear_pending      <= 1'b0;
       motion_scan_start  <= 1'b0;
       prefetch_start     <= 1'b0;
       prefetch_drain     <= 1'b0;
@@ -197,7 +202,13 @@ module hsr_sequencer #(
         stat_shift  <= est_shift;
       end
 
+      if (clear_step)
+        clear_pending <= 1'b0;
+
+      // Abandon the scan, and have the slices drop what the pass left in them
       if (!ctrl_enable) begin
+        if (state != ST_IDLE)
+          clear_pending <= 1'b1;
         state              <= ST_IDLE;
         step_index         <= 11'd0;
         drain_index        <= 10'd0;
@@ -327,8 +338,8 @@ module hsr_sequencer #(
   end
 
   // Clock gate enables on the free-running clock
-  wire control_busy = (ctrl_enable & arr_valid) | scan_start_pending | core_busy_flush |
-                      ((state != ST_IDLE) && (state != ST_RUN));
+  wire control_busy = (ctrl_enable & arr_valid) | scan_start_pending | clear_pending |
+                      core_busy_flush | ((state != ST_IDLE) && (state != ST_RUN));
   wire hold_reload = any_step | (ctrl_enable & arr_valid);
   wire base_enable = control_busy | hold_reload | (hold_count != 11'd0);
 
@@ -373,6 +384,7 @@ module hsr_sequencer #(
       bus_lane_data        <= 96'd0;
       bus_frame_start      <= 1'b0;
       bus_frame_init       <= 1'b0;
+      bus_frame_clear      <= 1'b0;
       bus_col_valid        <= 1'b0;
       bus_col_index        <= 3'd0;
       bus_col_x            <= 10'd0;
@@ -398,6 +410,7 @@ module hsr_sequencer #(
         bus_lane_slot        <= pass_step ? step_index[2:1] : 2'd0;
         bus_frame_start      <= pass_step & processing & (process_index == 10'd0);
         bus_frame_init       <= pass_step & processing & (pass_mode == MODE_INIT);
+        bus_frame_clear      <= clear_step;
         bus_col_valid        <= pass_step & processing;
         bus_col_index        <= drain_step ? {1'b0, desc_x[0], drain_index[0]} :
                                 (processing ? process_index[2:0] : 3'd0);

@@ -49,13 +49,14 @@ module hsr_top (
   localparam F_COL_VALID    = 87;
   localparam F_FRAME_INIT   = 88;
   localparam F_FRAME_START  = 89;
-  localparam F_LANE_SLOT    = 90;
-  localparam F_LANE_ADDR    = 92;
-  localparam F_LANE_READ    = 101;
-  localparam F_LANE_PHASE   = 102;
-  localparam F_LANE_STORE   = 103;
-  localparam F_LANE_VALID   = 104;
-  localparam F_ACTIVE       = 105;
+  localparam F_FRAME_CLEAR  = 90;
+  localparam F_LANE_SLOT    = 91;
+  localparam F_LANE_ADDR    = 93;
+  localparam F_LANE_READ    = 102;
+  localparam F_LANE_PHASE   = 103;
+  localparam F_LANE_STORE   = 104;
+  localparam F_LANE_VALID   = 105;
+  localparam F_ACTIVE       = 106;
 
   // Test clock muxes
   wire phy_pix_clk;
@@ -309,6 +310,7 @@ module hsr_top (
   wire [95:0] bus_lane_data;
   wire        bus_frame_start;
   wire        bus_frame_init;
+  wire        bus_frame_clear;
   wire        bus_col_valid;
   wire [2:0]  bus_col_index;
   wire [9:0]  bus_col_x;
@@ -366,6 +368,7 @@ module hsr_top (
     .bus_lane_data        (bus_lane_data),
     .bus_frame_start      (bus_frame_start),
     .bus_frame_init       (bus_frame_init),
+    .bus_frame_clear      (bus_frame_clear),
     .bus_col_valid        (bus_col_valid),
     .bus_col_index        (bus_col_index),
     .bus_col_x            (bus_col_x),
@@ -393,13 +396,14 @@ module hsr_top (
   );
 
   // North-band pipeline
-  wire [81:0] bus_common = {slice_active,
+  wire [82:0] bus_common = {slice_active,
                             bus_lane_valid,
                             bus_lane_store,
                             bus_lane_phase,
                             bus_lane_read,
                             bus_lane_addr,
                             bus_lane_slot,
+                            bus_frame_clear,
                             bus_frame_start,
                             bus_frame_init,
                             bus_col_valid,
@@ -416,10 +420,10 @@ module hsr_top (
                             bus_col_right_tag,
                             bus_col_drain};
 
-  wire [105:0] slice0_forward;
-  wire [105:0] slice1_forward;
-  wire [105:0] slice2_forward;
-  wire [105:0] slice3_forward;
+  wire [106:0] slice0_forward;
+  wire [106:0] slice1_forward;
+  wire [106:0] slice2_forward;
+  wire [106:0] slice3_forward;
   wire [67:0]  slice0_result;
   wire [67:0]  slice1_result;
   wire [67:0]  slice2_result;
@@ -470,6 +474,7 @@ module hsr_top (
     .lane_data        (slice0_forward[23:0]),
     .frame_start      (slice0_forward[F_FRAME_START]),
     .frame_init       (slice0_forward[F_FRAME_INIT]),
+    .frame_clear      (slice0_forward[F_FRAME_CLEAR]),
     .col_valid        (slice0_forward[F_COL_VALID]),
     .col_index        (slice0_forward[F_COL_INDEX +: 3]),
     .col_x            (slice0_forward[F_COL_X +: 10]),
@@ -506,6 +511,7 @@ module hsr_top (
     .lane_data        (slice1_forward[23:0]),
     .frame_start      (slice1_forward[F_FRAME_START]),
     .frame_init       (slice1_forward[F_FRAME_INIT]),
+    .frame_clear      (slice1_forward[F_FRAME_CLEAR]),
     .col_valid        (slice1_forward[F_COL_VALID]),
     .col_index        (slice1_forward[F_COL_INDEX +: 3]),
     .col_x            (slice1_forward[F_COL_X +: 10]),
@@ -542,6 +548,7 @@ module hsr_top (
     .lane_data        (slice2_forward[23:0]),
     .frame_start      (slice2_forward[F_FRAME_START]),
     .frame_init       (slice2_forward[F_FRAME_INIT]),
+    .frame_clear      (slice2_forward[F_FRAME_CLEAR]),
     .col_valid        (slice2_forward[F_COL_VALID]),
     .col_index        (slice2_forward[F_COL_INDEX +: 3]),
     .col_x            (slice2_forward[F_COL_X +: 10]),
@@ -578,6 +585,7 @@ module hsr_top (
     .lane_data        (slice3_forward[23:0]),
     .frame_start      (slice3_forward[F_FRAME_START]),
     .frame_init       (slice3_forward[F_FRAME_INIT]),
+    .frame_clear      (slice3_forward[F_FRAME_CLEAR]),
     .col_valid        (slice3_forward[F_COL_VALID]),
     .col_index        (slice3_forward[F_COL_INDEX +: 3]),
     .col_x            (slice3_forward[F_COL_X +: 10]),

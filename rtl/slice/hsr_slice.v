@@ -14,6 +14,7 @@ module hsr_slice #(
   input  wire [23:0] lane_data,
   input  wire        frame_start,
   input  wire        frame_init,
+  input  wire        frame_clear,
   input  wire        col_valid,
   input  wire [2:0]  col_index,
   input  wire [9:0]  col_x,
@@ -76,6 +77,7 @@ module hsr_slice #(
   reg [23:0] in_lane_data;
   reg        in_frame_start;
   reg        in_frame_init;
+  reg        in_frame_clear;
   reg        in_col_valid;
   reg [2:0]  in_col_index;
   reg [9:0]  in_col_x;
@@ -101,6 +103,7 @@ module hsr_slice #(
       in_lane_data        <= 24'd0;
       in_frame_start      <= 1'b0;
       in_frame_init       <= 1'b0;
+      in_frame_clear      <= 1'b0;
       in_col_valid        <= 1'b0;
       in_col_index        <= 3'd0;
       in_col_x            <= 10'd0;
@@ -124,6 +127,7 @@ module hsr_slice #(
       in_lane_data        <= lane_data;
       in_frame_start      <= frame_start;
       in_frame_init       <= frame_init;
+      in_frame_clear      <= frame_clear;
       in_col_valid        <= col_valid;
       in_col_index        <= col_index;
       in_col_x            <= col_x;
@@ -139,6 +143,9 @@ module hsr_slice #(
       in_col_drain        <= col_drain;
     end
   end
+
+  // A clear step empties the queues and drops the words in flight
+  wire clear = in_lane_valid & in_frame_clear;
 
   // Delay memory and reorder
   wire [11:0] pixel_a;
@@ -178,6 +185,7 @@ module hsr_slice #(
     .clk                (gated_clk),
     .rst_n              (rst_n),
     .step_valid         (in_lane_valid),
+    .clear              (clear),
     .frame_start        (in_frame_start),
     .frame_init         (in_frame_init),
     .col_valid          (in_col_valid),
@@ -221,6 +229,7 @@ module hsr_slice #(
   hsr_slice_queue u_queue (
     .clk           (gated_clk),
     .rst_n         (rst_n),
+    .clear         (clear),
     .push_row      (finish_row),
     .left_valid_a  (finish_left_valid_a),
     .left_valid_b  (finish_left_valid_b),
@@ -254,6 +263,7 @@ module hsr_slice #(
   ) u_divider_a (
     .clk       (gated_clk),
     .rst_n     (rst_n),
+    .clear     (clear),
     .in_valid  (release_valid & release_valid_a),
     .in_sum    (release_word_a[31:10]),
     .in_weight (release_word_a[9:0]),
@@ -268,6 +278,7 @@ module hsr_slice #(
   ) u_divider_b (
     .clk       (gated_clk),
     .rst_n     (rst_n),
+    .clear     (clear),
     .in_valid  (release_valid & release_valid_b),
     .in_sum    (release_word_b[31:10]),
     .in_weight (release_word_b[9:0]),
@@ -286,7 +297,7 @@ module hsr_slice #(
       result_tag       <= 32'd0;
       result_saturated <= 1'b0;
     end else begin
-      result_valid     <= {divided_valid_b, divided_valid_a};
+      result_valid     <= {divided_valid_b, divided_valid_a} & {2{~clear}};
       result_row       <= divided_side_a[16];
       result_value     <= {divided_value_b, divided_value_a};
       result_tag       <= {divided_side_b, divided_side_a[15:0]};

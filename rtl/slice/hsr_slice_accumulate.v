@@ -3,6 +3,7 @@ module hsr_slice_accumulate (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        step_valid,
+  input  wire        clear,
   input  wire        frame_start,
   input  wire        frame_init,
   input  wire        col_valid,
@@ -151,8 +152,8 @@ module hsr_slice_accumulate (
       row_2        <= row_1;
       left_odd_2   <= left_odd_1;
       init_2       <= init_1;
-      update_2     <= update_1;
-      drain_2      <= drain_1;
+      update_2     <= update_1 & {2{~clear}};
+      drain_2      <= drain_1 & {2{~clear}};
       first_2      <= first_1;
       finish_2     <= finish_1;
       even_share_2 <= even_share_1;
@@ -207,8 +208,8 @@ module hsr_slice_accumulate (
       row_3         <= row_2;
       left_odd_3    <= left_odd_2;
       init_3        <= init_2;
-      update_3      <= update_2;
-      drain_3       <= drain_2;
+      update_3      <= update_2 & {2{~clear}};
+      drain_3       <= drain_2 & {2{~clear}};
       first_3       <= first_2;
       finish_3      <= finish_2;
       even_share_3  <= even_share_2;
@@ -391,17 +392,17 @@ module hsr_slice_accumulate (
       saturated     <= 1'b0;
     end else begin
       finish_row    <= row_3;
-      left_valid_a  <= left_odd_3 ? finished_a_odd : finished_a_even;
-      left_valid_b  <= left_odd_3 ? finished_b_odd : finished_b_even;
+      left_valid_a  <= ~clear & (left_odd_3 ? finished_a_odd : finished_a_even);
+      left_valid_b  <= ~clear & (left_odd_3 ? finished_b_odd : finished_b_even);
       left_word_a   <= left_odd_3 ? old_a_odd : old_a_even;
       left_word_b   <= left_odd_3 ? old_b_odd : old_b_even;
       left_tag_out  <= left_odd_3 ? odd_tag_3 : even_tag_3;
-      right_valid_a <= left_odd_3 ? finished_a_even : finished_a_odd;
-      right_valid_b <= left_odd_3 ? finished_b_even : finished_b_odd;
+      right_valid_a <= ~clear & (left_odd_3 ? finished_a_even : finished_a_odd);
+      right_valid_b <= ~clear & (left_odd_3 ? finished_b_even : finished_b_odd);
       right_word_a  <= left_odd_3 ? old_a_even : old_a_odd;
       right_word_b  <= left_odd_3 ? old_b_even : old_b_odd;
       right_tag_out <= left_odd_3 ? even_tag_3 : odd_tag_3;
-      saturated     <= skipped_a_even | skipped_a_odd | skipped_b_even | skipped_b_odd;
+      saturated     <= ~clear & (skipped_a_even | skipped_a_odd | skipped_b_even | skipped_b_odd);
     end
   end
 

@@ -4,6 +4,7 @@ module hsr_slice_divider #(
 ) (
   input  wire                  clk,
   input  wire                  rst_n,
+  input  wire                  clear,
   input  wire                  in_valid,
   input  wire [21:0]           in_sum,
   input  wire [9:0]            in_weight,
@@ -40,7 +41,7 @@ module hsr_slice_divider #(
       prep_weight    <= 10'd0;
       prep_side      <= {SIDE_WIDTH{1'b0}};
     end else begin
-      prep_valid     <= in_valid;
+      prep_valid     <= in_valid & ~clear;
       prep_overflow  <= in_sum[21:12] >= in_weight;
       prep_remainder <= in_sum[21:12];
       prep_bits      <= {in_sum[11:0], 4'd0};
@@ -84,7 +85,7 @@ module hsr_slice_divider #(
           weight    <= 10'd0;
           side      <= {SIDE_WIDTH{1'b0}};
         end else begin
-          valid     <= valid_chain[stage-1];
+          valid     <= valid_chain[stage-1] & ~clear;
           overflow  <= overflow_chain[stage-1];
           remainder <= quotient_bit ? difference[9:0] : partial[9:0];
           bits      <= {bits_in[14:0], quotient_bit};

@@ -2,6 +2,7 @@
 module hsr_slice_queue (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        clear,
   input  wire        push_row,
   input  wire        left_valid_a,
   input  wire        left_valid_b,
@@ -40,6 +41,8 @@ module hsr_slice_queue (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       second_turn <= 1'b0;
+    else if (clear)
+      second_turn <= 1'b0;
     else if (pop_first)
       second_turn <= 1'b1;
     else if (pop_second)
@@ -49,6 +52,7 @@ module hsr_slice_queue (
   hsr_slice_row_queue u_first_row (
     .clk         (clk),
     .rst_n       (rst_n),
+    .clear       (clear),
     .left_push   (left_push & ~push_row),
     .left_entry  (left_entry),
     .right_push  (right_push & ~push_row),
@@ -61,6 +65,7 @@ module hsr_slice_queue (
   hsr_slice_row_queue u_second_row (
     .clk         (clk),
     .rst_n       (rst_n),
+    .clear       (clear),
     .left_push   (left_push & push_row),
     .left_entry  (left_entry),
     .right_push  (right_push & push_row),

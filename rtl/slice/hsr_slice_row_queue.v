@@ -2,6 +2,7 @@
 module hsr_slice_row_queue (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        clear,
   input  wire        left_push,
   input  wire [81:0] left_entry,
   input  wire        right_push,
@@ -56,6 +57,10 @@ module hsr_slice_row_queue (
   // Advance the pointers and the count
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      count         <= 3'd0;
+    end else if (clear) begin
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       count         <= 3'd0;

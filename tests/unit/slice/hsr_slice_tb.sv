@@ -24,6 +24,7 @@ module hsr_slice_tb;
   logic [23:0] lane_data = '0;
   logic        frame_start = 1'b0;
   logic        frame_init = 1'b0;
+  logic        frame_clear = 1'b0;
   logic        col_valid = 1'b0;
   logic [2:0]  col_index = '0;
   logic [9:0]  col_x = '0;
@@ -59,6 +60,7 @@ module hsr_slice_tb;
     .lane_data        (lane_data),
     .frame_start      (frame_start),
     .frame_init       (frame_init),
+    .frame_clear      (frame_clear),
     .col_valid        (col_valid),
     .col_index        (col_index),
     .col_x            (col_x),
@@ -117,6 +119,7 @@ module hsr_slice_tb;
   int saturated_seen = 0;
   int double_finish_steps = 0;
   int drain_finishes = 0;
+  int cleared_entries = 0;
   int forward_cases = 0;
   int max_queue = 0;
   int steps_driven = 0;
@@ -272,6 +275,7 @@ module hsr_slice_tb;
     lane_data        = data;
     frame_start      = start;
     frame_init       = init;
+    frame_clear      = 1'b0;
     col_valid        = col;
     col_index        = 3'(index);
     col_x            = 10'(x);
@@ -294,6 +298,7 @@ module hsr_slice_tb;
   task automatic idle(int cycles);
     @(negedge clk);
     lane_valid = 1'b0;
+    frame_clear = 1'b0;
     col_valid  = 1'b0;
     col_drain  = 1'b0;
     repeat (cycles) @(posedge clk);
@@ -466,6 +471,52 @@ module hsr_slice_tb;
     end
   endtask
 
+  // Drain only the first row of some columns, so their words wait in the queue
+  task automatic drain_first_rows(int last_column, int columns);
+    int pixel [2];
+    for (int c = 0; c < columns; c++) begin
+      int x = (last_column + c) % 1024;
+      step(1'b0, 1'b0, 1'b0, 0, 0, 24'd0, 1'b0, 1'b0, 1'b0, {1'b0, x[0], 1'b0}, x,
+           0, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, {6'(band[c]), 10'(x)}, 16'd0, 1'b1, 0, pixel);
+    end
+  endtask
+
+  // Drain both rows of the first columns back to back
+  task automatic drain_columns(int last_column, int columns);
+    int pixel [2];
+    for (int c = 0; c < columns; c++) begin
+      for (int row = 0; row < 2; row++) begin
+        int x = (last_column + c) % 1024;
+        step(1'b0, 1'b0, 1'b0, 0, 0, 24'd0, 1'b0, 1'b0, 1'b0, {1'b0, x[0], row[0]}, x,
+             0, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, {6'(band[c]), 10'(x)}, 16'd0, 1'b1, 0, pixel);
+      end
+    end
+  endtask
+
+  // Send a clear step with nothing else. Results already in the output
+  // register still leave, every later one is dropped.
+  task automatic clear_step();
+    @(negedge clk);
+    lane_valid       = 1'b1;
+    frame_clear      = 1'b1;
+    lane_store       = 1'b0;
+    lane_read        = 1'b0;
+    frame_start      = 1'b0;
+    col_valid        = 1'b0;
+    col_left_en      = 1'b0;
+    col_right_en     = 1'b0;
+    col_drain        = 1'b0;
+    steps_driven++;
+    @(negedge clk);
+    lane_valid  = 1'b0;
+    frame_clear = 1'b0;
+    @(negedge clk);
+    cleared_entries += expected.size() + model_queue[0].size() + model_queue[1].size();
+    expected.delete();
+    model_queue[0].delete();
+    model_queue[1].delete();
+  endtask
+
   // Pile updates onto one word until its weight sum saturates
   task automatic saturate_word(int x, int bubbles, bit same_row);
     int pixel [2];
@@ -491,6 +542,7 @@ module hsr_slice_tb;
   initial begin
     int last_column;
     int pixel [2];
+    int dropped;
 
     for (int c = 0; c < 512; c++) begin
       weight[c] = (c * 7 + 3) % 45;
@@ -557,6 +609,25 @@ module hsr_slice_tb;
     drain_pass(last_column);
     wait_results();
 
+    $display("slice bench: clear with first rows waiting in the queue");
+    drain_first_rows(last_column, 3);
+    wait_results();
+    if (model_queue[0].size() == 0)
+      fail("no first row was left waiting before the clear");
+    clear_step();
+    drain_pass(last_column);
+    wait_results();
+
+    $display("slice bench: clear with results in flight");
+    dropped = cleared_entries;
+    drain_columns(last_column, 24);
+    clear_step();
+    wait_results();
+    if (cleared_entries == dropped)
+      fail("the clear dropped nothing");
+    drain_pass(last_column);
+    wait_results();
+
     $display("slice bench: check bank contents");
     check_banks();
 
@@ -582,6 +653,7 @@ module hsr_slice_tb;
              saturated_expected, double_finish_steps, drain_finishes);
     $display("slice bench: %0d forwarded updates, deepest row queue %0d",
              forward_cases, max_queue);
+    $display("slice bench: %0d finished words dropped by clear steps", cleared_entries);
     $display("slice bench: step to result_valid %0d to %0d cycles", latency_min, latency_max);
     if (errors == 0)
       $display("slice bench: %0d passed, 0 failed", checks);

@@ -86,6 +86,7 @@ module tb_top_core;
   wire [95:0]   bus_lane_data;
   wire          bus_frame_start;
   wire          bus_frame_init;
+  wire          bus_frame_clear;
   wire          bus_col_valid;
   wire [2:0]    bus_col_index;
   wire [9:0]    bus_col_x;
@@ -123,6 +124,7 @@ module tb_top_core;
     .bus_lane_phase(bus_lane_phase), .bus_lane_read(bus_lane_read),
     .bus_lane_addr(bus_lane_addr), .bus_lane_slot(bus_lane_slot), .bus_lane_data(bus_lane_data),
     .bus_frame_start(bus_frame_start), .bus_frame_init(bus_frame_init),
+    .bus_frame_clear(bus_frame_clear),
     .bus_col_valid(bus_col_valid), .bus_col_index(bus_col_index), .bus_col_x(bus_col_x),
     .bus_col_share_left(bus_col_share_left), .bus_col_share_right(bus_col_share_right),
     .bus_col_left_en(bus_col_left_en), .bus_col_right_en(bus_col_right_en),
