@@ -334,8 +334,9 @@ module hsr_regs (
 
   // Column-table handshake. A register reset alone lets an access that the core
   // has taken run to its end, since dropping the request early would leave the
-  // core half way through it. Only the response is lost.
-  wire table_clear = ~cfg_sync_rst_n & (core_in_reset | table_idle);
+  // core half way through it. Only the response is lost. A replayed write has
+  // already been answered OKAY, so a register reset never drops it either.
+  wire table_clear = ~cfg_sync_rst_n & (table_idle | (core_in_reset & ~table_replaying));
 
   always @(posedge cfg_clk) begin
     if (table_clear) begin

@@ -139,6 +139,7 @@ module tb_regs;
   logic [31:0] table_memory [256];
   int          table_accesses = 0;
   logic        table_answer = 1'b1;
+  logic        write_answered = 1'b0;
 
   initial begin
     forever begin
@@ -480,6 +481,31 @@ module tb_regs;
     repeat (4) @(posedge cfg_clk);
     write_ok(COLUMN_TABLE + 12'd4, 32'h78);
     read_expect(COLUMN_TABLE + 12'd4, 32'h78);
+
+    $display("Register reset while a cut write waits to be replayed");
+    table_answer = 1'b0;
+    write_answered = 1'b0;
+    fork
+      begin
+        axi_write(COLUMN_TABLE + 12'd4, 32'h99, response);
+        check("cut table write answered", 32'(response), 32'(OKAY));
+        write_answered = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge cfg_clk);
+        rst_n = 1'b0;
+        wait (write_answered);
+        repeat (2) @(posedge cfg_clk);
+        cfg_rst_n = 1'b0;
+        repeat (16) @(posedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        repeat (4) @(posedge cfg_clk);
+        table_answer = 1'b1;
+        rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge cfg_clk);
+    read_expect(COLUMN_TABLE + 12'd4, 32'h99);
 
     $display("Register reset alone");
     pulse_event(0, 2);
