@@ -16,7 +16,8 @@ SLICE_VIEWS := $(SLICE_BUILD)/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/hsr_slice.lef \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SLICE_VIEWS)/hsr_slice_$(corner).lib)
 FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/layout_hook.tcl
-PICTURE_WIDTH ?= 900
+PICTURE_WIDTH_slice := 420
+PICTURE_WIDTH_top := 900
 
 # Run one stage: $(call layout_stage,LEVEL_DIR,STAGE,OUT,NETLIST,SDC)
 define layout_stage
@@ -85,7 +86,7 @@ doc/images/hsr_%_placed.png: $(BUILD)/hsr_%/placed.def flow/common/picture.tcl
 	@mkdir -p doc/images
 	LEVEL=$* DEF=$< IMAGE=$(BUILD)/hsr_$*/placed_full.png OUT=$(BUILD)/hsr_$* SLICE_VIEWS=$(SLICE_VIEWS) THREADS=4 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/picture.tcl > $(BUILD)/hsr_$*/picture.log 2>&1
-	convert $(BUILD)/hsr_$*/placed_full.png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$@
+	convert $(BUILD)/hsr_$*/placed_full.png -resize $(PICTURE_WIDTH_$*)x -colors 64 PNG8:$@
 	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"
 
 # Sign-off's early checks on the placed layouts

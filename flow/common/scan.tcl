@@ -135,11 +135,12 @@ proc scan_chain_order {flops chain_count row_height {domain_order {}}} {
   return $chains
 }
 
-# Keep each synchronizer's stages together and in order, so that no chain ends on a first stage
+# Keep each synchronizer's stages together and in order, so that no chain ends on a first stage.
+# Names read back from DEF keep a backslash before each bracket.
 proc group_synchronizers {chain} {
   set stages {}
   foreach inst $chain {
-    if {[regexp {^(.*)\.stage\[([0-9]+)\]} [$inst getName] -> prefix index]} {
+    if {[regexp {^(.*)\.stage\\?\[([0-9]+)\\?\]} [$inst getName] -> prefix index]} {
       dict lappend stages $prefix [list $index $inst]
     }
   }
@@ -147,7 +148,7 @@ proc group_synchronizers {chain} {
   set placed {}
   foreach inst $chain {
     set name [$inst getName]
-    if {[regexp {^(.*)\.stage\[([0-9]+)\]} $name -> prefix index]} {
+    if {[regexp {^(.*)\.stage\\?\[([0-9]+)\\?\]} $name -> prefix index]} {
       if {[dict exists $placed $prefix]} {
         continue
       }
@@ -173,6 +174,129 @@ proc group_domains {chain} {
     lappend result {*}$insts
   }
   return [list $result [dict size $runs]]
+}
+
+# Find synchronizer first stages whose D comes straight from a flop of another clock domain
+proc crossing_pairs {flops} {
+  set pairs {}
+  foreach sink $flops {
+    if {![regexp {\.stage\\?\[0\\?\]} [$sink getName]]} {
+      continue
+    }
+    set net [[$sink findITerm D] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set source [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[$source getMaster] getName]]} {
+        set from [clock_source $source]
+        set to [clock_source $sink]
+        if {$from ne $to} {
+          lappend pairs [list $source $sink $from $to]
+        }
+      }
+    }
+  }
+  return $pairs
+}
+
+# Put every flop of one clock domain in a single run of one chain, entered and left through
+# synchronizer pairs, so that each shift path between domains is a crossing that the
+# constraints already bound
+proc bridge_domain {chains domain} {
+  set members {}
+  foreach chain $chains {
+    foreach inst $chain {
+      if {[clock_source $inst] eq $domain} {
+        lappend members $inst
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    return $chains
+  }
+  set all [concat {*}$chains]
+  set entry {}
+  set exit {}
+  foreach pair [crossing_pairs $all] {
+    lassign $pair source sink from to
+    if {$to eq $domain && $entry eq ""} {
+      set entry [list $source $sink]
+    }
+    if {$from eq $domain && $exit eq ""} {
+      set exit [list $source $sink]
+    }
+  }
+  if {$entry eq "" || $exit eq ""} {
+    error "scan: no synchronizer pair leads into and out of $domain"
+  }
+  lassign $entry entry_source entry_stage
+  lassign $exit exit_source exit_stage
+
+  # Take the bridge flops and their synchronizers' stages out of the chains
+  regexp {^(.*)\.stage\\?\[} [$entry_stage getName] -> entry_prefix
+  regexp {^(.*)\.stage\\?\[} [$exit_stage getName] -> exit_prefix
+  set bridge [dict create [$entry_source getName] 1 [$exit_source getName] 1]
+  set stages_in {}
+  set stages_out {}
+  foreach inst $all {
+    if {![regexp {^(.*)\.stage\\?\[([0-9]+)\\?\]} [$inst getName] -> prefix index]} {
+      continue
+    }
+    if {$prefix eq $entry_prefix} {
+      lappend stages_in [list $index $inst]
+      dict set bridge [$inst getName] 1
+    } elseif {$prefix eq $exit_prefix} {
+      lappend stages_out [list $index $inst]
+      dict set bridge [$inst getName] 1
+    }
+  }
+
+  # Rebuild the chain that holds most of the domain around its run
+  set host 0
+  set best -1
+  for {set k 0} {$k < [llength $chains]} {incr k} {
+    set count 0
+    foreach inst [lindex $chains $k] {
+      if {[clock_source $inst] eq $domain} {
+        incr count
+      }
+    }
+    if {$count > $best} {
+      set best $count
+      set host $k
+    }
+  }
+  set result {}
+  for {set k 0} {$k < [llength $chains]} {incr k} {
+    set others {}
+    foreach inst [lindex $chains $k] {
+      if {![dict exists $bridge [$inst getName]] && [clock_source $inst] ne $domain} {
+        lappend others $inst
+      }
+    }
+    if {$k == $host} {
+      set chain [concat $others [list $entry_source]]
+      foreach item [lsort -integer -index 0 $stages_in] {
+        lappend chain [lindex $item 1]
+      }
+      foreach inst $members {
+        if {![dict exists $bridge [$inst getName]]} {
+          lappend chain $inst
+        }
+      }
+      lappend chain $exit_source
+      foreach item [lsort -integer -index 0 $stages_out] {
+        lappend chain [lindex $item 1]
+      }
+      lappend result $chain
+    } else {
+      lappend result $others
+    }
+  }
+  puts "scan: $domain runs from [$entry_source getName] to [$exit_stage getName] in chain $host"
+  return $result
 }
 
 # Return the net on an output pin, making one if the pin is open

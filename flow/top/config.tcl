@@ -49,3 +49,4 @@ set scan_chains 8
 set slice_chains 2
 set scan_row_height 40.0
 set scan_domain_order {u_phy/pix_clk cfg_clk clk}
+set pixel_domain u_phy/pix_clk

@@ -17,12 +17,16 @@ global_placement -skip_io -density $place_density
 
 # Stitch chain 2s+i through top flops into slice s's chain i, and its output to scan_out[2s+i]
 set block [ord::get_db_block]
-set chains [scan_chain_order [scan_flops] $scan_chains $scan_row_height $scan_domain_order]
+set chains {}
+foreach chain [scan_chain_order [scan_flops] $scan_chains $scan_row_height $scan_domain_order] {
+  lappend chains [lindex [group_domains [group_synchronizers $chain]] 0]
+}
+set chains [bridge_domain $chains $pixel_domain]
 for {set k 0} {$k < $scan_chains} {incr k} {
   set slice [$block findInst u_slice[expr {$k / $slice_chains}]]
   set index [expr {$k % $slice_chains}]
-  set chain [group_synchronizers [lindex $chains $k]]
-  lassign [group_domains $chain] chain domains
+  set chain [lindex $chains $k]
+  set domains [llength [lsort -unique [lmap inst $chain {clock_source $inst}]]]
   set head [[$block findBTerm "scan_in\[$k\]"] getNet]
   set tail [stitch_chain $chain $head]
   reconnect_iterm [$slice findITerm "scan_in\[$index\]"] $tail
