@@ -13,11 +13,13 @@ if {$level eq "slice"} {
   set top_supply_layer TopMetal1
   set supply_pin_layer TopMetal1
   set planned_chains 2
+  set related_clocks {clk}
 } else {
   set top_signal_layer TopMetal1
   set top_supply_layer TopMetal2
   set supply_pin_layer TopMetal2
   set planned_chains 8
+  set related_clocks {clk cfg_clk}
 }
 set max_placed_utilization 0.75
 
@@ -93,6 +95,14 @@ proc box_layers {box} {
     set via [$box getBlockVia]
   }
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# Name up to two examples for a message
+proc such_as {items} {
+  if {[llength $items] == 0} {
+    return ""
+  }
+  return ", such as [join [lrange $items 0 1] {, }]"
 }
 
 proc center_x {box} {
@@ -197,6 +207,58 @@ proc loads_through_buffers {net} {
     }
   }
   return $loads
+}
+
+# Name the clock source of a flop through gates, test muxes in function and buffers
+proc clock_domain {inst} {
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock]} {
+      return "[$cell getName]/[[$driver getMTerm] getName]"
+    }
+    set next ""
+    foreach pin {A0 CLK A} {
+      if {[$cell findITerm $pin] ne "NULL"} {
+        set next [$cell findITerm $pin]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return none
+    }
+    set iterm $next
+  }
+}
+
+# Tell whether a shift path from one flop to the next stays in related clocks or enters a synchronizer
+proc safe_shift {previous flop} {
+  set from [clock_domain $previous]
+  set to [clock_domain $flop]
+  if {$from eq $to || ($from in $::related_clocks && $to in $::related_clocks)} {
+    return 1
+  }
+  if {![regexp {\.stage\\?\[0\\?\]} [$flop getName]]} {
+    return 0
+  }
+  set net [[$flop findITerm D] getNet]
+  return [expr {$net ne "NULL" && $net eq [[$previous findITerm Q] getNet]}]
 }
 
 # Walk a chain from a net, returning its flops and where it ends
@@ -357,7 +419,7 @@ foreach cell $cells {
     lappend plain_flops [$cell getName]
   }
 }
-check [expr {[llength $plain_flops] == 0}] "every flop has its scan twin ([llength $plain_flops] plain, such as [join [lrange $plain_flops 0 2] {, }])"
+check [expr {[llength $plain_flops] == 0}] "every flop has its scan twin ([llength $plain_flops] plain[such_as $plain_flops])"
 
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set enabled {}
@@ -384,12 +446,20 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   check [expr {$expected in $ends}] "chain $k runs from scan_in\[$k\] through [llength $flops] flops to $expected ([join $ends {, }])"
   if {[llength $flops] > 0} {
     set last [[lindex $flops end] getName]
-    check [expr {![regexp {\.stage\[0\]} $last]}] "chain $k does not end on a synchronizer's first stage ($last)"
+    check [expr {![regexp {\.stage\\?\[0\\?\]} $last]}] "chain $k does not end on a synchronizer's first stage ($last)"
     incr chain_count
   }
+  set unsafe {}
+  set previous ""
   foreach flop $flops {
     dict incr scan_flops [$flop getName]
+    if {$previous ne "" && ![safe_shift $previous $flop]} {
+      lappend unsafe [$flop getName]
+    }
+    set previous $flop
   }
+  check [expr {[llength $unsafe] == 0}] \
+    "chain $k changes clock domain only into a synchronizer ([llength $unsafe] other changes[such_as $unsafe])"
 }
 check [expr {$chain_count == $planned_chains}] "$chain_count chains, $planned_chains planned"
 set missed 0

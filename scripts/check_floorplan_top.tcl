@@ -111,7 +111,7 @@ foreach iterm [$phy getITerms] {
   }
 }
 check [expr {$captured > 0 && [llength $far] == 0}] \
-  "$captured capture registers lie within $capture_reach um of their PHY pins ([llength $far] beyond, such as [join [lrange $far 0 1] {, }])"
+  "$captured capture registers lie within $capture_reach um of their PHY pins ([llength $far] beyond[such_as $far])"
 
 # Slices in a row under the north band, with narrow channels
 set slices {}

@@ -127,7 +127,7 @@ COMPONENTS 10 ;
     - u_accumulate.u_bank_b_even.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 4880 396900 ) N ;
     - u_accumulate.u_bank_b_odd.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 4880 7560 ) FS ;
     - u_front.first_flop sg13g2_sdfrbpq_1 + PLACED ( 400320 1500660 ) N ;
-    - u_front.second_flop sg13g2_sdfrbpq_1 + PLACED ( 420480 1500660 ) N ;
+    - u_front.u_sync.stage\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 420480 1500660 ) N ;
     - u_front.plain_flop sg13g2_dfrbpq_1 + PLACED ( 440640 1500660 ) N ;
     - u_front.late_inverter sg13g2_inv_1 + PLACED ( 300000 1442520 ) N ;
     - scan_out_buffer_0 sg13g2_buf_2 + PLACED ( 460800 1500660 ) N ;
@@ -171,11 +171,11 @@ SPECIALNETS 2 ;
     - VSS ( * VSS ) + USE GROUND ;
 END SPECIALNETS
 NETS 8 ;
-    - clk ( PIN clk ) ( u_front.first_flop CLK ) ( u_front.second_flop CLK ) ( u_front.plain_flop CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_front.first_flop SCE ) ( u_front.second_flop SCE ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( u_front.first_flop CLK ) ( u_front.u_sync.stage\[0\]$_DFF_PP0_ CLK ) ( u_front.plain_flop CLK ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_front.first_flop SCE ) ( u_front.u_sync.stage\[0\]$_DFF_PP0_ SCE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_front.first_flop SCD ) + USE SIGNAL ;
-    - first_q ( u_front.first_flop Q ) ( u_front.second_flop SCD ) ( u_front.late_inverter A ) + USE SIGNAL ;
-    - second_q ( u_front.second_flop Q ) ( scan_out_buffer_0 A ) ( u_front.plain_flop D ) + USE SIGNAL ;
+    - first_q ( u_front.first_flop Q ) ( u_front.u_sync.stage\[0\]$_DFF_PP0_ SCD ) ( u_front.late_inverter A ) + USE SIGNAL ;
+    - second_q ( u_front.u_sync.stage\[0\]$_DFF_PP0_ Q ) ( scan_out_buffer_0 A ) ( u_front.plain_flop D ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( scan_out_buffer_0 X ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) + USE SIGNAL ;
     - scan_out[1] ( PIN scan_out[1] ) ( u_front.late_inverter Y ) + USE SIGNAL ;
