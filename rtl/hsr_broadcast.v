@@ -11,6 +11,7 @@ module hsr_broadcast #(
   input  wire [31:0] tbl_wdata,
   output reg         tbl_ack,
   output reg  [31:0] tbl_rdata,
+  output wire        table_busy,
 
   input  wire        prefetch_enable,
   input  wire        pass_start,
@@ -452,6 +453,10 @@ module hsr_broadcast #(
   assign desc_valid = (count != 4'd0);
   assign {desc_x, desc_share_left, desc_share_right, desc_right_en, desc_left_first,
           desc_left_finish, desc_right_finish, desc_left_tag, desc_right_tag} = queue[read_pointer];
+
+  // Keep the clock on from the request until the acknowledge has dropped, also
+  // when the request falls before the access has returned its data
+  assign table_busy = tbl_req | tbl_issue_wait | tbl_ack;
 
   // Serve register accesses to the table
   always @(posedge clk or negedge rst_n) begin

@@ -105,6 +105,7 @@ module hsr_core (
   wire [15:0] desc_right_tag;
 
   wire        merge_busy;
+  wire        table_busy;
 
   // Unit clock gates
   hsr_clock_gate u_motion_gate (
@@ -169,7 +170,7 @@ module hsr_core (
     .desc_right_finish    (desc_right_finish),
     .desc_left_tag        (desc_left_tag),
     .desc_right_tag       (desc_right_tag),
-    .table_busy           (tbl_req | tbl_ack),
+    .table_busy           (table_busy),
     .merge_busy           (merge_busy),
     .result_seen          (|res_valid),
     .slice_active         (slice_active),
@@ -228,6 +229,7 @@ module hsr_core (
     .tbl_wdata        (tbl_wdata),
     .tbl_ack          (tbl_ack),
     .tbl_rdata        (tbl_rdata),
+    .table_busy       (table_busy),
     .prefetch_enable  (prefetch_enable),
     .pass_start       (prefetch_start),
     .pass_drain       (prefetch_drain),

@@ -87,6 +87,7 @@ module tb_top_core;
   wire          bus_frame_start;
   wire          bus_frame_init;
   wire          bus_frame_clear;
+  wire          table_busy;
   wire          bus_col_valid;
   wire [2:0]    bus_col_index;
   wire [9:0]    bus_col_x;
@@ -117,7 +118,7 @@ module tb_top_core;
     .desc_right_en(desc_right_en), .desc_left_first(desc_left_first),
     .desc_left_finish(desc_left_finish), .desc_right_finish(desc_right_finish),
     .desc_left_tag(desc_left_tag), .desc_right_tag(desc_right_tag),
-    .table_busy(tbl_req | tbl_ack), .merge_busy(merge_busy), .result_seen(|res_valid),
+    .table_busy(table_busy), .merge_busy(merge_busy), .result_seen(|res_valid),
     .slice_active(slice_active), .motion_gate_enable(motion_gate_enable),
     .broadcast_gate_enable(broadcast_gate_enable), .merge_gate_enable(merge_gate_enable),
     .bus_lane_valid(bus_lane_valid), .bus_lane_store(bus_lane_store),
@@ -135,7 +136,7 @@ module tb_top_core;
 
   hsr_broadcast u_broadcast (
     .clk(clk), .rst_n(rst_n), .tbl_req(tbl_req), .tbl_write(tbl_write), .tbl_addr(tbl_addr),
-    .tbl_wdata(tbl_wdata), .tbl_ack(tbl_ack), .tbl_rdata(tbl_rdata),
+    .tbl_wdata(tbl_wdata), .tbl_ack(tbl_ack), .tbl_rdata(tbl_rdata), .table_busy(table_busy),
     .prefetch_enable(prefetch_enable), .pass_start(prefetch_start), .pass_drain(prefetch_drain),
     .pass_integer(pass_integer), .pass_fraction(pass_fraction),
     .pass_last_integer(pass_last_integer), .desc_valid(desc_valid), .desc_pop(desc_pop),
