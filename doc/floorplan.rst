@@ -1,0 +1,177 @@
+Floorplan
+=========
+
+Orographic-HSR is laid out in two levels. The slice ``hsr_slice`` is hardened
+once and placed four times in a row at the top ``hsr_top``, under a north band
+that carries the step bus, and beside a west column that holds the PHY, the
+capture, motion, broadcast and registers. The scripts in ``flow/`` derive
+every size below from the netlist and the settings in
+``flow/<level>/config.tcl``, so the outline follows the measured cell area
+until RTL freeze. The figures here are those of the current netlists (13,227
+slice cells and 38,773 top cells at synthesis).
+
+You build and check both levels with::
+
+   make layout            # floorplan, placement and views of the slice, then the top
+   make check-floorplan   # the placed layouts against the targets below
+   make pictures          # doc/images/hsr_slice_placed.png and hsr_top_placed.png
+
+Each stage writes its DEF, log and reports under ``build/<level>/``, and make
+restarts from the stage whose script or input changed.
+
+.. image:: images/hsr_slice_placed.png
+   :width: 30%
+
+.. image:: images/hsr_top_placed.png
+   :width: 65%
+
+Slice
+-----
+
+The slice is as narrow as its widest memory allows. The delay memory is
+784.48 um wide, and a 10 um halo and a 60 um side strip for the vertical
+routes between the front end and the lane bands are added beside it. The
+strip holds 125 tracks on each of Metal2 and Metal4, which covers the roughly
+165 nets that run from the front end to the lanes and back. With the width
+rounded to the 0.48 um site and a 4.8 um margin on each side, the die is
+864.48 um wide.
+
+The height follows from the cell area at 62% utilization, where utilization
+is the cell area over the rows, that is the core less the memories and their
+halos. The flops are swapped for their scan twins before the outline is
+sized, so the 332,480 um2 of cells include the scan area. The memories with
+their halos block 814,071 um2 of the core (back-to-back pairs share one halo
+gap, and the bottom bank's lower halo lies outside the core). The core is
+therefore 1,598.94 um high after the bands are rounded to 3.78 um rows, and
+the die is 864.48 x 1,614.06 um. The rows hold 545,706 um2, which puts the
+floorplan at 60.9%.
+
+From north to south, the slice holds:
+
+==================  =============  ===========  =================================
+Band or memory      Orientation    Height (um)  Pins face
+==================  =============  ===========  =================================
+front end                          120.96
+``u_delay_mem``     MX             191.34       north, to the front end
+``u_bank_a_even``   R0             219.77       south, into lane A's band
+lane A band                        189.00
+``u_bank_a_odd``    MX             219.77       north, into lane A's band
+``u_bank_b_even``   R0             219.77       south, into lane B's band
+lane B band                        189.00
+``u_bank_b_odd``    MX             219.77       north, into lane B's band
+==================  =============  ===========  =================================
+
+The memories sit on the west edge of the core with the side strip on the
+east. The free height is shared out as 24% for the front end and 38% for each
+lane band.
+
+Every pin is on the north edge on Metal4, with ``clk`` in the middle. Each
+register that takes an input port on its D pin, or drives an output port, is
+fixed in the rows under its pin (at most 40 um along the edge from it) for
+the first timing-driven placement, and released for legalization after it.
+Routing uses Metal2 to Metal5.
+
+The grid has Metal1 rails under the rows, TopMetal1 straps of 4 um at a 60 um
+pitch across the whole slice, which are the slice's supply pins, and Metal5
+straps of 2 um at a 20 um pitch over each memory, joined to the memory's
+Metal4 supply pins and to the TopMetal1 straps.
+
+Top
+---
+
+The die is 2:1. Its width is the 620 um west column, then the four slices at
+a pitch of 884.64 um (the slice width and a 20.16 um channel on its east
+side), which is 4,178.88 um. Half of that, rounded to rows, gives a height of
+2,090.34 um. The slices sit 22.68 um above the south edge, so the north band
+over them is 453.60 um high. The channels between slices are 20.16 um, within
+the 30 um limit, and hold no rows.
+
+The PHY sits in the southwest corner at (0, 0), unrotated, with its signal
+pins on its east side. Its 20 um keep-out holds no rows. The strip north of
+the PHY is closed to signal wires on Metal1 to TopMetal1, and the strip east
+of it is closed on Metal1, Metal2, Metal4 and TopMetal1 from 2 um beyond the
+pins, so that only horizontal wires on Metal3 and Metal5 reach the pins.
+Only core power on TopMetal2 crosses the PHY.
+
+Each capture register is fixed in the row of the PHY pin that feeds it, from
+the east edge of the keep-out outwards, because the capture has under 0.1 ns
+of hold margin to spend on wire. The 112 capture registers lie within 47 um
+of their pins, against a limit of 100 um.
+
+The four top memories stand on the west edge above the PHY, with the motion
+logic between the old and new profiles and the broadcast between the partial
+profile and the column table:
+
+=======================  ===========  =========  ==============
+Memory                   Orientation  y (um)     Pins face
+=======================  ===========  =========  ==============
+``u_profile0``           MX           672.84     north
+``u_profile1``           R0           945.00     south
+``u_profile_partial``    MX           1,107.54   north
+``u_table_mem``          R0           1,379.70   south
+=======================  ===========  =========  ==============
+
+The ``s_axil_`` pins, ``irq`` and ``cfg_clk`` lie on the north edge over the
+west column, so the registers settle in the northwest corner. The ``m_axis_``
+pins lie within 350 um either side of the middle of the north edge, and the
+merge output registers are fixed under them. Every other signal pin is on the
+north edge, ``clk`` in the middle over the clock trunk. Routing uses Metal2 to
+TopMetal1.
+
+The core grid has TopMetal2 straps of 6 um at a 60 um pitch across the whole
+die, fed only at their west and east ends (10 um pins on the die edges), and
+TopMetal1 straps of 4 um at a 60 um pitch outside the slices and the PHY keep-
+out, down to Metal1 rails. Vias join each slice's TopMetal1 pins to the
+TopMetal2 straps above them. The top memories get Metal5 straps as in the
+slice.
+
+``VDDRX`` and ``VSSRX`` leave the PHY's north-side pins on Metal5 and run west
+inside the keep-out to their own 8 um pins on the west edge, at y = 500 um and
+510 um. They never join ``VDD`` or ``VSS``.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, and the chains
+are stitched by location after a first global placement. Each chain runs down
+one half of its stripe of flops and back up the other, so that it starts and
+ends near the north edge.
+
+=====  ======  ==========================================================
+Level  Chains  Route
+=====  ======  ==========================================================
+slice  2       ``scan_in[i]`` through the slice's flops to ``scan_out[i]``
+top    8       ``scan_in[2s+i]`` through top flops into ``u_slice<s>``
+               chain ``i``, whose ``scan_out[i]`` drives ``scan_out[2s+i]``
+=====  ======  ==========================================================
+
+A synchronizer's stages stay together in order, so no chain ends on a first
+stage. All pixel-domain flops form one run in one chain, which it enters
+from a FIFO read pointer into that pointer's synchronizer and leaves from a
+write pointer into its synchronizer. Each shift path between ``pix_clk`` and
+``clk`` is then one of the crossings that the constraints already bound.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads a placed DEF and the level's settings
+and fails on any miss of:
+
+* placement of every instance, and placed utilization of at most 75%
+  (not below the sizing target in the slice);
+* no cell within a memory's halo or the PHY keep-out;
+* each memory's pins facing rows, and the slice's memory order;
+* signal pins on the north edge on Metal4, supply pins on TopMetal1 (slice)
+  or at the TopMetal2 strap ends (top);
+* routing layers up to Metal5 (slice) or TopMetal1 (top), and no supply wire
+  above TopMetal1 or TopMetal2;
+* the chain count, every scan flop on one chain, no chain ending on a
+  synchronizer's first stage, and clock domain changes only into a
+  synchronizer;
+* at the top, the 2:1 outline, the PHY corner and keep-out, ``VDDRX`` and
+  ``VSSRX`` apart from the core supply, capture registers within 100 um of
+  their pins, channels of 20 to 30 um and the pin groups above.
+
+``make check-floorplan-test`` runs the check on a small bad slice layout in
+``tests/cases/floorplan`` and passes only if the check rejects each of the
+faults planted in it.
