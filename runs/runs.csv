@@ -1,3 +1,10 @@
-level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
-hsr_slice,synthesis,0.067,0.000,-,-,-,274415,runs/synthesis.rst
-hsr_top,synthesis,-1.128,-155.025,-,-,-,751016,runs/synthesis.rst
+level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,record
+hsr_slice,synthesis,0.067,0.000,-,-,-,274415,-,runs/synthesis.rst
+hsr_top,synthesis,-1.128,-155.025,-,-,-,751016,-,runs/synthesis.rst
+hsr_slice,placement,-0.357,-0.490,-,0,-,326160,66.0,runs/slice_placement.rst
+hsr_slice,placement,0.050,0.000,-,0,-,326704,66.1,runs/slice_placement.rst
+hsr_slice,placement,0.190,0.000,-,0,-,357299,65.5,runs/slice_placement.rst
+hsr_top,placement,-0.608,-0.910,-,0,-,939970,39.7,runs/top_placement.rst
+hsr_top,placement,1.040,0.000,-,0,-,934293,39.5,runs/top_placement.rst
+hsr_top,placement,-5.672,-1462.600,-,-,-,982929,42.2,runs/top_bus_regions.rst
+hsr_top,placement,0.396,0.000,-,0,-,941331,40.5,runs/top_placement.rst
