@@ -28,11 +28,16 @@ define layout_stage
 	@grep -E "^(floorplan|scan|pdn|place|place_global_route|views): " $(3)/$(2).log || true
 endef
 
-.PHONY: layout floorplan-slice place-slice views-slice floorplan-top place-top \
+# Layout targets that the whole sign-off and CI run
+LAYOUT_SLICE := place-slice views-slice
+LAYOUT_TOP := place-top
+
+.PHONY: ci-layout layout floorplan-slice place-slice views-slice floorplan-top place-top \
   check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-test \
   pictures early-placed early-placed-slice early-placed-top
 
 layout: place-slice views-slice place-top
+ci-layout: check-floorplan-test check-floorplan early-placed
 floorplan-slice: $(SLICE_BUILD)/floorplan.def
 place-slice: $(SLICE_BUILD)/placed.def
 views-slice: $(SLICE_VIEW_FILES)
