@@ -227,9 +227,12 @@ module hsr_sequencer #(
           est_pending_mode   <= ~est_good ? MODE_SKIP : (est_first ? MODE_INIT : MODE_NORMAL);
         end
 
+        // Start the scan with OFFSET and SHIFT cleared
         if (scan_start_pending && clocks_ready) begin
           motion_scan_start  <= 1'b1;
           scan_start_pending <= 1'b0;
+          stat_offset        <= 14'd0;
+          stat_shift         <= 10'd0;
         end
 
         if (flush_trigger)

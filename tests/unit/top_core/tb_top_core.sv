@@ -497,6 +497,9 @@ module tb_top_core;
     if (!stat_banks_valid || !stat_frame_stored)
       fail("banks or stored frame not flagged");
 
+    if (stat_offset != 14'(offsets[2]))
+      fail($sformatf("OFFSET %0d before the flush, expected the last good frame's %0d", stat_offset, offsets[2]));
+
     // Frame 4 stops at pixel 600 and a flush completes frame 3's skip pass, then drains
     $display("Frame 4 stops at pixel 600, flush");
     expect_frame(4, 600, 5, 1, MODE_SKIP, offsets[3], offsets[2] >> 4);
@@ -523,6 +526,8 @@ module tb_top_core;
       fail($sformatf("%0d idle cycles between flush steps", gaps_in_flush));
     if (scan_start_count != 2 || stat_banks_valid || stat_frame_stored || core_busy_flush)
       fail("state after the flush is not the state after enable");
+    if (stat_offset != 14'd0 || stat_shift != 10'd0)
+      fail($sformatf("OFFSET %0d and SHIFT %0d kept after the flush", stat_offset, stat_shift));
 
     // The next frame starts a new scan at rotation 1 with nothing to process
     $display("Frame 5 after the flush");
