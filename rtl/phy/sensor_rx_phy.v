@@ -7,9 +7,4 @@ module sensor_rx_phy (
   input  wire [23:0] deskew
 );
 
-  assign pix_clk = 1'b0;
-  assign lane_data = 96'd0;
-  assign lane_line_valid = 8'd0;
-  assign lane_frame_valid = 8'd0;
-
 endmodule
