@@ -1,0 +1,72 @@
+# Orographic-HSR
+
+Orographic-HSR is the spectral cube reconstructor of a linear-variable-filter
+hyperspectral imager, built in IHP SG13G2 at 128 MHz. It takes eight lanes of
+12-bit pixels from the sensor's receive PHY, estimates the motion between
+frames, splits every pixel bilinearly onto the scene grid, accumulates a
+weighted mean for each scene column, row and band in SRAM, and streams each
+finished scene column out on AXI4-Stream. Software controls it over
+AXI4-Lite. The top level `hsr_top` holds four hardened slices `hsr_slice`,
+four of the 24 SRAMs and the receive PHY as a black box.
+
+<img src="doc/images/hsr_top_placed.png" width="480" alt="Placed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
+
+The design is **not signed off**: both levels are placed at full size, and
+clock trees, routing, GDS and the whole sign-off run are still open (see
+`signoff/pending`).
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | the behaviour: data order, units, memories, motion, finishing, flush, resets, power, size |
+| `doc/interface.rst` | ports, registers, AXI4-Stream packets, PHY pins, slice ports |
+| `doc/design_review.rst` | the review findings and the run that covers each |
+| `doc/floorplan.rst` | outlines, bands, keep-outs, grids and scan chains, derived from the netlists |
+| `tb/README.rst` | the testbench runs |
+| `runs/` | the run table (`runs/runs.csv`) and a record of each run that decided something |
+| `tools/README.rst` | which tool runs each step, with versions |
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 7.8125 ns | slice WNS +0.190 ns, top WNS +0.396 ns, placed, ideal clocks, global-route wires | `runs/slice_placement.rst`, `runs/top_placement.rst` |
+| Frame rate | 1,088 pixel clocks a frame | 1,088 (`FIGURE frame_cycles`) | testbench run `workload` |
+| Slice cells | 42,000 | 13,069 at first synthesis | `runs/synthesis.rst` |
+| Top cells (own logic) | 64,000 | 38,684 at first synthesis | `runs/synthesis.rst` |
+| Slice utilization | 62% at the start | 60.9% floorplan, 65.5% placed | `doc/floorplan.rst`, `runs/slice_placement.rst` |
+| Channels between slices | at most 30 um | 20 um | `doc/floorplan.rst` |
+| Setup and hold with parasitics, both modes, all corners | positive slack | not run: no clock tree or routing yet | `signoff/pending` |
+| Static IR drop | 1.5% a level | not run | `signoff/pending` |
+| Idle power | 15% of full-load standard-cell power | not run | `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | not run as a whole | `signoff/pending` |
+
+## Building and testing
+
+You need the installed `signoff` command (the project's sign-off), the tools
+named in `tools/README.rst`, Verilator, Yosys, OpenROAD, KLayout, Python 3 and
+the IHP SG13G2 PDK under `$PDK_ROOT`. The test command is
+
+    make ci
+
+which runs the sign-off command's lock, design and testbench checks at both
+levels, the four-state reset check, synthesis, floorplan and placement of both
+levels at full size, the floorplan check (with its bad-input test), the early
+sign-off checks on both placed layouts and the equivalence of the placed
+netlists with the RTL. `.ci/run` installs what it needs and calls it.
+
+Other targets:
+
+| Target | Does |
+|---|---|
+| `make bench` | builds the testbench in Verilator and runs every run |
+| `make synth` | synthesizes the slice, then the top |
+| `make layout` | floorplan, placement and views of the slice, then the top |
+| `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
+| `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make signoff` | rebuilds every level and runs the whole sign-off |
+
+Everything builds under `build/`. The reference model is in `model/`
+(`python3 -m unittest model.test_model`), and the test inputs that the project
+makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
