@@ -97,3 +97,22 @@ signoff: synth views
 	signoff run signoff/hsr_slice.toml -j 8 --out $(SIGNOFF_OUT)/hsr_slice
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target")
 	signoff run signoff/hsr_top.toml -j 8 --out $(SIGNOFF_OUT)/hsr_top
+
+# Continuous integration: the test command
+CI_OUT := $(BUILD)/ci
+.PHONY: ci ci-checks ci-model
+ci:
+	$(MAKE) ci-checks
+	$(MAKE) ci-model
+	$(MAKE) xcheck XCHECK_BUILD=$(abspath $(BUILD))/xcheck
+	$(MAKE) synth
+	$(MAKE) layout
+	$(MAKE) ci-layout
+	$(MAKE) equiv-placed
+
+ci-checks:
+	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench --out $(CI_OUT)/hsr_slice
+	signoff run signoff/hsr_top.toml -j 8 --only lock,design,bench --out $(CI_OUT)/hsr_top
+
+ci-model:
+	python3 -m unittest model.test_model
