@@ -111,8 +111,8 @@ ci:
 	$(MAKE) equiv-placed
 
 ci-checks:
-	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench --out $(CI_OUT)/hsr_slice
-	signoff run signoff/hsr_top.toml -j 8 --only lock,design,bench --out $(CI_OUT)/hsr_top
+	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/hsr_slice
+	signoff run signoff/hsr_top.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/hsr_top
 
 ci-model:
 	python3 -m unittest model.test_model
