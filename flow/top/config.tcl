@@ -17,7 +17,7 @@ set max_slice_channel 30.0
 set phy_keepout 20.0
 set capture_reach 100.0
 set macro_halo 20.0
-set core_margin 0.0
+set core_margin 4.8
 set pin_layer Metal4
 set pin_edges {top}
 set port_register_reach 40.0

@@ -58,8 +58,10 @@ initialize_floorplan -site CoreSite \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 make_cell_tracks
 
-# Put the PHY in the southwest corner with its pins facing the capture strip
-place_macro -macro_name [$phy getName] -location {0 0} -orientation R0 -exact
+# Put the PHY in the southwest corner with its pins facing the capture strip.
+# Its corner lies in the die margin, where the macro placement command refuses it.
+$phy setOrient R0
+$phy setLocation 0 0
 
 # Put the slices in a row under the north band
 set slice_x [snap_up [expr {$west_column + $slice_channel}] $site_width]

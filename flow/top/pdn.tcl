@@ -3,6 +3,36 @@
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Run the PHY supply on Metal5 from its north side to its own pins on the west edge
+set phy_supply_layer [$tech findLayer Metal5]
+set width [expr {round($phy_supply_width * $dbu)}]
+set spacing [expr {round(2.0 * $dbu)}]
+set track 0
+foreach net_name {VDDRX VSSRX} type {POWER GROUND} {
+  set net [odb::dbNet_create $block $net_name]
+  $net setSpecial
+  $net setSigType $type
+  set iterm [$phy findITerm $net_name]
+  $iterm connect $net
+  $iterm setSpecial
+  set pin_box [$iterm getBBox]
+
+  # Leave the pin northward, then run west above the other supply's pin
+  set y1 [expr {[$pin_box yMax] + $track * ($width + $spacing)}]
+  set y2 [expr {$y1 + $width}]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $phy_supply_layer [$pin_box xMin] [$pin_box yMin] [expr {[$pin_box xMin] + $width}] $y2 STRIPE
+  odb::dbSBox_create $swire $phy_supply_layer 0 $y1 [expr {[$pin_box xMin] + $width}] $y2 STRIPE
+
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setIoType INOUT
+  $bterm setSigType $type
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $phy_supply_layer 0 $y1 [expr {round($edge_pin_length * $dbu)}] $y2
+  $bpin setPlacementStatus FIRM
+  incr track
+}
+
 # Cell rails, TopMetal1 outside the blocks and TopMetal2 across the whole die
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
@@ -63,34 +93,4 @@ foreach net_name {VDD VSS} {
     }
   }
   puts "pdn: $net_name fed at $ends strap ends"
-}
-
-# Run the PHY supply on Metal5 from its north side to its own pins on the west edge
-set phy_supply_layer [$tech findLayer Metal5]
-set width [expr {round($phy_supply_width * $dbu)}]
-set spacing [expr {round(2.0 * $dbu)}]
-set track 0
-foreach net_name {VDDRX VSSRX} type {POWER GROUND} {
-  set net [odb::dbNet_create $block $net_name]
-  $net setSpecial
-  $net setSigType $type
-  set iterm [$phy findITerm $net_name]
-  $iterm connect $net
-  $iterm setSpecial
-  set pin_box [$iterm getBBox]
-
-  # Leave the pin northward, then run west above the other supply's pin
-  set y1 [expr {[$pin_box yMax] + $track * ($width + $spacing)}]
-  set y2 [expr {$y1 + $width}]
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $phy_supply_layer [$pin_box xMin] [$pin_box yMin] [expr {[$pin_box xMin] + $width}] $y2 STRIPE
-  odb::dbSBox_create $swire $phy_supply_layer 0 $y1 [expr {[$pin_box xMin] + $width}] $y2 STRIPE
-
-  set bterm [odb::dbBTerm_create $net $net_name]
-  $bterm setIoType INOUT
-  $bterm setSigType $type
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $phy_supply_layer 0 $y1 [expr {round($edge_pin_length * $dbu)}] $y2
-  $bpin setPlacementStatus FIRM
-  incr track
 }
