@@ -82,12 +82,14 @@ Top
 The die is 2:1. Its width is the 620 um west column, then the four slices at
 a pitch of 884.64 um (the slice width and a 20.16 um channel on its east
 side), which is 4,178.88 um. Half of that, rounded to rows, gives a height of
-2,090.34 um. The slices sit 22.68 um above the south edge, so the north band
-over them is 453.60 um high. The channels between slices are 20.16 um, within
-the 30 um limit, and hold no rows.
+2,090.34 um. The core is inset 4.8 um from the die edges, as in the slice, so
+that no rail or via of the grid reaches past the die. The slices sit 22.68 um
+above the south edge, which leaves a north band of 446.04 um of rows over
+them. The channels between slices are 20.16 um, within the 30 um limit, and
+hold no rows.
 
-The PHY sits in the southwest corner at (0, 0), unrotated, with its signal
-pins on its east side. Its 20 um keep-out holds no rows. The strip north of
+The PHY sits in the southwest corner of the die at (0, 0), unrotated, with
+its signal pins on its east side. Its 20 um keep-out holds no rows. The strip north of
 the PHY is closed to signal wires on Metal1 to TopMetal1, and the strip east
 of it is closed on Metal1, Metal2, Metal4 and TopMetal1 from 2 um beyond the
 pins, so that only horizontal wires on Metal3 and Metal5 reach the pins.

@@ -8,3 +8,4 @@ hsr_top,placement,-0.608,-0.910,-,0,-,939970,39.7,runs/top_placement.rst
 hsr_top,placement,1.040,0.000,-,0,-,934293,39.5,runs/top_placement.rst
 hsr_top,placement,-5.672,-1462.600,-,-,-,982929,42.2,runs/top_bus_regions.rst
 hsr_top,placement,0.396,0.000,-,0,-,941331,40.5,runs/top_placement.rst
+hsr_top,placement,0.465,0.000,-,0,-,938486,41.1,runs/top_placement.rst

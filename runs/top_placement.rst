@@ -44,12 +44,15 @@ Run                               WNS (ns)  TNS (ns)  Utilization
 ================================  ========  ========  ===========
 chains by location only           -0.608    -0.91     39.7%
 pixel run through synchronizers   +1.040    0         39.5%
-current netlist                   +0.396    0         40.5%
+current netlist                   +0.465    0         41.1%
 ================================  ========  ========  ===========
 
-Figures are at the slow corner on wires estimated from the global route. The
-worst path of the current netlist runs from ``m_axis_tready`` (3.1 ns input
-delay) through the FIFO read select into ``m_axis_tdata`` (+0.40 ns, 8 cells,
-4 of them buffers). Global routing had no overflow (15% of the Metal2 to
-TopMetal1 tracks used). Hold, the clock tree and the slices' internal paths
-were not timed here.
+Figures are at the slow corner on wires estimated from the global route.
+Before the core was inset from the die edge, the worst path ran from
+``m_axis_tready`` (3.1 ns input delay) through the FIFO read select into
+``m_axis_tdata`` (+0.40 ns, 8 cells, 4 of them buffers). In the current run it
+is the SAD accumulation, ``u_sad.difference`` into ``u_sad.sad`` (+0.47 ns, 24
+cells, one of them a buffer), and the core reset reaches the broadcast
+through 36 buffers with 1.16 ns to spare. Global routing had no overflow
+(15% of the Metal2 to TopMetal1 tracks used). Hold, the clock tree and the
+slices' internal paths were not timed here.
