@@ -116,7 +116,8 @@ Memory                   Orientation  y (um)     Pins face
 The ``s_axil_`` pins, ``irq`` and ``cfg_clk`` lie on the north edge over the
 west column, so the registers settle in the northwest corner. The ``m_axis_``
 pins lie within 350 um either side of the middle of the north edge, and the
-merge output registers are fixed under them. Every other signal pin is on the
+merge output registers are held under them as the slice's port registers
+are. Every other signal pin is on the
 north edge, ``clk`` in the middle over the clock trunk. Routing uses Metal2 to
 TopMetal1.
 
