@@ -45,6 +45,21 @@ input_ns = [0.0, 4.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Scan ports in functional mode, chained to the top's flops like any other port
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[timing.port]]
 name = "result_*"
 modes = ["func"]
