@@ -52,7 +52,8 @@ address and its data, which may come in either order or together; the response
 follows. A read returns one cycle or more after its address. A write and a
 read may be outstanding together; when both are accepted in the same cycle the
 write takes effect first, so the read returns the new value. Addresses that
-are not listed read as zero and ignore writes, with OKAY.
+are not listed read as zero and ignore writes, with OKAY. Writes to the
+read-only registers are ignored with OKAY as well.
 
 While ``cfg_rst_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
 and ``rvalid`` are low.
@@ -74,7 +75,7 @@ Offset     Name                   Access  Fields
 0x018      ``BAD_FRAME_COUNT``    R       [15:0] bad frames
 0x01C      ``DROP_COUNT``         R       [15:0] packets dropped at the AXI4-Stream FIFO
 0x020      ``SATURATE_COUNT``     R       [15:0] steps with a skipped update
-0x024      ``MERGE_ERROR_COUNT``  R       [15:0] packets discarded for disagreeing tags
+0x024      ``MERGE_ERROR_COUNT``  R       [15:0] packets discarded by the merge checks
 0x028      ``OFFSET``             R       [13:0] cumulative offset O of the last estimated frame, 1/16 column
 0x02C      ``SHIFT``              R       [9:0] last increment D, signed, 1/16 column
 0x030      ``DESKEW``             RW      [23:0] static deskew bits to the PHY; reset 0
@@ -85,18 +86,50 @@ Offset     Name                   Access  Fields
 =========  =====================  ======  ==================================================================
 
 The counters saturate at 65,535 and are cleared by ``rst_n``. ``LANE_ERRORS``
-are also cleared by ``rst_n``. ``IRQ_STATUS`` bits are set by their events and
-cleared by writing 1; an event in the same cycle as the clearing write wins.
+are also cleared by ``rst_n``. A write to ``LANE_ERRORS[k]`` clears lane k
+alone, and the clear wins over errors counted in the same ``cfg_clk`` cycle
+(two ``clk`` cycles). ``IRQ_STATUS`` bits are set by their events and cleared
+by writing 1; an event in the same cycle as the clearing write wins. ``irq``
+is registered, so it follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``cfg_clk``
+cycle later.
 
-Accesses that reach the core:
+The ``STATUS`` bits are:
 
-=============================  =================================================================
-Access                         Response
-=============================  =================================================================
-``COLUMN_TABLE`` read or write  SLVERR while ``CTRL.ENABLE`` is set or the core is in reset
-                               (a refused read returns 0, a refused write changes nothing)
-``COMMAND`` write              SLVERR while the core is in reset
-=============================  =================================================================
+================  ==========================================================================
+Bit               Set while
+================  ==========================================================================
+``RUNNING``       ``CTRL.ENABLE`` is set, ``CTRL.TRAIN`` is clear and ``CORE_RESET`` is clear
+``FLUSH_BUSY``    a flush sequence runs, from its start until ``FLUSH_DONE`` is set
+``FRAME_STORED``  a complete frame is stored, from the arrival of its last pixel until a
+                  flush returns to the state after enable, ``CTRL.ENABLE`` is cleared or
+                  ``rst_n`` falls
+``BANKS_VALID``   the banks hold valid words, from the end of an init pass until
+                  ``FRAME_STORED`` clears
+``CORE_RESET``    the core is in reset, from the fall of ``rst_n`` until two ``cfg_clk``
+                  cycles after the core leaves reset (which is two ``clk`` cycles after
+                  ``rst_n`` rises)
+``LANE_LOCK``     as the ``LANE_LOCK`` register
+================  ==========================================================================
+
+Accesses that reach the core are refused while the core cannot take them:
+
+==============================  ==================================================================
+Access                          Response
+==============================  ==================================================================
+``COLUMN_TABLE`` read or write  SLVERR while ``CTRL.ENABLE`` or ``STATUS.CORE_RESET`` is set.
+                                A refused read returns 0, and a refused write changes nothing.
+``COMMAND`` write               SLVERR while ``STATUS.CORE_RESET`` is set, whatever the data.
+                                Otherwise OKAY, also with bit 0 clear, which does nothing.
+==============================  ==================================================================
+
+A column-table access that the core has taken can still be cut by a core
+reset. A cut write is answered OKAY and issued again once the core leaves
+reset, and it is kept through any later reset until it is written, so OKAY
+always means that the entry is written. A cut read is answered SLVERR with
+data 0. A register reset alone never drops an access that the core has taken,
+and only its response is lost. Once the core has left reset, a column-table
+access that comes while a write is being issued again waits for that write to
+finish.
 
 The column-table memory is not reset; read an entry only after writing it.
 
@@ -151,7 +184,7 @@ Port                      Dir    Width  Function
 ``lane_slot``             in     2      slot number [1:0]: the read word goes to buffer [slot[1]][slot[0]]
 ``lane_data``             in     24     lane A's pixel [11:0], lane B's [23:12]
 ``frame_start``           in     1      first step of a processing pass; latches ``frame_init``
-``frame_init``            in     1      the pass is in init mode
+``frame_init``            in     1      the pass is in init mode, driven on every processing step
 ``frame_clear``           in     1      clear step: empty the row queues and drop the words in flight
 ``col_valid``             in     1      the step processes one pixel of each lane
 ``col_index``             in     3      {pair parity j[0], column parity, row}: the pixel in buffer [j[0]][row]
@@ -180,8 +213,16 @@ The right update is always a first touch. ``col_left_finish`` and
 ``col_right_finish`` are read only for first touches in a normal pass; in an
 init pass a first touch stores the share.
 
-A clear step has ``frame_clear`` high and every other field low. The core
-sends one when it abandons a pass, because the pass may have left a first row
-without its second. The step empties both row queues and drops the unwritten
-updates, finished words and quotients that are still in the slice. Results
-that have already left the result registers are not recalled.
+A skip pass sends its processing steps with ``col_valid`` high and both
+``col_left_en`` and ``col_right_en`` low. In the other passes ``col_right_en``
+is low for column 511 alone. A right share dropped for a band change keeps
+``col_right_en`` high with ``col_share_right`` at 0. A drain step has
+``lane_valid`` and ``col_drain`` high and ``col_valid`` low.
+
+A clear step has ``lane_valid`` and ``frame_clear`` high and every other
+control field low. ``lane_data`` keeps its last value and is not read. The
+core sends exactly one each time ``CTRL.ENABLE`` is cleared, because the
+abandoned pass may have left a first row without its second. The step empties
+both row queues and drops the unwritten updates, finished words and quotients
+that are still in the slice. Results that have already left the result
+registers are not recalled.

@@ -31,8 +31,9 @@ is pixels 2t and 2t+1, so it carries line t/256, columns 2(t mod 256) and
 The core runs at 128 MHz and takes one word of eight pixels per cycle from the
 capture FIFO, 1.28 times the sensor rate, so it never back-pressures the PHY.
 Every word taken from the FIFO is one *step* of the core. The core also makes
-steps of its own that carry no pixel: four tail steps after each frame, and
-the steps of a flush (see below). Steps are at most one per cycle.
+steps of its own that carry no pixel: four tail steps after each frame that
+arrives while a pass runs (so none after the first frame of a scan), and the
+steps of a flush (see below). Steps are at most one per cycle.
 
 A slice holds frame N in its delay memory and processes it while frame N+1
 arrives, with frame N's offset. Processing runs in lockstep with the steps,
@@ -47,6 +48,19 @@ line valid is high. A frame starts when frame valid rises and ends when it
 falls. A frame whose eight lanes do not all show the same line valid and frame
 valid in every pixel clock is marked bad; the pixels are still taken as lane 0's
 timing gives them.
+
+A line starts where line valid rises, so lines must be separated by at least
+one pixel clock with line valid low. Two lines that run together are seen as
+one long line. The core takes a frame from its first rising line valid while
+frame valid is high (both may rise in the same pixel clock). If frame valid
+rises while line valid is already high, the frame is not started and the core
+waits for the next one. The frame-end marker is written in the pixel clock in
+which frame valid falls, and a pixel in that clock lies outside the frame.
+
+Lane disagreement is checked in every pixel clock. A disagreement in a clock
+that writes no entry to the pixel FIFO is held and carried by the next entry,
+so a disagreement in the blanking after a frame's end marks the next frame
+bad.
 
 The core makes every frame well-formed before it is stored:
 
@@ -63,6 +77,16 @@ line arrives
 lanes disagree on line or frame valid                  the frame is bad
 =====================================================  ==========================================================
 
+Padding of a short second line starts as soon as the shortfall is known,
+either at the frame end or when a third line starts. The pixels of that third
+line are discarded.
+
+The pixel FIFO cannot overflow with legal traffic. If it does, the next entry
+written carries an overflow flag, which marks the frame in progress bad. A
+flagged frame-start entry marks the new frame bad, and also the open frame
+if it closes one. A frame start that comes while a frame is still open (its
+end marker was lost) first closes the open frame by the rules above.
+
 A bad frame keeps the delay-memory schedule in step: it is stored and walked
 like a good one. It updates neither the motion estimate nor the accumulators.
 ``BAD_FRAME_COUNT`` counts bad frames. A frame that ends the scan is not
@@ -71,7 +95,10 @@ counted there and gets no estimate; it sets ``IRQ_STATUS.SCAN_END``.
 When the scan ends, the frame in progress is abandoned, the core runs the
 flush sequence, and it then waits for the next rising frame valid, which
 starts a new scan exactly as after enable. Pixels that arrive during the flush
-sequence are discarded.
+sequence are discarded. The framer starts again only at a frame's first line
+after the flush has ended, so a frame already under way at that point is
+skipped whole. No pixel reaches the core while ``CTRL.ENABLE`` is clear, while
+``CTRL.TRAIN`` is set or while any flush sequence runs.
 
 Training mode
 -------------
@@ -90,8 +117,17 @@ The checker of a lane counts the error bits in ``LANE_ERRORS[k]`` (16 bits,
 saturating, cleared by a write). It reports lock in ``LANE_LOCK`` bit k after
 64 consecutive words without an error, and drops lock on the first word with
 an error. The first 15 bits after the checker starts (after reset or when
-``CTRL.TRAIN`` rises) only fill the history and are not checked. Lock and the
-error counters hold their values when training ends.
+``CTRL.TRAIN`` rises) only fill the history and are not checked. Only fully
+checked words count towards lock. The first word fills the history and the
+second has three unchecked bits, so lock comes 66 words after the checker
+starts at the earliest. When ``CTRL.TRAIN`` rises, lock and the count towards
+it clear, but the error counters keep their values. Lock and the error
+counters hold their values when training ends.
+
+For the LFSR basics behind the checker (characteristic polynomials, primitive
+polynomials and maximal-length sequences, and the all-zero state) see section
+II (LFSR) of N. Haridas and M. Nirmala Devi, *Efficient Linear Feedback Shift
+Register design for Pseudo Exhaustive Test Generation in BIST*.
 
 Units
 -----
@@ -159,7 +195,7 @@ The fraction is found by a parabola through the minimum and its neighbours.
 With a = SAD(s*-1), m = SAD(s*), b = SAD(s*+1) and den = a + b - 2m:
 
 * if s* is -16 or +16, or den is 0, the fraction d16 is 0;
-* otherwise d16 = sign(a - b) * floor((16 |a - b| + den) / (2 den)), which lies
+* otherwise d16 = sign(a - b) * floor((16 \|a - b\| + den) / (2 den)), which lies
   in -8 to +8.
 
 The increment is D = 16 s* + d16 in 1/16 column. The cumulative offset O is
@@ -172,8 +208,9 @@ The first good frame of a scan gets O = 0 and D = 0, and its profile becomes
 the last profile. A bad frame gets no estimate: its offset is that of the last
 good frame, and the last profile and s_prev are kept.
 
-The estimate is ready within 64 cycles of the frame's last pixel, so it is in
-place before the frame's processing starts with the next frame.
+The estimate is ready at most 35 cycles after the frame's last pixel is
+taken, within the 64 cycles allowed, so it is in place before the frame's
+processing starts with the next frame.
 
 Frame modes
 -----------
@@ -240,6 +277,8 @@ update, 0 for the left update of column 0):
     x_old = (c_old + I_last) mod 1024
     finish when x_old differs from x = (c' + I) mod 1024, or b(c_old) differs from b(c')
 
+Because dI enters only modulo 512, its low 9 bits are enough.
+
 x_old and b(c_old) are the scene column and band that the word held in the
 last processed frame; they form the finished value's tag. A finished word is
 replaced by the new share alone.
@@ -252,7 +291,9 @@ at most 4,095 times the weight sum.
 
 The weight sum of a word is the same in every row and every slice, since the
 shares depend on the column alone. So all 16 rows of a scene column are
-finished together, and the packet is whole.
+finished together, and the packet is whole. For the same reason every slice
+skips the same steps, and ``SATURATE_COUNT`` and ``IRQ_STATUS.SATURATED`` are
+taken from slice 0 alone.
 
 Bank pipeline
 -------------
@@ -298,18 +339,25 @@ runs, a FLUSH command is ignored.
    first step that has not been made, the sequencer makes the remaining
    steps of the schedule (with reads, without writes) and the tail steps, with
    the stored frame's mode and offset. A pass that an abandoned frame
-   interrupted is continued where it stopped.
+   interrupted is continued where it stopped. A flush that comes during the
+   tail steps, or while the core waits for the estimate of the frame that has
+   just arrived, first lets any tail steps finish. The frame that has just
+   arrived is then the stored frame, and its whole pass is made in the same
+   way once its estimate is ready.
 3. If the banks hold valid words, a drain pass reads every word: for each
    scene column x from I_last to I_last + 511, first row then second row, the
    word is finished with the tag {b(x - I_last), x} unless its weight sum is
    zero. Nothing is written.
 4. The core returns to the state after enable: no frame stored, k = 0, the
    last profile invalid, the banks not valid, O = 0 and s_prev = 0.
+   ``STATUS.FRAME_STORED`` and ``STATUS.BANKS_VALID`` clear here.
+5. The core waits until no slice result has reached it for 128 cycles.
 
 ``IRQ_STATUS.FLUSH_DONE`` is set at the end, also when a scan end started the
-sequence. ``OFFSET`` and ``SHIFT`` are cleared with the return to the state
-after enable; for a bad frame they keep the last good frame's values. A drain makes one step a cycle;
-its packets are subject to the usual drop rule.
+sequence, and ``STATUS.FLUSH_BUSY`` clears with it. ``OFFSET`` and ``SHIFT``
+are cleared with the return to the state after enable; for a bad frame they
+keep the last good frame's values. A drain makes one step a cycle; its packets
+are subject to the usual drop rule.
 
 Merge and AXI4-Stream
 ---------------------
@@ -317,14 +365,21 @@ Merge and AXI4-Stream
 All slices finish the same words in the same cycles, so the merge takes the
 first rows of the eight lanes in one cycle and the second rows in the next.
 It checks that all 16 tags agree. A packet whose tags disagree is discarded
-and counted in ``MERGE_ERROR_COUNT``.
+and counted in ``MERGE_ERROR_COUNT``. So are the rows of a packet when:
+
+* not all eight lanes are valid,
+* the first rows are not followed by second rows in the next cycle,
+* second rows come without first rows in the cycle before.
 
 A packet is two beats: beat 0 holds rows 0 to 7, beat 1 rows 8 to 15, row i
 at bits 16(i mod 8) + 15 to 16(i mod 8). ``m_axis_tuser`` = {band[5:0], scene
 column[9:0]} on both beats and ``m_axis_tlast`` marks beat 1. The FIFO holds
 four whole packets (eight beats). The core never stalls on ``m_axis_tready``:
 a packet that finds fewer than two free beats is dropped whole and counted in
-``DROP_COUNT``, so every delivered packet is complete.
+``DROP_COUNT``, so every delivered packet is complete. The beat in the output
+register counts as held until the sink takes it. Free beats are counted at the
+start of the cycle, so a beat that leaves in the same cycle makes no room for
+the packet.
 
 Clocks, resets and modes
 ------------------------
@@ -345,7 +400,8 @@ the FIFO and by the pixel domain's reset synchronizer.
 Both resets are active low, assert asynchronously and release synchronously.
 Each must last at least 16 ``cfg_clk`` cycles (250 ns), which covers the
 three-stage reset synchronizer of the pixel domain and every pipeline and
-handshake that it clears.
+handshake that it clears. The core reset is synchronized to ``clk`` and the
+register reset to ``cfg_clk``, each in two stages.
 
 =================  ============================================================================================
 Reset              Effect
@@ -365,9 +421,10 @@ Frames that arrive while ``CTRL.ENABLE`` is clear are ignored and counted
 nowhere. Clearing ``CTRL.ENABLE`` stops the core at once: the stored frame, the passes
 and the bank contents are abandoned (run FLUSH first to keep them). The slices
 then empty their row queues and drop the words still in their pipelines, so
-nothing of the abandoned pass reaches the merge. Packets already in the merge
-FIFO still leave. Setting it starts a scan at the next
-rising frame valid.
+nothing of the abandoned pass reaches the merge. Results that reach the merge
+while ``CTRL.ENABLE`` is clear are discarded, and a packet cut short by the
+disable is not counted in ``MERGE_ERROR_COUNT``. Packets already in the merge
+FIFO still leave. Setting it starts a scan at the next rising frame valid.
 
 The modes are ``func`` and ``shift``. In scan mode ``scan_mode`` selects
 ``clk`` for the pixel and register domains through test clock muxes and
@@ -452,3 +509,12 @@ from the estimate, so it stays at 2, and the planned sizes are corrected to
 about 13,000 cells a slice and 39,000 for the top, 91,000 standard cells in
 all before scan, clock tree and repair. Only ``LANES_PER_SLICE`` = 2 is built.
 The slice outline follows from the measured area (see the floorplan).
+
+Floorplan
+---------
+
+The outlines of the slice and the top are derived in ``doc/floorplan.rst``
+from the measured cell area, together with the memory placement, the pin
+groups, the power grids and the scan chains. The layout scripts recompute
+every size there from the current netlist, so the outlines follow the design
+until RTL freeze.
