@@ -82,3 +82,26 @@ equiv-placed-slice: | $(BUILD)/hsr_slice/placed.v
 	$(call placed_equivalence,hsr_slice)
 equiv-placed-top: | $(BUILD)/hsr_top/placed.v
 	$(call placed_equivalence,hsr_top)
+
+# Report the paths that $(NAMED_PATHS) lists for a level, from its synthesized netlist
+define report_paths
+	@test -f $(BUILD)/$(1)/synth.v || { echo "paths: $(BUILD)/$(1)/synth.v is missing, run make synth-$(2) first"; exit 1; }
+	@echo "paths: $(1), log in $(BUILD)/$(1)/synth/paths.log"
+	@PATHS_TOP=$($(1)_TOP) \
+	PATHS_NETLIST=$(BUILD)/$(1)/synth.v \
+	PATHS_LIBS="$($(1)_LIBS)" \
+	PATHS_LEFS="$($(1)_LEFS)" \
+	PATHS_SDC=$($(1)_SDC) \
+	PATHS_LIST=$(NAMED_PATHS) \
+	PATHS_OUT=$(BUILD)/$(1)/synth/paths \
+	$(SYNTHESIS) tools/report_paths.tcl > $(BUILD)/$(1)/synth/paths.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/synth/paths.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth/paths/named_paths.txt
+endef
+
+.PHONY: paths paths-slice paths-top
+paths: paths-slice paths-top
+paths-slice:
+	$(call report_paths,hsr_slice,slice)
+paths-top:
+	$(call report_paths,hsr_top,top)
