@@ -44,6 +44,9 @@ hsr_top_LEFS := $(KIT_LEFS) $(foreach name,$(TOP_SRAMS),$(call sram_lef,$(name))
 hsr_top_BLACKBOXES := hsr_slice
 hsr_top_RESETS := rst_n cfg_rst_n
 
+# Paths that the placement runs named, for make paths
+NAMED_PATHS := runs/named_paths.tsv
+
 # Layout targets of each level, which flow/flow.mk names in LAYOUT_SLICE and LAYOUT_TOP
 LAYOUT_SLICE ?=
 LAYOUT_TOP ?=
