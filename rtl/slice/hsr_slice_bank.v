@@ -20,17 +20,22 @@ module hsr_slice_bank (
   output wire        skipped
 );
 
-  // Weight the pixel
-  reg [16:0] product_2;
+  // Take the pixel and its share into the lane band, then weight the pixel.
+  // The multiply runs a cycle later than the read issue, between local flops,
+  // because the pixel comes from the front end over a millimetre away.
+  reg [11:0] pixel_2;
+  reg [5:0]  product_share_2;
   reg [16:0] product_3;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_2 <= 17'd0;
-      product_3 <= 17'd0;
+      pixel_2         <= 12'd0;
+      product_share_2 <= 6'd0;
+      product_3       <= 17'd0;
     end else begin
-      product_2 <= pixel * product_share;
-      product_3 <= product_2;
+      pixel_2         <= pixel;
+      product_share_2 <= product_share;
+      product_3       <= pixel_2 * product_share_2;
     end
   end
 
