@@ -77,6 +77,19 @@ proc report_stage {stage} {
   puts "$stage: worst slack [format %.3f [worst_slack -max]] ns, total negative slack [format %.2f [total_negative_slack -max]] ns"
 }
 
+# Report setup and hold at each corner of the session
+proc report_corners {stage} {
+  set file $::out/reports/$stage.rpt
+  foreach role $::timing_corners {
+    set setup [worst_slack -max -corner $role]
+    set tns [total_negative_slack -max -corner $role]
+    set hold [worst_slack -min -corner $role]
+    puts [format "%s: %s corner, worst slack %.3f ns, total negative slack %.2f ns, worst hold slack %.3f ns" \
+      $stage $role $setup $tns $hold]
+    report_checks -path_delay min -corner $role -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
+  }
+}
+
 # Hook for the layout tool's own settings
 proc run_hook {stage} {
   if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {

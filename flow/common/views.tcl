@@ -21,10 +21,21 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
-foreach macro $sram_macros {
-  read_liberty $sram_dir/lib/${macro}_$sram_corner($corner).lib
+# A stage that repairs setup and hold together loads the slow and fast corners side by side
+set timing_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
 }
-foreach lib [dict get $block_libs $corner] {
-  read_liberty $lib
+foreach role $timing_corners {
+  if {![info exists cell_corner($role)]} {
+    error "unknown corner $role"
+  }
+  set scope [expr {[llength $timing_corners] > 1 ? [list -corner $role] : {}}]
+  read_liberty {*}$scope $platform_dir/lib/sg13g2_stdcell_$cell_corner($role).lib
+  foreach macro $sram_macros {
+    read_liberty {*}$scope $sram_dir/lib/${macro}_$sram_corner($role).lib
+  }
+  foreach lib [dict get $block_libs $role] {
+    read_liberty {*}$scope $lib
+  }
 }

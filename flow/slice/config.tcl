@@ -29,6 +29,17 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set place_density 0.70
 
+# Clock tree
+set cts_cluster_size 8
+set memory_clock_pins {A_CLK B_CLK}
+set memory_clock_lead 0.65
+set hold_margin 0.1
+
+# Routing
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
 # Scan
 set scan_enable_port scan_en
 set scan_chains 2

@@ -1,0 +1,97 @@
+# Clock skew and insertion report
+
+source [file join [file dirname [info script]] .. flow $::env(LEVEL) config.tcl]
+set ::env(OUT) [expr {[info exists ::env(OUT)] ? $::env(OUT) : [file dirname $::env(DEF)]}]
+source [file join [file dirname [info script]] .. flow common setup.tcl]
+source $flow_dir/common/views.tcl
+
+read_def $::env(DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# Estimate wires from the routes where there are any
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
+puts "clock: [expr {$routed ? {extracted} : {estimated}}] wires, $corner corner"
+
+set lead_min [expr {[info exists ::env(LEAD_MIN)] ? $::env(LEAD_MIN) : 0.5}]
+set lead_max [expr {[info exists ::env(LEAD_MAX)] ? $::env(LEAD_MAX) : 0.8}]
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out/reports/clock.rpt"}]
+
+# Split the clock pins into registers and memories
+set registers {}
+set memories {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    continue
+  }
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend memories [list [get_full_name $pin] $arrival]
+  } else {
+    lappend registers [list [get_full_name $pin] $arrival]
+  }
+}
+if {[llength $registers] == 0} {
+  puts "clock: no register clock pin has an arrival"
+  exit 1
+}
+
+# Sum up the registers
+set times [lmap item $registers {lindex $item 1}]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set first [tcl::mathfunc::min {*}$times]
+set last [tcl::mathfunc::max {*}$times]
+set sorted [lsort -real -index 1 $registers]
+
+set report [open $report_file w]
+puts $report [format "%-20s %10s" "registers" [llength $registers]]
+puts $report [format "%-20s %10.3f ns  %s" "earliest" $first [lindex $sorted 0 0]]
+puts $report [format "%-20s %10.3f ns  %s" "latest" $last [lindex $sorted end 0]]
+puts $report [format "%-20s %10.3f ns" "mean insertion" $mean]
+puts $report [format "%-20s %10.3f ns" "register spread" [expr {$last - $first}]]
+
+# Set each memory pin against the register mean
+set faults 0
+puts $report ""
+puts $report [format "%-50s %10s %10s" "memory clock pin" "arrival" "lead"]
+foreach item [lsort -index 0 $memories] {
+  lassign $item name arrival
+  set lead [expr {$mean - $arrival}]
+  set mark ""
+  if {$lead < $lead_min || $lead > $lead_max} {
+    set mark "  outside $lead_min to $lead_max ns"
+    incr faults
+  }
+  puts $report [format "%-50s %10.3f %10.3f%s" $name $arrival $lead $mark]
+}
+puts $report ""
+close $report
+report_clock_skew -digits 3 >> $report_file
+report_clock_latency -digits 3 >> $report_file
+
+set leads [lmap item $memories {expr {$mean - [lindex $item 1]}}]
+puts [format "clock: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+  [llength $registers] $first $last $mean [expr {$last - $first}]]
+if {[llength $leads] > 0} {
+  puts [format "clock: %d memory pins lead the registers by %.3f to %.3f ns" \
+    [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+puts "clock: report in $report_file"
+if {$faults > 0 || [llength $memories] == 0} {
+  puts "clock: FAIL, [expr {$faults > 0 ? "$faults memory pins outside the lead window" : "no memory clock pin found"}]"
+  exit 1
+}
+puts "clock: PASS"
