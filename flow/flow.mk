@@ -19,13 +19,13 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/layout_hook.tcl
 PICTURE_WIDTH_slice := 420
 PICTURE_WIDTH_top := 900
 
-# Run one stage: $(call layout_stage,LEVEL_DIR,STAGE,OUT,NETLIST,SDC)
+# Run one stage: $(call layout_stage,LEVEL_DIR,STAGE,OUT,NETLIST,SDC[,CORNERS])
 define layout_stage
 	@mkdir -p $(3)
 	@echo "layout: $(1) $(2), log in $(3)/$(2).log"
 	OUT=$(3) NETLIST=$(4) SDC=$(5) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(LAYOUT_THREADS) FLOW_HOOK=$(LAYOUT_HOOK) \
-	  $(LAYOUT) flow/$(1)/$(2).tcl > $(3)/$(2).log 2>&1 || { tail -n 20 $(3)/$(2).log; exit 1; }
-	@grep -E "^(floorplan|scan|pdn|place|place_global_route|views): " $(3)/$(2).log || true
+	  $(if $(6),CORNERS="$(6)") $(LAYOUT) flow/$(1)/$(2).tcl > $(3)/$(2).log 2>&1 || { tail -n 20 $(3)/$(2).log; exit 1; }
+	@grep -E "^(floorplan|scan|pdn|place|place_global_route|cts|cts_tree|global_route|route|views): " $(3)/$(2).log || true
 endef
 
 # Layout targets that the whole sign-off and CI run
@@ -100,3 +100,53 @@ early-placed-slice: $(SLICE_BUILD)/placed.def
 	signoff run signoff/hsr_slice.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_slice.placed.early
 early-placed-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.placed.early
+
+# Clock tree, routing and GDS of the slice, outside CI until they have settled
+SLICE_FINAL := $(SLICE_BUILD)/final
+SLICE_FINAL_VIEWS := $(SLICE_FINAL)/views
+SLICE_FINAL_VIEW_FILES := $(SLICE_FINAL_VIEWS)/hsr_slice.lef \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SLICE_FINAL_VIEWS)/hsr_slice_$(corner).lib)
+SRAM_GDS := $(foreach name,$(SLICE_SRAMS),$(SRAM_DIR)/gds/$(name).gds)
+SRAM_LEFS := $(foreach name,$(SLICE_SRAMS),$(SRAM_DIR)/lef/$(name).lef)
+CLOCK_DEF ?= $(SLICE_BUILD)/final.def
+
+.PHONY: cts-slice route-slice gds-slice views-final-slice clock-report-slice clock-report-test
+
+cts-slice: $(SLICE_BUILD)/cts.def
+route-slice: $(SLICE_BUILD)/final.def
+gds-slice: $(SLICE_BUILD)/final.gds $(SLICE_FINAL_VIEW_FILES)
+views-final-slice: $(SLICE_FINAL_VIEW_FILES)
+
+# Repairs after the tree see the slow and fast corners together
+$(SLICE_BUILD)/cts.def: $(SLICE_BUILD)/placed.def flow/slice/cts.tcl flow/slice/config.tcl $(FLOW_COMMON)
+	$(call layout_stage,slice,cts,$(SLICE_BUILD),$(SLICE_NETLIST),$(SLICE_SDC),slow fast)
+
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/cts.def flow/slice/route.tcl
+	$(call layout_stage,slice,route,$(SLICE_BUILD),$(SLICE_NETLIST),$(SLICE_SDC),slow fast)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def scripts/merge_gds.py
+	@echo "gds: merging $< with the cell and memory layouts"
+	klayout -zz -r scripts/merge_gds.py -rd design=hsr_slice -rd def_file=$< -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	  -rd layouts="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" > $(SLICE_BUILD)/gds.log 2>&1 \
+	  || { tail -n 20 $(SLICE_BUILD)/gds.log; exit 1; }
+	@grep "^gds: " $(SLICE_BUILD)/gds.log
+
+$(SLICE_FINAL_VIEWS)/hsr_slice_%.lib: $(SLICE_BUILD)/final.def flow/slice/views.tcl
+	@mkdir -p $(SLICE_FINAL_VIEWS)
+	@echo "layout: routed slice view at the $(call corner_role,$*) corner"
+	CORNER=$(call corner_role,$*) DEF=$< OUT=$(SLICE_FINAL) SDC=$(SLICE_SDC) THREADS=$(LAYOUT_THREADS) \
+	  $(LAYOUT) flow/slice/views.tcl > $(SLICE_FINAL_VIEWS)/views_$*.log 2>&1 || { tail -n 20 $(SLICE_FINAL_VIEWS)/views_$*.log; exit 1; }
+
+$(SLICE_FINAL_VIEWS)/hsr_slice.lef: $(SLICE_FINAL_VIEWS)/hsr_slice_slow_1p08V_125C.lib
+
+# Clock skew, insertion and memory clock lead at the slow corner
+clock-report-slice: $(CLOCK_DEF)
+	LEVEL=slice DEF=$< SDC=$(SLICE_SDC) THREADS=$(LAYOUT_THREADS) REPORT=$(basename $<)_clock.rpt \
+	  $(LAYOUT) scripts/clock_report.tcl 2>&1 | grep "^clock: "
+
+# The report must fail on the placed slice, whose clock is still ideal
+clock-report-test: $(SLICE_BUILD)/placed.def
+	@if $(MAKE) -s clock-report-slice CLOCK_DEF=$<; then echo "clock-report-test: placed slice passed"; exit 1; \
+	  else echo "clock-report-test: placed slice rejected as it should be"; fi

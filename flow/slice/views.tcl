@@ -6,6 +6,15 @@ source $flow_dir/common/views.tcl
 
 read_def $::env(DEF)
 
+# A routed slice is timed with its built tree and extracted wires
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 # Drop the driving cells, which the timing model would count into every arc
 set source [open $::env(SDC)]
 set constraints [read $source]
@@ -19,10 +28,15 @@ foreach line [split $constraints \n] {
   }
 }
 close $sink
+set ::clock_tree_built $routed
 read_sdc $view_sdc
-
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 set library_name ${design}_$cell_corner($corner)
 write_timing_model -library_name $library_name $out/views/$library_name.lib
