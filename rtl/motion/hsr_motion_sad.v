@@ -28,7 +28,7 @@ module hsr_motion_sad (
   reg  [15:0]           spare;
 
   reg  [SHIFTS*17-1:0]  difference;
-  reg                   difference_first;
+  reg  [SHIFTS-1:0]     difference_first;
   reg                   difference_final;
   reg  [SHIFTS*25-1:0]  sad;
 
@@ -99,24 +99,26 @@ module hsr_motion_sad (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       difference <= {SHIFTS*17{1'b0}};
-      difference_first <= 1'b0;
+      difference_first <= {SHIFTS{1'b0}};
       difference_final <= 1'b0;
     end else begin
       difference <= difference_next;
-      difference_first <= line_step & (profile_column == 9'd16);
+      difference_first <= {SHIFTS{line_step & (profile_column == 9'd16)}};
       difference_final <= line_step & (profile_column == 9'd495);
     end
   end
 
   // Add the magnitude as (d xor sign) + sign, with the sign as carry in.
-  // Column 16 loads the sums instead of adding, so no clear is needed.
+  // Column 16 loads the sums instead of adding, so no clear is needed. Each
+  // shift has its own copy of the load select, which keeps its fanout at 25
+  // ahead of the add.
   wire [SHIFTS*25-1:0]  sad_sum;
 
   generate
     for (k = 0; k < SHIFTS; k = k + 1) begin : g_sum
       wire        negative = difference[17*k + 16];
       wire [15:0] folded = difference[17*k +: 16] ^ {16{negative}};
-      wire [24:0] base = difference_first ? 25'd0 : sad[25*k +: 25];
+      wire [24:0] base = difference_first[k] ? 25'd0 : sad[25*k +: 25];
       assign sad_sum[25*k +: 25] = base + {9'd0, folded} + {24'd0, negative};
     end
   endgenerate
