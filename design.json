@@ -29,6 +29,7 @@
     "rtl/hsr_lane_check.v",
     "rtl/hsr_merge.v",
     "rtl/hsr_regs.v",
+    "rtl/hsr_reset_stage.v",
     "rtl/hsr_sequencer.v",
     "rtl/hsr_top.v",
     "rtl/phy/sensor_rx_phy.v"

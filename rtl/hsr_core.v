@@ -3,6 +3,7 @@ module hsr_core (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
+  input  wire         scan_mode,
 
   input  wire         ctrl_enable,
   input  wire         cmd_flush,
@@ -107,6 +108,40 @@ module hsr_core (
   wire        merge_busy;
   wire        table_busy;
 
+  // Release each unit through a stage of its own, so no release net spans the core
+  wire sequencer_rst_n;
+  wire motion_rst_n;
+  wire broadcast_rst_n;
+  wire merge_rst_n;
+
+  hsr_reset_stage u_sequencer_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (scan_mode),
+    .rst_out_n (sequencer_rst_n)
+  );
+
+  hsr_reset_stage u_motion_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (scan_mode),
+    .rst_out_n (motion_rst_n)
+  );
+
+  hsr_reset_stage u_broadcast_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (scan_mode),
+    .rst_out_n (broadcast_rst_n)
+  );
+
+  hsr_reset_stage u_merge_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (scan_mode),
+    .rst_out_n (merge_rst_n)
+  );
+
   // Unit clock gates
   hsr_clock_gate u_motion_gate (
     .clk        (clk),
@@ -131,7 +166,7 @@ module hsr_core (
 
   hsr_sequencer u_sequencer (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (sequencer_rst_n),
     .ctrl_enable          (ctrl_enable),
     .cmd_flush            (cmd_flush),
     .arr_valid            (arr_valid),
@@ -205,7 +240,7 @@ module hsr_core (
   // Motion sees only the arrivals that the sequencer takes
   hsr_motion u_motion (
     .clk       (motion_clk),
-    .rst_n     (rst_n),
+    .rst_n     (motion_rst_n),
     .scan_start(motion_scan_start),
     .arr_valid (arr_valid & arr_ready),
     .arr_index (arr_index),
@@ -222,7 +257,7 @@ module hsr_core (
 
   hsr_broadcast u_broadcast (
     .clk              (broadcast_clk),
-    .rst_n            (rst_n),
+    .rst_n            (broadcast_rst_n),
     .tbl_req          (tbl_req),
     .tbl_write        (tbl_write),
     .tbl_addr         (tbl_addr),
@@ -251,7 +286,7 @@ module hsr_core (
 
   hsr_merge u_merge (
     .clk           (merge_clk),
-    .rst_n         (rst_n),
+    .rst_n         (merge_rst_n),
     .ctrl_enable   (ctrl_enable),
     .res_valid     (res_valid),
     .res_row       (res_row),

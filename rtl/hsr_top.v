@@ -124,6 +124,41 @@ module hsr_top (
 
   assign reg_sync_rst_n = scan_mode ? cfg_rst_n : cfg_rst_sampled_n;
 
+  // Release each region of the core through a stage of its own, a cycle after
+  // the synchronizer, so that no reset net has to span the die in one cycle.
+  // All stages take the same edge, and every region leaves reset together.
+  wire front_rst_n;
+  wire regs_rst_n;
+  wire [3:0] slice_rst_n;
+
+  hsr_reset_stage u_front_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (scan_mode),
+    .rst_out_n (front_rst_n)
+  );
+
+  hsr_reset_stage u_regs_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (scan_mode),
+    .rst_out_n (regs_rst_n)
+  );
+
+  // Stage s releases slice s and the bus stage above it
+  genvar r;
+
+  generate
+    for (r = 0; r < 4; r = r + 1) begin : g_slice_reset
+      hsr_reset_stage u_slice_reset (
+        .clk       (clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (scan_mode),
+        .rst_out_n (slice_rst_n[r])
+      );
+    end
+  endgenerate
+
   // Receive PHY
   wire [95:0] phy_lane_data;
   wire [7:0]  phy_line_valid;
@@ -166,7 +201,7 @@ module hsr_top (
     .write_data   (capture_entry),
     .write_full   (capture_full),
     .read_clk     (clk),
-    .read_rst_n   (core_rst_n),
+    .read_rst_n   (front_rst_n),
     .read_enable  (entry_pop),
     .read_data    (entry),
     .read_valid   (entry_valid)
@@ -189,7 +224,7 @@ module hsr_top (
 
   hsr_framer u_framer (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (front_rst_n),
     .ctrl_enable     (ctrl_enable),
     .ctrl_train      (ctrl_train),
     .core_busy_flush (core_busy_flush),
@@ -219,7 +254,7 @@ module hsr_top (
     for (k = 0; k < 8; k = k + 1) begin : g_lane
       hsr_lane_check u_lane_check (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (front_rst_n),
         .train        (ctrl_train),
         .word_valid   (train_valid),
         .word         (entry[12 * k +: 12]),
@@ -250,7 +285,7 @@ module hsr_top (
 
   hsr_regs u_regs (
     .clk               (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (regs_rst_n),
     .cfg_clk           (reg_clk),
     .cfg_rst_n         (reg_rst_n),
     .cfg_sync_rst_n    (reg_sync_rst_n),
@@ -334,6 +369,7 @@ module hsr_top (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
+    .scan_mode            (scan_mode),
     .ctrl_enable          (ctrl_enable),
     .cmd_flush            (cmd_flush),
     .tbl_req              (tbl_req),
@@ -432,7 +468,7 @@ module hsr_top (
 
   hsr_bus_pipe u_bus_pipe (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .stage_rst_n    (slice_rst_n),
     .forward_common (bus_common),
     .forward_lanes  (bus_lane_data),
     .slice0_forward (slice0_forward),
@@ -463,7 +499,7 @@ module hsr_top (
   // Slices
   hsr_slice u_slice0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[0]),
     .active           (slice0_forward[F_ACTIVE]),
     .lane_valid       (slice0_forward[F_LANE_VALID]),
     .lane_store       (slice0_forward[F_LANE_STORE]),
@@ -500,7 +536,7 @@ module hsr_top (
 
   hsr_slice u_slice1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[1]),
     .active           (slice1_forward[F_ACTIVE]),
     .lane_valid       (slice1_forward[F_LANE_VALID]),
     .lane_store       (slice1_forward[F_LANE_STORE]),
@@ -537,7 +573,7 @@ module hsr_top (
 
   hsr_slice u_slice2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[2]),
     .active           (slice2_forward[F_ACTIVE]),
     .lane_valid       (slice2_forward[F_LANE_VALID]),
     .lane_store       (slice2_forward[F_LANE_STORE]),
@@ -574,7 +610,7 @@ module hsr_top (
 
   hsr_slice u_slice3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[3]),
     .active           (slice3_forward[F_ACTIVE]),
     .lane_valid       (slice3_forward[F_LANE_VALID]),
     .lane_store       (slice3_forward[F_LANE_STORE]),
