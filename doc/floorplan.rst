@@ -148,6 +148,26 @@ top    8       ``scan_in[2s+i]`` through top flops into ``u_slice<s>``
                chain ``i``, whose ``scan_out[i]`` drives ``scan_out[2s+i]``
 =====  ======  ==========================================================
 
+Each top chain holds its own flops and then those of the slice chain behind
+it. The netlists named at the start of this document give these lengths,
+which ``make scan-sim`` traces, prints and shifts through
+(``tests/scan/README.rst``):
+
+=====  =====  =========  ===========  ======
+Level  Chain  Top flops  Slice flops  Length
+=====  =====  =========  ===========  ======
+slice  0                 1,944        1,944
+slice  1                 1,944        1,944
+top    0      1,247      1,944        3,191
+top    1      1,245      1,944        3,189
+top    2      1,241      1,944        3,185
+top    3      1,245      1,944        3,189
+top    4      1,244      1,944        3,188
+top    5      1,245      1,944        3,189
+top    6      1,244      1,944        3,188
+top    7      1,245      1,944        3,189
+=====  =====  =========  ===========  ======
+
 A synchronizer's stages stay together in order, so no chain ends on a first
 stage. All pixel-domain flops form one run in one chain, which it enters
 from a FIFO read pointer into that pointer's synchronizer and leaves from a

@@ -65,6 +65,7 @@ Other targets:
 | `make layout` | floorplan, placement and views of the slice, then the top |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make scan-sim` | shifts a pattern through every scan chain of both placed levels (`tests/scan/README.rst`) |
 | `make signoff` | rebuilds every level and runs the whole sign-off |
 
 Everything builds under `build/`. The reference model is in `model/`
