@@ -50,6 +50,9 @@ endef
 # Four-state reset check
 -include tools/xcheck.mk
 
+# Scan shift through every chain of the placed netlists
+-include tools/scan.mk
+
 # Installed tools that the flow calls
 .PHONY: tools-check
 tools-check:
