@@ -112,6 +112,8 @@ ci:
 	$(MAKE) layout
 	$(MAKE) ci-layout
 	$(MAKE) equiv-placed
+	$(MAKE) scan-sim
+	$(MAKE) scan-sim-test
 
 ci-checks:
 	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/hsr_slice
