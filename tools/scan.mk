@@ -1,6 +1,6 @@
 # Scan shift simulation in Poppy
 
-SCAN_WORK ?= /var/cache/hsr/scansim
+SCAN_WORK ?= $(abspath $(BUILD))/scansim
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 4
 SCAN_SLICE_NETLIST ?= $(BUILD)/hsr_slice/placed.v

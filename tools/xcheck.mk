@@ -1,6 +1,6 @@
 # Four-state reset check in Poppy
 
-XCHECK_BUILD ?= /var/cache/hsr/xcheck
+XCHECK_BUILD ?= $(abspath $(BUILD))/xcheck
 XCHECK_SEED ?= 1
 XCHECK_ARGS ?=
 XCHECK_BENCH := tests/xcheck/hsr_xcheck_tb.sv
