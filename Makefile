@@ -107,7 +107,7 @@ CI_OUT := $(BUILD)/ci
 ci:
 	$(MAKE) ci-checks
 	$(MAKE) ci-model
-	$(MAKE) xcheck XCHECK_BUILD=$(abspath $(BUILD))/xcheck
+	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) layout
 	$(MAKE) ci-layout
