@@ -2,7 +2,7 @@
 # Build and run the motion unit testbench with Verilator
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/hsr/motion/unit}
+build=${BUILD_DIR:-$root/build/unit/motion}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 

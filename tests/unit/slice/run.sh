@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/hsr/slice/unit}
+build=${BUILD_DIR:-$root/build/unit/slice}
 rtl_dir=${RTL_DIR:-$root/rtl/slice}
 
 # Fail when a tool or the kit is missing

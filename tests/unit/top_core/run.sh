@@ -2,7 +2,7 @@
 # Build and run the core unit bench; pass extra plusargs as arguments
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/hsr/top_core/unit}
+build=${BUILD_DIR:-$root/build/unit/top_core}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 

@@ -2,7 +2,7 @@
 # Build and run the top I/O unit benches; name benches as arguments to run a subset
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/hsr/top_io/unit}
+build=${BUILD_DIR:-$root/build/unit/top_io}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 benches=${*:-"tb_async_fifo tb_framer tb_lane_check tb_regs"}
 failed=0
