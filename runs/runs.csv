@@ -9,3 +9,5 @@ hsr_top,placement,1.040,0.000,-,0,-,934293,39.5,runs/top_placement.rst
 hsr_top,placement,-5.672,-1462.600,-,-,-,982929,42.2,runs/top_bus_regions.rst
 hsr_top,placement,0.396,0.000,-,0,-,941331,40.5,runs/top_placement.rst
 hsr_top,placement,0.465,0.000,-,0,-,938486,41.1,runs/top_placement.rst
+hsr_slice,synthesis,-0.152,-0.210,-,-,-,275835,-,runs/rtl_margins.rst
+hsr_top,synthesis,-2.281,-525.985,-,-,-,765157,-,runs/rtl_margins.rst
