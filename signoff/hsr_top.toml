@@ -57,13 +57,13 @@ reason = "cfg_rst_n is sampled on the register clock so that the core-facing reg
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the core, pixel and register reset synchronizers"
+reason = "asynchronous assertion, release through the core, pixel and register reset synchronizers; the core then releases each region through one stage of its own, a cycle later"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester drives both resets on clk"
+reason = "scan_mode bypasses the reset synchronizers and the regional reset stages, and the tester drives both resets on clk"
 
 # Memories of the top and of the slices
 [[macro]]
