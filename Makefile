@@ -116,8 +116,8 @@ ci:
 	$(MAKE) scan-sim-test
 
 ci-checks:
-	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/hsr_slice
-	signoff run signoff/hsr_top.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/hsr_top
+	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_slice
+	signoff run signoff/hsr_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_top
 
 ci-model:
 	python3 -m unittest model.test_model
