@@ -79,6 +79,7 @@ module hsr_tb;
   logic        s_axil_rready = 1'b0;
   logic        irq;
 
+  logic        scan_mode = 1'b0;
   logic [7:0]  scan_out;
 
   hsr_top dut (
@@ -110,7 +111,7 @@ module hsr_tb;
     .s_axil_rready     (s_axil_rready),
     .irq               (irq),
     .scan_en           (1'b0),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_in           (8'h00),
     .scan_out          (scan_out)
   );
@@ -154,8 +155,9 @@ module hsr_tb;
   bit     measure_on = 0;
   longint frame_done_cycles[$];
 
-  // Register port lock
+  // Register port lock, and the cycles a response waits for its ready
   bit     axi_busy = 0;
+  int     response_delay = 0;
 
   // Output ready pattern
   int     tready_mode = 0;
@@ -266,6 +268,8 @@ module hsr_tb;
     bit b_pending;
     bit ar_pending;
     bit r_pending;
+    int b_held;
+    int r_held;
     bit aw_done;
     bit w_done;
     bit b_done;
@@ -281,6 +285,8 @@ module hsr_tb;
     write_response = RESP_ABORTED;
     read_response = RESP_ABORTED;
     read_data = '0;
+    b_held = 0;
+    r_held = 0;
     write_accepted = 0;
     read_accepted = 0;
     s_axil_awaddr = write_address;
@@ -293,9 +299,9 @@ module hsr_tb;
       // Raise valid and ready at the drive point
       s_axil_awvalid = aw_pending && cycle >= address_delay;
       s_axil_wvalid = w_pending && cycle >= data_delay;
-      s_axil_bready = b_pending && !aw_pending && !w_pending;
+      s_axil_bready = b_pending && !aw_pending && !w_pending && b_held >= response_delay;
       s_axil_arvalid = ar_pending;
-      s_axil_rready = r_pending && !ar_pending;
+      s_axil_rready = r_pending && !ar_pending && r_held >= response_delay;
 
       // Sample just before the edge
       #(cfg_sample_delay - drive_delay);
@@ -312,6 +318,10 @@ module hsr_tb;
         read_response = int'(s_axil_rresp);
         read_data = s_axil_rdata;
       end
+      if (s_axil_bvalid && !s_axil_bready)
+        b_held++;
+      if (s_axil_rvalid && !s_axil_rready)
+        r_held++;
       if (aw_done)
         write_accepted = $realtime;
       if (ar_done)
@@ -403,6 +413,37 @@ module hsr_tb;
     #(cfg_sample_delay);
     if (running && !cfg_rst_n && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
       fail("register port handshake signal high during cfg_rst_n");
+  end
+
+  // Hold every response until its ready takes it
+  initial begin
+    bit          b_waiting = 1'b0;
+    bit          r_waiting = 1'b0;
+    logic [1:0]  bresp_held = '0;
+    logic [1:0]  rresp_held = '0;
+    logic [31:0] rdata_held = '0;
+    forever begin
+      @(posedge cfg_clk);
+      #(cfg_sample_delay);
+      if (!running || !monitor_on || !cfg_rst_n || scan_mode) begin
+        b_waiting = 1'b0;
+        r_waiting = 1'b0;
+        continue;
+      end
+      if (b_waiting && !s_axil_bvalid)
+        fail("s_axil_bvalid fell before s_axil_bready took the response");
+      else if (b_waiting && s_axil_bresp !== bresp_held)
+        fail("s_axil_bresp changed while s_axil_bready was low");
+      if (r_waiting && !s_axil_rvalid)
+        fail("s_axil_rvalid fell before s_axil_rready took the response");
+      else if (r_waiting && (s_axil_rresp !== rresp_held || s_axil_rdata !== rdata_held))
+        fail("s_axil_rdata or s_axil_rresp changed while s_axil_rready was low");
+      b_waiting = s_axil_bvalid && !s_axil_bready;
+      r_waiting = s_axil_rvalid && !s_axil_rready;
+      bresp_held = s_axil_bresp;
+      rresp_held = s_axil_rresp;
+      rdata_held = s_axil_rdata;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -879,6 +920,23 @@ module hsr_tb;
     wait_us(20.0);
     check_read(IRQ_STATUS, 32'h1 << IRQ_FLUSH_DONE, 32'h0, "FLUSH_DONE after FLUSH while disabled");
     check_read(STATUS, 32'h2, 32'h0, "FLUSH_BUSY after FLUSH while disabled");
+
+    // Hold bready and rready low for a few cycles after each response
+    note("held responses");
+    response_delay = 3;
+    axi_write(DESKEW, 32'h0044_4444);
+    check_read(DESKEW, 32'hFF_FFFF, 32'h44_4444, "DESKEW read with a held response");
+    old_word = table_shadow[9];
+    axi_write(COLUMN_TABLE + 12'(4*9), ~old_word);
+    check_read(COLUMN_TABLE + 12'(4*9), 32'hFFFF_FFFF, ~old_word, "table word read with a held response");
+    axi_write(COLUMN_TABLE + 12'(4*9), old_word);
+    axi_write(CTRL, 32'h1);
+    axi_write_response(COLUMN_TABLE + 12'(4*9), ~old_word, response);
+    if (response != RESP_SLVERR)
+      fail($sformatf("held table write while enabled got response %0d, expected SLVERR", response));
+    axi_write(CTRL, 32'h0);
+    check_read(COLUMN_TABLE + 12'(4*9), 32'hFFFF_FFFF, old_word, "table word after a held refused write");
+    response_delay = 0;
   endtask
 
   // ---------------------------------------------------------------------
@@ -905,7 +963,7 @@ module hsr_tb;
   task automatic run_operations();
     string       line;
     string       op;
-    int          a [14];
+    int          a [16];
     logic [31:0] data;
     int          response;
     phy_job_t    job;
@@ -923,8 +981,9 @@ module hsr_tb;
       void'($sscanf(line, "%s", op));
       if (op.len() == 0)
         continue;
-      void'($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %d %d", op,
-                    a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8], a[9], a[10], a[11], a[12], a[13]));
+      void'($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", op,
+                    a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8], a[9], a[10], a[11], a[12], a[13],
+                    a[14], a[15]));
 
       case (op)
         "packets": begin
@@ -984,6 +1043,8 @@ module hsr_tb;
           job.disagree_length = a[7];
           job.disagree_frame = a[8];
           job.blank = a[9];
+          job.period = a[13];
+          job.height = a[14];
           if (jobs_pushed < JOBS_MAX) begin
             estimate_check[jobs_pushed] = a[10] != 0;
             estimate_offset[jobs_pushed] = a[11];
@@ -991,6 +1052,34 @@ module hsr_tb;
           end
           push_job(job);
         end
+
+        "scan_frame": begin
+          // scan_frame POSITION: scan_mode runs the pixel domain on clk, so the
+          // lines of a frame arrive longer than 512 pixels and the frame is bad
+          settle();
+          axi_write(IRQ_STATUS, 32'h7F);
+          note("frame with scan_mode high");
+          cfg_drive_point();
+          scan_mode = 1'b1;
+          job = default_job();
+          job.position = a[0];
+          if (jobs_pushed < JOBS_MAX)
+            estimate_check[jobs_pushed] = 1'b0;
+          push_job(job);
+          wait_phy_idle();
+          wait_us(1.0);
+
+          // Switch back while clk and cfg_clk are both high, so neither mux makes an edge
+          cfg_drive_point();
+          scan_mode = 1'b0;
+          wait_us(1.0);
+          check_read(STATUS, 32'h4, 32'h4, "STATUS.FRAME_STORED after a frame in scan mode");
+          check_read(IRQ_STATUS, 32'h1 << IRQ_BAD_FRAME, 32'h1 << IRQ_BAD_FRAME,
+                     "IRQ_STATUS.BAD_FRAME after a frame in scan mode");
+        end
+
+        "response_delay":
+          response_delay = a[0];
 
         "inject": begin
           inject_lane.push_back(a[0]);

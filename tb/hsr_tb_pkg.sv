@@ -15,6 +15,8 @@ package hsr_tb_pkg;
     int kind;
     int position;
     int flat;
+    int period;
+    int height;
     int line0;
     int line1;
     int extra;
@@ -46,18 +48,28 @@ package hsr_tb_pkg;
   logic [23:0] phy_deskew = '0;
   longint      phy_frame_end_cycle[$];
 
-  // Bilinear sample of the scene at column + position/16
-  function automatic logic [11:0] scene_pixel(int row, int column, int position, int flat);
+  // Bilinear sample of the scene at column + position/16. A flat frame
+  // carries a spike of the given height every period scene columns.
+  function automatic int spike_level(int x, int flat, int period, int height);
+    if (period > 0 && ((x % period) + period) % period == 0)
+      return flat + height;
+    return flat;
+  endfunction
+
+  function automatic logic [11:0] scene_pixel(int row, int column, int position, int flat, int period, int height);
     int base;
     int fraction;
     int left;
     int right;
-    if (flat >= 0)
-      return flat[11:0];
     base = (position >>> 4) + column;
     fraction = position & 15;
-    left = scene[row*SCENE_WIDTH + ((base % SCENE_WIDTH) + SCENE_WIDTH) % SCENE_WIDTH];
-    right = scene[row*SCENE_WIDTH + (((base + 1) % SCENE_WIDTH) + SCENE_WIDTH) % SCENE_WIDTH];
+    if (flat >= 0) begin
+      left = spike_level(base, flat, period, height);
+      right = spike_level(base + 1, flat, period, height);
+    end else begin
+      left = scene[row*SCENE_WIDTH + ((base % SCENE_WIDTH) + SCENE_WIDTH) % SCENE_WIDTH];
+      right = scene[row*SCENE_WIDTH + (((base + 1) % SCENE_WIDTH) + SCENE_WIDTH) % SCENE_WIDTH];
+    end
     return 12'(((16 - fraction) * left + fraction * right + 8) >>> 4);
   endfunction
 
@@ -66,6 +78,8 @@ package hsr_tb_pkg;
     job.kind = JOB_FRAME;
     job.position = 0;
     job.flat = -1;
+    job.period = 0;
+    job.height = 0;
     job.line0 = 512;
     job.line1 = 512;
     job.extra = 0;

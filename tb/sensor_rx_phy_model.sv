@@ -83,7 +83,7 @@ module sensor_rx_phy (
     if (job.kind == JOB_TRAIN)
       return prbs_word();
     for (int lane = 0; lane < 8; lane++)
-      data[12*lane +: 12] = scene_pixel(2*lane + (line & 1), column, job.position, job.flat);
+      data[12*lane +: 12] = scene_pixel(2*lane + (line & 1), column, job.position, job.flat, job.period, job.height);
     return data;
   endfunction
 

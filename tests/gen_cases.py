@@ -44,18 +44,25 @@ def make_scene(seed):
     return scene
 
 
-def scene_pixel(scene, row, column, position, flat):
-    if flat >= 0:
-        return flat
+def spike_level(x, flat, period, height):
+    return flat + height if period > 0 and x % period == 0 else flat
+
+
+def scene_pixel(scene, row, column, position, flat, period=0, height=0):
     base = (position >> 4) + column
     fraction = position & 15
-    left = scene[row][base % SCENE_WIDTH]
-    right = scene[row][(base + 1) % SCENE_WIDTH]
+    if flat >= 0:
+        left = spike_level(base, flat, period, height)
+        right = spike_level(base + 1, flat, period, height)
+    else:
+        left = scene[row][base % SCENE_WIDTH]
+        right = scene[row][(base + 1) % SCENE_WIDTH]
     return ((16 - fraction) * left + fraction * right + 8) >> 4
 
 
-def frame_pixels(scene, position, flat):
-    return [[scene_pixel(scene, row, c, position, flat) for c in range(COLUMNS)] for row in range(ROWS)]
+def frame_pixels(scene, position, flat, period=0, height=0):
+    return [[scene_pixel(scene, row, c, position, flat, period, height) for c in range(COLUMNS)]
+            for row in range(ROWS)]
 
 
 # Column tables
@@ -195,8 +202,9 @@ class Case:
                 self.model.disable()
                 self.scan_good = False
 
-    def frame(self, position, flat=-1, lengths=(512, 512), extra=0, disagree=None, blank=None, check=True):
-        pixels = frame_pixels(self.scene, position, flat)
+    def frame(self, position, flat=-1, period=0, height=0, lengths=(512, 512), extra=0, disagree=None, blank=None,
+              check=True):
+        pixels = frame_pixels(self.scene, position, flat, period, height)
 
         # Keep the sensor's frame period when the second line ends short
         if blank is None:
@@ -205,7 +213,8 @@ class Case:
         scan_ends = self.model.counters["scan_end"]
         estimates = len(self.model.estimates)
         self.model.frame(pixels, line_lengths=lengths, extra_lines=extra, lanes_agree=(mask == 0))
-        fields = [position, flat, lengths[0], lengths[1], extra, mask, at, length, on_frame, blank, 0, 0, 0]
+        fields = [position, flat, lengths[0], lengths[1], extra, mask, at, length, on_frame, blank, 0, 0, 0,
+                  period, height]
         if self.model.counters["scan_end"] != scan_ends:
             self.scan_good = False
         elif len(self.model.estimates) > estimates:
@@ -337,6 +346,15 @@ def motion(scene, table):
     for step in (0, 19, 53, -27, 70, 5, -61, 33, 88):
         position += step
         case.frame(position)
+    case.flush()
+    case.counters()
+
+    case.note("spikes every 8 columns at 4 columns a frame, where shifts -4 and +4 tie")
+    case.frames(12800, 64, 4, flat=1000, period=8, height=300)
+    case.flush()
+
+    case.note("one spike of one grey level, where a and b are equal and den is small")
+    case.frames(12800, -48, 3, flat=1000, period=1024, height=1)
     case.flush()
     case.counters()
 
@@ -551,6 +569,11 @@ def registers(scene, table):
     case.op("irq_clear", 0x1)
     case.op("irq_line", 0)
     case.counters()
+
+    case.note("frame in scan mode")
+    case.ctrl(1)
+    case.op("scan_frame", 3000)
+    case.ctrl(0)
     return case
 
 
