@@ -66,7 +66,15 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=motion",
+      "+test=saturate",
+      "+test=stalls",
+      "+test=flush",
+      "+test=malformed",
+      "+test=training",
+      "+test=registers",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",
