@@ -150,3 +150,11 @@ clock-report-slice: $(CLOCK_DEF)
 clock-report-test: $(SLICE_BUILD)/placed.def
 	@if $(MAKE) -s clock-report-slice CLOCK_DEF=$<; then echo "clock-report-test: placed slice passed"; exit 1; \
 	  else echo "clock-report-test: placed slice rejected as it should be"; fi
+
+# Picture of the routed slice
+doc/images/hsr_slice_routed.png: $(SLICE_BUILD)/final.def flow/common/picture.tcl
+	@mkdir -p doc/images
+	LEVEL=slice DEF=$< IMAGE=$(SLICE_BUILD)/routed_full.png OUT=$(SLICE_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=4 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/picture.tcl > $(SLICE_BUILD)/picture_routed.log 2>&1
+	convert $(SLICE_BUILD)/routed_full.png -resize $(PICTURE_WIDTH_slice)x -colors 64 PNG8:$@
+	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"

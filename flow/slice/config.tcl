@@ -36,6 +36,8 @@ set memory_clock_lead 0.65
 set hold_margin 0.1
 
 # Routing
+set port_buffer_cell sg13g2_buf_2
+set repair_margin 20
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -12,9 +12,40 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 run_hook route
 
+# Buffer each output pin whose register also feeds logic inside the slice
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master output_buffer_$name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 10000}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "route: $port_buffers output pins buffered"
+
 # Put a diode beside each input pin. The top's wires end on the slice's pins, and the
 # abstract carries no antenna figures, so no check at the top can see these gates.
-set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes 0
 foreach bterm [$block getBTerms] {
@@ -26,7 +57,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [$bterm getBBox]
-  set diode [odb::dbInst_create $block $diode_master input_diode_[$bterm getName]]
+  set diode [odb::dbInst_create $block $diode_master input_diode_[string map {[ _ ] {}} [$bterm getName]]]
   [$diode findITerm A] connect $net
   $diode setLocation [$box xMin] [expr {[$box yMin] - 10000}]
   $diode setPlacementStatus PLACED
@@ -41,7 +72,7 @@ global_route -verbose -congestion_report_file $out/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners global_route
 
-repair_design
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -58,6 +89,18 @@ puts "route: [check_antennas] nets over the antenna rules on the global routes"
 
 # Route in detail
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+
+# Mend load limits on the extracted wires, which sign-off reads with 12% more capacitance at
+# the slow corner than the estimates that the repairs above used. A second round catches the
+# nets of the first round's buffers, whose routes change.
+foreach round {1 2} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  global_route -start_incremental
+  repair_design -cap_margin $repair_margin -slew_margin $repair_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+}
 puts "route: [check_antennas -report_file $out/reports/antenna.rpt] nets over the antenna rules"
 
 # Fill the rows
