@@ -174,6 +174,103 @@ from a FIFO read pointer into that pointer's synchronizer and leaves from a
 write pointer into its synchronizer. Each shift path between ``pix_clk`` and
 ``clk`` is then one of the crossings that the constraints already bound.
 
+Clock tree and routing
+----------------------
+
+The slice goes on from ``placed.def`` in three more stages, which are not
+yet run in CI. Each reads the DEF of the stage before it, so you can restart
+from any of them, and none of them writes ``placed.def`` or ``placed.v``::
+
+   make cts-slice            # clock tree and repairs: cts.def, cts.odb
+   make route-slice          # routing and fill: final.def, final.v, final.odb
+   make gds-slice            # final.gds and the routed views in final/views
+   make clock-report-slice   # insertion, skew and memory clock lead
+
+.. image:: images/hsr_slice_routed.png
+   :width: 30%
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` drives the clock gate ``u_clock_gate`` and the ``active_q`` register
+that enables it. Every other register and the nine memory clock pins are
+behind the gate. The memories give read data 6.45 to 6.86 ns after their
+clock at the slow corner and need up to 1 ns of input hold, so their clock
+pins must be 0.5 to 0.8 ns ahead of the registers. The gate output is only
+about 0.5 ns after the port, which leaves too little room to bring a
+separate memory branch that far forward. The stage therefore sets a latency
+of -0.65 ns on the memory clock pins, and the tree is built with that
+difference as real skew, so the registers are clocked later. Each leaf
+buffer drives at most 8 sinks, which is the fanout limit in the kit's
+Liberty files.
+
+The constraints are read again once the tree is built, so that the port
+budgets count from the mean register arrival. Setup and hold are then
+repaired in one session that loads the slow and fast corners. Hold is
+repaired to a margin of 0.1 ns, which the memory inputs need at IHP.
+
+``scripts/clock_report.tcl`` reports the arrivals at the slow corner and
+fails if a memory clock pin leads the mean register arrival by less than
+0.5 ns or more than 0.8 ns. On the routed slice with extracted wires:
+
+=============================  ================
+Figure                         Value
+=============================  ================
+Registers                      3,892
+Register insertion             1.692 to 1.864 ns
+Mean register insertion        1.760 ns
+Register spread                0.173 ns
+Memory clock pin insertion     1.085 to 1.116 ns
+Memory clock lead              0.646 to 0.675 ns
+=============================  ================
+
+Sign-off reads the same tree with a mean register latency of 1.770 ns, a
+skew of 0.253 ns and a clock slew of 64 ps at the slow corner.
+
+``make clock-report-test`` runs the report on ``placed.def``, whose clock is
+still ideal, and passes only if the report rejects it.
+
+Routing
+~~~~~~~
+
+The routing stage works in this order:
+
+#. An output buffer goes between each output pin and its register where that
+   register also feeds logic inside the slice (11 pins).
+#. An antenna diode (``sg13g2_antennanp``) is placed beside each input pin
+   that has a load (111 pins). The top's wires end on these pins, and the
+   slice abstract carries no antenna figures, so the top cannot see these
+   gates.
+#. Global routing uses the full track capacity of Metal2 to Metal5, and
+   setup, hold and load limits are repaired on the global routes.
+#. Antennas are repaired on the global routes with a 30% margin.
+#. After detailed routing the wires are extracted and the load limits are
+   repaired again with a 20% margin, because sign-off reads 12% more
+   capacitance at the slow corner than the extraction rules give. The
+   changed nets are routed again, and this is done twice, since the
+   buffers of the first round get new routes.
+#. Filler cells fill the rows. Decap cells are not used.
+
+The views for the top are written from ``final.def`` with extracted wires
+and a propagated clock, one corner in each session, from a copy of the SDC
+without ``set_driving_cell``.
+
+Results
+~~~~~~~
+
+Slack is at the slow corner for setup and at both corners for hold, from the
+stage's own timing. Sign-off figures are from its extracted timing of
+``final.def``.
+
+==================  =========  ========  =========  =========  ========  =====  ========
+Stage               WNS (ns)   TNS (ns)  Hold slow  Hold fast  Overflow  DRC    Antennas
+==================  =========  ========  =========  =========  ========  =====  ========
+Clock tree          +0.298     0         +0.223     +0.096
+Global route        +0.416     0         +0.221     +0.088     0
+Detailed route      +0.423     0         +0.158     +0.056     0         0      0
+Sign-off            +0.339     0         +0.253     +0.082     0         0      0
+==================  =========  ========  =========  =========  ========  =====  ========
+
 Checks
 ------
 

@@ -11,3 +11,9 @@ hsr_top,placement,0.396,0.000,-,0,-,941331,40.5,runs/top_placement.rst
 hsr_top,placement,0.465,0.000,-,0,-,938486,41.1,runs/top_placement.rst
 hsr_slice,synthesis,-0.152,-0.210,-,-,-,275835,-,runs/rtl_margins.rst
 hsr_top,synthesis,-2.281,-525.985,-,-,-,765157,-,runs/rtl_margins.rst
+hsr_slice,cts,0.460,0.000,0.099,-,-,-,-,runs/slice_route.rst
+hsr_slice,route,0.373,0.000,0.088,3758,0,-,-,runs/slice_route.rst
+hsr_slice,route,0.487,0.000,0.073,58,0,-,-,runs/slice_route.rst
+hsr_slice,route,0.442,0.000,0.076,0,0,-,-,runs/slice_route.rst
+hsr_slice,cts,0.298,0.000,0.096,-,-,370577,67.9,runs/slice_route.rst
+hsr_slice,route,0.339,0.000,0.082,0,0,374155,68.6,runs/slice_route.rst
