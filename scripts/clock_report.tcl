@@ -11,6 +11,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out/reports/clock.rpt"}]
+
 # Estimate wires from the routes where there are any
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -20,7 +22,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_for_timing $platform_dir/rcx_patterns.rules [file rootname $report_file].spef
 } else {
   estimate_parasitics -placement
 }
@@ -28,7 +30,6 @@ puts "clock: [expr {$routed ? {extracted} : {estimated}}] wires, $corner corner"
 
 set lead_min [expr {[info exists ::env(LEAD_MIN)] ? $::env(LEAD_MIN) : 0.5}]
 set lead_max [expr {[info exists ::env(LEAD_MAX)] ? $::env(LEAD_MAX) : 0.8}]
-set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out/reports/clock.rpt"}]
 
 # Split the clock pins into registers and memories
 set registers {}

@@ -77,6 +77,13 @@ proc report_stage {stage} {
   puts "$stage: worst slack [format %.3f [worst_slack -max]] ns, total negative slack [format %.2f [total_negative_slack -max]] ns"
 }
 
+# Extract the routed wires and hand them to the timer through a SPEF file
+proc extract_for_timing {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Report setup and hold at each corner of the session
 proc report_corners {stage} {
   set file $::out/reports/$stage.rpt

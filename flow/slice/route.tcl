@@ -94,7 +94,7 @@ detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 # the slow corner than the estimates that the repairs above used. A second round catches the
 # nets of the first round's buffers, whose routes change.
 foreach round {1 2} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_for_timing $platform_dir/rcx_patterns.rules $out/route_repair.spef
   global_route -start_incremental
   repair_design -cap_margin $repair_margin -slew_margin $repair_margin
   detailed_placement
@@ -114,6 +114,6 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules $out/final.spef
 report_stage route
 report_corners route

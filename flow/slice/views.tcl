@@ -33,7 +33,7 @@ read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_for_timing $platform_dir/rcx_patterns.rules $out/views/$design.$corner.spef
 } else {
   estimate_parasitics -placement
 }
