@@ -11,8 +11,9 @@ four of the 24 SRAMs and the receive PHY as a black box.
 
 <img src="doc/images/hsr_top_placed.png" width="480" alt="Placed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
 
-The design is **not signed off**: both levels are placed at full size, and
-clock trees, routing, GDS and the whole sign-off run are still open (see
+The design is **not signed off**: both levels are placed at full size and the
+slice is routed; the top's clock tree and routing, the GDS of the top, the
+whole sign-off runs, flat timing, IR drop and idle power are still open (see
 `signoff/pending`).
 
 ## Documents
@@ -31,13 +32,16 @@ clock trees, routing, GDS and the whole sign-off run are still open (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.8125 ns | slice WNS +0.190 ns, top WNS +0.396 ns, placed, ideal clocks, global-route wires | `runs/slice_placement.rst`, `runs/top_placement.rst` |
+| Core clock at placement, slow corner | WNS no worse than -0.39 ns (5% of 7.8125 ns) | slice -0.097 ns, top +0.94 ns (ideal clocks, global-route wires) | `runs/placement_after_rtl_margins.rst` |
+| Slice after clock tree and routing, slow corner | positive slack | setup +0.339 ns, hold +0.253 ns (slow) and +0.082 ns (fast), sign-off extraction | `runs/slice_route.rst` |
+| Slice SRAM clock lead | 0.5 to 0.8 ns | 0.646 to 0.675 ns, routed | `runs/slice_route.rst` |
 | Frame rate | 1,088 pixel clocks a frame | 1,088 (`FIGURE frame_cycles`) | testbench run `workload` |
-| Slice cells | 42,000 | 13,069 at first synthesis | `runs/synthesis.rst` |
-| Top cells (own logic) | 64,000 | 38,684 at first synthesis | `runs/synthesis.rst` |
-| Slice utilization | 62% at the start | 60.9% floorplan, 65.5% placed | `doc/floorplan.rst`, `runs/slice_placement.rst` |
-| Channels between slices | at most 30 um | 20 um | `doc/floorplan.rst` |
-| Setup and hold with parasitics, both modes, all corners | positive slack | not run: no clock tree or routing yet | `signoff/pending` |
+| Slice cells | 42,000 | 13,168 at synthesis | `runs/placement_after_rtl_margins.rst` |
+| Top cells (own logic) | 64,000 | 39,461 at synthesis | `runs/placement_after_rtl_margins.rst` |
+| Slice utilization | 62% at the start | 60.9% floorplan, 65.6% placed | `doc/floorplan.rst` |
+| Channels between slices | at most 30 um | 20.16 um | `doc/floorplan.rst` |
+| Top setup and hold with parasitics, both modes | positive slack | not run: no top clock tree or routing yet | `signoff/pending` |
+| Flat timing across both levels | positive slack | not run | `signoff/pending` |
 | Static IR drop | 1.5% a level | not run | `signoff/pending` |
 | Idle power | 15% of full-load standard-cell power | not run | `signoff/pending` |
 | Sign-off | SIGNOFF PASS at both levels | not run as a whole | `signoff/pending` |
