@@ -54,11 +54,13 @@ the IHP SG13G2 PDK under `$PDK_ROOT`. The test command is
 
     make ci
 
-which runs the sign-off command's lock, design and testbench checks at both
-levels, the four-state reset check, synthesis, floorplan and placement of both
-levels at full size, the floorplan check (with its bad-input test), the early
-sign-off checks on both placed layouts and the equivalence of the placed
-netlists with the RTL. `.ci/run` installs what it needs and calls it.
+which runs the sign-off command's lock, design, testbench, coverage and mutant
+checks at both levels, the reference model's tests, the four-state reset
+check, synthesis, floorplan and placement of both levels at full size, the
+floorplan check (with its bad-input test), the early sign-off checks on both
+placed layouts, the equivalence of the placed netlists with the RTL, and the
+scan shift simulation through every chain (with its bad-netlist test). It
+took 10.5 minutes on a clean clone. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
