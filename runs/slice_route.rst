@@ -32,7 +32,9 @@ and has the tree build it as skew, which delays the registers instead:
    clock: 9 memory pins lead the registers by 0.634 to 0.756 ns
 
 That was on estimated wires after the tree. On the routed slice the lead is
-0.646 to 0.675 ns and the register spread 0.173 ns.
+0.646 to 0.675 ns and the register spread 0.173 ns. The same stage run in
+OpenROAD, whose tree builder has no such option, left the memories -0.03 to
+0.06 ns ahead, and the clock report failed it.
 
 Global route overflow
 ---------------------
@@ -98,5 +100,12 @@ latency is 1.770 ns and its skew 0.253 ns at the slow corner. The
 equivalence checker proves ``final.v`` equal to the RTL with ``scan_en`` at
 0, as for the placed netlist.
 
-Not run yet: the kit's DRC and LVS decks on ``final.gds``, IR drop and power,
-the gate-level bench on ``final.v``, and the top on the routed slice views.
+The kit's DRC deck (``run_drc.py`` without the extra rules and density)
+found 1,024 markers on ``final.gds``, all of rule ``metal1_pin_Offgrid`` and
+all inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout, on pin
+shapes such as the one at (687.481, 34.2) in the macro. Nothing was found in
+the slice's own cells and wires. The density rules were not run, because the
+slice has no metal fill yet.
+
+Not run yet: LVS, IR drop and power, the gate-level bench on ``final.v``, and
+the top on the routed slice views.
