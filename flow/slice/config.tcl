@@ -37,6 +37,7 @@ set hold_margin 0.1
 
 # Routing
 set port_buffer_cell sg13g2_buf_2
+set pin_cell_offset 10.0
 set repair_margin 20
 set diode_cell sg13g2_antennanp
 set antenna_margin 30

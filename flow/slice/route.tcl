@@ -14,6 +14,7 @@ run_hook route
 
 # Buffer each output pin whose register also feeds logic inside the slice
 set block [ord::get_db_block]
+set pin_offset [expr {round($pin_cell_offset * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -38,7 +39,7 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
   set box [$bterm getBBox]
-  $buffer setLocation [$box xMin] [expr {[$box yMin] - 10000}]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - $pin_offset}]
   $buffer setPlacementStatus PLACED
   incr port_buffers
 }
@@ -59,7 +60,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set diode [odb::dbInst_create $block $diode_master input_diode_[string map {[ _ ] {}} [$bterm getName]]]
   [$diode findITerm A] connect $net
-  $diode setLocation [$box xMin] [expr {[$box yMin] - 10000}]
+  $diode setLocation [$box xMin] [expr {[$box yMin] - $pin_offset}]
   $diode setPlacementStatus PLACED
   incr diodes
 }
