@@ -220,7 +220,7 @@ Registers                      3,892
 Register insertion             1.692 to 1.864 ns
 Mean register insertion        1.760 ns
 Register spread                0.173 ns
-Memory clock pin insertion     1.085 to 1.116 ns
+Memory clock pin insertion     1.084 to 1.113 ns
 Memory clock lead              0.646 to 0.675 ns
 =============================  ================
 
