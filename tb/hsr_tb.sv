@@ -1078,6 +1078,15 @@ module hsr_tb;
                      "IRQ_STATUS.BAD_FRAME after a frame in scan mode");
         end
 
+        "align": begin
+          // align PHASE: let the core clocks stop, then wait for a pixel clock
+          // whose number is PHASE modulo 25, as pix_clk and clk repeat every 250 ns
+          wait_phy_idle();
+          wait_us(12.0);
+          while (phy_cycles % 25 != a[0])
+            wait_ns(1.0);
+        end
+
         "response_delay":
           response_delay = a[0];
 
@@ -1202,6 +1211,7 @@ module hsr_tb;
 
         "reset": begin
           // reset WHICH AT_CYCLE: during the job now on the lanes
+          axi_write(IRQ_STATUS, (32'h1 << IRQ_SCAN_END) | (32'h1 << IRQ_FLUSH_DONE));
           while (!(phy_busy && phy_jobs_started == jobs_pushed && phy_job_cycle >= a[1]))
             wait_ns(10.0);
           wait_ns(real'($urandom_range(0, 7000)) / 1000.0);
@@ -1210,6 +1220,13 @@ module hsr_tb;
           first_cycle_access(a[0]);
           if (a[0] != RESET_CORE)
             axi_write(CTRL, 32'h1);
+
+          // The frame on the lanes at the release started before it, so it must
+          // neither start nor end a scan
+          wait_phy_idle();
+          wait_us(2.0);
+          check_read(IRQ_STATUS, (32'h1 << IRQ_SCAN_END) | (32'h1 << IRQ_FLUSH_DONE), 32'h0,
+                     "IRQ_STATUS SCAN_END and FLUSH_DONE after a reset in mid-frame");
         end
 
         "limit":

@@ -402,7 +402,7 @@ def stalls(scene, table):
 
 
 def flush(scene, table):
-    case = Case("flush", scene, 900)
+    case = Case("flush", scene, 1600)
     case.load_table(table)
     case.op("irq_enable", 0)
     case.ctrl(1)
@@ -432,6 +432,19 @@ def flush(scene, table):
     case.flush(delay_us=5)
     case.state()
     case.counters()
+
+    case.note("first frame of a scan at each phase of pix_clk against clk, with the core clocks stopped")
+    for phase in range(25):
+        case.note("phase %d" % phase)
+        case.ctrl(0)
+        case.ctrl(1)
+        case.op("irq_clear", 1 << 2)
+        case.op("align", phase)
+        case.frame(11000 + 16 * phase)
+        case.state()
+        case.op("irq_status", 1 << 2, 0)
+    case.ctrl(0)
+    case.ctrl(1)
 
     case.note("disable in the middle of a frame and its pass")
     position = case.frames(position, 52, 3)
