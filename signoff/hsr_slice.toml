@@ -94,6 +94,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "sensor_rx_phy"
+lef = "views/phy/sensor_rx_phy.lef"
+lib = { slow = "views/phy/sensor_rx_phy_slow_1p08V_125C.lib", typical = "views/phy/sensor_rx_phy_typ_1p20V_25C.lib", fast = "views/phy/sensor_rx_phy_fast_1p32V_m40C.lib" }
 model = ["tb/sensor_rx_phy_model.sv"]
 
 [[inserted]]
