@@ -158,3 +158,28 @@ doc/images/hsr_slice_routed.png: $(SLICE_BUILD)/final.def flow/common/picture.tc
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/picture.tcl > $(SLICE_BUILD)/picture_routed.log 2>&1
 	convert $(SLICE_BUILD)/routed_full.png -resize $(PICTURE_WIDTH_slice)x -colors 64 PNG8:$@
 	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"
+
+# Clock tree, routing and GDS of the top on the routed slice views, outside CI until they have settled
+TOP_LAYOUT_SLICE_VIEWS := $(SLICE_FINAL_VIEWS)
+TOP_SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_CLOCK_DEF ?= $(TOP_BUILD)/cts.def
+
+.PHONY: cts-top clock-report-top clock-report-top-test
+
+cts-top: $(TOP_BUILD)/cts.def
+
+# The stages after placement time the slices by their routed views
+$(TOP_BUILD)/cts.def: private SLICE_VIEWS = $(TOP_LAYOUT_SLICE_VIEWS)
+
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/placed.def $(SLICE_FINAL_VIEW_FILES) flow/top/cts.tcl flow/top/config.tcl $(FLOW_COMMON)
+	$(call layout_stage,top,cts,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),slow fast)
+
+# Top clock skew and insertion at the slow corner
+clock-report-top: $(TOP_CLOCK_DEF)
+	LEVEL=top DEF=$< SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_LAYOUT_SLICE_VIEWS) THREADS=$(LAYOUT_THREADS) \
+	  REPORT=$(basename $<)_clock.rpt $(LAYOUT) scripts/clock_report_top.tcl 2>&1 | grep "^clock: "
+
+# The report must fail on the placed top, whose clocks are still ideal
+clock-report-top-test: $(TOP_BUILD)/placed.def
+	@if $(MAKE) -s clock-report-top TOP_CLOCK_DEF=$<; then echo "clock-report-top-test: placed top passed"; exit 1; \
+	  else echo "clock-report-top-test: placed top rejected as it should be"; fi

@@ -43,6 +43,26 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set place_density 0.60
 
+# Clock tree
+set cts_cluster_size 8
+set hold_margin 0.1
+set pixel_clock_pin u_phy/pix_clk
+set pixel_insertion_limit 0.6
+set test_clock_muxes {u_pix_clock_mux.u_cell u_cfg_clock_mux.u_cell}
+set test_clock_pin A1
+set slice_clock_buffer sg13g2_buf_4
+set slice_clock_step 0.05
+set register_clock_buffer sg13g2_buf_4
+set register_clock_step 0.05
+
+# Routing
+set port_buffer_cell sg13g2_buf_2
+set repair_margin 20
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+set route_slack_floor -0.39
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
 # Scan
 set scan_enable_port scan_en
 set scan_chains 8

@@ -1,0 +1,142 @@
+# Top clock skew and insertion report
+
+source [file join [file dirname [info script]] .. flow top config.tcl]
+set ::env(OUT) [expr {[info exists ::env(OUT)] ? $::env(OUT) : [file dirname $::env(DEF)]}]
+source [file join [file dirname [info script]] .. flow common setup.tcl]
+source $flow_dir/common/views.tcl
+
+read_def $::env(DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out/reports/clock.rpt"}]
+set slice_window [expr {[info exists ::env(SLICE_WINDOW)] ? $::env(SLICE_WINDOW) : 0.05}]
+set balance_window [expr {[info exists ::env(BALANCE_WINDOW)] ? $::env(BALANCE_WINDOW) : 0.25}]
+
+# Estimate wires from the routes where there are any
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_for_timing $platform_dir/rcx_patterns.rules [file rootname $report_file].spef
+} else {
+  estimate_parasitics -placement
+}
+puts "clock: [expr {$routed ? {extracted} : {estimated}}] wires, $corner corner"
+
+source $flow_dir/common/insertion.tcl
+
+# Collect the register clock pins of each clock with their latest arrival
+set groups {}
+foreach clock {clk cfg_clk pix_clk} {
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master getName] eq "hsr_slice"} {
+      set kind slice
+    } elseif {[$master isBlock]} {
+      set kind memory
+    } else {
+      set kind register
+    }
+    dict lappend groups $clock,$kind [list [get_full_name $pin] $arrival]
+  }
+}
+
+proc summary {items} {
+  set times [lmap item $items {lindex $item 1}]
+  set sorted [lsort -real -index 1 $items]
+  return [list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $sorted 0 0] [lindex $sorted end 0]]
+}
+
+set report [open $report_file w]
+set faults {}
+
+# Sum up the registers of each clock
+puts $report [format "%-10s %8s %10s %10s %10s %10s" clock registers earliest latest mean spread]
+foreach clock {clk cfg_clk pix_clk} {
+  if {![dict exists $groups $clock,register]} {
+    lappend faults "no $clock register has an arrival"
+    continue
+  }
+  lassign [summary [dict get $groups $clock,register]] count first last mean first_pin last_pin
+  set register_mean($clock) $mean
+  set register_last($clock) $last
+  puts $report [format "%-10s %8d %10.3f %10.3f %10.3f %10.3f" $clock $count $first $last $mean [expr {$last - $first}]]
+  puts [format "clock: %s, %d registers, insertion %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+    $clock $count $first $last $mean [expr {$last - $first}]]
+}
+
+# Check the pixel clock's local tree, counted from the PHY pin
+if {[info exists register_last(pix_clk)]} {
+  set insertion $register_last(pix_clk)
+  puts [format "clock: pix_clk insertion %.3f ns from %s, limit %.2f ns" $insertion $pixel_clock_pin $pixel_insertion_limit]
+  if {$insertion > $pixel_insertion_limit} {
+    lappend faults [format "pix_clk insertion %.3f ns over %.2f ns" $insertion $pixel_insertion_limit]
+  }
+}
+
+# Set each slice's registers against the top registers, midway between early and late as the port budgets do
+set scene [scene_name $corner]
+set top_mean [mean_clock_arrival clk $scene]
+puts $report ""
+puts $report [format "%-20s %10s %10s %12s %12s %10s" "slice clock pin" arrival slew "view min" "view max" offset]
+set slice_file [lindex [dict get $block_libs $corner] 1]
+set slice_arrivals {}
+if {![dict exists $groups clk,slice]} {
+  lappend faults "no slice clock pin has an arrival"
+} else {
+  foreach item [lsort -index 0 [dict get $groups clk,slice]] {
+    lassign $item name arrival
+    set slew [get_property [get_pins $name] slew_max_rise]
+    set early [view_insertion $slice_file min_clock_tree_path $slew]
+    set late [view_insertion $slice_file max_clock_tree_path $slew]
+    set offset [expr {[pin_clock_arrival [get_pins $name] clk $scene] + $late - $top_mean}]
+    lappend slice_arrivals $arrival
+    set mark ""
+    if {abs($offset) > $balance_window} {
+      set mark "  outside $balance_window ns"
+      lappend faults [format "%s registers %.3f ns from the top mean" $name $offset]
+    }
+    puts $report [format "%-20s %10.3f %10.3f %12.3f %12.3f %10.3f%s" $name $arrival $slew $early $late $offset $mark]
+    puts [format "clock: %s at %.3f ns, its latest register %.3f ns, %+.3f ns from the top register mean" \
+      $name $arrival [expr {$arrival + $late}] $offset]
+  }
+  set pin_spread [expr {[tcl::mathfunc::max {*}$slice_arrivals] - [tcl::mathfunc::min {*}$slice_arrivals]}]
+  puts [format "clock: slice clock pins within %.3f ns, limit %.2f ns" $pin_spread $slice_window]
+  if {$pin_spread > $slice_window} {
+    lappend faults [format "slice clock pins %.3f ns apart" $pin_spread]
+  }
+}
+
+# List the memory clock pins against the top register mean
+puts $report ""
+puts $report [format "%-50s %10s %10s" "memory clock pin" arrival lead]
+if {[dict exists $groups clk,memory]} {
+  foreach item [lsort -index 0 [dict get $groups clk,memory]] {
+    lassign $item name arrival
+    puts $report [format "%-50s %10.3f %10.3f" $name $arrival [expr {$register_mean(clk) - $arrival}]]
+    puts [format "clock: %s at %.3f ns, %+.3f ns from the top register mean" $name $arrival [expr {$arrival - $register_mean(clk)}]]
+  }
+}
+puts $report ""
+close $report
+report_clock_skew -digits 3 >> $report_file
+
+puts "clock: report in $report_file"
+if {[llength $faults] > 0} {
+  puts "clock: FAIL, [join $faults {, }]"
+  exit 1
+}
+puts "clock: PASS"
