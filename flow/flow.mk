@@ -162,17 +162,35 @@ doc/images/hsr_slice_routed.png: $(SLICE_BUILD)/final.def flow/common/picture.tc
 # Clock tree, routing and GDS of the top on the routed slice views, outside CI until they have settled
 TOP_LAYOUT_SLICE_VIEWS := $(SLICE_FINAL_VIEWS)
 TOP_SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist
-TOP_CLOCK_DEF ?= $(TOP_BUILD)/cts.def
+TOP_CLOCK_DEF ?= $(TOP_BUILD)/final.def
 
-.PHONY: cts-top clock-report-top clock-report-top-test
+.PHONY: cts-top route-top gds-top clock-report-top clock-report-top-test
 
 cts-top: $(TOP_BUILD)/cts.def
+route-top: $(TOP_BUILD)/final.def
+gds-top: $(TOP_BUILD)/final.gds
 
 # The stages after placement time the slices by their routed views
-$(TOP_BUILD)/cts.def: private SLICE_VIEWS = $(TOP_LAYOUT_SLICE_VIEWS)
+$(TOP_BUILD)/cts.def $(TOP_BUILD)/final.def: private SLICE_VIEWS = $(TOP_LAYOUT_SLICE_VIEWS)
 
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/placed.def $(SLICE_FINAL_VIEW_FILES) flow/top/cts.tcl flow/top/config.tcl $(FLOW_COMMON)
 	$(call layout_stage,top,cts,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),slow fast)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/cts.def flow/top/route.tcl
+	$(call layout_stage,top,route,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),slow fast)
+
+# The routed slice comes in as its own GDS, and the PHY stays a black box
+TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach name,$(TOP_SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) views/phy/sensor_rx_phy.lef $(TOP_LAYOUT_SLICE_VIEWS)/hsr_slice.lef
+TOP_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(TOP_SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds scripts/merge_gds_top.py
+	@echo "gds: merging $< with the cell, memory and slice layouts"
+	klayout -zz -r scripts/merge_gds_top.py -rd design=hsr_top -rd def_file=$< -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd blocks="hsr_slice=$(SLICE_BUILD)/final.gds" \
+	  -rd black_boxes=sensor_rx_phy > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+	@grep "^gds: " $(TOP_BUILD)/gds.log
 
 # Top clock skew and insertion at the slow corner
 clock-report-top: $(TOP_CLOCK_DEF)
@@ -183,3 +201,11 @@ clock-report-top: $(TOP_CLOCK_DEF)
 clock-report-top-test: $(TOP_BUILD)/placed.def
 	@if $(MAKE) -s clock-report-top TOP_CLOCK_DEF=$<; then echo "clock-report-top-test: placed top passed"; exit 1; \
 	  else echo "clock-report-top-test: placed top rejected as it should be"; fi
+
+# Picture of the routed top
+doc/images/hsr_top_routed.png: $(TOP_BUILD)/final.def flow/common/picture.tcl
+	@mkdir -p doc/images
+	LEVEL=top DEF=$< IMAGE=$(TOP_BUILD)/routed_full.png OUT=$(TOP_BUILD) SLICE_VIEWS=$(TOP_LAYOUT_SLICE_VIEWS) THREADS=4 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
+	convert $(TOP_BUILD)/routed_full.png -resize $(PICTURE_WIDTH_top)x -colors 64 PNG8:$@
+	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"

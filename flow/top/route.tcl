@@ -1,0 +1,148 @@
+# Top routing
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/views.tcl
+
+read_def $out/cts.def
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+run_hook route
+
+# Buffer each output pin whose register also feeds logic inside the top
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master output_buffer_$name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - round($port_register_reach * $dbu / 4)}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "route: $port_buffers output pins buffered"
+
+# Put a diode beside each slice input pin and beside each gate that a slice output drives.
+# The slice abstract ends at its pins, so the top's checks can't see the gates behind them,
+# and a long top wire can charge a gate inside the slice before the slice's own diode joins it.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes 0
+proc add_diode {name net x y} {
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr ::diodes
+}
+set channel [expr {round(2 * $slice_channel * $dbu)}]
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "hsr_slice"} {
+    continue
+  }
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pin [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode antenna_[$slice getName]_$pin $net [$box xMin] [expr {[$box yMax] + $channel}]
+    } elseif {[$iterm isOutputSignal]} {
+      set index 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $slice} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] x y
+        add_diode antenna_[$slice getName]_${pin}_$index $net $x $y
+        incr index
+      }
+    }
+  }
+}
+puts "route: $diodes diodes at the slice pins"
+detailed_placement
+connect_supplies
+check_placement -verbose
+
+# Route on the grid and repair on the routed estimate
+global_route -verbose -congestion_report_file $out/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_corners global_route
+
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -verbose -congestion_report_file $out/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+report_corners global_route
+write_db $out/global_route.odb
+
+# Stop ahead of detailed routing on a layout that misses by more than placement may
+if {[worst_slack -max] < $route_slack_floor} {
+  error [format "route: worst slack %.3f ns at global route, below %.2f ns" [worst_slack -max] $route_slack_floor]
+}
+
+# Repair antennas on the global routes
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement -verbose
+puts "route: [check_antennas] nets over the antenna rules on the global routes"
+
+# Route in detail
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+
+# Mend load limits and hold on the extracted wires. Sign-off reads more capacitance at the
+# slow corner than the estimates above, and the scan inputs kept only 0.03 ns of hold at the
+# fast corner once extracted. The second round catches the first round's buffers.
+foreach round {1 2} {
+  extract_for_timing $platform_dir/rcx_patterns.rules $out/route_repair.spef
+  global_route -start_incremental
+  repair_design -cap_margin $repair_margin -slew_margin $repair_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+}
+puts "route: [check_antennas -report_file $out/reports/antenna.rpt] nets over the antenna rules"
+
+# Fill the rows
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+run_hook route_report
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# Time the extracted layout
+extract_for_timing $platform_dir/rcx_patterns.rules $out/final.spef
+report_stage route
+report_corners route
