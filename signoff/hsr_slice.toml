@@ -108,3 +108,8 @@ reason = "the scan flops are swapped in and stitched after the floorplan, so the
 synth = "build/hsr_slice/synth.v"
 def = "build/hsr_slice/final.def"
 gds = "build/hsr_slice/final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["col_x[9]"]
+reason = "a bank word is addressed by the scene column modulo 512, and the tags carry the full column, so bit 9 of col_x selects nothing; the step bus keeps the whole column for the top's tap and the specification's port table"
