@@ -19,3 +19,4 @@ hsr_slice,cts,0.298,0.000,0.096,-,-,370577,67.9,runs/slice_route.rst
 hsr_slice,route,0.339,0.000,0.082,0,0,374155,68.6,runs/slice_route.rst
 hsr_slice,placement,-0.097,-0.170,-,0,-,358104,65.6,runs/placement_after_rtl_margins.rst
 hsr_top,placement,0.940,0.000,-,0,-,951796,41.7,runs/placement_after_rtl_margins.rst
+hsr_slice,signoff,0.339,0.000,0.082,0,0,-,-,runs/slice_signoff_first.rst
