@@ -40,11 +40,8 @@ puts [format "cts: %s placed at %.1f %.1f um" [$pixel_mux getName] [expr {$x / 1
 # Take clk off the test clock muxes while the trees are built. The tree builder follows clk
 # through the muxes' test inputs, which are disabled in functional mode, and would otherwise
 # balance the pixel and register trees against the core tree from there.
-set test_inputs {}
 foreach name $test_clock_muxes {
-  set iterm [[$block findInst $name] findITerm $test_clock_pin]
-  lappend test_inputs $iterm
-  $iterm disconnect
+  [[$block findInst $name] findITerm $test_clock_pin] disconnect
 }
 
 # Build the trees. The slices' timing views carry their own tree's insertion, which the
@@ -53,58 +50,6 @@ foreach name $test_clock_muxes {
 set cts_options [list -sink_clustering_size $cts_cluster_size]
 run_hook cts
 clock_tree_synthesis {*}$cts_options
-
-# Hang each test clock input on the nearest net of the core tree that has room for a load
-proc clock_tree_nets {root_net} {
-  set found {}
-  set queue [list $root_net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-        set inst [$iterm getInst]
-        if {![string match clkbuf* [$inst getName]]} {
-          continue
-        }
-        foreach pin [$inst getITerms] {
-          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-            lappend queue [$pin getNet]
-          }
-        }
-      }
-    }
-    lappend found [list $net $loads]
-  }
-  return $found
-}
-set core_nets [clock_tree_nets [$block findNet clk]]
-foreach iterm $test_inputs {
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach item $core_nets {
-    lassign $item net loads
-    if {$loads >= $cts_cluster_size} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [[$driver getInst] getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
-  }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.0f um from its driver" [$inst getName] $test_clock_pin [$best getName] [expr {$best_distance / 1000.0}]]
-}
 
 # Set the port budgets against the built tree
 set ::clock_tree_built 1
@@ -141,15 +86,13 @@ foreach slice [get_cells u_slice*] {
     [get_full_name $pin] $arrival $added [expr {-$gap}]]
 }
 
-# Delay the register clock tree until its registers meet the core registers. The two clocks
-# are related at the ports, and the short tree behind the register clock mux would otherwise
-# take some 500 hold buffers on the paths from the registers into the core.
-set register_mux [$block findInst [lindex $test_clock_muxes 1]]
-set root_loads [lmap iterm [[[$register_mux findITerm X] getNet] getITerms] {
-  expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
-}]
-set root_pin [get_pins [[lindex $root_loads 0] getName]/A]
-lassign [$register_mux getLocation] x y
+# Delay the register clock ahead of its mux until its registers meet the core registers.
+# The two clocks are related at the ports, and the short tree behind the mux would otherwise
+# take some 500 hold buffers on the paths from the registers into the core. The chain sits
+# on the functional input, so that scan mode reaches the same tree without it.
+set register_mux [lindex $test_clock_muxes 1]
+set register_input [get_pins $register_mux/A0]
+lassign [[$block findInst $register_mux] getLocation] x y
 set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 set added 0
 while {1} {
@@ -158,13 +101,70 @@ while {1} {
   if {$gap < $register_clock_step || $added >= 40} {
     break
   }
-  insert_buffer -buffer_cell $register_clock_buffer -load_pins $root_pin -location $location \
+  insert_buffer -buffer_cell $register_clock_buffer -load_pins $register_input -location $location \
     -buffer_name register_clock_delay -net_name register_clock_delay
   estimate_parasitics -placement
   incr added
 }
 puts [format "cts: cfg_clk registers at a mean of %.3f ns after %d buffers, %+.3f ns from clk" \
   $register_mean $added [expr {-$gap}]]
+
+# List the nets of the core tree that carry clk upright, with their drivers and loads
+set tree_nets {}
+set queue [list [$block findNet clk]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[string match clkbuf* [$inst getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend queue [$pin getNet]
+        }
+      }
+    }
+  }
+  if {$driver ne "" && $loads < $cts_cluster_size} {
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {![catch {pin_clock_arrival $pin clk $scene} arrival]} {
+      lappend tree_nets [list $net [$driver getInst] $arrival]
+    }
+  }
+}
+
+# Hang each test clock input on the core tree where scan mode clocks its domain with the
+# core registers. The aim is the core mean less the mux and the domain's own tree, and a
+# net further away costs 0.2 ns a millimetre.
+foreach mux $test_clock_muxes clock {pix_clk cfg_clk} {
+  set mux_inst [$block findInst $mux]
+  set output [pin_clock_arrival [get_pins $mux/X] $clock $scene]
+  set input [pin_clock_arrival [get_pins $mux/A0] $clock $scene]
+  set own_tree [expr {[mean_clock_arrival $clock $scene] - $output}]
+  set aim [expr {$top_mean - $own_tree - ($output - $input)}]
+  lassign [$mux_inst getLocation] x y
+  set best ""
+  foreach item $tree_nets {
+    lassign $item net driver arrival
+    lassign [$driver getLocation] dx dy
+    set cost [expr {abs($arrival - $aim) + 0.2 * (abs($dx - $x) + abs($dy - $y)) / 1e6}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_arrival $arrival
+    }
+  }
+  [$mux_inst findITerm $test_clock_pin] connect $best
+  puts [format "cts: %s/%s on %s at %.3f ns, aim %.3f ns" $mux $test_clock_pin [$best getName] $best_arrival $aim]
+}
+estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_design

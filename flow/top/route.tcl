@@ -45,6 +45,35 @@ foreach bterm [$block getBTerms] {
 }
 puts "route: $port_buffers output pins buffered"
 
+# Buffer each input pin that meets logic other than a register's data pin
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_*df* [$master getName]]} {
+      continue
+    }
+    incr bare
+  }
+  if {$bare == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $port_register_reach / 4}]]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+    -location $location -buffer_name input_buffer -net_name input_buffer
+  incr input_buffers
+}
+puts "route: $input_buffers input pins buffered"
+
 # Put a diode beside each slice input pin and beside each gate that a slice output drives.
 # The slice abstract ends at its pins, so the top's checks can't see the gates behind them,
 # and a long top wire can charge a gate inside the slice before the slice's own diode joins it.
