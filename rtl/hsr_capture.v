@@ -31,6 +31,7 @@ module hsr_capture (
   wire line_valid = in_line_valid[0];
   wire frame_valid = in_frame_valid[0];
 
+  reg inputs_sampled;
   reg line_valid_last;
   reg frame_valid_last;
   reg frame_has_line;
@@ -55,20 +56,27 @@ module hsr_capture (
                   in_data};
 
   // Track lines within the frame
+  // Leave reset as if line and frame valid were high, so that a line or frame
+  // already under way is not taken as a start. Follow the pins from the second
+  // cycle, when the input registers hold a real sample.
   always @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
-      line_valid_last  <= 1'b0;
+      inputs_sampled   <= 1'b0;
+      line_valid_last  <= 1'b1;
       frame_valid_last <= 1'b0;
-      frame_has_line   <= 1'b0;
+      frame_has_line   <= 1'b1;
       line_is_first    <= 1'b0;
     end else begin
-      line_valid_last  <= line_valid;
+      inputs_sampled   <= 1'b1;
       frame_valid_last <= frame_valid;
       line_is_first    <= first_line & line_valid;
-      if (!frame_valid)
-        frame_has_line <= 1'b0;
-      else if (line_valid)
-        frame_has_line <= 1'b1;
+      if (inputs_sampled) begin
+        line_valid_last <= line_valid;
+        if (!frame_valid)
+          frame_has_line <= 1'b0;
+        else if (line_valid)
+          frame_has_line <= 1'b1;
+      end
     end
   end
 
