@@ -2,7 +2,7 @@
 module hsr_sequencer #(
   parameter HOLD_CYCLES = 1392,
   parameter RESULT_WAIT = 128,
-  parameter WAKE_CYCLES = 4
+  parameter WAKE_CYCLES = 2
 ) (
   input  wire        clk,
   input  wire        rst_n,
