@@ -34,3 +34,9 @@ set_input_delay {*}$tester_edge -max 8.0 $tester_inputs
 set_input_delay {*}$tester_edge -min 0.0 $tester_inputs
 set_output_delay {*}$tester_edge -max 8.0 [all_outputs]
 set_output_delay {*}$tester_edge -min 0.0 [all_outputs]
+
+# PHY data in shift
+# The capture registers load their scan inputs while shifting, and pix_clk has no phase relation to clk,
+# so the PHY outputs into them keep only a bound and no hold check.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
