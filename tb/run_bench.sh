@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${HSR_TB_BUILD:-/var/cache/hsr/tb}
+build=${HSR_TB_BUILD:-$root/build/tb}
 threads=${HSR_TB_THREADS:-4}
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cd "$root"
