@@ -1,7 +1,7 @@
 # Testbench in the four-state simulator (Poppy)
 
 POPPY ?= poppy
-POPPY_BUILD ?= $(abspath $(BUILD))/tb/poppy
+POPPY_BUILD ?= $(abspath $(or $(BUILD),build))/tb/poppy
 POPPY_SEED ?= 1
 POPPY_TESTS ?= workload motion saturate stalls flush malformed training registers resets
 
