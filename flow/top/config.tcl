@@ -50,6 +50,9 @@ set pixel_clock_pin u_phy/pix_clk
 set pixel_insertion_limit 0.6
 set test_clock_muxes {u_pix_clock_mux.u_cell u_cfg_clock_mux.u_cell}
 set test_clock_pin A1
+# Shift clocks the register domain ahead of the core, since the tester's reset and bus inputs
+# count from the core mean with no hold budget and reach register flops directly
+set test_clock_leads {0.0 0.3}
 set slice_clock_buffer sg13g2_buf_4
 set slice_clock_step 0.05
 set register_clock_buffer sg13g2_buf_4

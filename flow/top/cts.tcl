@@ -141,14 +141,14 @@ while {[llength $queue] > 0} {
 }
 
 # Hang each test clock input on the core tree where scan mode clocks its domain with the
-# core registers. The aim is the core mean less the mux and the domain's own tree, and a
-# net further away costs 0.2 ns a millimetre.
-foreach mux $test_clock_muxes clock {pix_clk cfg_clk} {
+# core registers, less its lead. The aim is the core mean less the lead, the mux and the
+# domain's own tree, and a net further away costs 0.2 ns a millimetre.
+foreach mux $test_clock_muxes clock {pix_clk cfg_clk} lead $test_clock_leads {
   set mux_inst [$block findInst $mux]
   set output [pin_clock_arrival [get_pins $mux/X] $clock $scene]
   set input [pin_clock_arrival [get_pins $mux/A0] $clock $scene]
   set own_tree [expr {[mean_clock_arrival $clock $scene] - $output}]
-  set aim [expr {$top_mean - $own_tree - ($output - $input)}]
+  set aim [expr {$top_mean - $lead - $own_tree - ($output - $input)}]
   lassign [$mux_inst getLocation] x y
   set best ""
   foreach item $tree_nets {

@@ -45,26 +45,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "route: $port_buffers output pins buffered"
 
-# Buffer each input pin that meets logic other than a register's data pin
+# Buffer each input pin unless it drives buffers alone or the data pin of one register
 set input_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]]} {
-      continue
+  set loads [$net getITerms]
+  set buffers 0
+  foreach iterm $loads {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
     }
-    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_*df* [$master getName]]} {
-      continue
-    }
-    incr bare
   }
-  if {$bare == 0} {
+  if {$buffers == [llength $loads]} {
     continue
+  }
+  if {[llength $loads] == 1} {
+    set iterm [lindex $loads 0]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
   }
   set box [$bterm getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $port_register_reach / 4}]]
