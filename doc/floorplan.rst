@@ -271,6 +271,138 @@ Detailed route      +0.423     0         +0.158     +0.056     0         0      
 Sign-off            +0.339     0         +0.253     +0.082     0         0      0
 ==================  =========  ========  =========  =========  ========  =====  ========
 
+Top clock tree and routing
+--------------------------
+
+The top goes on from its ``placed.def`` in the same three stages. From the
+clock tree on it reads the routed slice views in
+``build/hsr_slice/final/views``, because only these carry the slice's own
+tree, so you run ``make gds-slice`` first::
+
+   make cts-top              # clock trees and repairs: cts.def, cts.odb
+   make route-top            # routing and fill: final.def, final.v, final.odb
+   make gds-top              # final.gds with the routed slice GDS copied in
+   make clock-report-top     # insertion and skew of clk, cfg_clk and pix_clk
+
+The PHY has no layout of its own yet, so its cell is left empty in
+``final.gds``.
+
+.. image:: images/hsr_top_routed.png
+   :width: 90%
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets a tree of its own, and each leaf buffer drives at most 8
+sinks:
+
+============  ==========================  =========  ================================
+Clock         Root                        Registers  Other sinks
+============  ==========================  =========  ================================
+``clk``       port, middle of north edge  8,960      4 slice clock pins, 4 memories
+``cfg_clk``   ``u_cfg_clock_mux``         231
+``pix_clk``   ``u_pix_clock_mux``         953
+============  ==========================  =========  ================================
+
+The slice timing view gives the delay from its clock pin to its memories
+(1.0 ns) and to its latest register (1.75 ns) at the slow corner. The tree
+builder takes that delay as part of each slice branch, so the slice pins are
+clocked about 0.55 ns after the port and the top registers about 2.4 ns
+after it, and the registers on both sides of a slice port see the same edge.
+After the tree, the stage compares each slice's latest register with the mean
+top register arrival and puts a buffer ahead of any slice pin that is more
+than 0.05 ns early. None was needed in the current run.
+
+``cfg_clk`` is related to ``clk`` at the ports, but its own tree is only
+0.7 ns long. A chain of ``sg13g2_buf_4`` ahead of the functional input of
+``u_cfg_clock_mux`` delays the register domain to the core register mean
+(14 buffers). Without the chain, hold repair needed 575 buffers, most of
+them on the paths from the registers into the core, and with it 227. The
+chain is not on the scan path, so scan mode reaches the register tree
+without it.
+
+``u_pix_clock_mux`` is moved beside the PHY's ``pix_clk`` pin before the
+tree is built, so the pixel tree starts at the PHY. At the slow corner the
+hold slack of a capture register is about 1.01 ns less the clock insertion,
+because the PHY launches 0.8 ns after ``pix_clk``, the hold uncertainty is
+0.05 ns and the scan flop's hold time is -0.26 ns.
+
+The clock inputs of both test clock muxes are taken off while the trees are
+built, because the tree builder would otherwise follow ``clk`` through them
+and build the pixel and register trees as branches of the core tree. Each
+input is then joined to a core tree net that carries ``clk`` upright and has
+fewer than 8 loads. The net is chosen so that in scan mode the domain's
+registers are clocked at the core register mean less a lead, that is at the
+mean less the lead, the mux delay and the domain's own tree, and a far net
+costs 0.2 ns a millimetre. The register domain leads by 0.3 ns, because the
+tester's reset and bus inputs count from the core mean with no hold budget
+and reach its flops directly. Note that the flow repairs timing in functional mode only, so
+scan mode is judged by sign-off.
+
+``scripts/clock_report_top.tcl`` reports each clock at the slow corner and
+fails if:
+
+* the ``pix_clk`` insertion from the PHY pin exceeds 0.6 ns;
+* a slice's latest register (pin arrival plus the view's delay) lies more
+  than 0.25 ns from the mean top register arrival, which is the slice's own
+  register spread with margin;
+* the four slice clock pins are more than 0.05 ns apart.
+
+``make clock-report-top-test`` runs the report on ``placed.def``, whose
+clocks are still ideal, and passes only if the report rejects it.
+
+Routing
+~~~~~~~
+
+The routing stage follows the slice, with these differences:
+
+#. An output buffer goes on each output pin whose register also feeds logic
+   in the top (185 pins), and an input buffer on each input pin unless it
+   drives buffers alone or the data pin of a single register (68 pins).
+#. An antenna diode is placed in the north band beside each slice input pin
+   and beside each gate that a slice output drives (714 diodes), since the
+   top's wires end on the slice pins.
+#. Global routing uses the full capacity of Metal2 to TopMetal1. The stage
+   stops before detailed routing if the worst slack on the global routes is
+   below -0.39 ns, which is 5% of the period.
+#. Each of the two repair rounds on the extracted wires also repairs hold to
+   0.1 ns, because the scan inputs kept only 0.03 ns at the fast corner
+   after extraction.
+
+Top results
+~~~~~~~~~~~
+
+Slack is at the slow corner for setup and at both corners for hold, from the
+stage's own timing unless noted.
+
+==================  =========  ========  =========  =========  ========  =====  ========
+Stage               WNS (ns)   TNS (ns)  Hold slow  Hold fast  Overflow  DRC    Antennas
+==================  =========  ========  =========  =========  ========  =====  ========
+Clock tree          +1.306     0         +0.099     +0.096
+Global route        +0.912     0         +0.184     +0.081     0
+Detailed route      +1.204     0         +0.335     +0.136     0         0      0
+Sign-off            +1.116     0         +0.310     +0.093     0         0      0
+==================  =========  ========  =========  =========  ========  =====  ========
+
+Sign-off figures are from its extracted timing of ``final.def`` in
+functional mode, with the routed slice views. In shift mode it reads
++0.041 ns of hold at the fast corner.
+
+The routed top has 49,616 cells without fill (998,639 um2, 43.7% of the
+rows). On the routed top with extracted wires, the clock report gives:
+
+==============================  ===================
+Figure                          Value
+==============================  ===================
+``clk`` register insertion      2.269 to 2.626 ns
+``clk`` mean register arrival   2.342 ns
+``cfg_clk`` insertion           2.487 to 2.508 ns
+``pix_clk`` insertion           0.760 to 0.819 ns
+Slice clock pins                0.560 to 0.593 ns
+Slice latest register offset    +0.037 to +0.068 ns
+Top memory clock pins           2.269 to 2.324 ns
+==============================  ===================
+
 Checks
 ------
 

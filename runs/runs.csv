@@ -20,3 +20,13 @@ hsr_slice,route,0.339,0.000,0.082,0,0,374155,68.6,runs/slice_route.rst
 hsr_slice,placement,-0.097,-0.170,-,0,-,358104,65.6,runs/placement_after_rtl_margins.rst
 hsr_top,placement,0.940,0.000,-,0,-,951796,41.7,runs/placement_after_rtl_margins.rst
 hsr_slice,signoff,0.339,0.000,0.082,0,0,-,-,runs/slice_signoff_first.rst
+hsr_top,cts,0.120,0.000,0.093,-,-,-,-,runs/top_route.rst
+hsr_top,cts,0.090,0.000,0.090,-,-,-,-,runs/top_route.rst
+hsr_top,route,0.391,0.000,0.053,0,0,-,-,runs/top_route.rst
+hsr_top,cts,1.103,0.000,0.089,-,-,-,-,runs/top_route.rst
+hsr_top,route,0.709,0.000,0.032,0,0,-,-,runs/top_route.rst
+hsr_top,route,0.710,0.000,0.126,0,0,-,-,runs/top_route.rst
+hsr_top,cts,1.108,0.000,0.099,-,-,-,-,runs/top_route.rst
+hsr_top,route,1.109,0.000,0.136,0,0,-,-,runs/top_route.rst
+hsr_top,cts,1.306,0.000,0.096,-,-,983339,43.1,runs/top_route.rst
+hsr_top,route,1.204,0.000,0.136,0,0,998639,43.7,runs/top_route.rst
