@@ -11,10 +11,10 @@ four of the 24 SRAMs and the receive PHY as a black box.
 
 <img src="doc/images/hsr_top_placed.png" width="480" alt="Placed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
 
-The design is **not signed off**: both levels are placed at full size and the
-slice is routed; the top's clock tree and routing, the GDS of the top, the
-whole sign-off runs, flat timing, IR drop and idle power are still open (see
-`signoff/pending`).
+The design is **not signed off**: both levels are placed, routed and merged
+into GDS, outside CI. The whole sign-off runs, the kit's DRC and LVS decks,
+flat timing, IR drop and idle power are still open (see `signoff/pending`),
+and the pixel clock insertion misses its limit (`runs/top_route.rst`).
 
 ## Documents
 
@@ -40,7 +40,8 @@ whole sign-off runs, flat timing, IR drop and idle power are still open (see
 | Top cells (own logic) | 64,000 | 39,461 at synthesis | `runs/placement_after_rtl_margins.rst` |
 | Slice utilization | 62% at the start | 60.9% floorplan, 65.6% placed | `doc/floorplan.rst` |
 | Channels between slices | at most 30 um | 20.16 um | `doc/floorplan.rst` |
-| Top setup and hold with parasitics, both modes | positive slack | not run: no top clock tree or routing yet | `signoff/pending` |
+| Top setup and hold with parasitics, both modes | positive slack | setup +1.116 ns, hold +0.093 ns (func, fast) and +0.041 ns (shift, fast), sign-off extraction | `runs/top_route.rst` |
+| Pixel clock insertion, PHY pin to registers | under 0.6 ns | 0.819 ns, routed (capture hold +0.335 ns at slow) | `runs/top_route.rst` |
 | Flat timing across both levels | positive slack | not run | `signoff/pending` |
 | Static IR drop | 1.5% a level | not run | `signoff/pending` |
 | Idle power | 15% of full-load standard-cell power | not run | `signoff/pending` |
@@ -69,6 +70,8 @@ Other targets:
 | `make bench` | builds the testbench in Verilator and runs every run |
 | `make synth` | synthesizes the slice, then the top |
 | `make layout` | floorplan, placement and views of the slice, then the top |
+| `make cts-top route-top gds-top` | clock trees, routing and GDS of the top, on the routed slice |
+| `make clock-report-top` | insertion and skew of the top clocks, failing outside their limits |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-sim` | shifts a pattern through every scan chain of both placed levels (`tests/scan/README.rst`) |
