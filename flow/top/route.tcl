@@ -31,13 +31,18 @@ foreach bterm [$block getBTerms] {
   if {$loads == 0} {
     continue
   }
+  # Move the register and its loads to a new net, so that the net named after the port holds
+  # only the buffer and the pin. A netlist written from the DEF joins nets by name and would
+  # otherwise short the buffer.
   set name [string map {[ _ ] {}} [$bterm getName]]
-  set port_net [odb::dbNet_create $block ${name}_port]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block ${name}_inner]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   set buffer [odb::dbInst_create $block $buffer_master output_buffer_$name]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm X] connect $net
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [expr {[$box yMin] - round($port_register_reach * $dbu / 4)}]
   $buffer setPlacementStatus PLACED
