@@ -36,6 +36,8 @@ and the pixel clock insertion misses its limit (`runs/top_route.rst`).
 | Slice after clock tree and routing, slow corner | positive slack | setup +0.339 ns, hold +0.253 ns (slow) and +0.082 ns (fast), sign-off extraction | `runs/slice_route.rst` |
 | Slice SRAM clock lead | 0.5 to 0.8 ns | 0.646 to 0.675 ns, routed | `runs/slice_route.rst` |
 | Frame rate | 1,088 pixel clocks a frame | 1,088 (`FIGURE frame_cycles`) | testbench run `workload` |
+| Testbench coverage | 90% of lines and branches | top 98.7% lines, 96.6% branches; slice 100% and 100% | sign-off `--only bench,coverage,mutants` at commit f9e8371 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20; slice 28 of 30 and 20 of 20 | same run |
 | Slice cells | 42,000 | 13,168 at synthesis | `runs/placement_after_rtl_margins.rst` |
 | Top cells (own logic) | 64,000 | 39,461 at synthesis | `runs/placement_after_rtl_margins.rst` |
 | Slice utilization | 62% at the start | 60.9% floorplan, 65.6% placed | `doc/floorplan.rst` |
