@@ -357,7 +357,7 @@ Routing
 The routing stage follows the slice, with these differences:
 
 #. An output buffer goes on each output pin whose register also feeds logic
-   in the top (185 pins), and an input buffer on each input pin unless it
+   in the top (185 pins), with the port keeping its net, and an input buffer on each input pin unless it
    drives buffers alone or the data pin of a single register (68 pins).
 #. An antenna diode is placed in the north band beside each slice input pin
    and beside each gate that a slice output drives (714 diodes), since the
@@ -379,28 +379,28 @@ stage's own timing unless noted.
 Stage               WNS (ns)   TNS (ns)  Hold slow  Hold fast  Overflow  DRC    Antennas
 ==================  =========  ========  =========  =========  ========  =====  ========
 Clock tree          +1.306     0         +0.099     +0.096
-Global route        +0.912     0         +0.184     +0.081     0
-Detailed route      +1.204     0         +0.335     +0.136     0         0      0
-Sign-off            +1.116     0         +0.310     +0.093     0         0      0
+Global route        +0.905     0         +0.190     +0.081     0
+Detailed route      +1.237     0         +0.333     +0.133     0         0      0
+Sign-off            +1.104     0         +0.301     +0.099     0         0      0
 ==================  =========  ========  =========  =========  ========  =====  ========
 
 Sign-off figures are from its extracted timing of ``final.def`` in
 functional mode, with the routed slice views. In shift mode it reads
-+0.041 ns of hold at the fast corner.
++0.043 ns of hold at the fast corner.
 
-The routed top has 49,616 cells without fill (998,639 um2, 43.7% of the
+The routed top has 49,620 cells without fill (998,631 um2, 43.7% of the
 rows). On the routed top with extracted wires, the clock report gives:
 
 ==============================  ===================
 Figure                          Value
 ==============================  ===================
-``clk`` register insertion      2.269 to 2.626 ns
-``clk`` mean register arrival   2.342 ns
-``cfg_clk`` insertion           2.487 to 2.508 ns
-``pix_clk`` insertion           0.760 to 0.819 ns
-Slice clock pins                0.560 to 0.593 ns
-Slice latest register offset    +0.037 to +0.068 ns
-Top memory clock pins           2.269 to 2.324 ns
+``clk`` register insertion      2.264 to 2.619 ns
+``clk`` mean register arrival   2.334 ns
+``cfg_clk`` insertion           2.489 to 2.509 ns
+``pix_clk`` insertion           0.752 to 0.816 ns
+Slice clock pins                0.554 to 0.587 ns
+Slice latest register offset    +0.038 to +0.070 ns
+Top memory clock pins           2.266 to 2.314 ns
 ==============================  ===================
 
 Checks

@@ -30,3 +30,4 @@ hsr_top,cts,1.108,0.000,0.099,-,-,-,-,runs/top_route.rst
 hsr_top,route,1.109,0.000,0.136,0,0,-,-,runs/top_route.rst
 hsr_top,cts,1.306,0.000,0.096,-,-,983339,43.1,runs/top_route.rst
 hsr_top,route,1.204,0.000,0.136,0,0,998639,43.7,runs/top_route.rst
+hsr_top,route,1.237,0.000,0.133,0,0,998631,43.7,runs/top_route.rst

@@ -76,6 +76,12 @@ the data pin of a single register (68 pins). A first version also passed pins
 that drove a register and a buffer, which left ``cfg_rst_n`` bare once hold
 repair had put a buffer on its reset branch.
 
+The output buffers first put each port on a net of its own. The netlist
+written from the routed top then held 185 assign statements, which the scan
+chain tracer refuses, and a netlist written from the DEF would join the
+register's net to the port by name and short the buffer. The register and its
+loads now move to a new net, and the port keeps its net.
+
 The first routed top met hold by only 0.032 ns at the fast corner, on
 ``scan_in[7]`` into ``u_core.u_merge.u_axis_fifo.m_axis_tdata[48]``, with
 0.066 ns on another scan input and 0.078 ns into the partial profile memory.
@@ -99,31 +105,35 @@ global route, input pins buffered         +0.988    0         +0.190     +0.080 
 route, input pins buffered                +1.109    0         +0.331     +0.136     0         0
 tree, register domain early in shift      +1.306    0         +0.099     +0.096
 route, every mixed input pin buffered     +1.204    0         +0.335     +0.136     0         0
+route, port nets keep their names         +1.237    0         +0.333     +0.133     0         0
 ========================================  ========  ========  =========  =========  ========  ===
 
 WNS is at the slow corner on the stage's own estimates (tree, global route)
-or extraction (route). The worst setup path of the last run is the table
-memory read into ``u_core.u_broadcast.read_data[19]`` (+1.204 ns), then the
-SAD accumulation (+1.231 ns). Global routing had no overflow and used 15.7%
-of the tracks. The routed top has 49,616 cells without fill (998,639 um2,
-43.7% of the rows).
+or extraction (route). The worst setup path of the last run is the SAD
+accumulation ``u_core.u_motion.u_sad.difference[50]`` into ``u_sad.sad[73]``
+(+1.237 ns), then the table memory read into
+``u_core.u_broadcast.read_data[19]`` (+1.239 ns). Global routing had no
+overflow and used 15.7% of the tracks. The routed top has 49,620 cells
+without fill (998,631 um2, 43.7% of the rows).
 
 On the routed top the clock report gives:
 
 ::
 
-   clock: clk, 8960 registers, insertion 2.269 to 2.626 ns, mean 2.342 ns, spread 0.358 ns
-   clock: cfg_clk, 231 registers, insertion 2.487 to 2.508 ns, mean 2.503 ns, spread 0.020 ns
-   clock: pix_clk, 953 registers, insertion 0.760 to 0.819 ns, mean 0.799 ns, spread 0.059 ns
+   clock: clk, 8960 registers, insertion 2.264 to 2.619 ns, mean 2.334 ns, spread 0.355 ns
+   clock: cfg_clk, 231 registers, insertion 2.489 to 2.509 ns, mean 2.504 ns, spread 0.020 ns
+   clock: pix_clk, 953 registers, insertion 0.752 to 0.816 ns, mean 0.795 ns, spread 0.064 ns
    clock: slice clock pins within 0.033 ns, limit 0.05 ns
-   clock: FAIL, pix_clk insertion 0.819 ns over 0.60 ns
+   clock: FAIL, pix_clk insertion 0.816 ns over 0.60 ns
 
-The slice registers lie +0.037 to +0.068 ns from the top mean and the top
-memory clock pins -0.073 to -0.018 ns. The pixel tree takes 0.2 ns in the
+The slice registers lie +0.038 to +0.070 ns from the top mean and the top
+memory clock pins -0.068 to -0.020 ns. The pixel tree takes 0.2 ns in the
 mux and five stages for 953 registers spread over 900 um north of the PHY,
-so it misses the 0.6 ns limit. The capture hold that the limit protects is
-+0.335 ns at the slow corner and over +0.55 ns at the fast one, because the
-scan flop's hold time is -0.26 ns.
+so it misses the 0.6 ns limit. With at most 8 loads a buffer, 953 registers
+need four levels below the mux, which alone leaves little room under 0.6 ns
+at the slow corner. The capture hold that the limit protects is +0.333 ns at
+the slow corner and over +0.55 ns at the fast one, because the scan flop's
+hold time is -0.26 ns.
 
 Sign-off
 --------
@@ -131,19 +141,26 @@ Sign-off
 Sign-off's placement, macros, grid, routing, antenna, parasitics, corners,
 slack, clocks, electrical, sdc, constrained and exceptions checks pass on the
 last ``final.def``, with the routed slice views in place of the placed ones
-that the committed configuration names:
+that the committed configuration names. Its structure check fails on 8 top
+inputs that the RTL never reads (``s_axil_araddr[1:0]``,
+``s_axil_awaddr[1:0]`` and ``s_axil_wstrb``), which the configuration does
+not list yet.
 
 ===========================  ========  =========  ========  =========
 Mode                         Setup     Hold slow  Hold typ  Hold fast
 ===========================  ========  =========  ========  =========
-func                         +1.116    +0.310     +0.225    +0.093
-shift                        +6.374    +0.190     +0.089    +0.041
+func                         +1.104    +0.301     +0.221    +0.099
+shift                        +6.373    +0.193     +0.092    +0.043
 ===========================  ========  =========  ========  =========
 
 Figures are in ns, setup at the slow corner. Sign-off extracts with maximum
 RC at the slow corner and minimum RC at the fast one. It reads a mean
-``clk`` latency of 2.369 ns, a clock skew of 0.512 ns and a clock slew of
-55 ps at the slow corner, and no router violation. Its routing check does not
+``clk`` latency of 2.356 ns, a clock skew of 0.513 ns and a clock slew of
+55 ps at the slow corner, and no router violation.
+
+The scan shift bench passes on ``final.v`` with the routed slice netlist in
+each slice (8 chains of 3,211 to 3,217 flops), so the test clock muxes'
+``clk`` inputs reach every chain upright. Its routing check does not
 count the 10 markers that the router's own checker reports from the
 floorplan (``VDDRX`` and ``VSSRX`` on Metal5 across the routing obstruction
 north of the PHY, and seven ``VSS`` straps on TopMetal1 ending 1 um from it).
@@ -159,6 +176,5 @@ Open points
   name ``build/hsr_slice/final/views``.
 * The layout comes from the top netlist synthesized before the latest RTL
   changes to the capture and the sequencer.
-* Not run: the equivalence check and the scan shift bench on ``final.v``,
-  the kit's DRC and LVS decks on ``final.gds``, IR drop and power, and a
-  whole sign-off run.
+* Not run: the equivalence check on ``final.v``, the kit's DRC and LVS decks
+  on ``final.gds``, IR drop and power, and a whole sign-off run.

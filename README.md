@@ -42,8 +42,8 @@ and the pixel clock insertion misses its limit (`runs/top_route.rst`).
 | Top cells (own logic) | 64,000 | 39,461 at synthesis | `runs/placement_after_rtl_margins.rst` |
 | Slice utilization | 62% at the start | 60.9% floorplan, 65.6% placed | `doc/floorplan.rst` |
 | Channels between slices | at most 30 um | 20.16 um | `doc/floorplan.rst` |
-| Top setup and hold with parasitics, both modes | positive slack | setup +1.116 ns, hold +0.093 ns (func, fast) and +0.041 ns (shift, fast), sign-off extraction | `runs/top_route.rst` |
-| Pixel clock insertion, PHY pin to registers | under 0.6 ns | 0.819 ns, routed (capture hold +0.335 ns at slow) | `runs/top_route.rst` |
+| Top setup and hold with parasitics, both modes | positive slack | setup +1.104 ns, hold +0.099 ns (func, fast) and +0.043 ns (shift, fast), sign-off extraction | `runs/top_route.rst` |
+| Pixel clock insertion, PHY pin to registers | under 0.6 ns | 0.816 ns, routed (capture hold +0.333 ns at slow) | `runs/top_route.rst` |
 | Flat timing across both levels | positive slack | not run | `signoff/pending` |
 | Static IR drop | 1.5% a level | not run | `signoff/pending` |
 | Idle power | 15% of full-load standard-cell power | not run | `signoff/pending` |
