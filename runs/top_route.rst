@@ -174,7 +174,13 @@ Open points
 * The sign-off configuration of the top still names the placed slice views,
   which the early check on ``placed.def`` reads. For the routed top it must
   name ``build/hsr_slice/final/views``.
-* The layout comes from the top netlist synthesized before the latest RTL
-  changes to the capture and the sequencer.
-* Not run: the equivalence check on ``final.v``, the kit's DRC and LVS decks
-  on ``final.gds``, IR drop and power, and a whole sign-off run.
+* The layout comes from the RTL of commit 7103d61. ``final.v`` is proved
+  equal to that RTL with ``scan_en`` and ``scan_mode`` at 0, like
+  ``placed.v``. Both differ from the RTL after the later capture and
+  sequencer changes (first at ``u_profile_partial.u_macro.A_CLK``), so the
+  top must be synthesized and laid out again for them.
+* The first version of ``make clock-report-top-test`` called make again on
+  ``placed.def``, which synthesized and placed the top anew from the same
+  RTL. The report targets now read the layout as it stands.
+* Not run: the kit's DRC and LVS decks on ``final.gds``, IR drop and power,
+  and a whole sign-off run.
