@@ -82,8 +82,8 @@ foreach bterm [$block getBTerms] {
 puts "route: $input_buffers input pins buffered"
 
 # Put a diode beside each slice input pin and beside each gate that a slice output drives.
-# The slice abstract ends at its pins, so the top's checks can't see the gates behind them,
-# and a long top wire can charge a gate inside the slice before the slice's own diode joins it.
+# The top's antenna checks stop at the slice pins, so they can't see the gates behind them
+# or count the slice's drivers, which only upper metal joins to the top's wires.
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes 0
 proc add_diode {name net x y} {
