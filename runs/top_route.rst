@@ -158,6 +158,10 @@ RC at the slow corner and minimum RC at the fast one. It reads a mean
 ``clk`` latency of 2.356 ns, a clock skew of 0.513 ns and a clock slew of
 55 ps at the slow corner, and no router violation.
 
+The kit's antenna deck, with diodes counted only where they lie on the
+gate's own net below the upper metal, found nothing in ``final.gds`` with the
+slices' layouts in place (31 rules, 16 minutes).
+
 The scan shift bench passes on ``final.v`` with the routed slice netlist in
 each slice (8 chains of 3,211 to 3,217 flops), so the test clock muxes'
 ``clk`` inputs reach every chain upright. Its routing check does not
