@@ -158,8 +158,8 @@ RC at the slow corner and minimum RC at the fast one. It reads a mean
 ``clk`` latency of 2.356 ns, a clock skew of 0.513 ns and a clock slew of
 55 ps at the slow corner, and no router violation.
 
-The kit's antenna deck, with diodes counted only where they lie on the
-gate's own net below the upper metal, found nothing in ``final.gds`` with the
+The kit's antenna deck, changed so that a diode counts for a layer only
+where the metal up to that layer already joins it to the gate, found nothing in ``final.gds`` with the
 slices' layouts in place (31 rules, 16 minutes).
 
 The scan shift bench passes on ``final.v`` with the routed slice netlist in
