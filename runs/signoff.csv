@@ -1,0 +1,16 @@
+name,figure,value
+hsr_slice,bench_frame_cycles,1088
+hsr_slice,bench_idle_end_ns,221402
+hsr_slice,bench_idle_start_ns,196402
+hsr_slice,cell_area_um2,374164
+hsr_slice,core_area_um2,1.3669e+06
+hsr_slice,die_area_um2,1.39532e+06
+hsr_slice,excepted_endpoints,0
+hsr_slice,exceptions,2
+hsr_slice,hold_slack_ns,0.081958
+hsr_slice,period_ns,7.8125
+hsr_slice,power_mw,33.7596
+hsr_slice,setup_slack_ns,0.345073
+hsr_slice,synth_cells,13163
+hsr_slice,timed_endpoints,24030
+hsr_slice,wire_length_um,1.45255e+06
