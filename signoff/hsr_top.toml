@@ -85,9 +85,9 @@ model = ["tb/sensor_rx_phy_model.sv"]
 # Hardened slice
 [[macro]]
 name = "hsr_slice"
-lef = "build/hsr_slice/views/hsr_slice.lef"
+lef = "build/hsr_slice/final/views/hsr_slice.lef"
 gds = "build/hsr_slice/final.gds"
-lib = { slow = "build/hsr_slice/views/hsr_slice_slow_1p08V_125C.lib", typical = "build/hsr_slice/views/hsr_slice_typ_1p20V_25C.lib", fast = "build/hsr_slice/views/hsr_slice_fast_1p32V_m40C.lib" }
+lib = { slow = "build/hsr_slice/final/views/hsr_slice_slow_1p08V_125C.lib", typical = "build/hsr_slice/final/views/hsr_slice_typ_1p20V_25C.lib", fast = "build/hsr_slice/final/views/hsr_slice_fast_1p32V_m40C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -107,3 +107,8 @@ built = "build/phy/*.lef"
 synth = "build/hsr_top/synth.v"
 def = "build/hsr_top/final.def"
 gds = "build/hsr_top/final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[1:0]", "s_axil_awaddr[1:0]", "s_axil_wstrb"]
+reason = "registers are whole 32-bit words, so the byte address bits select nothing and every write is a whole word, as the interface description states"
