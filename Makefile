@@ -110,6 +110,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) layout
+	$(MAKE) route-slice gds-slice route-top
 	$(MAKE) ci-layout
 	$(MAKE) equiv-placed
 	$(MAKE) scan-sim

@@ -29,8 +29,8 @@ define layout_stage
 endef
 
 # Layout targets that the whole sign-off and CI run
-LAYOUT_SLICE := place-slice views-slice
-LAYOUT_TOP := place-top
+LAYOUT_SLICE := place-slice views-slice route-slice gds-slice
+LAYOUT_TOP := place-top route-top gds-top
 
 .PHONY: ci-layout layout floorplan-slice place-slice views-slice floorplan-top place-top \
   check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-test \
