@@ -11,10 +11,11 @@ four of the 24 SRAMs and the receive PHY as a black box.
 
 <img src="doc/images/hsr_top_placed.png" width="480" alt="Placed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
 
-The design is **not signed off**: both levels are placed, routed and merged
-into GDS, outside CI. The whole sign-off runs, the kit's DRC and LVS decks,
-flat timing, IR drop and idle power are still open (see `signoff/pending`),
-and the pixel clock insertion misses its limit (`runs/top_route.rst`).
+The design is **not signed off**. The slice `hsr_slice` passes a whole
+sign-off run (SIGNOFF PASS, `runs/slice_signoff_pass.rst`). The top is routed
+with its slices and meets setup and hold in both modes, but it has had no whole
+sign-off run yet, and flat timing, idle power and the top's IR drop, DRC and
+LVS are still open (see `signoff/pending`).
 
 ## Documents
 
@@ -45,9 +46,9 @@ and the pixel clock insertion misses its limit (`runs/top_route.rst`).
 | Top setup and hold with parasitics, both modes | positive slack | setup +1.104 ns, hold +0.099 ns (func, fast) and +0.043 ns (shift, fast), sign-off extraction | `runs/top_route.rst` |
 | Pixel clock insertion, PHY pin to registers | under 0.6 ns | 0.816 ns, routed (capture hold +0.333 ns at slow) | `runs/top_route.rst` |
 | Flat timing across both levels | positive slack | not run | `signoff/pending` |
-| Static IR drop | 1.5% a level | not run | `signoff/pending` |
+| Static IR drop | 1.5% a level | slice 0.069% (fed at its TopMetal1 pins); top not run | `runs/slice_signoff_pass.rst` |
 | Idle power | 15% of full-load standard-cell power | not run | `signoff/pending` |
-| Sign-off | SIGNOFF PASS at both levels | not run as a whole | `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: no whole run yet | `runs/slice_signoff_pass.rst`, `signoff/pending` |
 
 ## Building and testing
 
@@ -82,3 +83,23 @@ Other targets:
 Everything builds under `build/`. The reference model is in `model/`
 (`python3 -m unittest model.test_model`), and the test inputs that the project
 makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
+
+## Open points
+
+- The pixel clock tree of the routed top has 0.75 to 0.82 ns of insertion
+  against the plan's 0.6 ns. Capture hold still holds by +0.333 ns at the slow
+  corner (`runs/top_route.rst`).
+- Setting `CTRL.TRAIN` in the middle of a frame drops that frame at the framer
+  while the sequencer keeps its step count; no testbench run covers it, so the
+  specification only allows setting it while disabled is tested.
+- Flat timing across both levels and the idle-power measurement have no
+  script yet. The top has had no whole sign-off run.
+- Only `LANES_PER_SLICE` = 2 is built; it is the value nearest the planned
+  size (specification, "Size").
+- The kit's fast SRAM Liberty is characterized at -55 C while the corner is
+  `fast_1p32V_m40C`; the PHY's Liberty is not derated, because its launch
+  window is the PHY's guarantee at every corner (`signoff/hsr_top.toml`).
+- The equivalence targets in CI prove the placed netlists; the routed ones
+  were proved by hand (`runs/slice_route.rst`, `runs/top_route.rst`) and by
+  the slice's sign-off run. The top job does not list `pix_clk` as a clock.
+- RTL freeze has not been declared.
