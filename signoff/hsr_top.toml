@@ -110,5 +110,5 @@ gds = "build/hsr_top/final.gds"
 
 [[allow]]
 what = "unread_input"
-names = ["s_axil_araddr[1:0]", "s_axil_awaddr[1:0]", "s_axil_wstrb"]
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb"]
 reason = "registers are whole 32-bit words, so the byte address bits select nothing and every write is a whole word, as the interface description states"
