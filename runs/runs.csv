@@ -31,3 +31,4 @@ hsr_top,route,1.109,0.000,0.136,0,0,-,-,runs/top_route.rst
 hsr_top,cts,1.306,0.000,0.096,-,-,983339,43.1,runs/top_route.rst
 hsr_top,route,1.204,0.000,0.136,0,0,998639,43.7,runs/top_route.rst
 hsr_top,route,1.237,0.000,0.133,0,0,998631,43.7,runs/top_route.rst
+hsr_top,signoff,1.282,0.000,0.060,0,0,1001500,-,runs/top_signoff_first.rst

@@ -46,7 +46,7 @@ LVS are still open (see `signoff/pending`).
 | Top setup and hold with parasitics, both modes | positive slack | setup +1.104 ns, hold +0.099 ns (func, fast) and +0.043 ns (shift, fast), sign-off extraction | `runs/top_route.rst` |
 | Pixel clock insertion, PHY pin to registers | under 0.6 ns | 0.816 ns, routed (capture hold +0.333 ns at slow) | `runs/top_route.rst` |
 | Flat timing across both levels | positive slack | not run | `signoff/pending` |
-| Static IR drop | 1.5% a level | slice 0.069% (fed at its TopMetal1 pins); top not run | `runs/slice_signoff_pass.rst` |
+| Static IR drop | 1.5% a level | slice 0.069%, top 0.653% (ideal supplies at the pins and strap ends) | `runs/slice_signoff_pass.rst`, `runs/top_signoff_first.rst` |
 | Idle power | 15% of full-load standard-cell power | not run | `signoff/pending` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: no whole run yet | `runs/slice_signoff_pass.rst`, `signoff/pending` |
 
@@ -103,4 +103,9 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 - The equivalence targets in CI prove the placed netlists; the routed ones
   were proved by hand (`runs/slice_route.rst`, `runs/top_route.rst`) and by
   the slice's sign-off run. The top job does not list `pix_clk` as a clock.
+- The sign-off command's equivalence and rtl checks count the slice
+  `scan_in` pins, which the stitched chains feed from top flops, as
+  differing macro inputs, because `[[inserted]]` takes only ports. The
+  equivalence job on the placed netlist (`make equiv-placed-top`) stands in
+  for the top (`signoff/pending`, `runs/top_signoff_first.rst`).
 - RTL freeze has not been declared.
