@@ -9,7 +9,7 @@ finished scene column out on AXI4-Stream. Software controls it over
 AXI4-Lite. The top level `hsr_top` holds four hardened slices `hsr_slice`,
 four of the 24 SRAMs and the receive PHY as a black box.
 
-<img src="doc/images/hsr_top_placed.png" width="480" alt="Placed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
+<img src="doc/images/hsr_top_routed.png" width="480" alt="Routed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
 
 The design is **not signed off**. The slice `hsr_slice` passes a whole
 sign-off run (SIGNOFF PASS, `runs/slice_signoff_pass.rst`). The top is routed
