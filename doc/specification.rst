@@ -124,6 +124,13 @@ starts at the earliest. When ``CTRL.TRAIN`` rises, lock and the count towards
 it clear, but the error counters keep their values. Lock and the error
 counters hold their values when training ends.
 
+If ``CTRL.TRAIN`` is set while ``CTRL.ENABLE`` is set and a frame is under
+way in the framer, that frame ends the scan as a malformed frame does: it is
+abandoned, ``IRQ_STATUS.SCAN_END`` is set and the flush sequence runs. This
+keeps the delay-memory schedule in step, because the rest of the frame never
+reaches the core. Training set between frames ends nothing, and when it
+clears, the framer starts again at the next frame's first line.
+
 For the LFSR basics behind the checker (characteristic polynomials, primitive
 polynomials and maximal-length sequences, and the all-zero state) see section
 II (LFSR) of N. Haridas and M. Nirmala Devi, *Efficient Linear Feedback Shift
@@ -331,7 +338,7 @@ Flush sequence
 --------------
 
 The flush sequence runs on a ``COMMAND.FLUSH`` write and when a malformed
-frame ends the scan. While ``CTRL.ENABLE`` is clear, or while a flush sequence
+frame, or training set inside a frame, ends the scan. While ``CTRL.ENABLE`` is clear, or while a flush sequence
 runs, a FLUSH command is ignored.
 
 1. The pixel arriving frame, if any, is abandoned.

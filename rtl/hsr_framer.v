@@ -53,6 +53,7 @@ module hsr_framer (
   reg [1:0]  abort_wait;
 
   wire running = ctrl_enable & ~ctrl_train & ~core_busy_flush;
+  wire training_cut = ctrl_enable & ctrl_train & ~core_busy_flush & ((state == ST_FRAME) | (state == ST_PAD));
   wire output_free = ~arr_valid | arr_ready;
 
   // Second line short by at most 64 pixels
@@ -99,6 +100,10 @@ module hsr_framer (
     if (!running) begin
       state_next = ST_IDLE;
       entry_pop  = entry_valid;
+
+      // Training that starts inside a frame ends the scan there, as a cut-short frame does
+      if (training_cut)
+        abort = 1'b1;
     end else begin
       case (state)
         ST_IDLE: begin
