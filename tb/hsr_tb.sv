@@ -617,6 +617,24 @@ module hsr_tb;
     jobs_pushed++;
   endtask
 
+  task automatic push_training(input int words, input int stuck);
+    phy_job_t job;
+    wait_phy_idle();
+    phy_stuck = stuck[7:0];
+    phy_prbs_restart = 1'b1;
+    job = default_job();
+    job.kind = JOB_TRAIN;
+    for (int frame = 0; frame < words / 1024; frame++) begin
+      estimate_check[jobs_pushed] = 1'b0;
+      push_job(job);
+    end
+  endtask
+
+  task automatic wait_job_cycle(input int cycle);
+    while (!(phy_jobs_started == jobs_pushed && phy_job_cycle >= cycle))
+      wait_ns(10.0);
+  endtask
+
   task automatic wait_phy_idle();
     while (phy_jobs.size() != 0 || phy_busy || phy_jobs_started < jobs_pushed)
       wait_ns(100.0);
@@ -967,6 +985,8 @@ module hsr_tb;
     logic [31:0] data;
     int          response;
     phy_job_t    job;
+    int          pulse_start;
+    bit          frame_ended;
 
     while (!$feof(ops_file)) begin
       line = "";
@@ -1097,19 +1117,47 @@ module hsr_tb;
         end
 
         "train": begin
-          wait_phy_idle();
-          phy_stuck = a[1][7:0];
-          phy_prbs_restart = 1'b1;
-          job = default_job();
-          job.kind = JOB_TRAIN;
-          for (int frame = 0; frame < a[0] / 1024; frame++) begin
-            estimate_check[jobs_pushed] = 1'b0;
-            push_job(job);
-          end
+          push_training(a[0], a[1]);
           wait_phy_idle();
           inject_lane.delete();
           inject_word.delete();
           inject_bit.delete();
+        end
+
+        "train_frames":
+          push_training(a[0], a[1]);
+
+        "ctrl_at": begin
+          // ctrl_at CYCLE VALUE: write CTRL during the job last pushed
+          wait_job_cycle(a[0]);
+          note($sformatf("CTRL = %0d at cycle %0d of job %0d", a[1], phy_job_cycle, jobs_pushed - 1));
+          axi_write(CTRL, a[1]);
+        end
+
+        "train_blank": begin
+          // train_blank CYCLE: set and clear CTRL.TRAIN in the blanking after
+          // the job last pushed, before the next job is queued
+          wait_job_cycle(a[0]);
+          pulse_start = phy_job_cycle;
+          frame_ended = phy_jobs_ended == jobs_pushed;
+          axi_write(CTRL, 32'h3);
+          axi_write(CTRL, 32'h1);
+          note($sformatf("TRAIN set at cycle %0d and cleared by cycle %0d of job %0d", pulse_start, phy_job_cycle,
+                         jobs_pushed - 1));
+          if (!frame_ended || !phy_busy)
+            fail("TRAIN pulse not inside the blanking of the frame");
+        end
+
+        "lanes_at_least": begin
+          // lanes_at_least LOCK MIN: every lane counted at least MIN error bits
+          wait_phy_idle();
+          wait_us(2.0);
+          check_read(LANE_LOCK, 32'hFF, a[0], "LANE_LOCK");
+          for (int lane = 0; lane < 8; lane++) begin
+            axi_read(LANE_ERRORS + 12'(4*lane), data);
+            if (int'(data[15:0]) < a[1])
+              fail($sformatf("LANE_ERRORS[%0d] is %0d, expected at least %0d", lane, data[15:0], a[1]));
+          end
         end
 
         "lanes": begin
