@@ -137,7 +137,8 @@ Second review
      - The flush sequence first completes the stored frame's pass from the
        delay memory without writes, then drains every word with the offset of
        that pass.
-     - ``malformed`` (frame that stops after its first line), model unit test
+     - ``malformed`` (frame that stops after its first line), ``training``
+       (training set inside a frame), model unit test
    * - S2
      - serious
      - A bad first frame leaves the last profile and the banks uninitialized,

@@ -89,10 +89,6 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 - The pixel clock tree of the routed top has 0.75 to 0.82 ns of insertion
   against the plan's 0.6 ns. Capture hold still holds by +0.333 ns at the slow
   corner (`runs/top_route.rst`).
-- Setting `CTRL.TRAIN` in the middle of a frame drops that frame at the framer
-  while the sequencer keeps its step count, so the next frame could fall out
-  of step. The testbench sets `TRAIN` only while the core is disabled, so no
-  run covers it.
 - Flat timing across both levels and the idle-power measurement have no
   script yet. The top has had no whole sign-off run.
 - Only `LANES_PER_SLICE` = 2 is built; it is the value nearest the planned
