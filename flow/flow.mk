@@ -214,3 +214,34 @@ doc/images/hsr_top_routed.png: $(TOP_BUILD)/final.def flow/common/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
 	convert $(TOP_BUILD)/routed_full.png -resize $(PICTURE_WIDTH_top)x -colors 64 PNG8:$@
 	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"
+
+# Flat timing of the top with each slice's netlist and parasitics, one session for each
+# corner and mode, side by side. The inputs default to the sign-off command's own layout
+# and extraction of both levels (scripts/flat_timing.tcl).
+FLAT_OUT ?= $(BUILD)/flat_timing
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift
+FLAT_THREADS ?= 4
+
+.PHONY: flat-timing flat-timing-test
+
+flat-timing:
+	@rm -rf $(FLAT_OUT); mkdir -p $(FLAT_OUT)
+	@pids=(); for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  session=$(FLAT_OUT)/$${mode}_$$corner; mkdir -p $$session; \
+	  echo "flat-timing: $$corner $$mode, log in $$session/flat.log"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$session FLAT_THREADS=$(FLAT_THREADS) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    $(LAYOUT) scripts/flat_timing.tcl > $$session/flat.log 2>&1 & pids+=($$!); \
+	done; done; \
+	failed=0; for pid in "$${pids[@]}"; do wait $$pid || failed=1; done; \
+	printf 'corner\tmode\tcheck\tgroup\tworst_ns\ttns_ns\tviolations\n' > $(FLAT_OUT)/summary.tsv; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  session=$(FLAT_OUT)/$${mode}_$$corner; \
+	  grep '^flat: ' $$session/flat.log || { echo "flat: $$corner $$mode ERROR, no verdict"; tail -n 5 $$session/flat.log; failed=1; }; \
+	  if [ -f $$session/summary.tsv ]; then cat $$session/summary.tsv >> $(FLAT_OUT)/summary.tsv; else failed=1; fi; \
+	done; done; \
+	echo "flat-timing: summary in $(FLAT_OUT)/summary.tsv"; exit $$failed
+
+# The flat run must fail on a wrongly placed slice SPEF, a too short clock period and a missing file
+flat-timing-test:
+	LAYOUT="$(LAYOUT)" SIGNOFF_OUT=$(SIGNOFF_OUT) tests/flat_timing/run_test.sh
