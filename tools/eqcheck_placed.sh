@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of a placed level
+# Equivalence of a placed or routed level
 set -euo pipefail
 
 level=$1
@@ -9,7 +9,7 @@ job=$(readlink -f "$(dirname "$0")/eqcheck_placed_$level.yaml")
 scripts=$(readlink -f "$(dirname "$0")/../scripts")
 start=$(date +%s)
 
-test -f "$netlist" || { echo "equivalence: $PLACED_NETLIST is missing, place the level first"; exit 1; }
+test -f "$PLACED_NETLIST" || { echo "equivalence: $PLACED_NETLIST is missing, lay out the level first"; exit 1; }
 test -d "$stages" || { echo "equivalence: $PLACED_STAGES is missing, synthesize the level first"; exit 1; }
 
 # Stage the inputs one folder below the real working folder
@@ -25,7 +25,7 @@ for library in $PLACED_LIBS; do
   index=$((index + 1))
 done
 cp "$job" "$work/job.yaml"
-echo "equivalence: $level, placed netlist against RTL, in $work"
+echo "equivalence: $level, $(basename "$netlist") against RTL, in $work"
 
 # Write the reference without the scan outputs
 box_options=()
@@ -41,14 +41,10 @@ gatesyn ref --top "$level" "${library_options[@]}" "${box_options[@]}" "${port_o
   || { tail -n 20 "$work/reference.log"; exit 1; }
 echo "equivalence: reference written, $(grep -c . "$work/in/reference.findings") findings"
 
-# Take the same outputs off a copy of the netlist and give the slice scan inputs back their RTL nets.
-# The layout feeds each slice chain from a top flop, which only scan mode reads.
+# Take the same outputs off a copy of the netlist
 edit_options=()
 for port in $PLACED_SCAN_OUTPUTS; do
   edit_options+=(--remove-port "$port")
-done
-for pin in $PLACED_SCAN_PINS; do
-  edit_options+=(--connect "$pin")
 done
 python3 "$scripts/functional_netlist.py" "$netlist" "$work/in/netlist.v" --top "$level" "${edit_options[@]}"
 
@@ -59,7 +55,7 @@ eqcheck --config job.yaml > run.log 2>&1 || status=$?
 elapsed=$(( $(date +%s) - start ))
 grep -E "Verdict|NOT EQUIVALENT|difference" run.log | tail -n 5
 if [ "$status" -ne 0 ]; then
-  echo "equivalence: $level placed FAILED (exit $status) after $elapsed s, see $work/run.log"
+  echo "equivalence: $level $(basename "$netlist") FAILED (exit $status) after $elapsed s, see $work/run.log"
   exit 1
 fi
-echo "equivalence: $level placed passed in $elapsed s"
+echo "equivalence: $level $(basename "$netlist") passed in $elapsed s"

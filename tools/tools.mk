@@ -61,30 +61,31 @@ tools-check:
 	done
 	@echo "tools: $(SYNTHESIS) $(SIMULATOR) $(EQUIVALENCE) $(firstword $(LAYOUT)) found"
 
-# Prove a level's placed netlist equal to its RTL in functional mode.
-# The placed netlist is never rebuilt here, so these run on whatever the layout last wrote.
-hsr_slice_SCAN_PINS :=
-hsr_top_SCAN_PINS := u_slice0.scan_in={scan_in[1],scan_in[0]} u_slice1.scan_in={scan_in[3],scan_in[2]} \
-                     u_slice2.scan_in={scan_in[5],scan_in[4]} u_slice3.scan_in={scan_in[7],scan_in[6]}
-
-define placed_equivalence
-	@PLACED_NETLIST=$(BUILD)/$(1)/placed.v \
+# Prove a level's placed or routed netlist equal to its RTL in functional mode.
+# These never rebuild the netlist, so they run on whatever the layout last wrote.
+# $(call layout_equivalence,LEVEL,placed|final)
+define layout_equivalence
+	@PLACED_NETLIST=$(BUILD)/$(1)/$(2).v \
 	PLACED_STAGES=$(BUILD)/$(1)/synth/stages \
-	PLACED_WORK=$(BUILD)/$(1)/eqcheck_placed \
+	PLACED_WORK=$(BUILD)/$(1)/eqcheck_$(2) \
 	PLACED_LIBS="$($(1)_LIBS)" \
 	PLACED_RTL="$($(1)_RTL)" \
 	PLACED_BLACKBOXES="$($(1)_BLACKBOXES)" \
 	PLACED_SCAN_OUTPUTS=scan_out \
-	PLACED_SCAN_PINS="$($(1)_SCAN_PINS)" \
 	tools/eqcheck_placed.sh $(1)
 endef
 
-.PHONY: equiv-placed equiv-placed-slice equiv-placed-top
+.PHONY: equiv-placed equiv-placed-slice equiv-placed-top equiv-final equiv-final-slice equiv-final-top
 equiv-placed: equiv-placed-slice equiv-placed-top
 equiv-placed-slice: | $(BUILD)/hsr_slice/placed.v
-	$(call placed_equivalence,hsr_slice)
+	$(call layout_equivalence,hsr_slice,placed)
 equiv-placed-top: | $(BUILD)/hsr_top/placed.v
-	$(call placed_equivalence,hsr_top)
+	$(call layout_equivalence,hsr_top,placed)
+equiv-final: equiv-final-slice equiv-final-top
+equiv-final-slice: | $(BUILD)/hsr_slice/final.v
+	$(call layout_equivalence,hsr_slice,final)
+equiv-final-top: | $(BUILD)/hsr_top/final.v
+	$(call layout_equivalence,hsr_top,final)
 
 # Report the paths that $(NAMED_PATHS) lists for a level, from its synthesized netlist
 define report_paths
