@@ -112,7 +112,7 @@ ci:
 	$(MAKE) layout
 	$(MAKE) route-slice gds-slice route-top
 	$(MAKE) ci-layout
-	$(MAKE) equiv-placed
+	$(MAKE) equiv-final
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-test
 

@@ -439,11 +439,24 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     continue
   }
   lassign [trace_chain [$bterm getNet]] flops ends
-  set expected "scan_out\[$k\]"
+  set start "scan_in\[$k\]"
+
+  # Top chains enter their slice first, as the RTL wires it, and leave it into top flops
   if {$level eq "top"} {
-    set expected "u_slice[expr {$k / $slice_chains}]/scan_in\[[expr {$k % $slice_chains}]\]"
+    set slice [$block findInst u_slice[expr {$k / $slice_chains}]]
+    set index [expr {$k % $slice_chains}]
+    set slice_in "[$slice getName]/scan_in\[$index\]"
+    check [expr {[llength $flops] == 0 && $ends eq [list $slice_in]}] "scan_in\[$k\] feeds $slice_in alone ([join $ends {, }])"
+    set start "[$slice getName]/scan_out\[$index\]"
+    set net [[$slice findITerm "scan_out\[$index\]"] getNet]
+    set flops {}
+    set ends {}
+    if {$net ne "NULL"} {
+      lassign [trace_chain $net] flops ends
+    }
   }
-  check [expr {$expected in $ends}] "chain $k runs from scan_in\[$k\] through [llength $flops] flops to $expected ([join $ends {, }])"
+  set expected "scan_out\[$k\]"
+  check [expr {$expected in $ends}] "chain $k runs from $start through [llength $flops] flops to $expected ([join $ends {, }])"
   if {[llength $flops] > 0} {
     set last [[lindex $flops end] getName]
     check [expr {![regexp {\.stage\\?\[0\\?\]} $last]}] "chain $k does not end on a synchronizer's first stage ($last)"

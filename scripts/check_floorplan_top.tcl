@@ -188,18 +188,3 @@ foreach net_name {VDD VSS} {
   }
   check [expr {$over == 0}] "$net_name has no TopMetal1 strap over a slice ($over found)"
 }
-
-# Each slice chain comes out on its own scan output
-for {set k 0} {$k < $scan_chains} {incr k} {
-  set slice [lindex $slices [expr {$k / $slice_chains}]]
-  set iterm [$slice findITerm "scan_out\[[expr {$k % $slice_chains}]\]"]
-  set ends {}
-  if {[$iterm getNet] ne "NULL"} {
-    foreach load [loads_through_buffers [$iterm getNet]] {
-      if {[string match *dbBTerm* $load]} {
-        lappend ends [$load getName]
-      }
-    }
-  }
-  check [expr {$ends eq [list "scan_out\[$k\]"]}] "[$slice getName] chain [expr {$k % $slice_chains}] drives scan_out\[$k\] ([join $ends {, }])"
-}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Functional copy of a placed netlist"""
+"""Functional copy of a placed or routed netlist"""
 
 import argparse
 import re
@@ -24,33 +24,12 @@ def remove_port(text, module, port):
     return text
 
 
-def connect_pin(text, instance, pin, expression):
-    start = re.search(r"\s%s\s*\(" % re.escape(instance), text)
-    if not start:
-        sys.exit(f"functional_netlist: no instance {instance}")
-    end = text.index(");", start.end())
-    body = text[start.end():end]
-
-    # Replace the whole connection of the pin, which may span several lines
-    opening = re.search(r"\.%s\s*\(" % re.escape(pin), body)
-    if not opening:
-        sys.exit(f"functional_netlist: {instance} has no pin {pin}")
-    depth = 1
-    position = opening.end()
-    while depth:
-        depth += {"(": 1, ")": -1}.get(body[position], 0)
-        position += 1
-    body = body[:opening.end()] + expression + body[position - 1:]
-    return text[:start.end()] + body + text[end:]
-
-
 def main():
-    parser = argparse.ArgumentParser(description="Take scan ports off a netlist and reconnect scan pins")
+    parser = argparse.ArgumentParser(description="Take scan ports off a netlist")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], metavar="PORT")
-    parser.add_argument("--connect", action="append", default=[], metavar="INSTANCE.PIN=EXPRESSION")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -59,12 +38,6 @@ def main():
     for port in arguments.remove_port:
         text = remove_port(text, arguments.top, port)
         print(f"functional_netlist: removed output {port}")
-
-    for item in arguments.connect:
-        target, expression = item.split("=", 1)
-        instance, pin = target.rsplit(".", 1)
-        text = connect_pin(text, instance, pin, expression)
-        print(f"functional_netlist: {instance}.{pin} now on {expression}")
 
     with open(arguments.output, "w") as result:
         result.write(text)

@@ -15,7 +15,9 @@ run_hook place
 # Place once without the pins to find where the flops go
 global_placement -skip_io -density $place_density
 
-# Stitch chain 2s+i through top flops into slice s's chain i, and its output to scan_out[2s+i]
+# Stitch chain 2s+i from scan_in[2s+i] through slice s's chain i, then through top flops to
+# scan_out[2s+i]. The slice scan inputs keep the wiring of the RTL, so that equivalence
+# checks see the slices' inputs unchanged in functional mode.
 set block [ord::get_db_block]
 set chains {}
 foreach chain [scan_chain_order [scan_flops] $scan_chains $scan_row_height $scan_domain_order] {
@@ -27,10 +29,16 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   set index [expr {$k % $slice_chains}]
   set chain [lindex $chains $k]
   set domains [llength [lsort -unique [lmap inst $chain {clock_source $inst}]]]
-  set head [[$block findBTerm "scan_in\[$k\]"] getNet]
+  set slice_out [$slice findITerm "scan_out\[$index\]"]
+  set head [$slice_out getNet]
+  if {$head eq [[$block findBTerm "scan_out\[$k\]"] getNet]} {
+    $slice_out disconnect
+    set head [odb::dbNet_create $block "[$slice getName]_scan_out_$index"]
+    $slice_out connect $head
+  }
   set tail [stitch_chain $chain $head]
-  reconnect_iterm [$slice findITerm "scan_in\[$index\]"] $tail
-  puts "scan: chain $k has [llength $chain] top flops in $domains clock domain(s), then [$slice getName] chain $index"
+  drive_port "scan_out\[$k\]" $tail scan_out_buffer_$k
+  puts "scan: chain $k runs through [$slice getName] chain $index, then [llength $chain] top flops in $domains clock domain(s)"
 }
 
 # Place the pins by their connections, the port registers under them, then the cells again
