@@ -118,17 +118,26 @@ set faults {}
 
 # Check the annotation
 # Drivers without a load, such as the unused memory read ports, have no wire to extract.
+# Unread input ports, such as the byte address bits, have no load either.
 proc loaded {name} {
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return 0
+    }
+    set others [get_pins -quiet -of_objects $net -filter "direction != output"]
+    return [expr {[llength $others] > 0 || [llength [get_ports -quiet -of_objects $net]] > 0}]
+  }
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
     return 1
   }
-  set net [get_nets -quiet -of_objects $pin]
+  set net [get_nets -quiet -of_objects $port]
   if {$net eq ""} {
     return 0
   }
-  set others [get_pins -quiet -of_objects $net -filter "direction != output"]
-  return [expr {[llength $others] > 0 || [llength [get_ports -quiet -of_objects $net]] > 0}]
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction != output"]] > 0}]
 }
 
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
