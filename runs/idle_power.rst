@@ -1,0 +1,133 @@
+Idle power of the routed top
+============================
+
+The idle power of the top, with clocks running and no frames, is 14.1% of
+its standard-cell power at full load, against a limit of 15%. Both figures
+come from the ``workload`` run of the testbench on the routed netlists of the
+top and of the four slices, at the typical corner (``typ_1p20V_25C``) with
+the extracted parasitics of both levels.
+
+You run the measurement with ``make idle-power`` and its bad-input test with
+``make idle-power-test``, after both levels are routed.
+
+Method
+------
+
+The RTL run of ``workload`` places two windows from its own marks. The
+full-load window covers frames 9 and 10 of the 14 steady frames, two frame
+periods of 1,088 pixel clocks. The idle window starts 10 us after
+``idle_start_ns``, when every unit has been off for at least one frame period,
+and ends 1 us before ``idle_end_ns``.
+
+==========  ==================  ===========
+Window      Time (ns)           Length (us)
+==========  ==================  ===========
+full load   129,042 to 150,802  21.76
+idle        206,402 to 220,402  14.00
+==========  ==================  ===========
+
+The same run then goes through the routed netlists with the kit's cell and
+SRAM models, in two states from a random start, and dumps every net of the
+top and of each slice in those two windows only. It must end with
+``BENCH PASS`` and print the same marks, so the windows fall where the RTL run
+put them. Before the power is read, the script checks that the enables of all
+seven clock gates (``active_q`` in each slice, and the motion, broadcast and
+merge enables of the sequencer) are low and never change in the idle window.
+
+Power is reported for each window with the dump's activity on every pin of
+its net. Standard-cell power is the total less the 24 SRAMs and the PHY, which
+are reported apart. The annotated fraction must be at least 95% of the pins,
+the share that the sign-off's own power check asks of a workload.
+
+Results
+-------
+
+Run on the top routed at 22:43 on 22 December (``final.v`` with MD5
+``3978815c9384e156e7575122f59df150``) and the signed-off slice (``final.v``
+with MD5 ``377aadc411b19dfe4c2fb1866959000f``), simulator seed 1:
+
+=========  ===========  ============  ==========  =========  ======
+Window     Internal mW  Switching mW  Leakage mW  Cells mW   SRAMs
+                                                             and
+                                                             PHY mW
+=========  ===========  ============  ==========  =========  ======
+full load  107.350      52.488        0.030       159.868    108.913
+idle       16.234       6.311         0.030       22.575     0.045
+=========  ===========  ============  ==========  =========  ======
+
+::
+
+   power: full window annotates 438391 of 438391 pins (100.00%)
+   power: idle window annotates 438391 of 438391 pins (100.00%)
+   power: idle enable u_slice0.active_q = 0, 0 changes
+   full window groups in mW: Sequential 91.2034, Combinational 18.8181, Clock 49.8470, Macro 108.9129, Pad 0.0000
+   idle window groups in mW: Sequential 12.6482, Combinational 0.2872, Clock 9.6393, Macro 0.0447, Pad 0.0000
+   IDLE POWER PASS idle 14.12% of full-load standard-cell power (limit 15%)
+
+The netlist run took 25 minutes with 4 threads. Splitting the dump and the
+two power sessions took under a minute together. The bench passed with 1,149 packets and 17 estimates checked.
+
+Where the idle power goes
+-------------------------
+
+Almost all of the idle power is the free-running clocks and the top's own
+flops that they still clock. Leakage is 0.03 mW at this corner.
+
+==========================================  =======  =========
+Share                                       Idle mW  Full mW
+==========================================  =======  =========
+``clk`` tree of the top (564 cells)         7.404    7.404
+``pix_clk`` tree of the top (172 cells)     1.519    1.519
+``cfg_clk`` tree of the top (41 cells)      0.296    0.296
+unit trees behind the three top gates       0.000    9.929
+flops of ``u_bus_pipe`` (2,278)             6.281    8.629
+flops of ``u_fifo`` (848)                   1.846    2.197
+flops of the lane checks (600)              1.640    1.913
+flops of ``u_core.u_sequencer`` (312)       0.856    1.376
+flops of ``u_capture`` (118)                0.734    0.662
+flops of ``u_framer`` (236)                 0.652    0.992
+flops of ``u_regs`` (322)                   0.569    0.570
+slice trees ahead of the gate, all four     0.365    30.630
+other top cells                             0.321    6.252
+slice flops and other cells, all four       0.028    68.555
+==========================================  =======  =========
+
+The north-band bus pipeline is the largest single share. Its 2,278 flops sit
+on the ungated core clock and keep 73% of their full-load power while idle.
+All of it is the internal power of their clock pins, since their data does
+not change. A gate on the pipeline that follows the slices' ``active`` could
+save up to 6.3 mW, about 4 points of the ratio. The pixel-side flops of the
+capture, the FIFO and the lane checks run on ``pix_clk``, which the PHY keeps
+running while no frame arrives. The slices are quiet: their trees stop at the
+gate, and what is left is the short tree ahead of it.
+
+Limits of the method
+--------------------
+
+- The cells have no delay, so glitches are not counted. The full-load figure
+  is therefore low, which makes the ratio pessimistic.
+- Two states from a random start stand in for the real power-up state. From
+  all X in four states the first column-table write never completed, so the
+  four-state run was not used.
+- One seed and one full-load window. Frames 9 and 10 carry the same motion as
+  the others, but a window with flushes or stalls was not measured.
+- The ratio is taken at the typical corner only. Leakage is about 0.1% of the
+  idle power there. At the slow corner (125 C) it is far larger, which was not
+  measured.
+- The SRAMs and the PHY are left out of both sides. Together they draw
+  0.045 mW while idle, 0.038 mW of it on the PHY's ``pix_clk`` output.
+
+The script fails on a missing input, a Tcl error, a report that it can't read,
+a window with no value change, a clock gate open in the idle window and an
+annotation under 95%. ``make idle-power-test`` feeds it four bad inputs, and
+each is rejected:
+
+::
+
+   power: full_as_idle was rejected (exit 1): IDLE POWER FAIL idle 100.00% of full-load standard-cell power (limit 15%)
+   power: missing_netlist was rejected (exit 1): Error: idle_power.tcl, 15 power: POWER_TOP_NETLIST (...) is missing
+   power: slice_scope was rejected (exit 1): IDLE POWER ERROR full window annotates 10.14% of pins, under 95.0%
+   power: empty_window was rejected (exit 1): IDLE POWER ERROR the dump has no idle window
+
+Not run: an activity file with the gates held open, and the measurement on a
+top rebuilt after commit 698598a.

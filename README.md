@@ -14,7 +14,7 @@ four of the 24 SRAMs and the receive PHY as a black box.
 The design is **not signed off**. The slice `hsr_slice` passes a whole
 sign-off run (SIGNOFF PASS, `runs/slice_signoff_pass.rst`). The top is routed
 with its slices and meets setup and hold in both modes, but it has had no whole
-sign-off run yet, and flat timing, idle power and the top's IR drop, DRC and
+sign-off run yet, and flat timing and the top's IR drop, DRC and
 LVS are still open (see `signoff/pending`).
 
 ## Documents
@@ -47,7 +47,7 @@ LVS are still open (see `signoff/pending`).
 | Pixel clock insertion, PHY pin to registers | under 0.6 ns | 0.816 ns, routed (capture hold +0.333 ns at slow) | `runs/top_route.rst` |
 | Flat timing across both levels | positive slack | not run | `signoff/pending` |
 | Static IR drop | 1.5% a level | slice 0.069%, top 0.653% (ideal supplies at the pins and strap ends) | `runs/slice_signoff_pass.rst`, `runs/top_signoff_first.rst` |
-| Idle power | 15% of full-load standard-cell power | not run | `signoff/pending` |
+| Idle power | 15% of full-load standard-cell power | 14.1% (22.6 of 159.9 mW), routed netlists, typical corner | `runs/idle_power.rst` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: no whole run yet | `runs/slice_signoff_pass.rst`, `signoff/pending` |
 
 ## Building and testing
@@ -78,6 +78,7 @@ Other targets:
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-sim` | shifts a pattern through every scan chain of both placed levels (`tests/scan/README.rst`) |
+| `make idle-power` | runs the workload on the routed netlists and holds idle against full-load standard-cell power (`runs/idle_power.rst`); `make idle-power-test` feeds it bad inputs |
 | `make signoff` | rebuilds every level and runs the whole sign-off |
 
 Everything builds under `build/`. The reference model is in `model/`
@@ -89,8 +90,9 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 - The pixel clock tree of the routed top has 0.75 to 0.82 ns of insertion
   against the plan's 0.6 ns. Capture hold still holds by +0.333 ns at the slow
   corner (`runs/top_route.rst`).
-- Flat timing across both levels and the idle-power measurement have no
-  script yet. The top has had no whole sign-off run.
+- Flat timing across both levels has no script yet. Idle power passes by a
+  small margin (14.1% against 15%), and the ungated north-band bus pipeline
+  draws more than a quarter of it. The top has had no whole sign-off run.
 - Only `LANES_PER_SLICE` = 2 is built; it is the value nearest the planned
   size (specification, "Size").
 - The kit's fast SRAM Liberty is characterized at -55 C while the corner is
