@@ -53,6 +53,9 @@ endef
 # Scan shift through every chain of the placed netlists
 -include tools/scan.mk
 
+# Idle and full-load power on the routed netlists
+-include tools/power.mk
+
 # Installed tools that the flow calls
 .PHONY: tools-check
 tools-check:
