@@ -104,4 +104,12 @@ idle-power-test:
 	  $(POWER_SCRIPT) split --windows $(POWER_WORK)/windows.json --log $(POWER_WORK)/gate.log \
 	    --vcd $(BAD)/empty_window/activity.vcd --top-netlist $(POWER_WORK)/inputs/hsr_top.v \
 	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/empty_window,the dump has no idle window)
+	$(call power_expect_fail,gate_open,\
+	  id=$$(sed -n '/enddefinitions/q;/ \\u_core.u_sequencer.motion_gate_enable /p' $(POWER_WORK)/activity.vcd | awk '{print $$4}') && \
+	  test -n "$$id" && \
+	  awk -v id="$$id" '/^\$$dumpon/ { on = 1 } on && $$0 == "0" id { $$0 = "1" id } /^\$$end/ { on = 0 } { print }' \
+	    $(POWER_WORK)/activity.vcd > $(BAD)/gate_open/activity.vcd && \
+	  $(POWER_SCRIPT) split --windows $(POWER_WORK)/windows.json --log $(POWER_WORK)/gate.log \
+	    --vcd $(BAD)/gate_open/activity.vcd --top-netlist $(POWER_WORK)/inputs/hsr_top.v \
+	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/gate_open,1 clock gates are open)
 	@echo "power: every bad input was rejected"
