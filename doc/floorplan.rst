@@ -7,8 +7,8 @@ that carries the step bus, and beside a west column that holds the PHY, the
 capture, motion, broadcast and registers. The scripts in ``flow/`` derive
 every size below from the netlist and the settings in
 ``flow/<level>/config.tcl``, so the outline follows the measured cell area
-until RTL freeze. The figures here are those of the current netlists (13,227
-slice cells and 38,773 top cells at synthesis).
+until RTL freeze. The figures here are those of the current netlists (13,168
+slice cells and 39,424 top cells at synthesis).
 
 You build and check both levels with::
 
@@ -39,7 +39,7 @@ rounded to the 0.48 um site and a 4.8 um margin on each side, the die is
 The height follows from the cell area at 62% utilization, where utilization
 is the cell area over the rows, that is the core less the memories and their
 halos. The flops are swapped for their scan twins before the outline is
-sized, so the 332,480 um2 of cells include the scan area. The memories with
+sized, so the 332,411 um2 of cells include the scan area. The memories with
 their halos block 814,071 um2 of the core (back-to-back pairs share one halo
 gap, and the bottom bank's lower halo lies outside the core). The core is
 therefore 1,598.94 um high after the bands are rounded to 3.78 um rows, and
@@ -144,29 +144,30 @@ ends near the north edge.
 Level  Chains  Route
 =====  ======  ==========================================================
 slice  2       ``scan_in[i]`` through the slice's flops to ``scan_out[i]``
-top    8       ``scan_in[2s+i]`` through top flops into ``u_slice<s>``
-               chain ``i``, whose ``scan_out[i]`` drives ``scan_out[2s+i]``
+top    8       ``scan_in[2s+i]`` into ``u_slice<s>`` chain ``i``, whose
+               ``scan_out[i]`` runs through top flops to ``scan_out[2s+i]``
 =====  ======  ==========================================================
 
-Each top chain holds its own flops and then those of the slice chain behind
-it. The netlists named at the start of this document give these lengths,
-which ``make scan-sim`` traces, prints and shifts through
-(``tests/scan/README.rst``):
+Each top chain holds the slice chain and then its own flops. The slice scan
+inputs are wired as in the RTL, so the slices' inputs are unchanged in
+functional mode and the equivalence checks need no rewiring. The netlists
+named at the start of this document give these lengths, which ``make
+scan-sim`` traces, prints and shifts through (``tests/scan/README.rst``):
 
-=====  =====  =========  ===========  ======
-Level  Chain  Top flops  Slice flops  Length
-=====  =====  =========  ===========  ======
-slice  0                 1,944        1,944
-slice  1                 1,944        1,944
-top    0      1,247      1,944        3,191
-top    1      1,245      1,944        3,189
-top    2      1,241      1,944        3,185
-top    3      1,245      1,944        3,189
-top    4      1,244      1,944        3,188
-top    5      1,245      1,944        3,189
-top    6      1,244      1,944        3,188
-top    7      1,245      1,944        3,189
-=====  =====  =========  ===========  ======
+=====  =====  ===========  =========  ======
+Level  Chain  Slice flops  Top flops  Length
+=====  =====  ===========  =========  ======
+slice  0      1,946                   1,946
+slice  1      1,946                   1,946
+top    0      1,946        1,271      3,217
+top    1      1,946        1,268      3,214
+top    2      1,946        1,265      3,211
+top    3      1,946        1,268      3,214
+top    4      1,946        1,268      3,214
+top    5      1,946        1,268      3,214
+top    6      1,946        1,268      3,214
+top    7      1,946        1,269      3,215
+=====  =====  ===========  =========  ======
 
 A synchronizer's stages stay together in order, so no chain ends on a first
 stage. All pixel-domain flops form one run in one chain, which it enters

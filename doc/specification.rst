@@ -525,3 +525,13 @@ from the measured cell area, together with the memory placement, the pin
 groups, the power grids and the scan chains. The layout scripts recompute
 every size there from the current netlist, so the outlines follow the design
 until RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``999ebb7`` ("End the scan when training is set
+inside a frame"), the last change that the first full pass of both levels
+through routing and sign-off called for. From then on, an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit
+message names that reason. The outlines in the floorplan are those of the
+frozen RTL.

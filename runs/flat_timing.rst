@@ -158,6 +158,59 @@ The worst path of the shift run at the fast corner ends as follows::
    1.076   output external delay
   -0.049   slack (VIOLATED)
 
+On the sign-off parasitics of both levels
+-----------------------------------------
+
+Once the top had a whole sign-off run (``runs/top_signoff_whole.rst``), the
+default inputs existed, and ``make flat-timing`` read both levels' netlists
+and parasitics from the sign-off command's own outputs. A first run failed
+because the sign-off extraction writes no parasitics for the eight unread
+input ports (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``,
+``s_axil_wstrb``), which the script then counted as unannotated nets. Such a
+port has no load, so the script now skips it as it skips unloaded cell
+outputs. Slack in ns (9 to 10 s a session):
+
+==============  ========  ========  ==========  ==========
+Setup           func      func      shift       shift
+                slow      fast      slow        fast
+==============  ========  ========  ==========  ==========
+top             +0.845    +3.396    +22.352     +28.323
+slice           +0.396    +4.792    +32.584     +36.980
+top to slice    +1.368    +5.045    +25.342     +29.145
+slice to top    +3.573    +6.126    +35.761     +38.313
+PHY             +7.131    +7.054    +6.533      +6.858
+==============  ========  ========  ==========  ==========
+
+==============  ========  ========  ==========  ==========
+Hold            func      func      shift       shift
+                slow      fast      slow        fast
+==============  ========  ========  ==========  ==========
+top             +0.373    +0.127    +0.024      -0.009
+slice           +0.260    +0.082    +0.260      +0.082
+top to slice    +0.565    +0.176    +0.579      +0.180
+slice to top    +0.607    +0.261    +0.607      +0.261
+PHY             +0.308    +0.552    none        none
+==============  ========  ========  ==========  ==========
+
+Three sessions pass. In shift at the fast corner, three output ports of the
+register domain miss hold: ``irq`` (-0.009 ns), ``s_axil_rdata[29]``
+(-0.002 ns) and ``s_axil_rdata[28]`` (-0.000 ns). The top's own sign-off run
+reads +0.013 ns at ``irq`` there, so the difference is the moved reference
+register described above.
+
+In shift, the register domain is clocked 0.3 ns ahead of the core, because
+the tester's inputs reach its flops with no hold budget, and the same lead
+costs its outputs their hold. The level run leaves +0.120 ns of hold on those
+inputs (``u_cfg_reset_sync``) and +0.013 ns on the outputs, so a lead about
+0.05 ns smaller would serve both. Three clock tree runs tried it on the same
+placement. The test input of ``u_cfg_clock_mux`` hangs on a core tree net,
+and the nets near the mux reach its pin 0.19 ns apart (1.351 and 1.537 ns),
+while one ``sg13g2_buf_1`` or ``sg13g2_buf_4`` ahead of the pin adds 0.149
+or 0.191 ns at the slow corner. Each change therefore moved the lead by 0.15
+to 0.19 ns, which is more than the 0.13 ns window between the two limits and
+would have broken hold on the inputs, so none was kept. The miss stays in
+``signoff/pending`` under ``flat_timing``.
+
 Bad inputs
 ----------
 
@@ -178,7 +231,5 @@ top SPEF path that does not exist               missing file
 Not run
 -------
 
-The default inputs, the sign-off command's outputs of the whole top run, did
-not exist yet, so no run on both levels' sign-off parasitics was made. The
-typical corner is not timed. Pulse width, slew, capacitance and fanout are
+The typical corner is not timed. Pulse width, slew, capacitance and fanout are
 not checked flat, because sign-off checks them at each level.
