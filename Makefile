@@ -100,6 +100,11 @@ signoff: synth views
 	signoff run signoff/hsr_slice.toml -j 8 --out $(SIGNOFF_OUT)/hsr_slice
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target")
 	signoff run signoff/hsr_top.toml -j 8 --out $(SIGNOFF_OUT)/hsr_top
+	$(MAKE) -k signoff-scripts
+
+# The project's own checks that the sign-off command does not make
+.PHONY: signoff-scripts
+signoff-scripts: check-floorplan clock-report-slice clock-report-top flat-timing idle-power scan-sim xcheck
 
 # Continuous integration: the test command
 CI_OUT := $(BUILD)/ci

@@ -1,6 +1,9 @@
 include = "signoff/hsr_top.limits.toml"
 design = "design.json"
 
+# DRC of the whole die, four slices included, runs longer than the default time-outs allow
+patience = 4
+
 # clk and cfg_clk enter on their own ports with rising edges aligned, cfg_clk at half the rate
 related_clocks = [["clk", "cfg_clk"]]
 
