@@ -12,6 +12,7 @@ SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
 TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 SLICE_SDC := constraints/hsr_slice_func.sdc
 TOP_SDC := constraints/hsr_top_func.sdc
+TOP_SHIFT_SDC := constraints/hsr_top_shift.sdc
 SLICE_VIEWS := $(SLICE_BUILD)/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/hsr_slice.lef \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SLICE_VIEWS)/hsr_slice_$(corner).lib)
@@ -25,7 +26,7 @@ define layout_stage
 	@echo "layout: $(1) $(2), log in $(3)/$(2).log"
 	OUT=$(3) NETLIST=$(4) SDC=$(5) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(LAYOUT_THREADS) FLOW_HOOK=$(LAYOUT_HOOK) \
 	  $(if $(6),CORNERS="$(6)") $(LAYOUT) flow/$(1)/$(2).tcl > $(3)/$(2).log 2>&1 || { tail -n 20 $(3)/$(2).log; exit 1; }
-	@grep -E "^(floorplan|scan|pdn|place|place_global_route|cts|cts_tree|global_route|route|views): " $(3)/$(2).log || true
+	@grep -E "^(floorplan|scan|pdn|place|place_global_route|cts|cts_tree|global_route|route|eco|views): " $(3)/$(2).log || true
 endef
 
 # Layout targets that the whole sign-off and CI run
@@ -171,13 +172,17 @@ route-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 
 # The stages after placement time the slices by their routed views
-$(TOP_BUILD)/cts.def $(TOP_BUILD)/final.def: private SLICE_VIEWS = $(TOP_LAYOUT_SLICE_VIEWS)
+$(TOP_BUILD)/cts.def $(TOP_BUILD)/routed.def $(TOP_BUILD)/final.def: private SLICE_VIEWS = $(TOP_LAYOUT_SLICE_VIEWS)
 
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/placed.def $(SLICE_FINAL_VIEW_FILES) flow/top/cts.tcl flow/top/config.tcl $(FLOW_COMMON)
 	$(call layout_stage,top,cts,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),slow fast)
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/cts.def flow/top/route.tcl
+$(TOP_BUILD)/routed.def: $(TOP_BUILD)/cts.def flow/top/route.tcl
 	$(call layout_stage,top,route,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),slow fast)
+
+# The ECO mends hold at the outputs in scan shift on the routed database
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/routed.def flow/top/eco.tcl $(TOP_SHIFT_SDC)
+	$(call layout_stage,top,eco,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SHIFT_SDC),slow fast)
 
 # The routed slice comes in as its own GDS, and the PHY stays a black box
 TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \

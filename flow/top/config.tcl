@@ -66,6 +66,10 @@ set antenna_margin 30
 set route_slack_floor -0.39
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
+# ECO
+set eco_hold_margin 0.06
+set eco_delay_cell sg13g2_dlygate4sd1_1
+
 # Scan
 set scan_enable_port scan_en
 set scan_chains 8

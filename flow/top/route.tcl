@@ -174,11 +174,11 @@ connect_supplies
 check_placement -verbose
 run_hook route_report
 
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
+write_db $out/routed.odb
+write_def $out/routed.def
+write_verilog $out/routed.v
 
 # Time the extracted layout
-extract_for_timing $platform_dir/rcx_patterns.rules $out/final.spef
+extract_for_timing $platform_dir/rcx_patterns.rules $out/routed.spef
 report_stage route
 report_corners route
