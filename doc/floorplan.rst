@@ -281,7 +281,7 @@ clock tree on it reads the routed slice views in
 tree, so you run ``make gds-slice`` first::
 
    make cts-top              # clock trees and repairs: cts.def, cts.odb
-   make route-top            # routing and fill: final.def, final.v, final.odb
+   make route-top            # routing, fill and the ECO: final.def, final.v, final.odb
    make gds-top              # final.gds with the routed slice GDS copied in
    make clock-report-top     # insertion and skew of clk, cfg_clk and pix_clk
 
@@ -302,7 +302,7 @@ Clock         Root                        Registers  Other sinks
 ============  ==========================  =========  ================================
 ``clk``       port, middle of north edge  8,960      4 slice clock pins, 4 memories
 ``cfg_clk``   ``u_cfg_clock_mux``         231
-``pix_clk``   ``u_pix_clock_mux``         953
+``pix_clk``   ``u_pix_clock_mux``         954
 ============  ==========================  =========  ================================
 
 The slice timing view gives the delay from its clock pin to its memories
@@ -358,10 +358,10 @@ Routing
 The routing stage follows the slice, with these differences:
 
 #. An output buffer goes on each output pin whose register also feeds logic
-   in the top (185 pins), with the port keeping its net, and an input buffer on each input pin unless it
-   drives buffers alone or the data pin of a single register (68 pins).
+   in the top (71 pins), with the port keeping its net, and an input buffer on each input pin unless it
+   drives buffers alone or the data pin of a single register (69 pins).
 #. An antenna diode is placed in the north band beside each slice input pin
-   and beside each gate that a slice output drives (714 diodes), since the
+   and beside each gate that a slice output drives (722 diodes), since the
    top's wires end on the slice pins.
 #. Global routing uses the full capacity of Metal2 to TopMetal1. The stage
    stops before detailed routing if the worst slack on the global routes is
@@ -369,6 +369,24 @@ The routing stage follows the slice, with these differences:
 #. Each of the two repair rounds on the extracted wires also repairs hold to
    0.1 ns, because the scan inputs kept only 0.03 ns at the fast corner
    after extraction.
+
+ECO
+~~~
+
+The route stage writes ``routed.odb``, and a scripted ECO stage
+(``flow/top/eco.tcl``) makes ``final.odb`` from it. The stage times the
+routed top in shift mode on extracted wires and puts an
+``sg13g2_dlygate4sd1_1`` ahead of the buffer of every output whose hold is
+under 0.06 ns. In shift the register domain is clocked 0.3 ns ahead of the
+core, because the tester's inputs reach its flops with no hold budget, and
+the same lead takes that much hold from its outputs, whose tester budget is
+also 0 ns. The flow repairs hold in functional mode only, so these paths
+are mended after routing, and the margin covers the 0.02 ns that flat timing
+loses at these ports (``runs/flat_timing.rst``). In the current run 34
+outputs (``irq`` and the AXI4-Lite read and write responses) got a delay cell
+and hold by +0.078 to +0.156 ns afterwards. The stage routes the changed
+nets again and fills the rows, with no router or antenna violation, and
+fails if any such output stays under the margin.
 
 Top results
 ~~~~~~~~~~~
