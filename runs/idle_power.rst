@@ -32,7 +32,8 @@ top and of each slice in those two windows only. It must end with
 ``BENCH PASS`` and print the same marks, so the windows fall where the RTL run
 put them. Before the power is read, the script checks that the enables of all
 seven clock gates (``active_q`` in each slice, and the motion, broadcast and
-merge enables of the sequencer) are low and never change in the idle window.
+merge enables of the sequencer) are low and never change in the idle window,
+and that none of the gated clocks toggles there.
 
 Power is reported for each window with the dump's activity on every pin of
 its net. Standard-cell power is the total less the 24 SRAMs and the PHY, which
@@ -59,10 +60,14 @@ idle       16.234       6.311         0.030       22.575     0.045
 
    power: full window annotates 438391 of 438391 pins (100.00%)
    power: idle window annotates 438391 of 438391 pins (100.00%)
-   power: idle enable u_slice0.active_q = 0, 0 changes
+   power: idle gate u_slice0.active_q = 0, 0 changes, clock u_slice0._00321_ = 0, 0 changes
    full window groups in mW: Sequential 91.2034, Combinational 18.8181, Clock 49.8470, Macro 108.9129, Pad 0.0000
    idle window groups in mW: Sequential 12.6482, Combinational 0.2872, Clock 9.6393, Macro 0.0447, Pad 0.0000
    IDLE POWER PASS idle 14.12% of full-load standard-cell power (limit 15%)
+
+A second run on the top routed at 00:38 on 23 December (``final.v`` with MD5
+``d45a06c9f07c672850956ba1e39f9772``), with the same slice, gave 160.984 mW at
+full load and 22.599 mW idle, 14.04%.
 
 The netlist run took 25 minutes with 4 threads. Splitting the dump and the
 two power sessions took under a minute together. The bench passed with 1,149 packets and 17 estimates checked.
@@ -119,8 +124,9 @@ Limits of the method
 
 The script fails on a missing input, a Tcl error, a report that it can't read,
 a window with no value change, a clock gate open in the idle window and an
-annotation under 95%. ``make idle-power-test`` feeds it four bad inputs, and
-each is rejected:
+annotation under 95%. ``make idle-power-test`` feeds it five bad inputs, and
+each is rejected. The last is a copy of the dump with the motion gate's
+enable set high in the idle window:
 
 ::
 
@@ -128,6 +134,27 @@ each is rejected:
    power: missing_netlist was rejected (exit 1): Error: idle_power.tcl, 15 power: POWER_TOP_NETLIST (...) is missing
    power: slice_scope was rejected (exit 1): IDLE POWER ERROR full window annotates 10.14% of pins, under 95.0%
    power: empty_window was rejected (exit 1): IDLE POWER ERROR the dump has no idle window
+   power: gate_open was rejected (exit 1): IDLE POWER ERROR 1 clock gates are open in the idle window: u_core.u_sequencer.motion_gate_enable
 
-Not run: an activity file with the gates held open, and the measurement on a
-top rebuilt after commit 698598a.
+The slice parasitics do reach all four slices. Without them the full-load
+switching power of each slice falls from 7.9 to 3.7 mW, the same in every
+slice.
+
+Gates held open
+---------------
+
+A third netlist run forced all seven gates open from the start of the idle
+window to the end (``make idle-power-activity
+POWER_PLUSARGS=+hold_gates_open``). The bench still passed, and the
+measurement refused the dump, because every gated clock toggled through the
+idle window:
+
+::
+
+   power: idle gate u_slice0.active_q = 1, 0 changes, clock u_slice0._00321_ = 0, 3584 changes
+   IDLE POWER ERROR 7 clock gates are open in the idle window: u_core.u_sequencer.broadcast_gate_enable, ...
+
+Read by hand, that window gives 120.530 mW of standard-cell power, 75.4% of
+full load. The gates therefore take 98 mW, or 81%, off the idle power. Most of
+it is the slice trees (30.6 mW) and slice flops (42.9 mW). This run takes
+half an hour, so it is not part of ``make idle-power-test``.

@@ -61,15 +61,16 @@ def command_windows(args):
                    for index, edge in enumerate(("from", "to"))))
 
 
-def gate_enables(netlists):
-    nets = []
+# Enable and gated clock of every clock gate cell
+def clock_gates(netlists):
+    gates = []
     for prefix, path in netlists:
         text = Path(path).read_text()
         for cell in re.finditer(r"sg13g2_\w*lgcp_\d+\s+(\S+)\s*\(([^;]*);", text):
-            enable = re.search(r"\.GATE\(\s*(\\\S+|[\w\[\]]+)\s*\)", cell.group(2))
-            if enable:
-                nets.append(prefix + enable.group(1).lstrip("\\"))
-    return nets
+            pins = dict(re.findall(r"\.(GATE|GCLK)\(\s*\\?([^\s()]+)\s*\)", cell.group(2)))
+            if len(pins) == 2:
+                gates.append((prefix + pins["GATE"], prefix + pins["GCLK"]))
+    return gates
 
 
 # Split the dump into one file for each window, with times from zero
@@ -91,9 +92,10 @@ def command_split(args):
           f"frame {marks['frame_cycles']} pixel clocks")
 
     netlists = [("", args.top_netlist)] + [(f"u_slice{index}.", args.slice_netlist) for index in range(4)]
-    enables = gate_enables(netlists)
-    if len(enables) != 7:
-        raise PowerError(f"{len(enables)} clock gate enables found in the netlists, expected 7")
+    gates = clock_gates(netlists)
+    if len(gates) != 7:
+        raise PowerError(f"{len(gates)} clock gates found in the netlists, expected 7")
+    enables = [net for gate in gates for net in gate]
 
     header = []
     ids = {}
@@ -114,8 +116,8 @@ def command_split(args):
     enable_ids = {}
     for net in enables:
         if net not in ids:
-            raise PowerError(f"clock gate enable {net} is not in the dump")
-        enable_ids[ids[net]] = net
+            raise PowerError(f"clock gate net {net} is not in the dump")
+        enable_ids.setdefault(ids[net], []).append(net)
 
     order = ["full", "idle"]
     outputs = {name: Path(args.out) / f"{name}.vcd" for name in order}
@@ -169,10 +171,10 @@ def command_split(args):
             changes[current] += 1
         code = line[1:].strip() if line[0] in "01xzXZ" else words[-1]
         if current == "idle" and code in enable_ids:
-            net = enable_ids[code]
-            if block is None and enable_values.get(net) != line[0]:
-                enable_toggles[net] += 1
-            enable_values[net] = line[0]
+            for net in enable_ids[code]:
+                if block is None and enable_values.get(net) != line[0]:
+                    enable_toggles[net] += 1
+                enable_values[net] = line[0]
     vcd.close()
     if writer:
         writer.close()
@@ -186,10 +188,13 @@ def command_split(args):
         if changes[name] == 0:
             raise PowerError(f"the {name} window holds no value change")
 
-    # Every clock gate must stay shut through the idle window
-    open_gates = [net for net in enables if enable_values.get(net) != "0" or enable_toggles[net]]
-    for net in enables:
-        print(f"power: idle enable {net} = {enable_values.get(net)}, {enable_toggles[net]} changes")
+    # Every clock gate must stay shut through the idle window, its enable low and its clock still
+    open_gates = []
+    for enable, clock in gates:
+        print(f"power: idle gate {enable} = {enable_values.get(enable)}, {enable_toggles[enable]} changes, "
+              f"clock {clock} = {enable_values.get(clock)}, {enable_toggles[clock]} changes")
+        if enable_values.get(enable) != "0" or enable_toggles[enable] or enable_toggles[clock]:
+            open_gates.append(enable)
     if open_gates:
         raise PowerError(f"{len(open_gates)} clock gates are open in the idle window: {', '.join(open_gates)}")
 

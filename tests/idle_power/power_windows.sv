@@ -36,6 +36,18 @@ module power_windows;
     $dumpoff;
 
     #(idle_from_ns - full_to_ns);
+
+    // Hold every clock gate open through the idle window, for a bad input to the measurement
+    if ($test$plusargs("hold_gates_open")) begin
+      force hsr_tb.dut.\u_core.u_motion_gate.u_cell .GATE = 1'b1;
+      force hsr_tb.dut.\u_core.u_broadcast_gate.u_cell .GATE = 1'b1;
+      force hsr_tb.dut.\u_core.u_merge_gate.u_cell .GATE = 1'b1;
+      force hsr_tb.dut.u_slice0.\u_clock_gate.u_cell .GATE = 1'b1;
+      force hsr_tb.dut.u_slice1.\u_clock_gate.u_cell .GATE = 1'b1;
+      force hsr_tb.dut.u_slice2.\u_clock_gate.u_cell .GATE = 1'b1;
+      force hsr_tb.dut.u_slice3.\u_clock_gate.u_cell .GATE = 1'b1;
+      $display("POWER gates held open");
+    end
     $dumpon;
     $display("POWER window idle %0d %0d", $rtoi(idle_from_ns), $rtoi(idle_to_ns));
 
