@@ -9,6 +9,7 @@ POWER_TOP_SPEF ?= $(BUILD)/hsr_top/final.spef
 POWER_SLICE_SPEF ?= $(BUILD)/hsr_slice/final.spef
 POWER_SDC ?= constraints/hsr_top_func.sdc
 POWER_SCOPE ?= hsr_tb/dut
+POWER_PLUSARGS ?=
 POWER_SCRIPT := python3 scripts/idle_power.py
 
 POWER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -23,7 +24,7 @@ POWER_BENCH = tb/hsr_tb_pkg.sv tb/sensor_rx_phy_model.sv tb/hsr_tb.sv tests/idle
 power_sim = $(SIMULATOR) sim $(POWER_MODELS) $(1) $(POWER_BENCH) -DFUNCTIONAL -nospecify \
   --top hsr_tb --top power_windows --seed $(POWER_SEED) --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) --cache $(POWER_WORK)/cache \
   --two-state=random:$(POWER_SEED) --two-state-fast --two-state-module hsr_top --two-state-module hsr_slice \
-  +test=workload +period_ns=7.8125
+  +test=workload +period_ns=7.8125 $(POWER_PLUSARGS)
 
 # Power of one window: $(call power_window,NAME,VCD,SCOPE,TOP_NETLIST,OUT)
 power_window = POWER_WINDOW=$(1) POWER_VCD=$(2) POWER_SCOPE=$(3) POWER_OUT=$(5) POWER_THREADS=$(POWER_THREADS) \
