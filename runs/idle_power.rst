@@ -47,14 +47,15 @@ Run on the top routed at 22:43 on 22 December (``final.v`` with MD5
 ``3978815c9384e156e7575122f59df150``) and the signed-off slice (``final.v``
 with MD5 ``377aadc411b19dfe4c2fb1866959000f``), simulator seed 1:
 
-=========  ===========  ============  ==========  =========  ======
-Window     Internal mW  Switching mW  Leakage mW  Cells mW   SRAMs
-                                                             and
-                                                             PHY mW
-=========  ===========  ============  ==========  =========  ======
+=========  ===========  ============  ==========  =========  =========
+Window     Internal mW  Switching mW  Leakage mW  Cells mW   Macros mW
+=========  ===========  ============  ==========  =========  =========
 full load  107.350      52.488        0.030       159.868    108.913
 idle       16.234       6.311         0.030       22.575     0.045
-=========  ===========  ============  ==========  =========  ======
+=========  ===========  ============  ==========  =========  =========
+
+The first four columns are the standard cells of both levels. The last is the
+24 SRAMs and the PHY.
 
 ::
 
@@ -70,7 +71,8 @@ A second run on the top routed at 00:38 on 23 December (``final.v`` with MD5
 full load and 22.599 mW idle, 14.04%.
 
 The netlist run took 25 minutes with 4 threads. Splitting the dump and the
-two power sessions took under a minute together. The bench passed with 1,149 packets and 17 estimates checked.
+two power sessions took under a minute together. The bench passed with 1,149
+packets and 17 estimates checked.
 
 Where the idle power goes
 -------------------------
@@ -92,7 +94,7 @@ flops of ``u_core.u_sequencer`` (312)       0.856    1.376
 flops of ``u_capture`` (118)                0.734    0.662
 flops of ``u_framer`` (236)                 0.652    0.992
 flops of ``u_regs`` (322)                   0.569    0.570
-slice trees ahead of the gate, all four     0.365    30.630
+slice clock trees and gates, all four       0.365    30.630
 other top cells                             0.321    6.252
 slice flops and other cells, all four       0.028    68.555
 ==========================================  =======  =========
@@ -102,9 +104,9 @@ on the ungated core clock and keep 73% of their full-load power while idle.
 All of it is the internal power of their clock pins, since their data does
 not change. A gate on the pipeline that follows the slices' ``active`` could
 save up to 6.3 mW, about 4 points of the ratio. The pixel-side flops of the
-capture, the FIFO and the lane checks run on ``pix_clk``, which the PHY keeps
-running while no frame arrives. The slices are quiet: their trees stop at the
-gate, and what is left is the short tree ahead of it.
+capture, the FIFO and the lane checks run on ``pix_clk``, which the PHY model
+keeps running while no frame arrives. The slices are quiet, because their
+trees stop at the gate. What is left there is the short tree ahead of it.
 
 Limits of the method
 --------------------
@@ -144,7 +146,7 @@ Gates held open
 ---------------
 
 A third netlist run forced all seven gates open from the start of the idle
-window to the end (``make idle-power-activity
+window to the end of the run (``make idle-power-activity
 POWER_PLUSARGS=+hold_gates_open``). The bench still passed, and the
 measurement refused the dump, because every gated clock toggled through the
 idle window:
