@@ -81,7 +81,7 @@ scan-sim-test: scan-sim-slice scan-sim-top
 	  --fault cut --chain 0 --position 1000 --out $(SCAN_WORK)/bad/slice_cut.v
 	$(call scan_expect_fail,slice_cut,$(SCAN_WORK)/bad/slice_cut.v,$(SCAN_WORK)/hsr_slice,,chain 0 after [0-9]+ edges: scan_out x)
 	$(SCAN_BREAK) --netlist $(SCAN_WORK)/netlists/hsr_top.v --chains $(SCAN_WORK)/hsr_top/chains.json \
-	  --fault cut --chain 5 --position 600 --out $(SCAN_WORK)/bad/top_cut.v
+	  --fault cut --chain 5 --position 2600 --out $(SCAN_WORK)/bad/top_cut.v
 	$(call scan_expect_fail,top_cut,rtl/phy/sensor_rx_phy.v $(SCAN_WORK)/netlists/hsr_slice.v $(SCAN_WORK)/bad/top_cut.v,$(SCAN_WORK)/hsr_top,-DSCAN_TOP,chain 5 after [0-9]+ edges: scan_out x)
 	@echo "scan: the tracer must refuse the cut slice"
 	@if $(SCAN_TRACE) --netlist $(SCAN_WORK)/bad/slice_cut.v --top hsr_slice --out $(SCAN_WORK)/bad/trace; then \
