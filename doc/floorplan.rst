@@ -397,30 +397,37 @@ stage's own timing unless noted.
 ==================  =========  ========  =========  =========  ========  =====  ========
 Stage               WNS (ns)   TNS (ns)  Hold slow  Hold fast  Overflow  DRC    Antennas
 ==================  =========  ========  =========  =========  ========  =====  ========
-Clock tree          +1.306     0         +0.099     +0.096
-Global route        +0.905     0         +0.190     +0.081     0
-Detailed route      +1.237     0         +0.333     +0.133     0         0      0
-Sign-off            +1.104     0         +0.301     +0.099     0         0      0
+Clock tree          +0.694     0         +0.138     +0.095
+Global route        +1.100     0         +0.189     +0.061     0
+Detailed route      +1.099     0         +0.327     +0.135     0         0      0
+ECO (shift)                              +0.198     +0.041               0      0
+Sign-off            +0.845     0         +0.291     +0.127     0         0      0
 ==================  =========  ========  =========  =========  ========  =====  ========
 
+The ECO row is in shift mode, which is the only mode that the stage times.
 Sign-off figures are from its extracted timing of ``final.def`` in
-functional mode, with the routed slice views. In shift mode it reads
-+0.043 ns of hold at the fast corner.
+functional mode, with the routed slice views, in the whole run that passed
+(``runs/top_signoff_whole.rst``). In shift mode it reads +0.166 ns (slow) and
++0.022 ns (fast) of hold.
 
-The routed top has 49,620 cells without fill (998,631 um2, 43.7% of the
-rows). On the routed top with extracted wires, the clock report gives:
+The routed top has 49,459 cells without fill (997,220 um2). On the routed
+top with extracted wires, the clock report gives:
 
 ==============================  ===================
 Figure                          Value
 ==============================  ===================
-``clk`` register insertion      2.264 to 2.619 ns
-``clk`` mean register arrival   2.334 ns
-``cfg_clk`` insertion           2.489 to 2.509 ns
-``pix_clk`` insertion           0.752 to 0.816 ns
-Slice clock pins                0.554 to 0.587 ns
-Slice latest register offset    +0.038 to +0.070 ns
-Top memory clock pins           2.266 to 2.314 ns
+``clk`` register insertion      2.384 to 2.702 ns
+``clk`` mean register arrival   2.506 ns
+``cfg_clk`` insertion           2.593 to 2.612 ns
+``pix_clk`` insertion           0.763 to 0.790 ns
+Slice clock pins                0.564 to 0.583 ns
+Slice latest register offset    -0.115 to -0.096 ns
+Top memory clock pins           2.459 to 2.487 ns
 ==============================  ===================
+
+The ``pix_clk`` insertion misses the 0.6 ns limit. Three changes to the
+layout did not bring it lower (``runs/pixel_clock.rst``), and the capture
+that the limit protects holds by +0.308 ns at the slow corner in flat timing.
 
 Checks
 ------

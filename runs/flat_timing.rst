@@ -208,8 +208,33 @@ and the nets near the mux reach its pin 0.19 ns apart (1.351 and 1.537 ns),
 while one ``sg13g2_buf_1`` or ``sg13g2_buf_4`` ahead of the pin adds 0.149
 or 0.191 ns at the slow corner. Each change therefore moved the lead by 0.15
 to 0.19 ns, which is more than the 0.13 ns window between the two limits and
-would have broken hold on the inputs, so none was kept. The miss stays in
-``signoff/pending`` under ``flat_timing``.
+would have broken hold on the inputs, so none was kept. The outputs were
+mended after routing instead, as the next section shows.
+
+After the ECO
+-------------
+
+The ECO stage of the top (``doc/floorplan.rst``, ECO) puts a delay cell ahead
+of the buffer of every output whose hold in shift lies under 0.06 ns on the
+flow's extraction, 34 outputs in all. On the sign-off parasitics of the
+top's passing whole run (``runs/top_signoff_whole.rst``) and the slice's,
+``make flat-timing`` then passes in all four sessions (7 s each):
+
+==============  ========  ========  ==========  ==========
+Hold            func      func      shift       shift
+                slow      fast      slow        fast
+==============  ========  ========  ==========  ==========
+top             +0.373    +0.127    +0.181      +0.025
+slice           +0.260    +0.082    +0.260      +0.082
+top to slice    +0.565    +0.176    +0.579      +0.180
+slice to top    +0.607    +0.261    +0.607      +0.261
+PHY             +0.308    +0.552    none        none
+==============  ========  ========  ==========  ==========
+
+Setup is unchanged from the table above to within 1 ps (+0.396 ns in func at
+the slow corner, inside the slice). The worst hold in shift at the fast
+corner is no longer an output port but the shift path from
+``u_fifo.read_gray[2]`` into ``u_fifo.g_pointer_sync[2].u_read_pointer_sync.stage[0]``.
 
 Bad inputs
 ----------

@@ -69,6 +69,11 @@ The first four columns are the standard cells of both levels. The last is the
 A second run on the top routed at 00:38 on 23 December (``final.v`` with MD5
 ``d45a06c9f07c672850956ba1e39f9772``), with the same slice, gave 160.984 mW at
 full load and 22.599 mW idle, 14.04%.
+A third run, ``make idle-power`` on the final top after the ECO stage had
+put 34 delay cells on the register-domain outputs (the layout of the top's
+passing sign-off run, ``runs/top_signoff_whole.rst``), gave the same
+160.984 mW and 22.599 mW, 14.04%, because those outputs do not toggle in
+either window.
 
 The netlist run took 25 minutes with 4 threads. Splitting the dump and the
 two power sessions took under a minute together. The bench passed with 1,149

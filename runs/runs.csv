@@ -32,3 +32,9 @@ hsr_top,cts,1.306,0.000,0.096,-,-,983339,43.1,runs/top_route.rst
 hsr_top,route,1.204,0.000,0.136,0,0,998639,43.7,runs/top_route.rst
 hsr_top,route,1.237,0.000,0.133,0,0,998631,43.7,runs/top_route.rst
 hsr_top,signoff,1.282,0.000,0.060,0,0,1001500,-,runs/top_signoff_first.rst
+hsr_top,cts,0.694,0.000,0.095,-,-,-,-,runs/top_signoff_whole.rst
+hsr_top,global_route,1.100,0.000,0.061,0,-,-,-,runs/top_signoff_whole.rst
+hsr_top,route,1.099,0.000,0.135,0,0,-,-,runs/top_signoff_whole.rst
+hsr_top,signoff,0.845,0.000,0.013,0,0,996726,-,runs/top_signoff_whole.rst
+hsr_top,eco,-,-,0.041,0,0,-,-,runs/top_signoff_whole.rst
+hsr_top,signoff,0.845,0.000,0.022,0,0,997220,-,runs/top_signoff_whole.rst
