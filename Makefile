@@ -104,7 +104,7 @@ signoff: synth views
 
 # The project's own checks that the sign-off command does not make
 .PHONY: signoff-scripts
-signoff-scripts: check-floorplan clock-report-slice clock-report-top flat-timing idle-power scan-sim xcheck
+signoff-scripts: check-floorplan clock-report-slice clock-report-top flat-timing idle-power antenna-strict scan-sim xcheck
 
 # Continuous integration: the test command
 CI_OUT := $(BUILD)/ci

@@ -250,3 +250,30 @@ flat-timing:
 # The flat run must fail on a wrongly placed slice SPEF, a too short clock period and a missing file
 flat-timing-test:
 	LAYOUT="$(LAYOUT)" SIGNOFF_OUT=$(SIGNOFF_OUT) tests/flat_timing/run_test.sh
+
+# Antennas across the slice edges in the top's GDS. The layout tools see no antenna values
+# on a hardened block's pins, and the kit's deck counts a diode that only a higher metal
+# joins, so a copy of the deck is made at run time in which no diode protects a gate.
+ANTENNA_OUT ?= $(BUILD)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict antenna-strict-test
+
+antenna-strict: $(TOP_BUILD)/final.gds
+	@mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	@echo "antenna: strict deck on $<, log in $(ANTENNA_OUT)/run.log"
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $<) -rd topcell=hsr_top \
+	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/run.log 2>&1 || { tail -n 20 $(ANTENNA_OUT)/run.log; exit 1; }
+	python3 scripts/antenna_markers.py $(ANTENNA_OUT)/antenna.lyrdb
+
+# The marker count must fail on a report with one marker and on one that names no rule
+antenna-strict-test:
+	@mkdir -p $(ANTENNA_OUT)/bad
+	@printf '%s\n' '<report-database><categories><category><name>Ant.b_Metal2</name></category></categories>' \
+	  '<items><item><category>'"'"'Ant.b_Metal2'"'"'</category><cell>hsr_top</cell></item></items></report-database>' > $(ANTENNA_OUT)/bad/one.lyrdb
+	@printf '%s\n' '<report-database><categories></categories><items></items></report-database>' > $(ANTENNA_OUT)/bad/empty.lyrdb
+	@for report in one empty; do \
+	  if python3 scripts/antenna_markers.py $(ANTENNA_OUT)/bad/$$report.lyrdb; then echo "antenna: $$report.lyrdb passed"; exit 1; fi; \
+	  echo "antenna: $$report.lyrdb rejected as it should be"; done

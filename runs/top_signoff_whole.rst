@@ -75,3 +75,17 @@ The DRC notes that density was not checked (the configuration does not ask
 for it) and that the slices, the SRAMs and the PHY are black boxes whose
 insides are taken from their own runs or the kit. The PHY has no layout of
 its own.
+
+Antennas across the slice edges
+-------------------------------
+
+The sign-off antenna check and the router's see no antenna values on the
+slice pins, and the kit's deck counts a gate as protected by a diode that
+only a higher metal joins. The route stage therefore places a diode beside
+each slice input and each gate that a slice output drives (722 diodes).
+``make antenna-strict`` runs a copy of the kit's antenna deck, made at run
+time, in which no diode protects a gate, on the top's ``final.gds`` with the
+slices' layouts in it, and ``scripts/antenna_markers.py`` fails on any
+marker. On the layout of run 3 it found no marker on any of its 31 rules
+(16 minutes on one thread). ``make antenna-strict-test`` feeds the counter a
+report with one marker and one with no rules, and both fail.
