@@ -51,6 +51,7 @@ frozen at commit `999ebb7` (specification, "RTL freeze").
 | Slice utilization | 62% at the start | 60.9% floorplan, 65.6% placed | `doc/floorplan.rst` |
 | Channels between slices | at most 30 um | 20.16 um | `doc/floorplan.rst` |
 | DRC and LVS | clean | both levels clean (kit decks; PHY a black box without layout) | whole sign-off runs |
+| Antennas across the slice edges | no marker | none, kit deck with no diode credit, top GDS with slices | `runs/top_signoff_whole.rst` |
 | Sign-off | SIGNOFF PASS at both levels | slice and top: SIGNOFF PASS | `runs/signoff.csv` |
 
 ## Building and testing
@@ -84,6 +85,7 @@ Other targets:
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-sim` | shifts a pattern through every scan chain of both placed levels (`tests/scan/README.rst`) |
 | `make idle-power` | runs the workload on the routed netlists and holds idle against full-load standard-cell power (`runs/idle_power.rst`); `make idle-power-test` feeds it bad inputs |
+| `make antenna-strict` | the kit's antenna deck without diode credit on the top's GDS, failing on any marker; `make antenna-strict-test` checks the marker count |
 | `make signoff` | rebuilds every level, runs the whole sign-off at each, then the own checks above |
 
 Everything builds under `build/`. The reference model is in `model/`
