@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 62% utilization beside the memory column
+[[goal]]
+figure = "die_area_um2"
+max = 1395350

@@ -83,3 +83,14 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1088
+
+# outline at RTL freeze: the west column and four slices at 62% utilization, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 8735300
+
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
