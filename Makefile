@@ -54,6 +54,9 @@ LAYOUT_TOP ?=
 include tools/tools.mk
 -include flow/flow.mk
 
+# Checks and views kept in their own make files
+-include $(sort $(wildcard mk/*.mk))
+
 .PHONY: lint bench synth synth-slice synth-top equiv-slice views early early-slice early-top signoff
 
 # Lint
