@@ -404,6 +404,36 @@ Clock          Source                                    Period      Domain
 core and the registers need no synchronizer. ``pix_clk`` is crossed only by
 the FIFO and by the pixel domain's reset synchronizer.
 
+The PHY launches its lane outputs between 0.8 and 2.8 ns after its ``pix_clk``
+pin at every corner, and the capture registers take them on the same edge
+through the pixel clock tree. The tree's insertion is therefore set by the
+capture's hold check. On every path from a PHY output to a capture register,
+timed flat on extracted wires with the 5% derate and 0.05 ns of hold
+uncertainty, the hold slack must be at least 0.1 ns at the slow and at the
+fast corner. With ``I`` the late clock arrival at the capture register,
+counted from the PHY pin, ``d`` the early delay from the PHY pin to its D pin
+and ``t_h`` its hold time, the slack is ``0.8 + d - I - 0.05 - t_h``, so the
+tree may take
+
+    I <= 0.65 + d - t_h  (ns)
+
+The capture registers are scan flops (``sg13g2_sdfrbpq_1``), whose hold time
+is negative in the kit's Liberty. At the slews that the routed top gives
+them, the timer reads the values below, and with ``d`` left at zero they set
+the least budget of the tree:
+
+======  ================  ====================
+Corner  ``t_h`` (ns)      Budget, ``d`` = 0
+======  ================  ====================
+slow    -0.223            0.873 ns
+fast    -0.093            0.743 ns
+======  ================  ====================
+
+``make clock-report-top`` computes each capture register's budget from its
+own hold slack on the routed top and holds every ``pix_clk`` register to the
+least of them, at both corners. ``make flat-timing`` checks the rule itself on
+the sign-off parasitics of both levels.
+
 Both resets are active low, assert asynchronously and release synchronously.
 Each must last at least 16 ``cfg_clk`` cycles (250 ns), which covers the
 three-stage reset synchronizer of the pixel domain and every pipeline and
@@ -534,4 +564,16 @@ inside a frame"), the last change that the first full pass of both levels
 through routing and sign-off called for. From then on, an RTL change needs a
 reason from a report, a review finding or a failing test, and its commit
 message names that reason. The outlines in the floorplan are those of the
-frozen RTL.
+frozen RTL, and they are now fixed:
+
+=====  ===================  ==============  ==============  ==========================
+Level  Die (um)             Die area (um2)  Limit (um2)     Width over height
+=====  ===================  ==============  ==============  ==========================
+slice  864.48 x 1,614.06    1,395,322.6     1,395,350       0.536
+top    4,178.88 x 2,090.34  8,735,280.0     8,735,300       1.999 (limit 1.99 to 2.01)
+=====  ===================  ==============  ==============  ==========================
+
+The slice is as wide as its delay memory with its halo and routing strip, and
+as high as 62% utilization of the rows beside the memory column needs. The
+top is the west column and four slices wide, at 2:1. The floorplan derives
+both in full.

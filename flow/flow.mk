@@ -197,20 +197,27 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds scripts/
 	  -rd black_boxes=sensor_rx_phy > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
 	@grep "^gds: " $(TOP_BUILD)/gds.log
 
-# Top clock skew and insertion at the slow corner. The report reads the layout as it is and
-# never rebuilds it, since a rebuild from a changed RTL would place the top again.
+# Top clock skew and insertion, and the pixel tree against the capture's hold rule, at the slow
+# and the fast corner. The report reads the layout as it is and never rebuilds it, since a
+# rebuild from a changed RTL would place the top again.
 top_clock_report = test -f $(1) || { echo "clock: $(1) is missing"; exit 1; }; \
-  LEVEL=top DEF=$(1) SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_LAYOUT_SLICE_VIEWS) THREADS=$(LAYOUT_THREADS) \
-  REPORT=$(basename $(1))_clock.rpt $(LAYOUT) scripts/clock_report_top.tcl 2>&1 | grep "^clock: "
+  LEVEL=top DEF=$(1) SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_LAYOUT_SLICE_VIEWS) THREADS=$(LAYOUT_THREADS) CORNER=$(2) \
+  REPORT=$(basename $(1))_clock_$(2).rpt $(LAYOUT) scripts/clock_report_top.tcl 2>&1 | grep "^clock: "
 
 clock-report-top:
-	@$(call top_clock_report,$(TOP_CLOCK_DEF))
+	@$(call top_clock_report,$(TOP_CLOCK_DEF),slow)
+	@$(call top_clock_report,$(TOP_CLOCK_DEF),fast)
 
-# The report must fail on the placed top, whose clocks are still ideal
+# The report must fail on the placed top, whose clocks are still ideal, and on the routed top
+# when the rule asks for more capture hold than the layout leaves
 clock-report-top-test:
-	@output=$$($(call top_clock_report,$(TOP_BUILD)/placed.def) || true); echo "$$output"; \
+	@output=$$($(call top_clock_report,$(TOP_BUILD)/placed.def,slow) || true); echo "$$output"; \
 	if echo "$$output" | grep -q "^clock: FAIL"; then echo "clock-report-top-test: placed top rejected as it should be"; \
 	else echo "clock-report-top-test: placed top was not rejected"; exit 1; fi
+	@output=$$(export CAPTURE_HOLD_FLOOR=1.0; $(call top_clock_report,$(TOP_CLOCK_DEF),fast) || true); echo "$$output"; \
+	if echo "$$output" | grep -q "^clock: FAIL.*pix_clk insertion .* over its budget"; then \
+	  echo "clock-report-top-test: a 1.0 ns capture hold floor rejected as it should be"; \
+	else echo "clock-report-top-test: a 1.0 ns capture hold floor was not rejected"; exit 1; fi
 
 # Picture of the routed top
 doc/images/hsr_top_routed.png: $(TOP_BUILD)/final.def flow/common/picture.tcl

@@ -52,3 +52,31 @@ The limit stands for the capture's hold margin, which the plan put at about
 at the slow corner and over +0.55 ns at the fast one with the insertion
 above. The item stays open in ``signoff/pending`` under
 ``clock_report_top`` with the routed figure.
+
+The capture rule in place of the limit
+--------------------------------------
+
+The 0.6 ns figure is withdrawn. The specification ("Clocks, resets and
+modes") now sets the capture itself: at least 0.1 ns of hold slack on every
+PHY-to-capture path at the slow and at the fast corner, timed flat with the
+5% derate and 0.05 ns of hold uncertainty, with the PHY launching 0.8 ns
+after its clock pin. ``make clock-report-top`` derives each capture
+register's insertion budget from its hold slack and holds the whole pixel
+tree to the least budget, and ``make flat-timing`` checks the slack itself.
+On the same routed top as above:
+
+======  ==================  =============  ==========  ============
+Corner  Insertion (ns)      Budget (ns)    Clock       Flat
+                                           report      capture
+                                           hold (ns)   hold (ns)
+======  ==================  =============  ==========  ============
+slow    0.763 to 0.790      1.000          +0.330      +0.308
+fast    0.327 to 0.338      0.794          +0.564      +0.552
+======  ==================  =============  ==========  ============
+
+The least slack at both corners is at ``u_capture.in_frame_valid[7]``, whose
+path holds one hold buffer from the flow (0.128 ns at the slow corner). The
+capture flop's hold time there is -0.223 ns (slow) and -0.093 ns (fast).
+Both checks fail when the floor is raised to 1.0 ns
+(``make clock-report-top-test``, ``make flat-timing-test``). The pending
+item was removed.

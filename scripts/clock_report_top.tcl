@@ -78,12 +78,46 @@ foreach clock {clk cfg_clk pix_clk} {
     $clock $count $first $last $mean [expr {$last - $first}]]
 }
 
-# Check the pixel clock's local tree, counted from the PHY pin
-if {[info exists register_last(pix_clk)]} {
+# Hold the pixel tree to the capture's hold rule
+# A capture register may take the insertion that leaves it the rule's hold slack, so its budget is
+# its own late clock arrival plus its hold slack less the floor. The tree is held to the least budget.
+set phy_data_pins [get_pins -of_objects [get_cells u_phy] -filter "direction == output"]
+set phy_data_pins [lsearch -all -inline -not -exact [lmap pin $phy_data_pins {get_full_name $pin}] $pixel_clock_pin]
+set capture_paths [find_timing_paths -path_delay min -from [get_pins $phy_data_pins] \
+  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+set budget ""
+set capture_count 0
+puts $report [format "%-50s %10s %10s %10s" "capture register" insertion "hold slack" budget]
+foreach path $capture_paths {
+  set endpoint [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set clock_pin [get_pins -quiet -of_objects [$endpoint instance] -filter "is_clock"]
+  if {[llength $clock_pin] != 1 || $slack eq "" || $slack eq "INF"} {
+    lappend faults "capture endpoint [get_full_name $endpoint] has no clock pin or no hold slack"
+    continue
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set own_budget [expr {$arrival + $slack - $capture_hold_floor}]
+  if {$budget eq "" || $own_budget < $budget} {
+    set budget $own_budget
+    set budget_pin [get_full_name $endpoint]
+    set budget_slack $slack
+    set budget_arrival $arrival
+  }
+  incr capture_count
+  puts $report [format "%-50s %10.3f %10.3f %10.3f" [get_full_name $endpoint] $arrival $slack $own_budget]
+}
+puts $report ""
+if {$capture_count == 0} {
+  lappend faults "no hold path from the PHY reaches a capture register"
+} elseif {[info exists register_last(pix_clk)]} {
   set insertion $register_last(pix_clk)
-  puts [format "clock: pix_clk insertion %.3f ns from %s, limit %.2f ns" $insertion $pixel_clock_pin $pixel_insertion_limit]
-  if {$insertion > $pixel_insertion_limit} {
-    lappend faults [format "pix_clk insertion %.3f ns over %.2f ns" $insertion $pixel_insertion_limit]
+  puts [format "clock: pix_clk capture hold at the %s corner, %d capture registers, least slack %.3f ns at %s (clock at %.3f ns)" \
+    $corner $capture_count $budget_slack $budget_pin $budget_arrival]
+  puts [format "clock: pix_clk insertion %.3f ns from %s, budget %.3f ns for %.2f ns of capture hold slack" \
+    $insertion $pixel_clock_pin $budget $capture_hold_floor]
+  if {$insertion > $budget} {
+    lappend faults [format "pix_clk insertion %.3f ns over its budget of %.3f ns" $insertion $budget]
   }
 }
 

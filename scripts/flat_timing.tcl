@@ -38,6 +38,11 @@ set slice_paths [setting FLAT_SLICE_PATHS {u_slice0 u_slice1 u_slice2 u_slice3}]
 set sdc [setting FLAT_SDC $root/constraints/hsr_top_$mode.sdc]
 set out [setting FLAT_OUT $root/build/flat_timing/${mode}_$role]
 
+# Capture hold rule
+# In functional mode the PHY-to-capture paths need this much hold slack at every corner,
+# because the PHY's launch window is its only guarantee.
+set capture_hold_floor [setting FLAT_CAPTURE_HOLD_FLOOR 0.1]
+
 set platform_dir [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2]
 set sram_dir [setting SRAM_DIR [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram]
 set libraries [list $platform_dir/lib/sg13g2_stdcell_$corner.lib]
@@ -331,6 +336,19 @@ foreach {check delay} {setup max hold min} {
     }
     set all_tns [expr {$all_tns + $tns}]
     incr all_violations $violations
+  }
+
+  # Hold the capture paths to their floor
+  if {$check eq "hold" && $mode eq "func"} {
+    if {![dict exists $tally phy]} {
+      lappend faults "no hold path from the PHY"
+    } else {
+      set capture_least [lindex [dict get $tally phy] 0]
+      progress [format "capture hold %+.3f ns, floor %.3f ns" $capture_least $capture_hold_floor]
+      if {$capture_least < $capture_hold_floor} {
+        lappend faults [format "capture hold %.3f ns under the floor of %.3f ns" $capture_least $capture_hold_floor]
+      }
+    }
   }
 
   # Check the groups against the timer's own totals

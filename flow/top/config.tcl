@@ -47,7 +47,7 @@ set place_density 0.60
 set cts_cluster_size 8
 set hold_margin 0.1
 set pixel_clock_pin u_phy/pix_clk
-set pixel_insertion_limit 0.6
+set capture_hold_floor [expr {[info exists ::env(CAPTURE_HOLD_FLOOR)] ? $::env(CAPTURE_HOLD_FLOOR) : 0.1}]
 set test_clock_muxes {u_pix_clock_mux.u_cell u_cfg_clock_mux.u_cell}
 set test_clock_pin A1
 # Shift clocks the register domain ahead of the core, since the tester's reset and bus inputs

@@ -42,6 +42,7 @@ run_case() {
 
 run_case wrong_spef_path "nets without parasitics (driver u_slice3/" FLAT_SLICE_PATHS="u_slice0 u_slice1 u_slice2 u_slice2"
 run_case short_period "negative setup slack" FLAT_SDC="$short_sdc"
+run_case capture_floor "capture hold" FLAT_CAPTURE_HOLD_FLOOR=1.0
 run_case missing_spef "missing $work/no_such.spef" FLAT_TOP_SPEF="$work/no_such.spef"
 
 if [ "$failed" -ne 0 ]; then
