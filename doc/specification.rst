@@ -479,6 +479,11 @@ sequence or a column-table access is pending or running. ``active`` rises at
 least 2 cycles before the first step reaches a slice. Every SRAM has its
 enables low when unused.
 
+Idle power, with clocks running and no frames, must stay within 15% of the
+standard-cell power at full load. It is judged at the typical corner
+(1.2 V, 25 C), from the same workload on the routed netlists, and the slow
+corner's figure is reported beside it.
+
 Slice port budgets
 ------------------
 

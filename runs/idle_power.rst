@@ -123,9 +123,8 @@ Limits of the method
   four-state run was not used.
 - One seed and one full-load window. Frames 9 and 10 carry the same motion as
   the others, but a window with flushes or stalls was not measured.
-- The ratio is taken at the typical corner only. Leakage is about 0.1% of the
-  idle power there. At the slow corner (125 C) it is far larger, which was not
-  measured.
+- The ratio is judged at the typical corner. The slow corner is reported
+  beside it (next section).
 - The SRAMs and the PHY are left out of both sides. Together they draw
   0.045 mW while idle, 0.038 mW of it on the PHY's ``pix_clk`` output.
 
@@ -165,3 +164,24 @@ Read by hand, that window gives 120.530 mW of standard-cell power, 75.4% of
 full load. The gates therefore take 98 mW, or 81%, off the idle power. Most of
 it is the slice trees (30.6 mW) and slice flops (42.9 mW). This run takes
 half an hour, so it is not part of ``make idle-power-test``.
+
+Slow corner
+-----------
+
+``make idle-power`` now also reports both windows at the slow corner
+(1.08 V, 125 C) from the same activity, and judges only the typical one,
+which is the specification's corner for this limit. On the windows above
+(same routed netlists and parasitics):
+
+===================  ===========  ===========  ==========  =======
+Corner               Full (mW)    Idle (mW)    Leakage     Ratio
+                                               idle (mW)
+===================  ===========  ===========  ==========  =======
+typical, 25 C        160.98       22.60        0.030       14.04%
+slow, 125 C          129.29       17.97        0.135       13.90%
+===================  ===========  ===========  ==========  =======
+
+Leakage at 125 C is 4.5 times that at 25 C in the kit's Liberty, but still
+under 1% of the idle power, so the slow corner's lower switching energy
+brings its ratio slightly down. The parasitics are the layout flow's single
+extraction at both corners. The slow figure is not judged against the limit.

@@ -311,8 +311,14 @@ def command_judge(args):
     ratio = 100.0 * figures_out["idle"]["cells"][3] / figures_out["full"]["cells"][3]
     print()
     Path(folder / "figures.json").write_text(json.dumps(figures_out, indent=2) + "\n")
+    if args.report_only:
+        state = "within" if ratio <= LIMIT_PCT else "OVER"
+        print(f"IDLE POWER REPORTED at {args.corner}: idle {ratio:.2f}% of full-load standard-cell power, "
+              f"{state} the {LIMIT_PCT:.0f}% limit, which is judged at the typical corner")
+        return
     verdict = "PASS" if ratio <= LIMIT_PCT else "FAIL"
-    print(f"IDLE POWER {verdict} idle {ratio:.2f}% of full-load standard-cell power (limit {LIMIT_PCT:.0f}%)")
+    print(f"IDLE POWER {verdict} idle {ratio:.2f}% of full-load standard-cell power at {args.corner} "
+          f"(limit {LIMIT_PCT:.0f}%)")
     if verdict != "PASS":
         sys.exit(1)
 
@@ -334,6 +340,8 @@ def main():
     judge.add_argument("--reports", required=True)
     judge.add_argument("--macros", type=int, default=25)
     judge.add_argument("--shares", type=int, default=14)
+    judge.add_argument("--corner", default="typ_1p20V_25C")
+    judge.add_argument("--report-only", action="store_true")
     args = parser.parse_args()
     try:
         for name in ("log", "windows", "vcd", "top_netlist", "slice_netlist"):

@@ -3,7 +3,7 @@
 set window $::env(POWER_WINDOW)
 set out $::env(POWER_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner typ_1p20V_25C
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typ_1p20V_25C"}]
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set_thread_count $::env(POWER_THREADS)
 
@@ -14,7 +14,7 @@ foreach name {POWER_TOP_NETLIST POWER_SLICE_NETLIST POWER_TOP_SPEF POWER_SLICE_S
   }
 }
 
-# Read the typical corner
+# Read the corner's cells, memories and PHY
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 foreach sram $srams {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
