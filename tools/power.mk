@@ -11,6 +11,8 @@ POWER_SDC ?= constraints/hsr_top_func.sdc
 POWER_SCOPE ?= hsr_tb/dut
 POWER_PLUSARGS ?=
 POWER_SCRIPT := python3 scripts/idle_power.py
+POWER_CORNER ?= typ_1p20V_25C
+POWER_REPORT_CORNER ?= slow_1p08V_125C
 
 POWER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -26,8 +28,8 @@ power_sim = $(SIMULATOR) sim $(POWER_MODELS) $(1) $(POWER_BENCH) -DFUNCTIONAL -n
   --two-state=random:$(POWER_SEED) --two-state-fast --two-state-module hsr_top --two-state-module hsr_slice \
   +test=workload +period_ns=7.8125 $(POWER_PLUSARGS)
 
-# Power of one window: $(call power_window,NAME,VCD,SCOPE,TOP_NETLIST,OUT)
-power_window = POWER_WINDOW=$(1) POWER_VCD=$(2) POWER_SCOPE=$(3) POWER_OUT=$(5) POWER_THREADS=$(POWER_THREADS) \
+# Power of one window: $(call power_window,NAME,VCD,SCOPE,TOP_NETLIST,OUT[,CORNER])
+power_window = POWER_WINDOW=$(1) POWER_VCD=$(2) POWER_CORNER=$(or $(6),$(POWER_CORNER)) POWER_SCOPE=$(3) POWER_OUT=$(5) POWER_THREADS=$(POWER_THREADS) \
   POWER_TOP_NETLIST=$(4) POWER_SLICE_NETLIST=$(POWER_WORK)/inputs/hsr_slice.v \
   POWER_TOP_SPEF=$(POWER_WORK)/inputs/hsr_top.spef POWER_SLICE_SPEF=$(POWER_WORK)/inputs/hsr_slice.spef \
   POWER_SDC=$(POWER_SDC) PDK_ROOT=$(PDK_ROOT) $(LAYOUT) scripts/idle_power.tcl > $(5)/$(1).log 2>&1
@@ -63,13 +65,22 @@ idle-power-activity: idle-power-inputs
 	  --vcd $(POWER_WORK)/activity.vcd --top-netlist $(POWER_WORK)/inputs/hsr_top.v \
 	  --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(POWER_WORK)
 
+# The same windows at the slow corner are reported beside the judged figure
 idle-power: idle-power-activity
 	@for window in full idle; do \
-	  echo "power: $$window window, log in $(POWER_WORK)/reports/$$window.log"; \
+	  echo "power: $$window window at $(POWER_CORNER), log in $(POWER_WORK)/reports/$$window.log"; \
 	  $(call power_window,$$window,$(POWER_WORK)/$$window.vcd,$(POWER_SCOPE),$(POWER_WORK)/inputs/hsr_top.v,$(POWER_WORK)/reports) \
 	    || { tail -n 5 $(POWER_WORK)/reports/$$window.log; echo "power: $$window window failed"; exit 1; }; \
 	done
-	$(POWER_SCRIPT) judge --reports $(POWER_WORK)/reports
+	@mkdir -p $(POWER_WORK)/reports_slow
+	@for window in full idle; do \
+	  echo "power: $$window window at $(POWER_REPORT_CORNER), log in $(POWER_WORK)/reports_slow/$$window.log"; \
+	  $(call power_window,$$window,$(POWER_WORK)/$$window.vcd,$(POWER_SCOPE),$(POWER_WORK)/inputs/hsr_top.v,$(POWER_WORK)/reports_slow,$(POWER_REPORT_CORNER)) \
+	    || { tail -n 5 $(POWER_WORK)/reports_slow/$$window.log; echo "power: $$window window failed"; exit 1; }; \
+	done
+	$(POWER_SCRIPT) judge --reports $(POWER_WORK)/reports_slow --corner $(POWER_REPORT_CORNER) --report-only \
+	  | tee $(POWER_WORK)/reports_slow/judge.txt
+	$(POWER_SCRIPT) judge --reports $(POWER_WORK)/reports --corner $(POWER_CORNER) | tee $(POWER_WORK)/reports/judge.txt
 
 # Each bad input must make the measurement fail: $(call power_expect_fail,NAME,COMMANDS,MESSAGE)
 define power_expect_fail
