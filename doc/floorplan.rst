@@ -6,9 +6,14 @@ once and placed four times in a row at the top ``hsr_top``, under a north band
 that carries the step bus, and beside a west column that holds the PHY, the
 capture, motion, broadcast and registers. The scripts in ``flow/`` derive
 every size below from the netlist and the settings in
-``flow/<level>/config.tcl``, so the outline follows the measured cell area
-until RTL freeze. The figures here are those of the current netlists (13,168
-slice cells and 39,424 top cells at synthesis).
+``flow/<level>/config.tcl``, so the outline followed the measured cell area
+until RTL freeze. The figures here are those of the frozen netlists (13,168
+slice cells and 39,424 top cells at synthesis), and the outlines they give
+are now fixed limits of the specification ("RTL freeze"): the slice die of
+864.48 x 1,614.06 um (1,395,322.6 um2, at most 1,395,350) and the top die of
+4,178.88 x 2,090.34 um (8,735,280.0 um2, at most 8,735,300, with a width
+over height of 1.999 against 1.99 to 2.01). A change of the netlist that
+moves the outline now fails sign-off.
 
 You build and check both levels with::
 
