@@ -49,11 +49,19 @@ AXI4-Lite
 The port has a 12-bit byte address and 32-bit data; the two low address bits
 are ignored. It takes one write and one read at a time. A write needs both its
 address and its data, which may come in either order or together; the response
-follows. A read returns one cycle or more after its address. A write and a
-read may be outstanding together; when both are accepted in the same cycle the
-write takes effect first, so the read returns the new value. Addresses that
+follows. A read returns one cycle or more after its address. Addresses that
 are not listed read as zero and ignore writes, with OKAY. Writes to the
 read-only registers are ignored with OKAY as well.
+
+A write and a read may be outstanding together. Once the write has both its
+address and its data, it takes effect ahead of any read that is still waiting,
+so a read accepted in the same cycle or later returns the new value (testbench
+run ``registers``). This holds for the column table too, and for the status
+that the write changes at once: a ``STATUS`` read that comes with a ``CTRL``
+or ``COMMAND`` write shows ``RUNNING``, ``FLUSH_BUSY``, ``FRAME_STORED`` and
+``BANKS_VALID`` as the write leaves them. A read accepted while the write
+still lacks its data goes first and returns the old value. While a
+column-table access is being served, every other access waits for it.
 
 While ``cfg_rst_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
 and ``rvalid`` are low.
@@ -99,14 +107,15 @@ The ``STATUS`` bits are:
 Bit               Set while
 ================  ==========================================================================
 ``RUNNING``       ``CTRL.ENABLE`` is set, ``CTRL.TRAIN`` is clear and ``CORE_RESET`` is clear
-``FLUSH_BUSY``    a flush sequence runs, from its start until ``FLUSH_DONE`` is set
+``FLUSH_BUSY``    a flush sequence runs, from its start until ``FLUSH_DONE`` is set,
+                  ``CTRL.ENABLE`` is cleared or ``rst_n`` falls
 ``FRAME_STORED``  a complete frame is stored, from the arrival of its last pixel until a
                   flush returns to the state after enable, ``CTRL.ENABLE`` is cleared or
                   ``rst_n`` falls
 ``BANKS_VALID``   the banks hold valid words, from the end of an init pass until
                   ``FRAME_STORED`` clears
 ``CORE_RESET``    the core is in reset, from the fall of ``rst_n`` until two ``cfg_clk``
-                  cycles after the core leaves reset (which is two ``clk`` cycles after
+                  cycles after the core leaves reset (on the third ``clk`` edge after
                   ``rst_n`` rises)
 ``LANE_LOCK``     as the ``LANE_LOCK`` register
 ================  ==========================================================================
@@ -132,6 +141,43 @@ access that comes while a write is being issued again waits for that write to
 finish.
 
 The column-table memory is not reset; read an entry only after writing it.
+The testbench run ``registers`` checks the refusal while enabled, and
+``resets`` checks the refusal during a core reset and the cut accesses.
+
+Where other requests meet in the core, the outcome is as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - FLUSH while a frame arrives
+     - The frame is abandoned, and the pixels that arrive until the flush ends
+       are discarded. A frame whose last pixel the core takes no later than
+       the cycle in which the flush starts is complete. It becomes the stored
+       frame, and its whole pass is made before the drain.
+   * - FLUSH and a scan end together
+     - One flush sequence runs. ``SCAN_END`` and ``FLUSH_DONE`` are both set.
+   * - FLUSH while a flush runs or while ``CTRL.ENABLE`` is clear
+     - Ignored, with OKAY (testbench runs ``registers`` and ``flush``).
+   * - ``CTRL.ENABLE`` cleared, or ``rst_n`` asserted, while a flush runs
+     - The flush is abandoned with the rest of the scan. ``FLUSH_BUSY``
+       clears, and ``FLUSH_DONE`` is not set.
+   * - ``CTRL.TRAIN`` set while a flush runs
+     - The flush runs to its end and ends no scan. The lane checkers take the
+       captured words from the write on.
+   * - ``CTRL`` write while a column-table access is being served
+     - The write waits until the access ends, so ``CTRL.ENABLE`` cannot change
+       in the middle of one.
+   * - ``CTRL.ENABLE`` set while a cut column-table write waits for the core
+       to leave reset
+     - The write is still issued again, a few cycles after
+       ``STATUS.CORE_RESET`` clears. No pass can read the table that early in
+       a scan, so the write lands before its first reader.
+   * - ``DESKEW`` write while frames arrive
+     - Not refused. The new bits reach the PHY at once, whatever the lanes
+       carry.
 
 AXI4-Stream
 -----------
@@ -143,6 +189,17 @@ beats, and ``m_axis_tlast`` is high on beat 1. The values are the mean pixel
 in 12.4 format. Scene columns count modulo 1,024 from the start of a scan.
 ``m_axis_tvalid`` stays high until ``m_axis_tready`` takes the beat, and
 ``tdata``, ``tuser`` and ``tlast`` are stable meanwhile.
+
+A flush or a scan end changes none of this. Packets of a flush that find fewer
+than two free beats are dropped and counted like any others (testbench run
+``stalls``), and ``FLUSH_DONE`` does not wait for the FIFO, so with
+``m_axis_tready`` low up to four packets can still be waiting when it is set.
+Clearing ``CTRL.ENABLE`` and ``cfg_rst_n`` leave the FIFO alone, and the
+packets in it still leave (testbench runs ``flush`` and ``resets``). ``rst_n``
+empties the FIFO and pulls ``m_axis_tvalid`` low at once. If beat 0 of a
+packet has been taken by then, its beat 1 is lost and no later beat shows the
+cut, so the sink must drop a packet that it has half received when ``rst_n``
+is asserted.
 
 PHY
 ---
@@ -161,7 +218,9 @@ Pin                      Dir    Width  Function
 =======================  =====  =====  ===============================================================
 
 The outputs are launched 0.8 to 2.8 ns after the rising edge of ``pix_clk`` at
-every corner, and are captured on the next rising edge.
+every corner, and are captured on the next rising edge. After ``rst_n`` the
+capture waits for frame valid to fall and rise again, so a frame that is on
+the lanes when the reset ends is ignored whole (testbench run ``resets``).
 
 Slice ports
 -----------

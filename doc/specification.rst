@@ -437,8 +437,10 @@ the sign-off parasitics of both levels.
 Both resets are active low, assert asynchronously and release synchronously.
 Each must last at least 16 ``cfg_clk`` cycles (250 ns), which covers the
 three-stage reset synchronizer of the pixel domain and every pipeline and
-handshake that it clears. The core reset is synchronized to ``clk`` and the
-register reset to ``cfg_clk``, each in two stages.
+handshake that it clears. The core reset is synchronized to ``clk`` in two
+stages and then passes one register stage for each region, so every region
+of the core leaves reset on the third ``clk`` edge after ``rst_n`` rises. The
+register reset is synchronized to ``cfg_clk`` in two stages.
 
 =================  ============================================================================================
 Reset              Effect

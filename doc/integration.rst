@@ -1,0 +1,295 @@
+Orographic-HSR integration
+==========================
+
+``hsr_top`` comes to the chip as one hard block in IHP SG13G2. It holds four
+hardened slices, the top logic, 24 SRAMs and the receive PHY as a black box,
+and runs its core at 128 MHz. You place it as a single macro, feed its core
+supply at the ends of its TopMetal2 straps, and reach its clocks, resets and
+buses on the north edge. The ports and registers are described in the
+interface description, and the behaviour behind them in the specification.
+
+Outline
+-------
+
+The die is 4,178.88 by 2,090.34 um (floorplan, "Top"). Its area is
+8,735,280 um2 and its aspect ratio 1.999, within the specification's limits
+of 8,735,300 um2 and a ratio of 1.99 to 2.01. The core is inset 4.8 um from
+the die edges, so no rail or via of the block's grid reaches past its
+outline.
+
+Place the block with its south edge on the die edge of the chip. The PHY
+lies in the block's southwest corner at (0, 0), unrotated, with an outline
+of 400 by 500 um (its abstract) and a 20 um keep-out around it. The keep-out
+is inside the block and needs nothing from you. The PHY stands at the foot
+of the 620 um west column, with the capture beside it and the motion,
+broadcast and register logic and the four top SRAMs above it. The four
+slices stand in a row east of the column, under a north band of top logic.
+
+The block uses all seven metal layers of the kit over its whole outline:
+
+=================  ==========================================================================
+Layer              Use in the block
+=================  ==========================================================================
+Metal1             cell rails of both levels
+Metal2 to Metal5   signal routing of both levels, and Metal5 supply straps of 2 um at a
+                   20 um pitch over each SRAM
+TopMetal1          signal routing of the top, supply straps of 4 um at a 60 um pitch outside
+                   the slices and the PHY keep-out, and the slices' supply pins
+TopMetal2          core supply straps of 6 um at a 60 um pitch, running west to east across
+                   the whole die, the PHY included
+=================  ==========================================================================
+
+No layer is free above the block, so route the chip's wires around it and
+let them reach the block only at its pins.
+
+Pins
+----
+
+All signal pins lie on the north edge on Metal4, and the core supply pins on
+the west and east edges (floorplan, "Top").
+
+=======================================================  ===========  =========  ==========================================
+Pins                                                     Edge         Layer      Position
+=======================================================  ===========  =========  ==========================================
+``s_axil_*``, ``irq``, ``cfg_clk``                       north        Metal4     over the west column, x = 0 to 620 um
+``m_axis_*``                                             north        Metal4     within 350 um of the middle of the edge,
+                                                                                 x = 1,739.44 to 2,439.44 um
+``clk``                                                  north        Metal4     middle of the edge, x = 2,089.44 um
+``rst_n``, ``cfg_rst_n``                                 north        Metal4     where the pin placer put them (see the LEF)
+``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``    north        Metal4     where the pin placer put them (see the LEF)
+``VDD``, ``VSS``                                         west, east   TopMetal2  a 10 um pin at both ends of each strap
+``VDDRX``, ``VSSRX``                                                             see Supplies
+=======================================================  ===========  =========  ==========================================
+
+The constraints of the top give each port the share of its clock period that
+your logic may take outside the block:
+
+===================================================  ===========  ===========  ===========
+Ports                                                Clock        Max (ns)     Min (ns)
+===================================================  ===========  ===========  ===========
+``m_axis_*`` outputs                                 ``clk``      3.5          0.0
+``m_axis_tready``                                    ``clk``      3.1          0.0
+``s_axil_*`` inputs                                  ``cfg_clk``  6.3          0.0
+``s_axil_*`` outputs, ``irq``                        ``cfg_clk``  7.0          0.0
+``scan_in`` (in), ``scan_out`` (out)                 ``clk``      1.5625       0.0
+all inputs and outputs in shift mode                 ``clk``      8.0          0.0
+===================================================  ===========  ===========  ===========
+
+The delays count from the mean arrival of the clock at the block's
+registers, not from the clock pin. A minimum of 0 ns means that the block
+takes an input that changes right after that arrival and changes no output
+before it, so your side must cover its own hold. The inputs were timed with
+an ``sg13g2_buf_4`` driving each, and the outputs with a load of 20 fF. In
+functional mode ``rst_n`` and ``cfg_rst_n`` are asynchronous, and
+``scan_mode`` and ``scan_en`` are held at 0.
+
+Supplies
+--------
+
+=====================  ===========================================  ===================
+Nets                   Pins                                         Current
+=====================  ===========================================  ===================
+``VDD``, ``VSS``       TopMetal2 strap ends, west and east edges    about 170 mA each
+``VDDRX``, ``VSSRX``   pins of their own                            10 mA
+=====================  ===========================================  ===================
+
+The core grid is fed only at the two ends of its TopMetal2 straps, and the
+block's drop was computed with all strap ends ideal, so connect each of them
+on both edges. The whole sign-off run of the top after the ECO (run record
+"Whole sign-off runs of the top", "Run 3, after the ECO") gave 204.0 mW over
+the testbench workload at the typical corner, slices included. At 1.2 V that
+is about 170 mA through each of ``VDD`` and ``VSS`` on average. The peak
+current was not measured.
+
+The specification allows a static drop of 3% on each rail and shares it out
+between the block's two levels, 1.5% to the top's grid and 1.5% to a
+slice's. Measured at that power, the top's grid drops 0.680% (8.2 mV) from
+the strap ends (the same run), and a slice's grid drops 0.069% (0.82 mV)
+from the slice's pins (run record "Slice signed off"). Any drop on your grid
+ahead of the strap ends adds to both, and the limits set no share for it.
+The two levels use 0.749% of the rail together, so up to 2.25% (27 mV at
+1.2 V) at the strap ends would keep the worst cell within 3% of the supply.
+Take this as an estimate, since it adds the worst points of two separate
+static runs.
+
+``VDDRX`` and ``VSSRX`` supply the PHY alone and never join ``VDD`` or
+``VSS``. The PHY draws 10 mA, the current that its abstract's supply pins
+are sized for. Of the 3% on each of these rails, the PHY's own grid may take
+1.5% (18 mV at 1.2 V), and the rest belongs to the route from the block's
+pins to the PHY.
+
+.. rails: pin location and drop figure
+
+Clocks
+------
+
+================  ======================  ==========  =================  ==========================
+Clock             Source                  Period      Uncertainty,       Arrival at the registers
+                                                      setup and hold     of the routed top
+================  ======================  ==========  =================  ==========================
+``clk``           port                    7.8125 ns   0.25 and 0.05 ns   2.384 to 2.702 ns,
+                                                                         mean 2.506 ns
+``cfg_clk``       port, ``clk`` divided   15.625 ns   0.25 and 0.05 ns   2.593 to 2.612 ns
+                  by two
+``pix_clk``       PHY pin                 10 ns       0.25 and 0.05 ns
+                  ``u_phy/pix_clk``
+``clk`` in shift  port                    40 ns       0.25 and 0.05 ns
+================  ======================  ==========  =================  ==========================
+
+The arrivals are from the clock report of the routed top (floorplan, "Top
+results"). The constraints create ``clk`` and ``cfg_clk`` at their ports
+with rising edges at 0 ns and time the paths between them as synchronous,
+because no synchronizer lies between the core and the registers. You must
+therefore drive ``cfg_clk`` at half the rate of ``clk`` with each of its
+rising edges on a rising edge of ``clk`` at the two ports. Jitter and any
+offset between the ports must fit inside the uncertainty above. Inside the
+block, a chain of 14 buffers ahead of the register clock mux brings the
+register domain to the core register mean (floorplan, "Clock trees"), so
+the two trees need nothing more from you.
+
+Clock the flops that talk to the block with its insertion in mind. The port
+budgets above count from the mean register arrival, which is 2.506 ns after
+the ``clk`` pin, so a launch or capture on your side that is clocked at the
+pin loses that much of its budget.
+
+``pix_clk`` never leaves the block. The PHY makes it at 100 MHz, with no
+phase relation to ``clk``, and launches its lanes 0.8 to 2.8 ns after its
+rising edge at every corner (interface description, "PHY"). It reaches the
+core only through the pixel FIFO and the pixel domain's reset synchronizer.
+
+.. pixel clock: insertion budget
+
+In scan mode the test clock muxes put the pixel and register domains on
+``clk``, so the tester clocks all chains through the ``clk`` pin alone.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and release
+synchronously. The specification ("Clocks, resets and modes") requires each
+to last at least 16 ``cfg_clk`` cycles, which is 250 ns.
+
+=============  ==============================  ================================================
+Reset          Clears                          Release
+=============  ==============================  ================================================
+``rst_n``      core, slices, pixel capture     two stages on ``clk``, then one stage for each
+               and FIFO, the counters and      region, all regions on the same edge, and three
+               ``LANE_ERRORS``                 stages on ``pix_clk`` for the pixel domain
+``cfg_rst_n``  registers, AXI4-Lite port       two stages on ``cfg_clk``, and the registers that
+                                               feed the core clear at a ``cfg_clk`` edge after
+                                               two sampling stages
+=============  ==============================  ================================================
+
+Keep ``clk`` and ``cfg_clk`` running through each reset. The registers that
+feed the core (``CTRL``, ``DESKEW`` and the FLUSH command) clear only at
+``cfg_clk`` edges, and both releases need clock edges. The pixel domain
+leaves reset on the third ``pix_clk`` edge after ``rst_n`` rises, so if the
+PHY's clock is not running yet, that domain stays in reset until it starts.
+
+The order of release is free. After both have been asserted ``CTRL`` is
+clear, so the core stays idle whichever reset is released first. If
+``rst_n`` goes first, the core runs disabled. If ``cfg_rst_n`` goes first,
+the AXI4-Lite port accepts accesses, and a column-table access or a
+``COMMAND`` write gets SLVERR until ``STATUS.CORE_RESET`` clears. What each
+reset alone does to traffic in flight is given in the specification.
+
+Scan
+----
+
+Full scan covers the top and the slices. The PHY is not scanned. For test,
+hold ``scan_mode`` at 1. It puts the pixel and register domains on ``clk``
+through the test clock muxes and bypasses the reset synchronizers, so the
+tester drives ``rst_n`` and ``cfg_rst_n`` directly on ``clk``. Hold
+``scan_en`` at 1 while shifting, which opens the clock gates and selects the
+scan inputs of all flops. Both must be 0 in function.
+
+Shift is timed at 25 MHz (40 ns). The tester gets 8.0 ns of each input and
+output, a fifth of the period, with a minimum of 0 ns, counted from the mean
+``clk`` arrival at the registers (the top's shift constraints). Hold in shift
+is thin, +0.022 ns at the fast corner after the ECO (run record "Whole
+sign-off runs of the top", "Run 3, after the ECO"). In shift the register
+domain is clocked 0.3 ns ahead of the core, and the register outputs that
+lost hold to this offset got delay cells after routing (floorplan, "ECO").
+Only shift is constrained. Capture with ``scan_mode`` at 1 and ``scan_en``
+at 0 is not constrained as a mode, so its timing is unchecked at any rate.
+
+There are eight chains. Chain i enters at ``scan_in[i]``, runs through chain
+i mod 2 of slice i/2 and then through top flops to ``scan_out[i]``. The
+lengths are those of the routed netlists (floorplan, "Scan"):
+
+=====  ==================  ===========  =========  ======
+Chain  Slice and chain     Slice flops  Top flops  Length
+=====  ==================  ===========  =========  ======
+0      ``u_slice0``, 0     1,946        1,271      3,217
+1      ``u_slice0``, 1     1,946        1,268      3,214
+2      ``u_slice1``, 0     1,946        1,265      3,211
+3      ``u_slice1``, 1     1,946        1,268      3,214
+4      ``u_slice2``, 0     1,946        1,268      3,214
+5      ``u_slice2``, 1     1,946        1,268      3,214
+6      ``u_slice3``, 0     1,946        1,268      3,214
+7      ``u_slice3``, 1     1,946        1,269      3,215
+=====  ==================  ===========  =========  ======
+
+A chain can pass through inverters between flops, so take the order and the
+polarity of each flop from the routed netlist of the hand-off.
+
+Metal fill and density
+----------------------
+
+The block carries no metal fill. The routing stages fill the cell rows with
+filler cells, without decap cells, and add nothing else. The kit's DRC deck
+passed on both levels in their whole sign-off runs without fill, and that
+DRC does not check density, as the top's record notes. The top's run took
+the slices from their own run and the SRAMs from the kit, and had no layout
+for the PHY. You must add the fill over the block's outline and check density
+on the filled chip. Timing, parasitics and IR drop were all computed without
+fill, so the capacitance that fill adds is in none of the figures here.
+
+Estimates
+---------
+
+The following figures rest on an abstract or on a model of a single corner,
+and you should take them as estimates:
+
+* The PHY has no layout. Its cell is empty in the GDS, DRC and LVS take it
+  as a black box, and its abstract carries assumed antenna figures. The
+  timing figures at the PHY boundary, such as the capture hold of +0.308 ns
+  at the slow corner (run record "Flat timing across both levels", "On the
+  sign-off parasitics of both levels"), rest on its launch window of 0.8 to
+  2.8 ns, which its Liberty gives and the constraints do not derate.
+* The kit's fast SRAM Liberty is characterized at -55 C, while the fast
+  corner is at -40 C. Fast-corner hold at the SRAM pins of both levels is an
+  estimate.
+* Power, the supply current above and the IR drop are static figures at the
+  typical corner over one workload. Idle power is judged at the typical
+  corner and reported at the slow one (run record "Idle power of the routed
+  top", "Slow corner").
+* The slice's timing view, written from the layout flow's single
+  extraction, reads hold into a slice 45 ps (fast) and 94 ps (slow) larger
+  than the sign-off extraction gives (run record "Flat timing across both
+  levels", "Flat against the levels"). Flat timing across both levels, which
+  passes, is the figure to rely on.
+* The slice's abstract carries no antenna figures. Antennas across the slice
+  edges were checked on the top's GDS with the slices' layouts merged in
+  (run record "Whole sign-off runs of the top", "Antennas across the slice
+  edges").
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views for the chip into ``build/handoff/`` from a
+clean checkout:
+
+* the GDS of the top with the slices' layouts merged in, the PHY cell left
+  empty
+* the LEF abstract
+* Liberty for each corner (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+  ``fast_1p32V_m40C``)
+* the routed netlist with the scan chains
+* SPEF for each extraction corner
+* the SDC of each mode (``func`` and ``shift``)
+* the PHY's views
+* the slice port budgets (specification, "Slice port budgets")
+* a manifest of the files
+
+The tools that run each step are listed in the tools guide in ``tools/``.
