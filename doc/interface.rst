@@ -133,10 +133,11 @@ Access                          Response
 
 A column-table access that the core has taken can still be cut by a core
 reset. A cut write is answered OKAY and issued again once the core leaves
-reset, and it is kept through any later reset until it is written, so OKAY
-always means that the entry is written. A cut read is answered SLVERR with
-data 0. A register reset alone never drops an access that the core has taken,
-and only its response is lost. Once the core has left reset, a column-table
+reset. A register reset that comes while the core is still in reset drops
+that write, as both resets together start everything as after power-up, so
+write the entry again after a register reset. A cut read is answered SLVERR
+with data 0. A register reset alone never drops an access that the core has
+taken, and only its response is lost. Once the core has left reset, a column-table
 access that comes while a write is being issued again waits for that write to
 finish.
 

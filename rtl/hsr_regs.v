@@ -334,9 +334,10 @@ module hsr_regs (
 
   // Column-table handshake. A register reset alone lets an access that the core
   // has taken run to its end, since dropping the request early would leave the
-  // core half way through it. Only the response is lost. A replayed write has
-  // already been answered OKAY, so a register reset never drops it either.
-  wire table_clear = ~cfg_sync_rst_n & (table_idle | (core_in_reset & ~table_replaying));
+  // core half way through it. Only the response is lost. With the core in reset
+  // too, the handshake clears whatever its state, because at power-up that state
+  // is unknown, so a write that waits to be replayed is dropped.
+  wire table_clear = ~cfg_sync_rst_n & (table_idle | core_in_reset);
 
   always @(posedge cfg_clk) begin
     if (table_clear) begin

@@ -154,6 +154,23 @@ module hsr_xcheck_tb;
     return $realtime / 1000.0;
   endfunction
 
+  // Column-table request to the core
+  // An RTL run takes the else branch of an unknown if, so an unknown handshake state
+  // becomes a known request before it reaches a port. The request is checked inside.
+`ifdef XCHECK_NETLIST
+  wire       table_request = dut.\u_regs.tbl_req ;
+  wire       table_write = dut.\u_regs.tbl_write ;
+  wire [7:0] table_address = {dut.\u_regs.tbl_addr[7] , dut.\u_regs.tbl_addr[6] , dut.\u_regs.tbl_addr[5] ,
+                              dut.\u_regs.tbl_addr[4] , dut.\u_regs.tbl_addr[3] , dut.\u_regs.tbl_addr[2] ,
+                              dut.\u_regs.tbl_addr[1] , dut.\u_regs.tbl_addr[0] };
+`else
+  wire       table_request = dut.u_regs.tbl_req;
+  wire       table_write = dut.u_regs.tbl_write;
+  wire [7:0] table_address = dut.u_regs.tbl_addr;
+`endif
+
+  bit check_table_port = 1'b0;
+
   // Unknown outputs
   bit     checking = 1'b0;
   longint cycles_checked = 0;
@@ -181,6 +198,10 @@ module hsr_xcheck_tb;
       names = {names, $sformatf(" m_axis_tuser=%h", m_axis_tuser)};
     if (s_axil_rvalid === 1'b1 && $isunknown(s_axil_rdata))
       names = {names, $sformatf(" s_axil_rdata=%h", s_axil_rdata)};
+    if (check_table_port && $isunknown(table_request))
+      names = {names, " tbl_req"};
+    if (check_table_port && table_request === 1'b1 && $isunknown({table_write, table_address}))
+      names = {names, $sformatf(" tbl_write=%b tbl_addr=%h", table_write, table_address)};
     return names;
   endfunction
 
@@ -292,6 +313,9 @@ module hsr_xcheck_tb;
     if (!$value$plusargs("frames=%d", frames))
       frames = 3;
     break_reset = $test$plusargs("break");
+    check_table_port = $test$plusargs("table_port");
+    if (check_table_port)
+      $display("[%8.3f us] checking the column-table request to the core as well", now_us());
 
     // Hold both resets for the minimum of 16 whole cfg_clk cycles
     if (break_reset) begin

@@ -482,7 +482,7 @@ module tb_regs;
     write_ok(COLUMN_TABLE + 12'd4, 32'h78);
     read_expect(COLUMN_TABLE + 12'd4, 32'h78);
 
-    $display("Register reset while a cut write waits to be replayed");
+    $display("Register reset drops a cut write that waits to be replayed");
     table_answer = 1'b0;
     write_answered = 1'b0;
     fork
@@ -505,7 +505,7 @@ module tb_regs;
       end
     join
     repeat (4) @(posedge cfg_clk);
-    read_expect(COLUMN_TABLE + 12'd4, 32'h99);
+    read_expect(COLUMN_TABLE + 12'd4, 32'h78);
 
     $display("Register reset alone");
     pulse_event(0, 2);
