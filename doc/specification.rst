@@ -570,7 +570,11 @@ The RTL is frozen at commit ``999ebb7`` ("End the scan when training is set
 inside a frame"), the last change that the first full pass of both levels
 through routing and sign-off called for. From then on, an RTL change needs a
 reason from a report, a review finding or a failing test, and its commit
-message names that reason. The outlines in the floorplan are those of the
+message names that reason. One such change followed: commit ``80511a2``
+clears the column-table handshake of the registers in a reset of both,
+because the four-state check of the routed top showed it unknown after
+power-up (run record "Four-state check of the routed netlists"). It
+touches the top alone, so the slice is unchanged. The outlines in the floorplan are those of the
 frozen RTL, and they are now fixed:
 
 =====  ===================  ==============  ==============  ==========================
