@@ -215,9 +215,13 @@ The first good frame of a scan gets O = 0 and D = 0, and its profile becomes
 the last profile. A bad frame gets no estimate: its offset is that of the last
 good frame, and the last profile and s_prev are kept.
 
-The estimate is ready at most 35 cycles after the frame's last pixel is
-taken, within the 64 cycles allowed, so it is in place before the frame's
-processing starts with the next frame.
+Each frame's shift must reach every slice within 64 ``clk`` cycles (500 ns)
+of the frame's last pixel, counted from the ``pix_clk`` edge at which the PHY
+launches that pixel. The estimate is ready at most 35 cycles after the core
+takes the pixel, which is at most 38 cycles after that edge with the capture
+and the FIFO, so it is in place before the frame's processing starts with the
+next frame. The shift reaches the slices on the common step bus, so every
+slice gets it in the same cycle.
 
 Frame modes
 -----------

@@ -113,3 +113,8 @@ gds = "build/hsr_slice/final.gds"
 what = "unread_input"
 names = ["col_x[9]"]
 reason = "a bank word is addressed by the scene column modulo 512, and the tags carry the full column, so bit 9 of col_x selects nothing; the step bus keeps the whole column for the top's tap and the specification's port table"
+
+# Same-edge forward dropped
+[[fault]]
+patch = "tests/faults/stale_forward.patch"
+fails = "bench:run/test=workload"

@@ -115,3 +115,13 @@ gds = "build/hsr_top/final.gds"
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb"]
 reason = "registers are whole 32-bit words, so the byte address bits select nothing and every write is a whole word, as the interface description states"
+
+# Far lanes a cycle late
+[[fault]]
+patch = "tests/faults/far_lanes_late.patch"
+fails = "bench:run/test=workload"
+
+# Frame shift late
+[[fault]]
+patch = "tests/faults/late_shift.patch"
+fails = "bench:run/test=workload"

@@ -150,6 +150,7 @@ module hsr_tb;
   int     jobs_pushed = 0;
   int     estimates_seen = 0;
   int     estimates_checked = 0;
+  int     estimates_timed = 0;
 
   // Frame-done timing
   bit     measure_on = 0;
@@ -555,30 +556,61 @@ module hsr_tb;
   end
 
   // ---------------------------------------------------------------------
-  // Estimates: read OFFSET and SHIFT 2 us after each checked frame ends
+  // Estimates: OFFSET must hold each checked frame's estimate within 64
+  // cycles of the frame's last pixel at the PHY pins, and SHIFT right after
+
+  localparam int ESTIMATE_CYCLES = 64;
 
   initial begin
     int          job;
     logic [31:0] offset;
     logic [31:0] shift;
-    int          response;
+    int          offset_response;
+    int          shift_response;
+    realtime     deadline;
+    realtime     answered;
+    real         cycles_after;
+    bit          timed;
+    bit          expected_now;
     forever begin
       wait (phy_jobs_ended > estimates_seen);
       job = estimates_seen;
       estimates_seen++;
       if (job >= JOBS_MAX || !estimate_check[job])
         continue;
-      wait_us(2.0);
-      axi_read_response(OFFSET, offset, response);
-      if (response != RESP_OKAY)
-        continue;
-      axi_read_response(SHIFT, shift, response);
-      if (response != RESP_OKAY)
+
+      // Start the OFFSET read three cfg_clk cycles ahead, so that its answer
+      // leaves in the last cfg_clk cycle before the deadline
+      deadline = phy_last_pixel_time[job] + ESTIMATE_CYCLES * clk_period;
+      if (deadline - 6.0 * clk_period > $realtime)
+        wait_ns(deadline - 6.0 * clk_period - $realtime);
+      axi_read_response(OFFSET, offset, offset_response);
+
+      // The read returns at the drive point after the edge that takes the
+      // answer, and the answer left on the edge before that at the latest
+      answered = $realtime - drive_delay - 2.0 * clk_period;
+      axi_read_response(SHIFT, shift, shift_response);
+      if (offset_response != RESP_OKAY || shift_response != RESP_OKAY)
         continue;
       estimates_checked++;
-      if (offset[13:0] !== 14'(estimate_offset[job]) || shift[9:0] !== 10'(estimate_shift[job]))
+      timed = answered <= deadline;
+      if (timed)
+        estimates_timed++;
+      if (offset[13:0] === 14'(estimate_offset[job]) && shift[9:0] === 10'(estimate_shift[job]))
+        continue;
+
+      // Read both again later to tell a late estimate from a wrong one
+      cycles_after = (answered - phy_last_pixel_time[job]) / clk_period;
+      wait_us(2.0);
+      axi_read_response(OFFSET, offset, offset_response);
+      axi_read_response(SHIFT, shift, shift_response);
+      expected_now = offset[13:0] === 14'(estimate_offset[job]) && shift[9:0] === 10'(estimate_shift[job]);
+      if (!expected_now)
         fail($sformatf("job %0d estimate OFFSET %0d SHIFT %0d, model O %0d D %0d", job,
                        offset[13:0], $signed(shift[9:0]), estimate_offset[job], estimate_shift[job]));
+      else if (timed)
+        fail($sformatf("job %0d estimate late: OFFSET and SHIFT did not show O %0d D %0d %0.1f cycles after the last pixel, %0d allowed",
+                       job, estimate_offset[job], estimate_shift[job], cycles_after, ESTIMATE_CYCLES));
     end
   end
 
@@ -1366,7 +1398,10 @@ module hsr_tb;
     wait_us(5.0);
     if (!allow_drops && expected_index != expected_limit)
       fail($sformatf("%0d of %0d model packets came out", expected_index, expected_limit));
-    note($sformatf("%0d packets received, %0d model packets, %0d estimates checked", received, expected_limit, estimates_checked));
+    note($sformatf("%0d packets received, %0d model packets, %0d estimates checked, %0d of them read within %0d cycles of the last pixel",
+                   received, expected_limit, estimates_checked, estimates_timed, ESTIMATE_CYCLES));
+    if (estimates_checked > 0 && estimates_timed == 0)
+      fail("no estimate was read before its deadline, so the shift timing went unchecked");
 
     running = 1'b0;
     if (errors == 0)

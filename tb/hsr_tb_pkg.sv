@@ -47,6 +47,7 @@ package hsr_tb_pkg;
   bit          phy_busy = '0;
   logic [23:0] phy_deskew = '0;
   longint      phy_frame_end_cycle[$];
+  realtime     phy_last_pixel_time[$];
 
   // Bilinear sample of the scene at column + position/16. A flat frame
   // carries a spike of the given height every period scene columns.

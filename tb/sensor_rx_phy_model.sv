@@ -13,6 +13,8 @@ module sensor_rx_phy (
 
   logic [14:0] prbs_state [8];
   int          prbs_words;
+  realtime     edge_time = 0;
+  realtime     line_end_time = 0;
 
   initial begin
     pix_clk = 1'b0;
@@ -35,6 +37,7 @@ module sensor_rx_phy (
     int first_ps;
     int second_ps;
     @(posedge pix_clk);
+    edge_time = $realtime;
     first_ps = $urandom_range(800, 2800);
     second_ps = $urandom_range(first_ps, 2800);
     #(first_ps * 1ps);
@@ -110,6 +113,8 @@ module sensor_rx_phy (
   task automatic send_line(phy_job_t job, int line, int length);
     for (int column = 0; column < length; column++)
       send_cycle(job, line_word(job, line, column), 1'b1, 1'b1);
+    if (length > 0)
+      line_end_time = edge_time;
   endtask
 
   task automatic send_job(phy_job_t job);
@@ -138,6 +143,7 @@ module sensor_rx_phy (
 
     send_cycle(job, '0, 1'b0, 1'b0);
     phy_frame_end_cycle.push_back(phy_cycles);
+    phy_last_pixel_time.push_back(line_end_time);
     phy_jobs_ended++;
     repeat (job.blank - 1)
       send_cycle(job, '0, 1'b0, 1'b0);
