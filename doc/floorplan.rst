@@ -133,9 +133,34 @@ out, down to Metal1 rails. Vias join each slice's TopMetal1 pins to the
 TopMetal2 straps above them. The top memories get Metal5 straps as in the
 slice.
 
-``VDDRX`` and ``VSSRX`` leave the PHY's north-side pins on Metal5 and run west
-inside the keep-out to their own 8 um pins on the west edge, at y = 500 um and
-510 um. They never join ``VDD`` or ``VSS``.
+``VDDRX`` and ``VSSRX`` run in the keep-out strip north of the PHY and never
+join ``VDD`` or ``VSS``. Each PHY pin is widened on Metal5 along its whole
+150 um up to a TopMetal1 rail, with a via array across that length, and the
+rail runs west to a 10 um TopMetal1 pin of its own on the west edge. The rails
+are 7 um wide, 2 um apart and 2 um above the PHY (``VDDRX`` at y = 502 to
+509 um, ``VSSRX`` at 511 to 518 um). Both then fit in the 20 um strip, and the
+widened Metal5 of ``VSSRX`` stays at 28 um, under the 30 um width at which the
+kit asks for slits. TopMetal1 has a fifth of the sheet resistance of Metal5,
+which carried the earlier route alone and dropped 27.6 mV on ``VSSRX``.
+
+The top may spend 1.5% of 1.2 V (18 mV) of each rail's drop at 10 mA, between
+its pin on the die edge and the PHY pin, and the PHY's own grid the other
+1.5%. You measure it with ``make phy-rails``, which solves the rail's shapes
+in ``final.def`` as a resistive mesh with the sheet and via resistances of the
+kit's technology LEF. ``make phy-rails-test`` checks the solve on straight
+bars and sees it fail on a narrowed, open, pinless and missing rail and on a
+technology LEF without a sheet resistance. In the run that routed this grid:
+
+======  =========  ========  =============================
+Rail    Drop (mV)  Drop (%)  Highest density at 10 mA
+======  =========  ========  =============================
+VDDRX   1.42       0.12      1.43 mA/um on TopMetal1
+VSSRX   6.73       0.56      1.43 mA/um on TopMetal1
+======  =========  ========  =============================
+
+The kit's process specification gives the DC current limits of the LEF
+(15 mA/um on TopMetal1, 2 mA/um on Metal5) for 105 C under Maximum Current
+Densities, and none for 125 C, so density at 125 C is not checked.
 
 Scan
 ----

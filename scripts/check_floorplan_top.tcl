@@ -25,7 +25,7 @@ foreach net [$block getNets] {
         if {$layer eq "TopMetal2" && [$net getName] in {VDD VSS}} {
           continue
         }
-        if {$layer eq "Metal5" && [$net getName] in {VDDRX VSSRX}} {
+        if {$layer in [list Metal5 $phy_supply_layer] && [$net getName] in {VDDRX VSSRX}} {
           continue
         }
         lappend crossing [$net getName]/$layer
@@ -46,6 +46,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 
 # PHY supply on its own pins, never joined to the core
+set rail_boxes {}
 foreach net_name {VDDRX VSSRX} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -63,21 +64,88 @@ foreach net_name {VDDRX VSSRX} {
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[$box xMin] == [$die xMin] && [[$box getTechLayer] getName] eq "Metal5"} {
+        if {[$box xMin] == [$die xMin] && [[$box getTechLayer] getName] eq $phy_supply_layer} {
           incr west
         }
       }
     }
   }
-  check [expr {$west > 0}] "$net_name has its own Metal5 pin on the west edge"
+  check [expr {$west > 0}] "$net_name has its own $phy_supply_layer pin on the west edge"
+
+  # Keep the rail layer in the strip north of the PHY, and the pin layer over the PHY pin
+  set pin [[$phy findITerm $net_name] getBBox]
+  set pin_layer [[lindex [[lindex [[[$phy getMaster] findMTerm $net_name] getMPins] 0] getGeometry] 0] getTechLayer]
   set layers {}
+  set outside 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       lappend layers {*}[box_layers $box]
+      if {[$box isVia]} {
+        continue
+      }
+      lappend rail_boxes [list $net_name $box]
+      if {[$box getTechLayer] eq $pin_layer} {
+        set inside [expr {[$box xMin] >= [$pin xMin] && [$box xMax] <= [$pin xMax] && [$box yMin] >= [$pin yMin] && [$box yMax] <= $ky2}]
+      } else {
+        set inside [expr {[$box xMin] >= 0 && [$box xMax] <= $kx2 && [$box yMin] >= [$phy_box yMax] && [$box yMax] <= $ky2}]
+      }
+      if {!$inside} {
+        incr outside
+      }
     }
   }
-  check [expr {[lsort -unique $layers] eq "Metal5"}] "$net_name runs on Metal5 ([join [lsort -unique $layers] {, }])"
+  set stray {}
+  foreach layer [lsort -unique $layers] {
+    if {$layer ni [list [$pin_layer getName] $phy_supply_layer]} {
+      lappend stray $layer
+    }
+  }
+  check [expr {$phy_supply_layer in $layers && [llength $stray] == 0}] \
+    "$net_name runs on $phy_supply_layer from its [$pin_layer getName] pin ([join [lsort -unique $layers] {, }])"
+  check [expr {$outside == 0}] "$net_name stays in the keep-out north of u_phy ($outside shapes outside)"
 }
+
+# Rails apart from the core supply and from each other
+set closest ""
+foreach core {VDD VSS} {
+  foreach swire [[$block findNet $core] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [overlaps $box 0 0 [expr {$kx2 + 10 * $dbu}] [expr {$ky2 + 10 * $dbu}]]} {
+        lappend rail_boxes [list $core $box]
+      }
+    }
+  }
+}
+set too_close {}
+foreach first $rail_boxes {
+  lassign $first first_net first_box
+  if {$first_net ni {VDDRX VSSRX}} {
+    continue
+  }
+  set layer [$first_box getTechLayer]
+  foreach second $rail_boxes {
+    lassign $second second_net second_box
+    if {$second_net eq $first_net || [$second_box getTechLayer] ne $layer} {
+      continue
+    }
+    set dx [expr {max(0, [$first_box xMin] - [$second_box xMax], [$second_box xMin] - [$first_box xMax])}]
+    set dy [expr {max(0, [$first_box yMin] - [$second_box yMax], [$second_box yMin] - [$first_box yMax])}]
+    set gap [expr {hypot($dx, $dy)}]
+    set wide [expr {max(min([$first_box getDX], [$first_box getDY]), min([$second_box getDX], [$second_box getDY]))}]
+    set run [expr {max(0, min([$first_box xMax], [$second_box xMax]) - max([$first_box xMin], [$second_box xMin]),
+                          min([$first_box yMax], [$second_box yMax]) - max([$first_box yMin], [$second_box yMin]))}]
+    if {$closest eq "" || $gap < $closest} {
+      set closest $gap
+    }
+    if {$gap < [$layer getSpacing $wide $run]} {
+      lappend too_close "$first_net/$second_net on [$layer getName]"
+    }
+  }
+}
+check [expr {$closest ne "" && [llength $too_close] == 0}] [format \
+  "VDDRX and VSSRX keep the layer spacing from VDD, VSS and each other (closest %.2f um%s)" \
+  [expr {$closest eq "" ? 0 : [um $closest]}] [such_as [lsort -unique $too_close]]]
+
 foreach core {VDD VSS} {
   set net [$block findNet $core]
   set phy_pins {}

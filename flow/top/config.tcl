@@ -36,7 +36,9 @@ set edge_pin_length 10.0
 set macro_strap_layer Metal5
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
-set phy_supply_width 8.0
+set phy_supply_layer TopMetal1
+set phy_supply_width 7.0
+set phy_supply_spacing 2.0
 
 # Placement and routing
 set min_routing_layer Metal2
