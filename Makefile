@@ -97,17 +97,31 @@ early-slice: $(BUILD)/hsr_slice/synth.v
 early-top: $(BUILD)/hsr_top/synth.v
 	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.early
 
-# Whole sign-off, one level at a time, the slice first
+# Whole sign-off, one level at a time, the slice first, then the own checks
+# make release runs the same with the release bars, where no item may be open.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_THREADS ?= 8
+# A failed level or check lets the rest run, and the target fails at the end.
 signoff: synth views
-	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target")
-	signoff run signoff/hsr_slice.toml -j 8 --out $(SIGNOFF_OUT)/hsr_slice
-	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target")
-	signoff run signoff/hsr_top.toml -j 8 --out $(SIGNOFF_OUT)/hsr_top
-	$(MAKE) -k signoff-scripts
+	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target"; exit 1)
+	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target"; exit 1)
+	@failed=""; \
+	signoff run signoff/hsr_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hsr_slice \
+	  || failed="$$failed hsr_slice"; \
+	signoff run signoff/hsr_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hsr_top \
+	  || failed="$$failed hsr_top"; \
+	$(MAKE) -k -j 3 signoff-scripts || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 # The project's own checks that the sign-off command does not make
 .PHONY: signoff-scripts
-signoff-scripts: check-floorplan clock-report-slice clock-report-top flat-timing idle-power antenna-strict scan-sim xcheck
+signoff-scripts: check-floorplan clock-report-slice clock-report-top flat-timing idle-power phy-rails antenna-strict \
+  scan-sim xcheck xcheck-routed
 
 # Continuous integration: the test command
 CI_OUT := $(BUILD)/ci
@@ -121,6 +135,8 @@ ci:
 	$(MAKE) route-slice gds-slice route-top
 	$(MAKE) ci-layout
 	$(MAKE) equiv-final
+	$(MAKE) phy-rails phy-rails-test
+	$(MAKE) xcheck-routed xcheck-routed-selftest
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-test
 
