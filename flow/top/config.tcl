@@ -71,6 +71,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # ECO
 set eco_hold_margin 0.06
 set eco_delay_cell sg13g2_dlygate4sd1_1
+set eco_rounds 3
 
 # Scan
 set scan_enable_port scan_en
