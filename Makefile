@@ -31,9 +31,9 @@ hsr_slice_BLACKBOXES :=
 hsr_slice_RESETS := rst_n
 
 # Top level, with the slice as a black box and the PHY from its views
-# The slice's timing view is used once its layout has written one.
+# The top is synthesized on the placed slice's timing view, so a clean build gives the same netlist.
 TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist
-SLICE_VIEW := $(wildcard $(BUILD)/hsr_slice/views/hsr_slice_$(SLOW).lib)
+SLICE_VIEW := $(BUILD)/hsr_slice/views/hsr_slice_$(SLOW).lib
 PHY_REBUILT := $(BUILD)/phy/sensor_rx_phy.lef
 PHY_VIEWS := views/phy/sensor_rx_phy.lef $(foreach corner,$(SLOW) typ_1p20V_25C fast_1p32V_m40C,views/phy/sensor_rx_phy_$(corner).lib)
 hsr_top_TOP := hsr_top
