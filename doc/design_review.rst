@@ -114,7 +114,8 @@ First review
    * - R15
      - minor
      - A test clock mux outside the 0.6 ns insertion budget breaks capture hold.
-     - The budget includes the test clock mux.
+     - The budget includes the test clock mux. The figure itself was later
+       replaced by the capture's hold rule (L1).
      - placed and routed timing of the capture paths at both corners
 
 Second review
@@ -164,3 +165,42 @@ Second review
      - Ties take the shift nearest the previous shift, then the smaller. The
        fraction is 0 at either end and for a zero denominator.
      - ``motion`` (flat scene), motion unit bench
+
+Later entries
+-------------
+
+Two findings came from the layout and were worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - The 0.6 ns budget of R15 assumed a positive hold time at the capture
+       registers. The fanout limit of 8 needs four tree levels for the 954
+       pixel registers, and with the test clock mux the routed tree takes
+       about 0.75 ns at the slow corner, so the budget can't be met, while
+       the capture it protects still has over 0.3 ns of hold.
+     - The capture's hold sets the budget: at least 0.1 ns of hold slack on
+       every PHY-to-capture path, flat, at the slow and fast corners, with
+       the PHY launching 0.8 ns after its clock pin. That allows
+       0.65 ns plus the data path less the flop's hold time (at least 0.873
+       and 0.743 ns).
+     - ``make clock-report-top`` (budget from each capture register's
+       slack, both corners), ``make flat-timing`` (0.1 ns floor)
+   * - L2
+     - serious
+     - ``VSSRX`` ran 210 um of 8 um Metal5 from the PHY pin to the west edge
+       and dropped 27.6 mV at 10 mA, 2.3% of 1.2 V, over the top's 1.5%
+       share of the 3% for the rail.
+     - Each PHY pin is widened on Metal5 and joined by a via array to a 7 um
+       TopMetal1 rail in the keep-out strip, with its own TopMetal1 pin on
+       the west edge (6.73 mV on ``VSSRX``, 1.42 mV on ``VDDRX``).
+     - ``make phy-rails`` with its bad-input test, the floorplan check
+       (rails in the keep-out and apart from ``VDD`` and ``VSS``)

@@ -58,7 +58,7 @@ Pins                                                     Edge         Layer     
 ``rst_n``, ``cfg_rst_n``                                 north        Metal4     where the pin placer put them (see the LEF)
 ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``    north        Metal4     where the pin placer put them (see the LEF)
 ``VDD``, ``VSS``                                         west, east   TopMetal2  a 10 um pin at both ends of each strap
-``VDDRX``, ``VSSRX``                                                             see Supplies
+``VDDRX``, ``VSSRX``                                     west         TopMetal1  y = 502 to 509 and 511 to 518 um
 =======================================================  ===========  =========  ==========================================
 
 The constraints of the top give each port the share of its clock period that
@@ -118,7 +118,21 @@ are sized for. Of the 3% on each of these rails, the PHY's own grid may take
 1.5% (18 mV at 1.2 V), and the rest belongs to the route from the block's
 pins to the PHY.
 
-.. rails: pin location and drop figure
+Each rail has a 10 by 7 um pin of its own on TopMetal1 on the west edge,
+``VDDRX`` at y = 502 to 509 um and ``VSSRX`` at y = 511 to 518 um, with
+2 um between them (floorplan, "Top"). Inside the block each runs as a 7 um
+TopMetal1 rail through the keep-out strip north of the PHY and drops through
+a via array onto the PHY's Metal5 pin. At 10 mA the route from the block pin
+to the PHY pin drops 1.42 mV (0.12%) on ``VDDRX`` and 6.73 mV (0.56%) on
+``VSSRX`` (``make phy-rails``), within the top's 18 mV. Feed both pins from
+your own supply for the receiver, apart from ``VDD`` and ``VSS``, and keep
+your grid's drop ahead of the pins to what the PHY's 1.5% leaves.
+
+The technology LEF gives DC current limits for 105 C (2 mA/um on Metal5,
+15 mA/um on TopMetal1, 1.4 mA a TopVia1 cut), and the kit gives none for
+125 C. At 10 mA the rails carry at most 1.43 mA/um on TopMetal1 and
+0.53 mA/um on Metal5, well within the 105 C figures, but their margin at
+125 C is not known.
 
 Clocks
 ------
@@ -157,7 +171,13 @@ phase relation to ``clk``, and launches its lanes 0.8 to 2.8 ns after its
 rising edge at every corner (interface description, "PHY"). It reaches the
 core only through the pixel FIFO and the pixel domain's reset synchronizer.
 
-.. pixel clock: insertion budget
+The pixel clock tree is bounded by the capture's hold, not by a fixed
+figure (specification, "Clocks, resets and modes"): every PHY-to-capture
+path keeps at least 0.1 ns of hold slack at the slow and the fast corner.
+The routed top has 0.744 ns of insertion at the slow corner against a budget
+of 1.003 ns, and 0.319 ns at the fast corner against 0.795 ns (clock report
+of the routed top). A PHY whose lanes launch earlier than 0.8 ns after its
+clock pin would eat into that budget one for one.
 
 In scan mode the test clock muxes put the pixel and register domains on
 ``clk``, so the tester clocks all chains through the ``clk`` pin alone.
