@@ -97,8 +97,8 @@ early-slice: $(BUILD)/hsr_slice/synth.v
 early-top: $(BUILD)/hsr_top/synth.v
 	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.early
 
-# Whole sign-off, one level at a time, the slice first, then the own checks
-# make release runs the same with the release bars, where no item may be open.
+# Whole sign-off, one level at a time, the slice first, then the own checks. The runs write
+# their figures to runs/signoff.csv, and make release then holds the same build to them.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
 # A failed level or check lets the rest run, and the target fails at the end.
@@ -114,9 +114,14 @@ signoff: synth views
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and every own check passed"
 
+# Release bars on the build that make signoff left, where no item may be open
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	@for level in hsr_slice hsr_top; do \
+	  test -s $(SIGNOFF_OUT)/$$level/report.json || { echo "release: run make signoff first"; exit 1; }; \
+	done
+	signoff run signoff/hsr_slice.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/hsr_slice.release
+	signoff run signoff/hsr_top.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/hsr_top.release
 
 # The project's own checks that the sign-off command does not make
 .PHONY: signoff-scripts
