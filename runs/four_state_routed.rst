@@ -14,8 +14,9 @@ model. The RTL
 passes only because an ``if`` on an unknown condition takes its else branch
 in RTL simulation.
 
-No RTL was changed. The fix below waits for a decision, because an RTL
-change reopens the frozen design.
+The fix below went into the RTL at commit ``80511a2``, the one change after
+the freeze, and the routed top passes the check with it (section "After
+the fix").
 
 Stall on the routed netlists
 ----------------------------
@@ -97,8 +98,8 @@ table word follows the release. The table is not reset and the first bus
 access waits for that write, so the function is not harmed, but the
 four-state simulation of the gates rightly shows the state as unknown.
 
-Proposed fix
-------------
+The fix
+-------
 
 Clear the handshake whenever the core is in reset during a register reset,
 as it was before ``3f7e8a4``. In ``rtl/hsr_regs.v``, line 339 becomes::
@@ -186,17 +187,31 @@ Without ``+table_port`` the routed top fails later, at the first
 column-table write:
 ``[4.945 us] unknown output after 600 checked cycles: s_axil_awready s_axil_wready s_axil_bvalid``.
 
-``xcheck-routed-top`` stays a failing check until the fix is in and the top
-is laid out again. The slice needs no new layout, since the fault is in the
-top's register block.
+The slice needs no new layout, since the fault is in the top's register
+block.
+
+After the fix
+-------------
+
+With the fix the top was synthesized and laid out again on the same routed
+slice, ECO stage included. On that routed top, with the table-port case
+now part of every run of the check:
+
+=======================  ==============================================
+Target                   Result
+=======================  ==============================================
+``xcheck``               pass, 13,056 cycles, 514 packets
+``xcheck-selftest``      the unreset design caught
+``xcheck-routed-slice``  pass in 2.3 s
+``xcheck-routed-top``    pass in 4.3 s, 514 packets
+=======================  ==============================================
+
+The register unit bench takes the new rule, that a register reset while the
+core is in reset drops a waiting replay, and reads the old word back.
 
 Not covered
 -----------
 
-- The fixed RTL was neither laid out nor proved equal to its netlist. Of
-  the RTL checks, only the testbench runs, the register unit bench and the
-  four-state reset check were run on it, not the other unit benches or the
-  sign-off.
 - The routed slice is checked inside the RTL top, which can hide an
   unknown slice output. The unreset ``result_valid[0]`` of the self-test
   showed only after 5,224 cycles, on ``irq``.

@@ -119,8 +119,10 @@ Limits of the method
 - The cells have no delay, so glitches are not counted. The full-load figure
   is therefore low, which makes the ratio pessimistic.
 - Two states from a random start stand in for the real power-up state. From
-  all X in four states the first column-table write never completed, so the
-  four-state run was not used.
+  all X in four states the first column-table write never completed. That
+  was a design fault of the register block, fixed since (run record
+  "Four-state check of the routed netlists"), and the two-state run was kept
+  as the sign-off's gate simulation does it.
 - One seed and one full-load window. Frames 9 and 10 carry the same motion as
   the others, but a window with flushes or stalls was not measured.
 - The ratio is judged at the typical corner. The slow corner is reported
