@@ -22,7 +22,6 @@ POWER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 POWER_BENCH = tb/hsr_tb_pkg.sv tb/sensor_rx_phy_model.sv tb/hsr_tb.sv tests/idle_power/power_windows.sv
 
 # The netlist runs in two states from a random start, as sign-off's gate simulation does.
-# From all X the column-table write of the workload never completes, so four states can't give the activity.
 power_sim = $(SIMULATOR) sim $(POWER_MODELS) $(1) $(POWER_BENCH) -DFUNCTIONAL -nospecify \
   --top hsr_tb --top power_windows --seed $(POWER_SEED) --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) --cache $(POWER_WORK)/cache \
   --two-state=random:$(POWER_SEED) --two-state-fast --two-state-module hsr_top --two-state-module hsr_slice \
