@@ -52,6 +52,7 @@ set pixel_clock_pin u_phy/pix_clk
 set capture_hold_floor [expr {[info exists ::env(CAPTURE_HOLD_FLOOR)] ? $::env(CAPTURE_HOLD_FLOOR) : 0.1}]
 set test_clock_muxes {u_pix_clock_mux.u_cell u_cfg_clock_mux.u_cell}
 set test_clock_pin A1
+set test_clock_tap_strength 4
 # Shift clocks the register domain ahead of the core, since the tester's reset and bus inputs
 # count from the core mean with no hold budget and reach register flops directly
 set test_clock_leads {0.0 0.3}

@@ -132,7 +132,12 @@ while {[llength $queue] > 0} {
       }
     }
   }
-  if {$driver ne "" && $loads < $cts_cluster_size} {
+  # Skip nets on weak drivers, since the wire to the mux would slow them far past their estimate
+  set strength 0
+  if {$driver ne ""} {
+    regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> strength
+  }
+  if {$driver ne "" && $loads < $cts_cluster_size && $strength >= $test_clock_tap_strength} {
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     if {![catch {pin_clock_arrival $pin clk $scene} arrival]} {
       lappend tree_nets [list $net [$driver getInst] $arrival]
