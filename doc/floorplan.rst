@@ -347,7 +347,7 @@ than 0.05 ns early. None was needed in the current run.
 ``cfg_clk`` is related to ``clk`` at the ports, but its own tree is only
 0.7 ns long. A chain of ``sg13g2_buf_4`` ahead of the functional input of
 ``u_cfg_clock_mux`` delays the register domain to the core register mean
-(14 buffers). Without the chain, hold repair needed 575 buffers, most of
+(11 in the release run). Without the chain, hold repair needed 575 buffers, most of
 them on the paths from the registers into the core, and with it 227. The
 chain is not on the scan path, so scan mode reaches the register tree
 without it.
@@ -409,14 +409,16 @@ The route stage writes ``routed.odb``, and a scripted ECO stage
 (``flow/top/eco.tcl``) makes ``final.odb`` from it. The stage times the
 routed top in shift mode on extracted wires and puts an
 ``sg13g2_dlygate4sd1_1`` ahead of the buffer of every output whose hold is
-under 0.06 ns. In shift the register domain is clocked 0.3 ns ahead of the
+under 0.06 ns. It repeats this on the outputs still under the margin, in up
+to three rounds, since one cell covers about 0.17 ns at the fast corner. In shift the register domain is clocked 0.3 ns ahead of the
 core, because the tester's inputs reach its flops with no hold budget, and
 the same lead takes that much hold from its outputs, whose tester budget is
 also 0 ns. The flow repairs hold in functional mode only, so these paths
 are mended after routing, and the margin covers the 0.02 ns that flat timing
-loses at these ports (``runs/flat_timing.rst``). In the current run 34
-outputs (``irq`` and the AXI4-Lite read and write responses) got a delay cell
-and hold by +0.078 to +0.156 ns afterwards. The stage routes the changed
+loses at these ports (``runs/flat_timing.rst``). In the release run 7
+outputs (``irq`` and AXI4-Lite read and write responses) got one delay cell
+each in the first round and hold by +0.115 to +0.140 ns afterwards, and the
+second round found none left (``runs/release_signoff.rst``). The stage routes the changed
 nets again and fills the rows, with no router or antenna violation, and
 fails if any such output stays under the margin.
 
@@ -424,38 +426,44 @@ Top results
 ~~~~~~~~~~~
 
 Slack is at the slow corner for setup and at both corners for hold, from the
-stage's own timing unless noted.
+stage's own timing unless noted, in the release run (``runs/release_signoff.rst``).
 
 ==================  =========  ========  =========  =========  ========  =====  ========
 Stage               WNS (ns)   TNS (ns)  Hold slow  Hold fast  Overflow  DRC    Antennas
 ==================  =========  ========  =========  =========  ========  =====  ========
-Clock tree          +0.694     0         +0.138     +0.095
-Global route        +1.100     0         +0.189     +0.061     0
-Detailed route      +1.099     0         +0.327     +0.135     0         0      0
-ECO (shift)                              +0.198     +0.041               0      0
-Sign-off            +0.845     0         +0.291     +0.127     0         0      0
+Clock tree          +0.579     0         +0.219     +0.096
+Global route        +0.417     0         +0.144     +0.057     0
+Detailed route      +0.647     0         +0.303     +0.134     0         0      0
+ECO (shift)                              +0.226     +0.061               0      0
+Sign-off            +0.599     0         +0.262     +0.112     0         0      0
 ==================  =========  ========  =========  =========  ========  =====  ========
 
 The ECO row is in shift mode, which is the only mode that the stage times.
 Sign-off figures are from its extracted timing of ``final.def`` in
-functional mode, with the routed slice views, in the whole run that passed
-(``runs/top_signoff_whole.rst``). In shift mode it reads +0.166 ns (slow) and
-+0.022 ns (fast) of hold.
+functional mode, with the routed slice views. In shift mode it reads
++0.252 ns (slow) and +0.059 ns (fast) of hold.
 
-The routed top has 49,459 cells without fill (997,220 um2). On the routed
-top with extracted wires, the clock report gives:
+The routed top has 994,826 um2 of cells. On the routed top with extracted
+wires, the clock report gives:
 
 ==============================  ===================
 Figure                          Value
 ==============================  ===================
-``clk`` register insertion      2.384 to 2.702 ns
-``clk`` mean register arrival   2.506 ns
-``cfg_clk`` insertion           2.593 to 2.612 ns
-``pix_clk`` insertion           0.763 to 0.790 ns
-Slice clock pins                0.564 to 0.583 ns
-Slice latest register offset    -0.115 to -0.096 ns
-Top memory clock pins           2.459 to 2.487 ns
+``clk`` register insertion      2.191 to 2.613 ns
+``clk`` mean register arrival   2.287 ns
+``cfg_clk`` insertion           2.342 to 2.350 ns
+``pix_clk`` insertion           0.688 to 0.742 ns
+Slice clock pins                0.510 to 0.538 ns
+Slice latest register offset    +0.040 to +0.080 ns
+Top memory clock pins           2.175 to 2.369 ns
 ==============================  ===================
+
+The register domain's test clock input is tapped only from a core tree net
+whose driver has a strength of 4 or more. A net on an ``sg13g2_buf_1`` took
+0.615 ns to drive the wire to the mux, 0.47 ns more than the tree stage
+estimated for the net, which clocked the register domain 0.4 ns late in
+shift and broke hold on ``cfg_rst_n`` by 0.123 ns in flat timing
+(``runs/release_signoff.rst``).
 
 The ``pix_clk`` insertion is within the capture's budget at both corners
 (``make clock-report-top`` on the same layout):
@@ -465,8 +473,8 @@ Corner  ``pix_clk``        Least capture  Budget for 0.1 ns   Flat
         insertion (ns)     hold (ns)      of hold (ns)        capture
                                                               hold (ns)
 ======  =================  =============  ==================  ==========
-slow    0.763 to 0.790     +0.330         1.000               +0.308
-fast    0.327 to 0.338     +0.564         0.794               +0.552
+slow    0.688 to 0.742     +0.303         0.907               +0.278
+fast    0.299 to 0.318     +0.549         0.753               +0.532
 ======  =================  =============  ==================  ==========
 
 The flat column is ``make flat-timing`` on the sign-off parasitics. The

@@ -89,25 +89,24 @@ Supplies
 =====================  ===========================================  ===================
 Nets                   Pins                                         Current
 =====================  ===========================================  ===================
-``VDD``, ``VSS``       TopMetal2 strap ends, west and east edges    about 170 mA each
+``VDD``, ``VSS``       TopMetal2 strap ends, west and east edges    about 169 mA each
 ``VDDRX``, ``VSSRX``   pins of their own                            10 mA
 =====================  ===========================================  ===================
 
 The core grid is fed only at the two ends of its TopMetal2 straps, and the
 block's drop was computed with all strap ends ideal, so connect each of them
-on both edges. The whole sign-off run of the top after the ECO (run record
-"Whole sign-off runs of the top", "Run 3, after the ECO") gave 204.0 mW over
-the testbench workload at the typical corner, slices included. At 1.2 V that
-is about 170 mA through each of ``VDD`` and ``VSS`` on average. The peak
+on both edges. The top's sign-off run of the release (run record "Release
+sign-off") gave 202.9 mW over the testbench workload at the typical corner,
+slices included. At 1.2 V that is about 169 mA through each of ``VDD`` and ``VSS`` on average. The peak
 current was not measured.
 
 The specification allows a static drop of 3% on each rail and shares it out
 between the block's two levels, 1.5% to the top's grid and 1.5% to a
-slice's. Measured at that power, the top's grid drops 0.680% (8.2 mV) from
-the strap ends (the same run), and a slice's grid drops 0.069% (0.82 mV)
-from the slice's pins (run record "Slice signed off"). Any drop on your grid
+slice's. Measured at that power, the top's grid drops 0.673% (8.07 mV) from
+the strap ends, and a slice's grid drops 0.069% (0.82 mV) from the slice's
+pins (both in the same release run). Any drop on your grid
 ahead of the strap ends adds to both, and the limits set no share for it.
-The two levels use 0.749% of the rail together, so up to 2.25% (27 mV at
+The two levels use 0.742% of the rail together, so up to 2.26% (27 mV at
 1.2 V) at the strap ends would keep the worst cell within 3% of the supply.
 Take this as an estimate, since it adds the worst points of two separate
 static runs.
@@ -141,9 +140,9 @@ Clocks
 Clock             Source                  Period      Uncertainty,       Arrival at the registers
                                                       setup and hold     of the routed top
 ================  ======================  ==========  =================  ==========================
-``clk``           port                    7.8125 ns   0.25 and 0.05 ns   2.384 to 2.702 ns,
-                                                                         mean 2.506 ns
-``cfg_clk``       port, ``clk`` divided   15.625 ns   0.25 and 0.05 ns   2.593 to 2.612 ns
+``clk``           port                    7.8125 ns   0.25 and 0.05 ns   2.191 to 2.613 ns,
+                                                                         mean 2.287 ns
+``cfg_clk``       port, ``clk`` divided   15.625 ns   0.25 and 0.05 ns   2.342 to 2.350 ns
                   by two
 ``pix_clk``       PHY pin                 10 ns       0.25 and 0.05 ns
                   ``u_phy/pix_clk``
@@ -157,12 +156,12 @@ because no synchronizer lies between the core and the registers. You must
 therefore drive ``cfg_clk`` at half the rate of ``clk`` with each of its
 rising edges on a rising edge of ``clk`` at the two ports. Jitter and any
 offset between the ports must fit inside the uncertainty above. Inside the
-block, a chain of 14 buffers ahead of the register clock mux brings the
+block, a chain of 11 buffers ahead of the register clock mux brings the
 register domain to the core register mean (floorplan, "Clock trees"), so
 the two trees need nothing more from you.
 
 Clock the flops that talk to the block with its insertion in mind. The port
-budgets above count from the mean register arrival, which is 2.506 ns after
+budgets above count from the mean register arrival, which is 2.287 ns after
 the ``clk`` pin, so a launch or capture on your side that is clocked at the
 pin loses that much of its budget.
 
@@ -174,9 +173,9 @@ core only through the pixel FIFO and the pixel domain's reset synchronizer.
 The pixel clock tree is bounded by the capture's hold, not by a fixed
 figure (specification, "Clocks, resets and modes"): every PHY-to-capture
 path keeps at least 0.1 ns of hold slack at the slow and the fast corner.
-The routed top has 0.744 ns of insertion at the slow corner against a budget
-of 1.003 ns, and 0.319 ns at the fast corner against 0.795 ns (clock report
-of the routed top). A PHY whose lanes launch earlier than 0.8 ns after its
+The routed top has 0.742 ns of insertion at the slow corner against a budget
+of 0.907 ns, and 0.318 ns at the fast corner against 0.753 ns (clock report
+of the routed top in the release run). A PHY whose lanes launch earlier than 0.8 ns after its
 clock pin would eat into that budget one for one.
 
 In scan mode the test clock muxes put the pixel and register domains on
@@ -226,8 +225,8 @@ scan inputs of all flops. Both must be 0 in function.
 Shift is timed at 25 MHz (40 ns). The tester gets 8.0 ns of each input and
 output, a fifth of the period, with a minimum of 0 ns, counted from the mean
 ``clk`` arrival at the registers (the top's shift constraints). Hold in shift
-is thin, +0.022 ns at the fast corner after the ECO (run record "Whole
-sign-off runs of the top", "Run 3, after the ECO"). In shift the register
+is thin, +0.059 ns at the fast corner after the ECO (run record "Release
+sign-off"). In shift the register
 domain is clocked 0.3 ns ahead of the core, and the register outputs that
 lost hold to this offset got delay cells after routing (floorplan, "ECO").
 Only shift is constrained. Capture with ``scan_mode`` at 1 and ``scan_en``
@@ -273,9 +272,8 @@ and you should take them as estimates:
 
 * The PHY has no layout. Its cell is empty in the GDS, DRC and LVS take it
   as a black box, and its abstract carries assumed antenna figures. The
-  timing figures at the PHY boundary, such as the capture hold of +0.308 ns
-  at the slow corner (run record "Flat timing across both levels", "On the
-  sign-off parasitics of both levels"), rest on its launch window of 0.8 to
+  timing figures at the PHY boundary, such as the capture hold of +0.278 ns
+  at the slow corner (flat timing in the run record "Release sign-off"), rest on its launch window of 0.8 to
   2.8 ns, which its Liberty gives and the constraints do not derate.
 * The kit's fast SRAM Liberty is characterized at -55 C, while the fast
   corner is at -40 C. Fast-corner hold at the SRAM pins of both levels is an
@@ -291,8 +289,7 @@ and you should take them as estimates:
   passes, is the figure to rely on.
 * The slice's abstract carries no antenna figures. Antennas across the slice
   edges were checked on the top's GDS with the slices' layouts merged in
-  (run record "Whole sign-off runs of the top", "Antennas across the slice
-  edges").
+  (``make antenna-strict``, 0 markers in the release run).
 
 Hand-off views
 --------------

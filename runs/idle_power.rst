@@ -187,3 +187,7 @@ Leakage at 125 C is 4.5 times that at 25 C in the kit's Liberty, but still
 under 1% of the idle power, so the slow corner's lower switching energy
 brings its ratio slightly down. The parasitics are the layout flow's single
 extraction at both corners. The slow figure is not judged against the limit.
+
+In the release run (``runs/release_signoff.rst``), on the routed netlists of
+the register-block fix, the typical corner gave 14.07% (22.45 of 159.55 mW)
+and the slow corner 13.93% (17.86 of 128.15 mW).

@@ -38,3 +38,9 @@ hsr_top,route,1.099,0.000,0.135,0,0,-,-,runs/top_signoff_whole.rst
 hsr_top,signoff,0.845,0.000,0.013,0,0,996726,-,runs/top_signoff_whole.rst
 hsr_top,eco,-,-,0.041,0,0,-,-,runs/top_signoff_whole.rst
 hsr_top,signoff,0.845,0.000,0.022,0,0,997220,-,runs/top_signoff_whole.rst
+hsr_top,cts,0.579,0.000,0.096,-,-,-,-,runs/release_signoff.rst
+hsr_top,global_route,0.417,0.000,0.057,0,-,-,-,runs/release_signoff.rst
+hsr_top,route,0.647,0.000,0.134,0,0,-,-,runs/release_signoff.rst
+hsr_top,eco,-,-,0.061,0,0,-,-,runs/release_signoff.rst
+hsr_top,signoff,0.599,0.000,0.059,0,0,994826,-,runs/release_signoff.rst
+hsr_slice,signoff,0.396,0.000,0.082,0,0,374164,-,runs/release_signoff.rst

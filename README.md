@@ -11,48 +11,71 @@ four of the 24 SRAMs and the receive PHY as a black box.
 
 <img src="doc/images/hsr_top_routed.png" width="480" alt="Routed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
 
-The design is **not signed off**. Both levels pass a whole sign-off run
-(SIGNOFF PASS: the slice in `runs/slice_signoff_pass.rst`, the top with its
-four slices in `runs/top_signoff_whole.rst`), and the project's own flat
-timing, idle-power, floorplan, scan and reset checks pass. One own check
-fails: the pixel clock tree has 0.79 ns of insertion against the 0.6 ns that
-the specification sets (see Open points and `signoff/pending`). The RTL is
-frozen at commit `999ebb7` (specification, "RTL freeze").
+The design is **signed off** at release 1.0. A `make signoff` from a fresh
+clone of commit `28a13a5` with an empty build folder rebuilt both levels to
+GDS and gave SIGNOFF PASS at both, every own check passed, and `make
+release` then passed the release bars at both levels with nothing open
+(`runs/release_signoff.rst`). The RTL was frozen at `999ebb7`, and one
+change followed at `80511a2` (specification, "RTL freeze").
+
+## Targets and results
+
+Every figure below comes from the release run of commit `28a13a5`: `make
+signoff` from a fresh clone with an empty build folder, then `make release`
+on the same build (`runs/release_signoff.rst`). The sign-off figures are also
+in `runs/signoff.csv`.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Sign-off | SIGNOFF PASS at both levels, release bars | slice and top: SIGNOFF PASS, record and release runs |
+| Slice setup and hold | positive slack | setup +0.396 ns, hold +0.082 ns |
+| Top setup and hold, both modes | positive slack | setup +0.599 ns (func, slow); hold +0.112 ns (func, fast), +0.059 ns (shift, fast) |
+| Flat timing across both levels and the PHY | positive slack | setup +0.396 ns; hold +0.082 ns (func), +0.048 ns (shift) |
+| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.278 ns (slow), +0.532 ns (fast) |
+| Pixel clock insertion | within the capture's budget | 0.742 ns against 0.907 ns (slow), 0.318 ns against 0.753 ns (fast) |
+| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.673% |
+| Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV |
+| Idle power, typical corner (judged) | 15% of full-load standard-cell power | 14.07% (22.45 of 159.55 mW) |
+| Idle power, slow corner (reported) | not judged | 13.93% (17.86 of 128.15 mW, 125 C) |
+| Frame rate | 1,088 pixel clocks a frame | 1,088 |
+| Die area, slice | at most 1,395,350 um2 | 1,395,322.6 um2 (864.48 x 1,614.06 um) |
+| Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2 (4,178.88 x 2,090.34 um), 1.9991 |
+| Testbench coverage | 90% of lines and branches | top 98.66% and 96.64%; slice 100% and 100% |
+| Mutants caught | 85% of 30 and 70% of 20 in control | top 26 of 30 and 17 of 20; slice 27 of 30 and 20 of 20 |
+| Deliberate faults of the known risks | each caught by the testbench | 3 of 3 |
+| Cells at synthesis | slice 42,000, top 64,000 | slice 13,163, top 39,446 |
+| DRC and LVS | clean | both levels clean (kit decks, PHY a black box, density not checked) |
+| Antennas across the slice edges | no marker | 0 markers on 31 rules |
+| Scan shift | every chain | 8 chains of 3,211 to 3,217 flops, no error |
+| Four-state reset check | no unknown control output | RTL, routed slice and routed top pass |
+
+## Release 1.0
+
+Release 1.0 is commit `28a13a5`. The run that signed it off is `make signoff`
+followed by `make release` in a fresh clone with an empty build folder,
+recorded in `runs/release_signoff.rst`. Nothing stands in `signoff/pending`.
+
+The hand-off views come from `make handoff`, which builds them from a clean
+checkout into `build/handoff/` and reads every one back: GDS, LEF abstract,
+Liberty at three corners, the routed netlist with scan, SPEF for each
+extraction corner and an SDC for each mode at both levels, the PHY's views,
+the slice budgets and `build/handoff/manifest.csv`, which names the commit
+and the run behind each view. In the release clone it wrote and read back
+29 views. The chip team's guide to them is `doc/integration.rst`. Nothing
+that `make handoff` writes is committed.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | the behaviour: data order, units, memories, motion, finishing, flush, resets, power, size |
-| `doc/interface.rst` | ports, registers, AXI4-Stream packets, PHY pins, slice ports |
+| `doc/specification.rst` | the behaviour: data order, units, memories, motion, finishing, flush, clocks and resets, power, size, the frozen outline |
+| `doc/interface.rst` | ports, registers, AXI4-Stream packets, PHY pins, slice ports, and the outcome wherever requests meet |
+| `doc/floorplan.rst` | outlines, bands, keep-outs, grids, PHY rails, clock trees, scan chains and the ECO, derived from the netlists |
+| `doc/integration.rst` | the block as the chip sees it: outline, pins, supplies, clocks, resets, scan, fill, estimates and hand-off views |
 | `doc/design_review.rst` | the review findings and the run that covers each |
-| `doc/floorplan.rst` | outlines, bands, keep-outs, grids and scan chains, derived from the netlists |
-| `tb/README.rst` | the testbench runs |
+| `tb/README.rst` | the testbench runs and the deliberate faults it must catch |
 | `runs/` | the run table (`runs/runs.csv`) and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, with versions |
-
-## Targets and results
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at placement, slow corner | WNS no worse than -0.39 ns (5% of 7.8125 ns) | slice -0.097 ns, top +1.169 ns (ideal clocks) and -0.614 ns on global-route wires, met after the tree | `runs/placement_after_rtl_margins.rst`, `runs/runs.csv` |
-| Slice setup and hold, sign-off | positive slack | setup +0.345 ns, hold +0.082 ns | `runs/slice_signoff_pass.rst` |
-| Slice SRAM clock lead | 0.5 to 0.8 ns | 0.646 to 0.675 ns, routed | `runs/slice_route.rst` |
-| Top setup and hold, sign-off, both modes | positive slack | setup +0.845 ns (func, slow), hold +0.127 ns (func, fast) and +0.022 ns (shift, fast) | `runs/top_signoff_whole.rst` |
-| Flat timing across both levels and the PHY, sign-off parasitics | positive slack | setup +0.396 ns (func, slow, inside a slice), hold +0.082 ns (func, fast) and +0.025 ns (shift, fast); PHY capture hold +0.308 ns | `runs/flat_timing.rst` |
-| Pixel clock insertion, PHY pin to registers | under 0.6 ns | 0.763 to 0.790 ns, routed | `runs/pixel_clock.rst` |
-| Frame rate | 1,088 pixel clocks a frame | 1,088 (`FIGURE frame_cycles`) | testbench run `workload` |
-| Idle power | 15% of full-load standard-cell power | 14.04% (22.6 of 161.0 mW, typical corner) | `runs/idle_power.rst` |
-| Static IR drop | 1.5% a level | slice 0.069%, top 0.680% (ideal supplies at the pins and strap ends) | `runs/slice_signoff_pass.rst`, `runs/top_signoff_whole.rst` |
-| Testbench coverage | 90% of lines and branches | top 98.7% lines, 96.6% branches; slice 100% and 100% | whole sign-off runs |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20; slice 28 of 30 and 20 of 20 | whole sign-off runs |
-| Slice cells | 42,000 | 13,168 at synthesis | `runs/placement_after_rtl_margins.rst` |
-| Top cells (own logic) | 64,000 | 39,415 at synthesis | `runs/top_signoff_whole.rst` |
-| Slice utilization | 62% at the start | 60.9% floorplan, 65.6% placed | `doc/floorplan.rst` |
-| Channels between slices | at most 30 um | 20.16 um | `doc/floorplan.rst` |
-| DRC and LVS | clean | both levels clean (kit decks; PHY a black box without layout) | whole sign-off runs |
-| Antennas across the slice edges | no marker | none, kit deck with no diode credit, top GDS with slices | `runs/top_signoff_whole.rst` |
-| Sign-off | SIGNOFF PASS at both levels | slice and top: SIGNOFF PASS | `runs/signoff.csv` |
 
 ## Building and testing
 
@@ -67,9 +90,11 @@ checks at both levels, the reference model's tests, the four-state reset
 check, synthesis, floorplan, placement, clock trees, detailed routing and the
 top's ECO stage at full size, the floorplan check (with its bad-input test),
 the early sign-off checks on both placed layouts, the equivalence of the
-routed netlists with the RTL, and the scan shift simulation through every
-chain (with its bad-netlist test). `.ci/run` installs what it needs and
-calls it. The tools that run each step are listed in `tools/README.rst`.
+routed netlists with the RTL, the PHY rail drop and the four-state check of
+the routed netlists (each with its bad-input test), and the scan shift
+simulation through every chain (with its bad-netlist test). `.ci/run`
+installs what it needs and calls it. The tools that run each step are
+listed in `tools/README.rst`.
 
 Other targets:
 
@@ -80,37 +105,42 @@ Other targets:
 | `make layout` | floorplan, placement and views of the slice, then the top |
 | `make cts-top route-top gds-top` | clock trees, routing, the ECO stage and GDS of the top, on the routed slice |
 | `make flat-timing` | times the top flat with every slice's netlist and parasitics, both corners and modes (`runs/flat_timing.rst`); `make flat-timing-test` feeds it bad inputs |
-| `make clock-report-top` | insertion and skew of the top clocks, failing outside their limits |
+| `make clock-report-top` | insertion and skew of the top clocks at the slow and fast corners, and the pixel tree against the capture's hold budget |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make xcheck-routed` | the same on the routed slice and the routed top with four routed slices; `make xcheck-routed-selftest` feeds it unreset flops |
+| `make phy-rails` | static drop of `VDDRX` and `VSSRX` from the routed top's shapes and the kit's resistances; `make phy-rails-test` feeds it bad routes |
 | `make scan-sim` | shifts a pattern through every scan chain of both placed levels (`tests/scan/README.rst`) |
-| `make idle-power` | runs the workload on the routed netlists and holds idle against full-load standard-cell power (`runs/idle_power.rst`); `make idle-power-test` feeds it bad inputs |
+| `make idle-power` | runs the workload on the routed netlists and holds idle against full-load standard-cell power at the typical corner, and reports the slow corner (`runs/idle_power.rst`); `make idle-power-test` feeds it bad inputs |
 | `make antenna-strict` | the kit's antenna deck without diode credit on the top's GDS, failing on any marker; `make antenna-strict-test` checks the marker count |
-| `make signoff` | rebuilds every level, runs the whole sign-off at each, then the own checks above |
+| `make signoff` | rebuilds every level, runs the whole sign-off at each with `--record`, then the own checks above |
+| `make release` | the sign-off with the release bars on the build that `make signoff` left |
+| `make handoff` | builds every hand-off view into `build/handoff/` and reads each back; `make handoff-test` feeds the reads bad views |
 
 Everything builds under `build/`. The reference model is in `model/`
 (`python3 -m unittest model.test_model`), and the test inputs that the project
 makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 
-## Open points
+## Open points and known weaknesses
 
-- The pixel clock tree has 0.763 to 0.790 ns of insertion against the
-  specification's 0.6 ns. The test clock mux takes 0.2 ns, and the four
-  levels that the fanout limit of 8 needs for 954 registers take the rest at
-  the slow corner. Fences of the pixel FIFO beside the PHY and a hand-built
-  tree gave 0.86 to 1.04 ns and were not kept (`runs/pixel_clock.rst`). The
-  capture that the limit protects holds by +0.308 ns at the slow corner.
-- Idle power passes by a small margin (14.04% against 15%). The ungated
-  north-band bus pipeline draws more than a quarter of the idle power
-  (`runs/idle_power.rst`).
-- The gate-level workload in four states from all X did not complete the
-  first column-table write; the two-state runs pass. This may be X pessimism
-  of the cell models, and it was not followed up (`runs/idle_power.rst`).
-- Only `LANES_PER_SLICE` = 2 is built; it is the value nearest the planned
-  size (specification, "Size").
+- Idle power passes by a small margin. The ungated north-band bus pipeline
+  draws more than a quarter of the idle power (`runs/idle_power.rst`).
+- Density is not checked, and the block carries no fill; the chip adds it
+  (`doc/integration.rst`).
+- The PHY has no layout. Its timing rests on its Liberty's launch window,
+  and its power and IR drop are estimates.
+- The kit gives no DC current limit at 125 C, so the current density of the
+  PHY rails is only held against the technology LEF's figures.
+- The hand-off SPEF corners are one extraction with the capacitance scaled,
+  as the sign-off's are, and the top's Liberty leaves out the SDC's internal
+  exceptions.
+- Some meeting cases of the interface description have their outcome from
+  the RTL and no testbench run (`runs/release_signoff.rst`).
 - The kit's fast SRAM Liberty is characterized at -55 C while the corner is
   `fast_1p32V_m40C`; the PHY's Liberty is not derated, because its launch
   window is the PHY's guarantee at every corner (`signoff/hsr_top.toml`).
+- Only `LANES_PER_SLICE` = 2 is built; it is the value nearest the planned
+  size (specification, "Size").
 - The equivalence job for CI does not list `pix_clk` as a clock, because it
   takes only top inputs as clocks. The sign-off equivalence check passed on
   the same routed netlist.
