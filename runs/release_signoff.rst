@@ -69,7 +69,11 @@ Check                        Result
 
 Then ``make handoff`` in the same clone wrote the 29 hand-off views into
 ``build/handoff/`` in 59 s and read every one back (``PASS, 29 views read
-back``). Its manifest names commit ``28a13a5`` for each view.
+back``). Its manifest names commit ``28a13a5`` for each view. As a new user
+would, ``make handoff`` alone was also run in another fresh clone (commit
+``a79ff72``, documents and pictures only since ``28a13a5``) with an empty
+build folder: it built both levels to GDS and wrote and read back the same
+29 views in 179 s, exit 0.
 
 A first attempt
 ---------------
