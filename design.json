@@ -27,6 +27,7 @@
     "rtl/hsr_core.v",
     "rtl/hsr_framer.v",
     "rtl/hsr_lane_check.v",
+    "rtl/hsr_lane_checks.v",
     "rtl/hsr_merge.v",
     "rtl/hsr_regs.v",
     "rtl/hsr_reset_stage.v",

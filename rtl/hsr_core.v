@@ -58,6 +58,7 @@ module hsr_core (
   output wire [15:0]  bus_col_right_tag,
   output wire         bus_col_drain,
   output wire         slice_active,
+  output wire         slice_active_next,
 
   input  wire [7:0]   res_valid,
   input  wire         res_row,
@@ -209,6 +210,7 @@ module hsr_core (
     .merge_busy           (merge_busy),
     .result_seen          (|res_valid),
     .slice_active         (slice_active),
+    .slice_active_next    (slice_active_next),
     .motion_gate_enable   (motion_gate_enable),
     .broadcast_gate_enable(broadcast_gate_enable),
     .merge_gate_enable    (merge_gate_enable),

@@ -55,6 +55,7 @@ module hsr_sequencer #(
   input  wire        result_seen,
 
   output reg         slice_active,
+  output wire        slice_active_next,
   output reg         motion_gate_enable,
   output reg         broadcast_gate_enable,
   output reg         merge_gate_enable,
@@ -345,6 +346,8 @@ module hsr_sequencer #(
                       core_busy_flush | ((state != ST_IDLE) && (state != ST_RUN));
   wire hold_reload = any_step | (ctrl_enable & arr_valid);
   wire base_enable = control_busy | hold_reload | (hold_count != 11'd0);
+
+  assign slice_active_next = base_enable;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

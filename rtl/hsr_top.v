@@ -248,22 +248,17 @@ module hsr_top (
   wire [7:0]   lane_lock;
   wire [127:0] lane_errors;
 
-  genvar k;
-
-  generate
-    for (k = 0; k < 8; k = k + 1) begin : g_lane
-      hsr_lane_check u_lane_check (
-        .clk          (clk),
-        .rst_n        (front_rst_n),
-        .train        (ctrl_train),
-        .word_valid   (train_valid),
-        .word         (entry[12 * k +: 12]),
-        .clear_errors (lane_clear[k]),
-        .lock         (lane_lock[k]),
-        .errors       (lane_errors[16 * k +: 16])
-      );
-    end
-  endgenerate
+  hsr_lane_checks u_lane_checks (
+    .clk          (clk),
+    .rst_n        (front_rst_n),
+    .scan_en      (scan_en),
+    .train        (ctrl_train),
+    .word_valid   (train_valid),
+    .words        (entry[95:0]),
+    .clear_errors (lane_clear),
+    .lock         (lane_lock),
+    .errors       (lane_errors)
+  );
 
   // Registers
   wire        cmd_flush;
@@ -336,6 +331,7 @@ module hsr_top (
 
   // Core
   wire        slice_active;
+  wire        slice_active_next;
   wire        bus_lane_valid;
   wire        bus_lane_store;
   wire        bus_lane_phase;
@@ -419,6 +415,7 @@ module hsr_top (
     .bus_col_right_tag    (bus_col_right_tag),
     .bus_col_drain        (bus_col_drain),
     .slice_active         (slice_active),
+    .slice_active_next    (slice_active_next),
     .res_valid            (res_valid),
     .res_row              (res_row),
     .res_value            (res_value),
@@ -469,6 +466,8 @@ module hsr_top (
   hsr_bus_pipe u_bus_pipe (
     .clk            (clk),
     .stage_rst_n    (slice_rst_n),
+    .scan_en        (scan_en),
+    .active_next    (slice_active_next),
     .forward_common (bus_common),
     .forward_lanes  (bus_lane_data),
     .slice0_forward (slice0_forward),
