@@ -218,6 +218,14 @@ clock-report-top-test:
 	if echo "$$output" | grep -q "^clock: FAIL.*pix_clk insertion .* over its budget"; then \
 	  echo "clock-report-top-test: a 1.0 ns capture hold floor rejected as it should be"; \
 	else echo "clock-report-top-test: a 1.0 ns capture hold floor was not rejected"; exit 1; fi
+	@output=$$(export TOP_CLOCK_GATES=9; $(call top_clock_report,$(TOP_CLOCK_DEF),slow) || true); echo "$$output" | tail -n 1; \
+	if echo "$$output" | grep -q "^clock: FAIL.*8 gated branches on clk, expected 9"; then \
+	  echo "clock-report-top-test: a missing gated branch rejected as it should be"; \
+	else echo "clock-report-top-test: a missing gated branch was not rejected"; exit 1; fi
+	@output=$$(export GATE_WINDOW=0.001; $(call top_clock_report,$(TOP_CLOCK_DEF),fast) || true); echo "$$output" | tail -n 1; \
+	if echo "$$output" | grep -q "^clock: FAIL.*gated branch u_bus_pipe.u_group0_gate .* from the register mean"; then \
+	  echo "clock-report-top-test: a gated branch off the register mean rejected as it should be"; \
+	else echo "clock-report-top-test: a gated branch off the register mean was not rejected"; exit 1; fi
 
 # Picture of the routed top
 doc/images/hsr_top_routed.png: $(TOP_BUILD)/final.def flow/common/picture.tcl

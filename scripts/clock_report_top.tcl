@@ -15,6 +15,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out/reports/clock.rpt"}]
 set slice_window [expr {[info exists ::env(SLICE_WINDOW)] ? $::env(SLICE_WINDOW) : 0.05}]
 set balance_window [expr {[info exists ::env(BALANCE_WINDOW)] ? $::env(BALANCE_WINDOW) : 0.25}]
+# Clock gates of the top: motion, broadcast and merge, four bus pipeline groups and the lane checks
+set top_clock_gates [expr {[info exists ::env(TOP_CLOCK_GATES)] ? $::env(TOP_CLOCK_GATES) : 8}]
+set gate_window [expr {[info exists ::env(GATE_WINDOW)] ? $::env(GATE_WINDOW) : $balance_window}]
 
 # Estimate wires from the routes where there are any
 set routed 0
@@ -163,6 +166,76 @@ if {[dict exists $groups clk,memory]} {
     puts $report [format "%-50s %10.3f %10.3f" $name $arrival [expr {$register_mean(clk) - $arrival}]]
     puts [format "clock: %s at %.3f ns, %+.3f ns from the top register mean" $name $arrival [expr {$arrival - $register_mean(clk)}]]
   }
+}
+puts $report ""
+
+# Each gated branch of clk: the registers behind the gate, traced through the tree's buffers
+proc branch_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [sta::db_to_sta_pin $iterm]
+      if {[get_property $pin is_clock]} {
+        lappend sinks $pin
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+puts $report [format "%-40s %8s %10s %10s %10s %10s %10s %10s" "clock gate" registers gate earliest latest mean spread "from mean"]
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    lappend faults "clock gate [$inst getName] drives nothing"
+    continue
+  }
+  set gate_pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+  set gate_arrival [get_property $gate_pin arrival_max_rise]
+  set items {}
+  foreach pin [branch_sinks [$output getNet]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      lappend faults "[get_full_name $pin] behind [$inst getName] has no clock arrival"
+      continue
+    }
+    lappend items [list [get_full_name $pin] $arrival]
+  }
+  if {[llength $items] == 0} {
+    lappend faults "clock gate [$inst getName] clocks no register"
+    continue
+  }
+  incr gate_count
+  lassign [summary $items] count first last mean
+  set name [regsub {\.u_cell$} [$inst getName] ""]
+  puts $report [format "%-40s %8d %10.3f %10.3f %10.3f %10.3f %10.3f %+10.3f" $name $count $gate_arrival $first $last $mean \
+    [expr {$last - $first}] [expr {$mean - $register_mean(clk)}]]
+  puts [format "clock: gated branch %s, %d registers, gate clock at %.3f ns, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, %+.3f ns from the register mean" \
+    $name $count $gate_arrival $first $last $mean [expr {$last - $first}] [expr {$mean - $register_mean(clk)}]]
+  if {abs($mean - $register_mean(clk)) > $gate_window} {
+    lappend faults [format "gated branch %s %+.3f ns from the register mean, window %.3f ns" $name \
+      [expr {$mean - $register_mean(clk)}] $gate_window]
+  }
+}
+if {$gate_count != $top_clock_gates} {
+  lappend faults "$gate_count gated branches on clk, expected $top_clock_gates"
 }
 puts $report ""
 close $report
