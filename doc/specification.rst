@@ -481,14 +481,46 @@ Each slice gates its clock tree with ``active``; the top gates motion,
 broadcast and merge. The enables follow busy state and are held by flops on
 the free-running clock: a unit is on while frames arrive, for one frame period
 after the last one, while any of its queues holds data, and while a flush
-sequence or a column-table access is pending or running. ``active`` rises at
-least 2 cycles before the first step reaches a slice. Every SRAM has its
+sequence or a column-table access is pending or running. Every SRAM has its
 enables low when unused.
 
+From release 1.1 the top also gates the north-band pipeline and the lane
+checks. The pixel FIFO stays on ``pix_clk`` without a gate, because a gate
+ahead of its words would push the ``pix_clk`` tree past the capture's hold
+budget.
+
+=================================  ================================  ==========================================
+Gate                               Clocks                            Enable
+=================================  ================================  ==========================================
+``u_bus_pipe.u_group0_gate``       forward and return registers      ``slice_active``'s next state, and 16
+                                   above slice 0                     cycles after it falls (``hold_count``)
+``u_bus_pipe.u_group1_gate``       the same above slice 1            group 0's enable one cycle later
+``u_bus_pipe.u_group2_gate``       the same above slice 2            group 1's enable one cycle later
+``u_bus_pipe.u_group3_gate``       the same above slice 3            group 2's enable one cycle later
+``u_lane_checks.u_clock_gate``     the eight lane checks             ``CTRL.TRAIN``, 8 cycles after it clears
+                                                                     (``tail_count``), and any cycle in
+                                                                     which a lane's error count is cleared
+=================================  ================================  ==========================================
+
+Group 0's enable register takes the value that ``slice_active`` is about to
+take, so its gate passes the edge at which the pipeline first captures
+``slice_active`` high, as an ungated pipeline would. Each group further east
+opens one cycle later, with the data, so no enable crosses the band in one
+cycle. After ``slice_active`` falls the groups run for 16 more cycles: the low
+``active`` and the slices' last results pass through all four stages each way
+in 8, so every stopped register holds what a running idle pipeline holds.
+``active`` reaches each slice's port 3 cycles before the first step there, as
+in release 1.0, since the sequencer waits for ``WAKE_CYCLES`` (2) after it
+raises ``slice_active`` before it takes a step; at least 2 are needed. A lane
+clear is taken whatever the training state, so the clear itself opens the
+lane checks' gate. Error counts and lock hold their values while it is shut.
+Every gate's test input is ``scan_en``, and its enable and hold flops are
+scan flops on the chain of their region.
+
 Idle power, with clocks running and no frames, must stay within 15% of the
-standard-cell power at full load. It is judged at the typical corner
-(1.2 V, 25 C), from the same workload on the routed netlists, and the slow
-corner's figure is reported beside it.
+standard-cell power at full load; release 1.1 aims at 10%. It is judged at the
+typical corner (1.2 V, 25 C), from the same workload on the routed netlists,
+and the slow corner's figure is reported beside it.
 
 Slice port budgets
 ------------------
@@ -578,7 +610,13 @@ message names that reason. One such change followed: commit ``80511a2``
 clears the column-table handshake of the registers in a reset of both,
 because the four-state check of the routed top showed it unknown after
 power-up (run record "Four-state check of the routed netlists"). It
-touches the top alone, so the slice is unchanged. The outlines in the floorplan are those of the
+touches the top alone, so the slice is unchanged.
+
+Release 1.1 makes the second change, for idle power (run record "Idle
+power of the routed top"): the top's north-band pipeline and lane checks gain the clock gates
+that "Power" lists, and the sequencer passes the next state of
+``slice_active`` to the pipeline. The function, the ports, the slice and the
+outlines are unchanged. The outlines in the floorplan are those of the
 frozen RTL, and they are now fixed:
 
 =====  ===================  ==============  ==============  ==========================
