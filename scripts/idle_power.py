@@ -13,8 +13,14 @@ FULL_FRAMES = 2
 IDLE_DELAY_NS = 10000.0
 IDLE_TAIL_NS = 1000.0
 IDLE_MIN_NS = 5000.0
-LIMIT_PCT = 15.0
+# Release 1.1 holds idle power to 10%, under the specification's 15%, and full-load
+# standard-cell power at the typical corner to release 1.0's figure
+LIMIT_PCT = 10.0
+REQUIRED_PCT = 15.0
+FULL_LOAD_CEILING_MW = 159.55
 ANNOTATION_FLOOR_PCT = 95.0
+# One in each slice, motion, broadcast and merge in the core, four bus pipeline groups and the lane checks
+CLOCK_GATES = 12
 
 
 class PowerError(Exception):
@@ -93,8 +99,8 @@ def command_split(args):
 
     netlists = [("", args.top_netlist)] + [(f"u_slice{index}.", args.slice_netlist) for index in range(4)]
     gates = clock_gates(netlists)
-    if len(gates) != 7:
-        raise PowerError(f"{len(gates)} clock gates found in the netlists, expected 7")
+    if len(gates) != CLOCK_GATES:
+        raise PowerError(f"{len(gates)} clock gates found in the netlists, expected {CLOCK_GATES}")
     enables = [net for gate in gates for net in gate]
 
     header = []
@@ -314,11 +320,16 @@ def command_judge(args):
     if args.report_only:
         state = "within" if ratio <= LIMIT_PCT else "OVER"
         print(f"IDLE POWER REPORTED at {args.corner}: idle {ratio:.2f}% of full-load standard-cell power, "
-              f"{state} the {LIMIT_PCT:.0f}% limit, which is judged at the typical corner")
+              f"{state} the {LIMIT_PCT:.0f}% limit, which is judged at the typical corner "
+              f"(the specification's {REQUIRED_PCT:.0f}%)")
         return
-    verdict = "PASS" if ratio <= LIMIT_PCT else "FAIL"
+    full_mw = figures_out["full"]["cells"][3] * 1e3
+    over_ceiling = full_mw > args.full_ceiling
+    print(f"power: full-load standard-cell power {full_mw:.2f} mW, "
+          f"{'OVER' if over_ceiling else 'within'} the ceiling of {args.full_ceiling:.2f} mW")
+    verdict = "PASS" if ratio <= LIMIT_PCT and not over_ceiling else "FAIL"
     print(f"IDLE POWER {verdict} idle {ratio:.2f}% of full-load standard-cell power at {args.corner} "
-          f"(limit {LIMIT_PCT:.0f}%)")
+          f"(limit {LIMIT_PCT:.0f}%, the specification's {REQUIRED_PCT:.0f}%)")
     if verdict != "PASS":
         sys.exit(1)
 
@@ -342,6 +353,7 @@ def main():
     judge.add_argument("--shares", type=int, default=14)
     judge.add_argument("--corner", default="typ_1p20V_25C")
     judge.add_argument("--report-only", action="store_true")
+    judge.add_argument("--full-ceiling", type=float, default=FULL_LOAD_CEILING_MW)
     args = parser.parse_args()
     try:
         for name in ("log", "windows", "vcd", "top_netlist", "slice_netlist"):
