@@ -123,4 +123,14 @@ idle-power-test:
 	  $(POWER_SCRIPT) split --windows $(POWER_WORK)/windows.json --log $(POWER_WORK)/gate.log \
 	    --vcd $(BAD)/gate_open/activity.vcd --top-netlist $(POWER_WORK)/inputs/hsr_top.v \
 	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/gate_open,1 clock gates are open)
+	$(call power_expect_fail,bus_gate_open,\
+	  id=$$(sed -n '/enddefinitions/q;/ \\u_bus_pipe.group_enable\[2\] /p' $(POWER_WORK)/activity.vcd | awk '{print $$4}') && \
+	  test -n "$$id" && \
+	  awk -v id="$$id" '/^\$$dumpon/ { on = 1 } on && $$0 == "0" id { $$0 = "1" id } /^\$$end/ { on = 0 } { print }' \
+	    $(POWER_WORK)/activity.vcd > $(BAD)/bus_gate_open/activity.vcd && \
+	  $(POWER_SCRIPT) split --windows $(POWER_WORK)/windows.json --log $(POWER_WORK)/gate.log \
+	    --vcd $(BAD)/bus_gate_open/activity.vcd --top-netlist $(POWER_WORK)/inputs/hsr_top.v \
+	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/bus_gate_open,1 clock gates are open.*u_bus_pipe.group_enable)
+	$(call power_expect_fail,full_over_ceiling,\
+	  $(POWER_SCRIPT) judge --reports $(POWER_WORK)/reports --full-ceiling 150,OVER the ceiling of 150.00 mW)
 	@echo "power: every bad input was rejected"
