@@ -204,3 +204,63 @@ Two findings came from the layout and were worked through the same way.
        the west edge (6.73 mV on ``VSSRX``, 1.42 mV on ``VDDRX``).
      - ``make phy-rails`` with its bad-input test, the floorplan check
        (rails in the keep-out and apart from ``VDD`` and ``VSS``)
+
+Release 1.1 entries
+-------------------
+
+The plan for release 1.1 (clock gates on the north-band pipeline and the lane
+checks, for idle power) was reviewed before its RTL was written. Its four
+findings were folded into the plan, and each has a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The lane checks stop a few cycles after training ends. A register
+       write that clears a lane's error count pulses the clear for one
+       ``cfg_clk`` cycle while their clock is stopped, so the count stays,
+       and the training run's clear with training off fails.
+     - The lane checks' gate is also open in any cycle in which a clear is
+       written. The checks run on ``clk``.
+     - the locked ``training`` run (clear with training off and on);
+       ``tb_lane_checks`` in the I/O unit benches, which clears a count
+       while the clock is stopped and is seen to fail with the clear taken
+       out of the enable
+   * - P2
+     - serious
+     - ``slice_active`` is the bus gates' request and also the ``active``
+       field that the gated stages carry. Each register between
+       ``slice_active`` and group 0's gate delays ``active`` at the slice but
+       not the first step: with two, ``active`` leads by one cycle; with
+       three, the step is lost. A longer wake lead in the sequencer would
+       fill the 8-word FIFO at the first frame after idle.
+     - Group 0's enable register takes the next state of ``slice_active``,
+       so the gate opens on the edge that first captures it; the wake lead is
+       unchanged.
+     - ``make active-lead`` and ``make active-lead-routed`` (lead of
+       ``active`` at every slice port after each idle stretch, on the RTL
+       and the routed top), seen to fail with one and with two extra
+       registers in the enable path (``make active-lead-test``)
+   * - P3
+     - medium
+     - Gating the pixel FIFO puts a size-1 gate ahead of each 102-flop word,
+       0.2 to 0.3 ns more ``pix_clk`` insertion at the slow corner, where the
+       capture's hold budget is nearly used.
+     - The FIFO is not gated in release 1.1.
+     - ``make clock-report-top`` (pixel tree against the capture budget, both
+       corners) and ``make flat-timing`` (capture hold floor of 0.1 ns)
+   * - P4
+     - minor
+     - The plan said that chain membership does not change, which full scan
+       contradicts, because the new enable and hold flops are registers too.
+     - The new flops are scan flops and join the chain of their region; the
+       chain table in the floorplan is updated.
+     - ``make scan-sim`` (shift through every chain of both levels) and
+       ``make check-floorplan``

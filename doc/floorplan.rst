@@ -189,15 +189,20 @@ Level  Chain  Slice flops  Top flops  Length
 =====  =====  ===========  =========  ======
 slice  0      1,946                   1,946
 slice  1      1,946                   1,946
-top    0      1,946        1,271      3,217
-top    1      1,946        1,268      3,214
-top    2      1,946        1,265      3,211
-top    3      1,946        1,268      3,214
-top    4      1,946        1,268      3,214
-top    5      1,946        1,268      3,214
-top    6      1,946        1,268      3,214
-top    7      1,946        1,269      3,215
+top    0      1,946        1,272      3,218
+top    1      1,946        1,270      3,216
+top    2      1,946        1,267      3,213
+top    3      1,946        1,270      3,216
+top    4      1,946        1,269      3,215
+top    5      1,946        1,270      3,216
+top    6      1,946        1,270      3,216
+top    7      1,946        1,270      3,216
 =====  =====  ===========  =========  ======
+
+Release 1.1 adds 13 top flops, all scan flops: the bus pipeline's hold count
+(5) and its four group enables, and the lane checks' tail count (4). Each
+joined the chain that runs through its place, so each chain grew by 1 or 2
+flops; ``make scan-sim`` on the release 1.1 layout gave the lengths above.
 
 A synchronizer's stages stay together in order, so no chain ends on a first
 stage. All pixel-domain flops form one run in one chain, which it enters

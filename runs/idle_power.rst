@@ -1,14 +1,87 @@
 Idle power of the routed top
 ============================
 
-The idle power of the top, with clocks running and no frames, is 14.1% of
-its standard-cell power at full load, against a limit of 15%. Both figures
-come from the ``workload`` run of the testbench on the routed netlists of the
-top and of the four slices, at the typical corner (``typ_1p20V_25C``) with
-the extracted parasitics of both levels.
+The idle power of the top, with clocks running and no frames, is 6.59% of its
+standard-cell power at full load in release 1.1, against the release's target
+of 10% and the specification's limit of 15%. Release 1.0 gave 14.07%. Both
+figures come from the ``workload`` run of the testbench on the routed
+netlists of the top and of the four slices, at the typical corner
+(``typ_1p20V_25C``) with the extracted parasitics of both levels, by the
+method below. The section "Release 1.1" gives the new figures; the sections
+after it are the release 1.0 measurement that found the causes.
 
 You run the measurement with ``make idle-power`` and its bad-input test with
 ``make idle-power-test``, after both levels are routed.
+
+Release 1.1
+-----------
+
+Release 1.1 puts the north-band pipeline (``u_bus_pipe``, four groups of
+stages, one gate each) and the lane checks (``u_lane_checks``, one gate) on
+clock gates (specification, "Power"). The method, workload, windows and
+slice are those of release 1.0. From release 1.1 the script judges idle power
+against 10%, holds full-load standard-cell power at or under release 1.0's
+159.55 mW, and expects twelve clock gates, all shut through the idle window.
+
+Run on the first release 1.1 top, routed at 15:20 on 23 December
+(``final.v`` with MD5 ``8f1815c016b97e2a4335a5e39669f168``), with the
+signed-off slice (``final.v`` with MD5 ``377aadc411b19dfe4c2fb1866959000f``),
+simulator seed 1. The netlist run took 1,611 s with 4 threads.
+
+::
+
+   power: idle gate u_bus_pipe.group_enable[0] = 0, 0 changes, clock _00519_ = 0, 0 changes
+   power: idle gate u_bus_pipe.group_enable[1] = 0, 0 changes, clock _00520_ = 0, 0 changes
+   power: idle gate u_bus_pipe.group_enable[2] = 0, 0 changes, clock _00521_ = 0, 0 changes
+   power: idle gate u_bus_pipe.group_enable[3] = 0, 0 changes, clock _00522_ = 0, 0 changes
+   power: idle gate _01058_ = 0, 0 changes, clock _00527_ = 0, 0 changes
+   power: full-load standard-cell power 156.63 mW, within the ceiling of 159.55 mW
+   IDLE POWER PASS idle 6.59% of full-load standard-cell power at typ_1p20V_25C (limit 10%, the specification's 15%)
+
+``_01058_`` is the lane checks' enable, which is combinational (training,
+tail count or a clear) and so has no register name.
+
+==========================  =========  =========  =======
+Corner and release          Full (mW)  Idle (mW)  Ratio
+==========================  =========  =========  =======
+typical, 25 C, release 1.0  159.55     22.45      14.07%
+typical, 25 C, release 1.1  156.63     10.32      6.59%
+slow, 125 C, release 1.0    128.15     17.86      13.93%
+slow, 125 C, release 1.1    125.85     8.31       6.60%
+==========================  =========  =========  =======
+
+Standard-cell power by share at the typical corner. The release 1.0 column is
+the same script's judge on the reports of the release 1.0 run
+(``runs/release_signoff.rst``); the shares are the script's own.
+
+==================================  ==========  ==========  ==========  ==========
+Share                               1.0 idle    1.1 idle    1.0 full    1.1 full
+                                    (mW)        (mW)        (mW)        (mW)
+==================================  ==========  ==========  ==========  ==========
+top clock trees and gates           9.125       3.968       18.965      17.720
+flops of ``u_bus_pipe``             6.285       0.026       8.636       8.677
+flops of ``u_fifo``                 1.844       1.843       2.193       2.194
+flops of the lane checks            1.639       0.011       1.913       0.095
+flops of ``u_core.u_sequencer``     0.856       0.855       1.310       1.311
+flops of ``u_capture``              0.736       0.802       0.661       0.716
+flops of ``u_framer``               0.652       0.652       1.029       0.972
+flops of ``u_regs``                 0.569       0.569       0.570       0.570
+slice clock trees and gates         0.365       0.365       30.630      30.630
+other top cells                     0.302       1.152       6.118       6.244
+slice flops                         0.022       0.022       55.948      55.948
+slice other cells                   0.006       0.006       12.611      12.611
+all standard cells                  22.452      10.321      159.547     156.629
+==================================  ==========  ==========  ==========  ==========
+
+The bus pipeline's flops and the lane checks' flops fall to almost nothing,
+and the top's ``clk`` tree loses the branches behind the five new gates: 5.2 mW
+of tree power goes in idle. At full load the lane checks are stopped too,
+since training is off in the workload, which is most of the 2.9 mW saved
+there. Other top cells rose by 0.85 mW in idle: the routed top has 96 repair
+buffers on the capture's ``in_data`` nets, which follow the PHY's data in
+idle as well. What is left in idle is the ungated trees of ``clk``,
+``pix_clk`` and ``cfg_clk``, the pixel FIFO (not gated, specification
+"Power"), and the sequencer, capture, framer and register flops.
 
 Method
 ------
