@@ -24,8 +24,13 @@ Inputs
 
 By default the run reads the sign-off command's own outputs of the whole runs
 of both levels (``build/signoff/<level>/layout/final.v`` and
-``parasitics/<corner>.spef``). The top has had no whole sign-off run yet, so
-the run recorded here took the top from the layout flow. You can name other
+``parasitics/<corner>.spef``), so ``make signoff`` times the netlists and
+parasitics that its own runs of the two levels have just judged. The current
+figures come from those inputs: the sections "On the sign-off parasitics of
+both levels" and "After the ECO" for release 1.0, and "Release 1.1" for the
+release 1.1 layout. Only the first results below ("Results" and "Flat against
+the levels") are older. They were taken before the top had a whole sign-off
+run, with the top from the layout flow as the table gives. You can name other
 inputs with ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_SLICE_NETLIST``,
 ``FLAT_SLICE_SPEF`` and ``SIGNOFF_OUT``.
 

@@ -16,11 +16,15 @@ Sign-off
 ========================  =====================================  ==========================================
 Run                       Verdict                                Main figures
 ========================  =====================================  ==========================================
-``hsr_slice``, record     SIGNOFF PASS, 29 checks                setup +0.396 ns, hold +0.082 ns, IR 0.069%,
-                                                                 33.76 mW, DRC and LVS clean
+``hsr_slice``, record     SIGNOFF PASS, 29 checks                setup +0.345 ns (port-budget paths,
+                                                                 ``setup_slack_ns``; +0.396 ns inside the
+                                                                 slice in flat timing), hold +0.082 ns,
+                                                                 IR 0.069%, 33.76 mW, DRC and LVS clean,
+                                                                 17,658 cells placed
 ``hsr_top``, record       SIGNOFF PASS, 31 checks                setup +0.599 ns, hold +0.059 ns (shift,
                                                                  fast), IR 0.673%, 202.9 mW, DRC and LVS
-                                                                 clean
+                                                                 clean, 49,482 cells placed (120,114 with
+                                                                 the four slices)
 ``hsr_slice``, release    SIGNOFF PASS, 30 checks                record within 2%
 ``hsr_top``, release      SIGNOFF PASS, 32 checks                record within 2%
 ========================  =====================================  ==========================================
