@@ -56,6 +56,9 @@ endef
 # Idle and full-load power on the routed netlists
 -include tools/power.mk
 
+# Clock gate checks: lane checks, active lead and the bus pipeline against the ungated one
+-include tools/gates.mk
+
 # Installed tools that the flow calls
 .PHONY: tools-check
 tools-check:
