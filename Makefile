@@ -126,7 +126,7 @@ release:
 # The project's own checks that the sign-off command does not make
 .PHONY: signoff-scripts
 signoff-scripts: check-floorplan clock-report-slice clock-report-top flat-timing idle-power phy-rails antenna-strict \
-  scan-sim xcheck xcheck-routed
+  scan-sim xcheck xcheck-routed lane-checks active-lead active-lead-routed bus-exact
 
 # Continuous integration: the test command
 CI_OUT := $(BUILD)/ci
@@ -144,6 +144,9 @@ ci:
 	$(MAKE) xcheck-routed xcheck-routed-selftest
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-test
+	$(MAKE) lane-checks lane-checks-test
+	$(MAKE) active-lead active-lead-test
+	$(MAKE) bus-exact bus-exact-test
 
 ci-checks:
 	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_slice
