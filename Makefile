@@ -105,14 +105,16 @@ SIGNOFF_THREADS ?= 8
 signoff: synth views
 	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target"; exit 1)
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target"; exit 1)
-	@failed=""; \
-	signoff run signoff/hsr_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hsr_slice \
-	  || failed="$$failed hsr_slice"; \
-	signoff run signoff/hsr_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hsr_top \
-	  || failed="$$failed hsr_top"; \
+	@failed=""; open=""; mkdir -p $(SIGNOFF_OUT); \
+	for level in hsr_slice hsr_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
+	    | tee $(SIGNOFF_OUT)/$$level.verdict || failed="$$failed $$level"; \
+	  grep -q '^SIGNOFF OPEN' $(SIGNOFF_OUT)/$$level.verdict && open="$$open $$level"; \
+	done; \
 	$(MAKE) -k -j 3 signoff-scripts || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and every own check passed"
+	if [ -n "$$open" ]; then echo "signoff: every own check passed; OPEN, with pending items, at:$$open"; \
+	else echo "signoff: both levels and every own check passed"; fi
 
 # Release bars on the build that make signoff left, where no item may be open
 .PHONY: release
