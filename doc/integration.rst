@@ -95,18 +95,20 @@ Nets                   Pins                                         Current
 
 The core grid is fed only at the two ends of its TopMetal2 straps, and the
 block's drop was computed with all strap ends ideal, so connect each of them
-on both edges. The top's sign-off run of the release (run record "Release
-sign-off") gave 202.9 mW over the testbench workload at the typical corner,
-slices included. At 1.2 V that is about 169 mA through each of ``VDD`` and ``VSS`` on average. The peak
-current was not measured.
+on both edges. The top's sign-off run of release 1.1 (run record "Release
+1.1 sign-off") gave 195.8 mW over the testbench workload at the typical
+corner, slices included (202.9 mW in release 1.0). At 1.2 V that is about
+163 mA through each of ``VDD`` and ``VSS`` on average. The peak current was
+not measured. With clocks running and no frames, the standard cells draw
+6.6% of their full-load power (run record "Idle power of the routed top").
 
 The specification allows a static drop of 3% on each rail and shares it out
 between the block's two levels, 1.5% to the top's grid and 1.5% to a
-slice's. Measured at that power, the top's grid drops 0.673% (8.07 mV) from
+slice's. Measured at that power, the top's grid drops 0.595% (7.14 mV) from
 the strap ends, and a slice's grid drops 0.069% (0.82 mV) from the slice's
-pins (both in the same release run). Any drop on your grid
+pins (both in the release 1.1 run). Any drop on your grid
 ahead of the strap ends adds to both, and the limits set no share for it.
-The two levels use 0.742% of the rail together, so up to 2.26% (27 mV at
+The two levels use 0.664% of the rail together, so up to 2.33% (28 mV at
 1.2 V) at the strap ends would keep the worst cell within 3% of the supply.
 Take this as an estimate, since it adds the worst points of two separate
 static runs.
@@ -173,9 +175,9 @@ core only through the pixel FIFO and the pixel domain's reset synchronizer.
 The pixel clock tree is bounded by the capture's hold, not by a fixed
 figure (specification, "Clocks, resets and modes"): every PHY-to-capture
 path keeps at least 0.1 ns of hold slack at the slow and the fast corner.
-The routed top has 0.742 ns of insertion at the slow corner against a budget
-of 0.907 ns, and 0.318 ns at the fast corner against 0.753 ns (clock report
-of the routed top in the release run). A PHY whose lanes launch earlier than 0.8 ns after its
+The routed top has 1.161 ns of insertion at the slow corner against a budget
+of 1.473 ns, and 0.506 ns at the fast corner against 1.001 ns (clock report
+of the routed top in the release 1.1 run). A PHY whose lanes launch earlier than 0.8 ns after its
 clock pin would eat into that budget one for one.
 
 In scan mode the test clock muxes put the pixel and register domains on
@@ -272,8 +274,8 @@ and you should take them as estimates:
 
 * The PHY has no layout. Its cell is empty in the GDS, DRC and LVS take it
   as a black box, and its abstract carries assumed antenna figures. The
-  timing figures at the PHY boundary, such as the capture hold of +0.278 ns
-  at the slow corner (flat timing in the run record "Release sign-off"), rest on its launch window of 0.8 to
+  timing figures at the PHY boundary, such as the capture hold of +0.470 ns
+  at the slow corner (flat timing in the run record "Release 1.1 sign-off"), rest on its launch window of 0.8 to
   2.8 ns, which its Liberty gives and the constraints do not derate.
 * The kit's fast SRAM Liberty is characterized at -55 C, while the fast
   corner is at -40 C. Fast-corner hold at the SRAM pins of both levels is an

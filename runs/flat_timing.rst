@@ -241,6 +241,26 @@ the slow corner, inside the slice). The worst hold in shift at the fast
 corner is no longer an output port but the shift path from
 ``u_fifo.read_gray[2]`` into ``u_fifo.g_pointer_sync[2].u_read_pointer_sync.stage[0]``.
 
+Release 1.1
+-----------
+
+``make signoff`` of release 1.1 (``runs/release_1_1_signoff.rst``) read the
+netlists and parasitics of its own whole runs of both levels. All four
+sessions pass (7 to 8 s each):
+
+==============  ========  ========  ==========  ==========
+Slack (ns)      func      func      shift       shift
+                slow      fast      slow        fast
+==============  ========  ========  ==========  ==========
+setup, all      +0.396    +3.401    +5.971      +6.620
+hold, all       +0.260    +0.082    +0.200      +0.029
+hold, PHY       +0.470    +0.622    none        none
+==============  ========  ========  ==========  ==========
+
+The worst setup is inside a slice, which is unchanged. The capture hold from
+the PHY rose from +0.278 and +0.532 ns in release 1.0, with the pixel tree's
+insertion (``runs/release_1_1_signoff.rst``).
+
 Bad inputs
 ----------
 

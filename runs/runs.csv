@@ -44,3 +44,10 @@ hsr_top,route,0.647,0.000,0.134,0,0,-,-,runs/release_signoff.rst
 hsr_top,eco,-,-,0.061,0,0,-,-,runs/release_signoff.rst
 hsr_top,signoff,0.599,0.000,0.059,0,0,994826,-,runs/release_signoff.rst
 hsr_slice,signoff,0.396,0.000,0.082,0,0,374164,-,runs/release_signoff.rst
+hsr_top,placement,0.571,0.000,-,-,-,951691,41.7,runs/release_1_1_signoff.rst
+hsr_top,cts,1.268,0.000,0.097,-,-,-,-,runs/release_1_1_signoff.rst
+hsr_top,global_route,1.323,0.000,0.076,0,-,-,-,runs/release_1_1_signoff.rst
+hsr_top,route,1.321,0.000,0.140,0,0,-,-,runs/release_1_1_signoff.rst
+hsr_top,eco,-,-,0.063,0,0,-,-,runs/release_1_1_signoff.rst
+hsr_top,signoff,1.178,0.000,0.085,0,0,1001503,-,runs/release_1_1_signoff.rst
+hsr_slice,signoff,0.345,0.000,0.082,0,0,374164,-,runs/release_1_1_signoff.rst

@@ -18,16 +18,16 @@ hsr_top,aspect_ratio,1.99914
 hsr_top,bench_frame_cycles,1088
 hsr_top,bench_idle_end_ns,221402
 hsr_top,bench_idle_start_ns,196402
-hsr_top,cell_area_um2,994826
+hsr_top,cell_area_um2,1.0015e+06
 hsr_top,core_area_um2,8.65217e+06
 hsr_top,die_area_um2,8.73528e+06
 hsr_top,excepted_endpoints,954
 hsr_top,exceptions,16
-hsr_top,hold_slack_ns,0.058686
+hsr_top,hold_slack_ns,0.085153
 hsr_top,max_delays_ns,15
 hsr_top,period_ns,7.8125
-hsr_top,power_mw,202.889
-hsr_top,setup_slack_ns,0.599141
-hsr_top,synth_cells,39446
-hsr_top,timed_endpoints,62218
-hsr_top,wire_length_um,3.4633e+06
+hsr_top,power_mw,195.756
+hsr_top,setup_slack_ns,1.17789
+hsr_top,synth_cells,39452
+hsr_top,timed_endpoints,62306
+hsr_top,wire_length_um,3.48086e+06
