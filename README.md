@@ -11,59 +11,77 @@ four of the 24 SRAMs and the receive PHY as a black box.
 
 <img src="doc/images/hsr_top_routed.png" width="480" alt="Routed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
 
-The design is **signed off** at release 1.0. A `make signoff` from a fresh
-clone of commit `28a13a5` with an empty build folder rebuilt both levels to
-GDS and gave SIGNOFF PASS at both, every own check passed, and `make
-release` then passed the release bars at both levels with nothing open
-(`runs/release_signoff.rst`). The RTL was frozen at `999ebb7`, and one
-change followed at `80511a2` (specification, "RTL freeze").
+Release 1.1 (commit `5df8d35`) puts the top's north-band pipeline and lane
+checks on clock gates and brings idle power from 14.07% to 6.59% of
+full-load standard-cell power. Its `make signoff` from a fresh clone with an
+empty build folder gave **SIGNOFF PASS for the slice and SIGNOFF OPEN for the
+top**, with one item open: the top's mutant bar, 25 of 30 caught where 26 are
+needed (`signoff/pending`, and "Open points" below). Every own check passed,
+and `make release` passed the slice's release bars but not the top's, where
+nothing may be open (`runs/release_1_1_signoff.rst`). Release 1.0 (commit
+`28a13a5`) is the last release signed off at both levels.
 
 ## Targets and results
 
-Every figure below comes from the release run of commit `28a13a5`: `make
+Every figure below comes from the release 1.1 run of commit `5df8d35`: `make
 signoff` from a fresh clone with an empty build folder, then `make release`
-on the same build (`runs/release_signoff.rst`). The sign-off figures are also
-in `runs/signoff.csv`.
+and `make handoff` on the same build (`runs/release_1_1_signoff.rst`), unless
+the row names another run. The sign-off figures are also in
+`runs/signoff.csv`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, release bars | slice and top: SIGNOFF PASS, record and release runs |
-| Slice setup and hold | positive slack | setup +0.396 ns, hold +0.082 ns |
-| Top setup and hold, both modes | positive slack | setup +0.599 ns (func, slow); hold +0.112 ns (func, fast), +0.059 ns (shift, fast) |
-| Flat timing across both levels and the PHY | positive slack | setup +0.396 ns; hold +0.082 ns (func), +0.048 ns (shift) |
-| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.278 ns (slow), +0.532 ns (fast) |
-| Pixel clock insertion | within the capture's budget | 0.742 ns against 0.907 ns (slow), 0.318 ns against 0.753 ns (fast) |
-| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.673% |
+| Sign-off | SIGNOFF PASS at both levels, release bars | slice: SIGNOFF PASS in the record and release runs; top: SIGNOFF OPEN (record) and FAIL (release) on the mutant bar alone, 31 and 32 checks passed |
+| Slice setup and hold | positive slack | setup +0.345 ns on its port-budget paths (slice sign-off, `setup_slack_ns`) and +0.396 ns inside the slice (flat timing); hold +0.082 ns |
+| Top setup and hold, both modes | positive slack | setup +1.178 ns (func, slow); hold +0.094 ns (func, fast), +0.085 ns (shift, fast) |
+| Flat timing across both levels and the PHY | positive slack | setup +0.396 ns; hold +0.082 ns (func), +0.029 ns (shift) |
+| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.470 ns (slow), +0.622 ns (fast) |
+| Pixel clock insertion | within the capture's budget | 1.161 ns against 1.473 ns (slow), 0.506 ns against 1.001 ns (fast) |
+| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.595% |
 | Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV |
-| Idle power, typical corner (judged) | 15% of full-load standard-cell power | 14.07% (22.45 of 159.55 mW) |
-| Idle power, slow corner (reported) | not judged | 13.93% (17.86 of 128.15 mW, 125 C) |
+| Idle power, typical corner (judged) | 10% for release 1.1; the specification's limit is 15% | 6.59% (10.32 of 156.63 mW) |
+| Idle power, slow corner (reported) | not judged | 6.60% (8.31 of 125.85 mW, 125 C) |
+| Full-load standard-cell power, typical | not above release 1.0's 159.55 mW | 156.63 mW |
 | Frame rate | 1,088 pixel clocks a frame | 1,088 |
 | Die area, slice | at most 1,395,350 um2 | 1,395,322.6 um2 (864.48 x 1,614.06 um) |
 | Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2 (4,178.88 x 2,090.34 um), 1.9991 |
-| Testbench coverage | 90% of lines and branches | top 98.66% and 96.64%; slice 100% and 100% |
-| Mutants caught | 85% of 30 and 70% of 20 in control | top 26 of 30 and 17 of 20; slice 27 of 30 and 20 of 20 |
+| Size as placed | about 116,000 cells and 24 SRAMs | 120,079 cells (17,658 a slice, 49,447 in the top, `placed_cells`) and 24 SRAMs |
+| Cells at synthesis | slice 42,000, top 64,000 | slice 13,163, top 39,452 |
+| Testbench coverage | 90% of lines and branches | top 98.68% and 96.69%; slice 100% and 100% |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top **25 of 30** (pending) and 17 of 20; slice 28 of 30 and 20 of 20 |
 | Deliberate faults of the known risks | each caught by the testbench | 3 of 3 |
-| Cells at synthesis | slice 42,000, top 64,000 | slice 13,163, top 39,446 |
 | DRC and LVS | clean | both levels clean (kit decks, PHY a black box, density not checked) |
 | Antennas across the slice edges | no marker | 0 markers on 31 rules |
-| Scan shift | every chain | 8 chains of 3,211 to 3,217 flops, no error |
+| Scan shift | every chain | 8 chains of 3,213 to 3,218 flops, no error |
 | Four-state reset check | no unknown control output | RTL, routed slice and routed top pass |
+| Clock gates (review P1, P2) | lane clear with the gate shut; `active` at least 2 cycles ahead of the first step | unit bench passes; lead 3 at every slice after every idle stretch, RTL and routed top |
+
+## Release 1.1
+
+Release 1.1 is commit `5df8d35`. The change, its reason and the new gates
+are in the specification ("Power", "RTL freeze"), the review findings P1 to
+P4 with their tests in `doc/design_review.rst`, the idle figures by share in
+`runs/idle_power.rst`, and the run in `runs/release_1_1_signoff.rst`. The
+commits after it add the clock gate checks to `make signoff` and CI and
+change no design, constraint or layout file; those checks were run on the
+release build afterwards. `signoff/pending` holds the mutant row. `make
+handoff` wrote and read back the 29 hand-off views in 61 s in the release
+clone.
 
 ## Release 1.0
 
-Release 1.0 is commit `28a13a5`. The run that signed it off is `make signoff`
-followed by `make release` in a fresh clone with an empty build folder,
-recorded in `runs/release_signoff.rst`. Nothing stands in `signoff/pending`.
+Release 1.0 is commit `28a13a5`, signed off at both levels by `make signoff`
+and `make release` in a fresh clone with an empty build folder
+(`runs/release_signoff.rst`), with nothing in `signoff/pending`. It is
+rebuilt by checking out that commit and running the same targets.
 
 The hand-off views come from `make handoff`, which builds them from a clean
 checkout into `build/handoff/` and reads every one back: GDS, LEF abstract,
 Liberty at three corners, the routed netlist with scan, SPEF for each
 extraction corner and an SDC for each mode at both levels, the PHY's views,
 the slice budgets and `build/handoff/manifest.csv`, which names the commit
-and the run behind each view. In the release clone it wrote and read back
-29 views, and in another fresh clone with an empty build folder it built
-both levels and all 29 views in 3 minutes. The chip team's guide to them is `doc/integration.rst`. Nothing
-that `make handoff` writes is committed.
+and the run behind each view. The chip team's guide to them is
+`doc/integration.rst`. Nothing that `make handoff` writes is committed.
 
 ## Documents
 
@@ -93,7 +111,9 @@ top's ECO stage at full size, the floorplan check (with its bad-input test),
 the early sign-off checks on both placed layouts, the equivalence of the
 routed netlists with the RTL, the PHY rail drop and the four-state check of
 the routed netlists (each with its bad-input test), and the scan shift
-simulation through every chain (with its bad-netlist test). `.ci/run`
+simulation through every chain (with its bad-netlist test), and the clock
+gate checks on the RTL (lane checks, active lead and bus pipeline, each with
+its faults). `.ci/run`
 installs what it needs and calls it. The tools that run each step are
 listed in `tools/README.rst`.
 
@@ -106,13 +126,16 @@ Other targets:
 | `make layout` | floorplan, placement and views of the slice, then the top |
 | `make cts-top route-top gds-top` | clock trees, routing, the ECO stage and GDS of the top, on the routed slice |
 | `make flat-timing` | times the top flat with every slice's netlist and parasitics, both corners and modes (`runs/flat_timing.rst`); `make flat-timing-test` feeds it bad inputs |
-| `make clock-report-top` | insertion and skew of the top clocks at the slow and fast corners, and the pixel tree against the capture's hold budget |
+| `make clock-report-top` | insertion and skew of the top clocks and of each gated branch at the slow and fast corners, and the pixel tree against the capture's hold budget |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make xcheck-routed` | the same on the routed slice and the routed top with four routed slices; `make xcheck-routed-selftest` feeds it unreset flops |
 | `make phy-rails` | static drop of `VDDRX` and `VSSRX` from the routed top's shapes and the kit's resistances; `make phy-rails-test` feeds it bad routes |
 | `make scan-sim` | shifts a pattern through every scan chain of both placed levels (`tests/scan/README.rst`) |
-| `make idle-power` | runs the workload on the routed netlists and holds idle against full-load standard-cell power at the typical corner, and reports the slow corner (`runs/idle_power.rst`); `make idle-power-test` feeds it bad inputs |
+| `make idle-power` | runs the workload on the routed netlists, requires every clock gate shut in the idle window, and holds idle against full-load standard-cell power at the typical corner (10%) and full load to release 1.0's 159.55 mW; reports the slow corner (`runs/idle_power.rst`); `make idle-power-test` feeds it bad inputs |
+| `make lane-checks` | the lane checks' unit bench with their gate: a clear while the gate is shut, and the 8-cycle tail (review P1); `make lane-checks-test` feeds it two faults |
+| `make active-lead` | the cycles by which `active` leads the first step at every slice port after each idle stretch, on the RTL (review P2); `make active-lead-routed` on the routed netlists; `make active-lead-test` feeds it one and two extra enable registers |
+| `make bus-exact` | every cycle of every bench run, the gated bus pipeline against the ungated one's relation; `make bus-exact-test` feeds it short holds |
 | `make antenna-strict` | the kit's antenna deck without diode credit on the top's GDS, failing on any marker; `make antenna-strict-test` checks the marker count |
 | `make signoff` | rebuilds every level, runs the whole sign-off at each with `--record`, then the own checks above |
 | `make release` | the sign-off with the release bars on the build that `make signoff` left |
@@ -124,8 +147,25 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 
 ## Open points and known weaknesses
 
-- Idle power passes by a small margin. The ungated north-band bus pipeline
-  draws more than a quarter of the idle power (`runs/idle_power.rst`).
+- The top misses the mutant bar by one: 25 of 30 caught, 26 needed. The
+  new survivor shortens the lane-check gate's tail from 8 to 4 cycles, which
+  the checkers' 3 cycles of need hide from the locked testbench; a unit
+  bench catches a 4-cycle tail, but unit benches don't count for the bar.
+  Release 1.1 is therefore SIGNOFF OPEN at the top, and `make release`
+  fails there (`signoff/pending`, `runs/release_1_1_signoff.rst`).
+- The locked testbench passes with the bus pipeline's hold at 0 and with
+  `active` only 1 cycle ahead of the first step; only the clock gate checks
+  (`make bus-exact`, `make active-lead`) see those faults. Nothing checks
+  the one-cycle eastward step of the bus group enables: a pipeline with all
+  four groups on group 0's enable passes `make bus-exact`, since with the
+  16-cycle hold it behaves as the ungated one. The hold passes down to 9
+  cycles in every bench run, and fails at 8.
+- The routed active-lead check runs the `workload` run alone in `make
+  signoff`, because `flush` on the routed netlists takes over an hour; the
+  routed `flush` run passed once (lead 3 at all 27 restarts) outside it.
+- What is left of idle power is the ungated trees of `clk`, `pix_clk` and
+  `cfg_clk`, the pixel FIFO (not gated, review finding P3) and the front-end
+  flops (`runs/idle_power.rst`).
 - Density is not checked, and the block carries no fill; the chip adds it
   (`doc/integration.rst`).
 - The PHY has no layout. Its timing rests on its Liberty's launch window,
