@@ -506,9 +506,12 @@ Group 0's enable register takes the value that ``slice_active`` is about to
 take, so its gate passes the edge at which the pipeline first captures
 ``slice_active`` high, as an ungated pipeline would. Each group further east
 opens one cycle later, with the data, so no enable crosses the band in one
-cycle. After ``slice_active`` falls the groups run for 16 more cycles: the low
-``active`` and the slices' last results pass through all four stages each way
-in 8, so every stopped register holds what a running idle pipeline holds.
+cycle. After ``slice_active`` falls the groups run for 16 more cycles, long enough
+for the low ``active`` to pass the four forward stages, for the slice's last
+result to follow, and for that to pass the four return stages, so that every
+stopped register holds what a running idle pipeline holds. In the bus
+pipeline check over every testbench run, a hold of 9 cycles is the least
+that gives no mismatch; 16 leaves 7 cycles of margin.
 ``active`` reaches each slice's port 3 cycles before the first step there, as
 in release 1.0, since the sequencer waits for ``WAKE_CYCLES`` (2) after it
 raises ``slice_active`` before it takes a step; at least 2 are needed. A lane
