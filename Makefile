@@ -64,9 +64,13 @@ lint:
 	$(call lint_rtl,hsr_top,$(call design_files,design.json))
 
 # Testbench
+# The runner's own list holds the first nine runs, so the later ones are named
+BENCH_LATER_RUNS := flush_edge scan_end_stall
+
 bench:
 	@test -x tb/run_bench.sh || { echo "bench: tb/run_bench.sh is missing"; exit 1; }
 	tb/run_bench.sh
+	tb/run_bench.sh $(BENCH_LATER_RUNS)
 
 # Synthesis
 synth: synth-slice synth-top

@@ -80,7 +80,9 @@
       "+test=malformed",
       "+test=training",
       "+test=registers",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=flush_edge",
+      "+test=scan_end_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -264,3 +264,39 @@ findings were folded into the plan, and each has a test or a run.
        chain table in the floorplan is updated.
      - ``make scan-sim`` (shift through every chain of both levels) and
        ``make check-floorplan``
+
+Meeting cases with runs of their own
+------------------------------------
+
+The interface description gives the outcome wherever requests meet in the
+core. Three of those cases had their outcome from the RTL alone until the
+release 1.1 sign-off, which added two runs for them. The mutation test's
+survivor in the sequencer's wait for the last slice results (the flush's
+step 5) is caught by ``flush_edge``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Outcome checked
+     - Covered by
+   * - A frame that starts in the last cycles of a flush, while the core
+       still waits for slice results
+     - The frame is skipped whole, and the next frame starts a new scan
+     - ``flush_edge``
+   * - ``CTRL.ENABLE`` cleared while a flush runs
+     - The flush is abandoned: packets out are a prefix of the drain's,
+       ``FLUSH_DONE`` is not set, and ``FRAME_STORED`` and ``BANKS_VALID``
+       are clear
+     - ``flush_edge``
+   * - ``m_axis_tready`` low at a scan end
+     - ``SCAN_END`` and ``FLUSH_DONE`` are set while the FIFO waits, and
+       delivered packets plus ``DROP_COUNT`` equal the model's packets
+     - ``scan_end_stall``
+
+FLUSH by command in mid-frame, an IRQ event and its clearing write in one
+cycle, a write and a read of one column-table entry in one cycle, and a reset
+between the two beats of a packet still have no run. The testbench's
+operations can't place a FLUSH write inside a frame or time a write or reset
+to a given cycle of the design, and the testbench is locked.

@@ -233,6 +233,11 @@ class Case:
                 fields[10:13] = [1, estimate["offset"], estimate["shift"]]
         self.op("frame", *fields)
 
+    def frame_skipped(self, position, blank=None):
+        """A frame that starts while a flush sequence still runs. The core skips it whole, so the model never sees it."""
+        self.op("frame", position, -1, COLUMNS, COLUMNS, 0, 0, 0, 0, 0, BLANK if blank is None else blank,
+                0, 0, 0, 0, 0)
+
     def frames(self, start, step, count, **options):
         for index in range(count):
             self.frame(start + index * step, **options)
@@ -691,6 +696,70 @@ def resets(scene, table):
     return case
 
 
+def flush_edge(scene, table, blank):
+    case = Case("flush_edge", scene, 600)
+    case.load_table(table)
+    case.ctrl(1)
+
+    # The blanking after a frame that stops after its first line puts the next
+    # frame start 15 pixel clocks before FLUSH_DONE, while the core waits for
+    # the last slice results (1,335 is the last value that the RTL skips)
+    case.note("frame that starts in the last cycles of the result wait")
+    position = case.frames(14000, 36, 4)
+    case.frame(position, lengths=(512, 0), blank=blank)
+    case.frame_skipped(position + 36)
+    position = case.frames(position + 72, 36, 3)
+    case.scan_end()
+    case.counters()
+    case.flush()
+    case.counters()
+    case.state()
+
+    case.note("CTRL.ENABLE cleared while the flush of a scan end runs")
+    case.op("irq_clear", 0x7F)
+    position = case.frames(position + 600, 36, 4)
+    case.collect()
+    before = len(case.packets)
+    case.frame(position, lengths=(512, 0))
+    case.collect()
+    case.frame_skipped(position + 36)
+
+    # Clear ENABLE once the stored frame's pass has completed, while the drain runs
+    case.op("disable_at", 800)
+    case.op("segment", before, len(case.packets), len(case.packets))
+    case.new_model(case.model_table)
+    case.op("irq_status", (1 << 1) | (1 << 2), 1 << 2)
+    case.state()
+    case.ctrl(1)
+    case.frames(position + 600, 36, 3)
+    case.flush()
+    case.counters()
+    return case
+
+
+def scan_end_stall(scene, table):
+    case = Case("scan_end_stall", scene, 1500)
+    case.load_table(table)
+    case.ctrl(1)
+
+    case.op("drops", 1)
+    case.note("random tready, then tready low across a scan end")
+    case.op("tready", 1, 40, 0)
+    position = case.frames(15000, 60, 5)
+    case.frame(position, lengths=(512, 300))
+
+    # Hold tready low from the first line of the scan-ending frame for far
+    # longer than the flush takes, so FLUSH_DONE must come while the FIFO waits.
+    # The unchanged CTRL write only marks that cycle.
+    case.op("ctrl_at", 100, 1)
+    case.op("tready", 2, 60000, 60000)
+    case.scan_end()
+    case.op("drop_check", len(case.model.packets))
+    case.op("irq_status", 1 << 3, 1 << 3)
+    case.op("drops", 0)
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     scene = make_scene(1)
@@ -702,6 +771,8 @@ def main():
     table = mixed_table(2)
     for build in (workload, motion, saturate, stalls, flush, malformed, training, registers, resets):
         build(scene, table).write()
+    flush_edge(scene, table, int(os.environ.get("HSR_EDGE_BLANK", "1325"))).write()
+    scan_end_stall(scene, table).write()
 
 
 if __name__ == "__main__":
