@@ -132,7 +132,7 @@ release:
 # The project's own checks that the sign-off command does not make
 .PHONY: signoff-scripts
 signoff-scripts: check-floorplan clock-report-slice clock-report-top flat-timing idle-power phy-rails antenna-strict \
-  scan-sim xcheck xcheck-routed lane-checks active-lead active-lead-routed bus-exact
+  scan-sim xcheck xcheck-routed lane-checks active-lead active-lead-routed bus-exact mutant-proofs
 
 # Continuous integration: the test command
 CI_OUT := $(BUILD)/ci
@@ -153,6 +153,7 @@ ci:
 	$(MAKE) lane-checks lane-checks-test
 	$(MAKE) active-lead active-lead-test
 	$(MAKE) bus-exact bus-exact-test
+	$(MAKE) mutant-proofs
 
 ci-checks:
 	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_slice
