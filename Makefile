@@ -132,7 +132,7 @@ release:
 # The project's own checks that the sign-off command does not make
 .PHONY: signoff-scripts
 signoff-scripts: check-floorplan clock-report-slice clock-report-top flat-timing idle-power phy-rails antenna-strict \
-  scan-sim xcheck xcheck-routed lane-checks active-lead active-lead-routed bus-exact mutant-proofs
+  scan-sim xcheck xcheck-routed lane-checks active-lead active-lead-routed bus-exact mutant-proofs unit
 
 # Continuous integration: the test command
 CI_OUT := $(BUILD)/ci
@@ -154,6 +154,7 @@ ci:
 	$(MAKE) active-lead active-lead-test
 	$(MAKE) bus-exact bus-exact-test
 	$(MAKE) mutant-proofs
+	$(MAKE) unit unit-test
 
 ci-checks:
 	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_slice

@@ -297,6 +297,10 @@ step 5) is caught by ``flush_edge``.
 
 FLUSH by command in mid-frame, an IRQ event and its clearing write in one
 cycle, a write and a read of one column-table entry in one cycle, and a reset
-between the two beats of a packet still have no run. The testbench's
-operations can't place a FLUSH write inside a frame or time a write or reset
-to a given cycle of the design, and the testbench is locked.
+between the two beats of a packet still have no testbench run. The
+testbench's operations can't place a FLUSH write inside a frame or time a
+write or reset to a given cycle of the design, and the testbench is locked.
+Two of them have a unit bench run in ``make unit``: the IRQ event and its
+clearing write (``tb_regs``), and FLUSH while a frame arrives at the core,
+without pixels during the flush (``tb_top_core``); the unit benches and
+their limits are described with them (``tests/unit/README.rst``).

@@ -110,7 +110,11 @@ or repeats a step, which no input causes. Within a slice, a PDR proof that
 both lanes return the same tag, with all inputs and the SRAMs' read data
 free, passed in 16 s, and failed without the initial reset. Across the
 slices the argument was not checked. The testbench also reads
-``MERGE_ERROR_COUNT`` as 0 at every checkpoint.
+``MERGE_ERROR_COUNT`` as 0 at every checkpoint. The core's unit bench, which
+drives the merge's lane inputs itself, fails with the same change (``make
+unit-test``, fault ``merge_tags_agree``: ``FAIL: 3 errors``). That shows the
+check at work where the tags do disagree, not that they can disagree at the
+top.
 
 Survivor 22 releases slice 0 and the bus stage above it one ``clk`` edge
 after the rest of the core, when ``rst_n`` rises with ``scan_mode`` high.

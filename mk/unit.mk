@@ -1,0 +1,23 @@
+# Unit benches of the top's I/O units, the core, the motion unit and the slice
+
+UNIT_BUILD := $(abspath $(BUILD))/unit
+
+# Each fault and the bench that must catch it
+UNIT_FAULTS := regs_clear_wins:tb_regs merge_tags_agree:top_core motion_fraction_zero:motion \
+  slice_never_saturated:slice
+
+.PHONY: unit unit-test
+unit:
+	BUILD_DIR=$(UNIT_BUILD)/top_io tests/unit/top_io/run.sh
+	BUILD_DIR=$(UNIT_BUILD)/top_core sh tests/unit/top_core/run.sh
+	BUILD_DIR=$(UNIT_BUILD)/motion sh tests/unit/motion/run.sh
+	BUILD_DIR=$(UNIT_BUILD)/slice tests/unit/slice/run.sh
+	@echo "unit: every unit bench passed"
+
+unit-test:
+	@failed=""; \
+	for entry in $(UNIT_FAULTS); do \
+	  BUILD_DIR=$(UNIT_BUILD)/faults tests/unit/run_fault.sh $${entry%%:*} $${entry#*:} || failed="$$failed $${entry%%:*}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit: faults not caught:$$failed"; exit 1; fi; \
+	echo "unit: every fault was caught by its bench"
