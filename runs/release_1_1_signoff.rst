@@ -2,24 +2,23 @@ Release 1.1 sign-off
 ====================
 
 Release 1.1 puts the north-band pipeline and the lane checks of the top on
-clock gates, for idle power (specification, "Power" and "RTL freeze"). This
-record gives the run that judged it, from a fresh clone of commit
-``5df8d35`` under the same parent folder as the project's checkout, so that
+clock gates, for idle power (specification, "Power" and "RTL freeze"). It is
+signed off at commit ``38feb20``, which adds two testbench runs and the
+mutant proofs to the design, constraints and layout of commit ``5df8d35``.
+This record gives the run that signed it off, from a fresh clone of
+``38feb20`` under the same parent folder as the project's checkout, so that
 the lock check had the locked copy beside it, with ``build/`` linked to an
 empty folder:
 
 ::
 
-   make signoff      # 5,332 s, exit 0
-   make release      # 1,437 s, exit 2
-   make handoff      # 61 s, exit 0
+   make signoff      # 5,573 s, exit 0
+   make release      # 1,220 s, exit 0
+   make handoff      # 48 s, exit 0
 
-The slice passed both its record run and its release run. The top passed
-every check but one: the mutant bar, at 25 of 30 caught where 26 are needed,
-which ``signoff/pending`` lists. Its record run therefore ended SIGNOFF OPEN,
-and its release run, where nothing may be open, SIGNOFF FAIL. Every own check
-of ``make signoff`` passed. Release 1.1 is therefore not signed off at the
-release bars; everything else that release 1.0 passed still passes.
+Both levels passed their record run and their release run, and every own
+check of ``make signoff`` passed (``signoff: both levels and every own check
+passed``). ``signoff/pending`` is empty.
 
 Verdicts
 --------
@@ -27,33 +26,57 @@ Verdicts
 ::
 
    SIGNOFF PASS hsr_slice: 30 passed; not applicable: frozen, rebuilt, levels, record
-   SIGNOFF OPEN hsr_top (not signed off): 31 passed; open: mutants; not applicable: frozen, record
+   SIGNOFF PASS hsr_top: 32 passed; not applicable: frozen, record
    SIGNOFF PASS hsr_slice: 31 passed; not applicable: frozen, rebuilt, levels
-   SIGNOFF FAIL hsr_top (not signed off): 32 passed; failed: mutants; not applicable: frozen
+   SIGNOFF PASS hsr_top: 33 passed; not applicable: frozen
 
 The lock check ran and passed at both levels in both runs (``3 of 3 items
-passed``). The top's release run also passed the record check against the
-figures its record run wrote (``record 19 of 19``). The mutant line of both
-top runs::
+passed``), and the release runs passed the record check against the figures
+that the record runs wrote (slice ``17 of 17``, top ``19 of 19``). The
+mutant lines of the top's record run::
 
-   fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+   85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
 
-The survivors are mutants 4 (framer), 9 (merge), 22 (a slice reset stage in
-test mode), 26 (the sequencer's ``result_seen``) and 31, which is new. It
-sets bit 1 of the lane-check gate's tail-count decrement to 0, which shortens
-the gate's run after training from 8 to 4 cycles. The checkers need 3, so the
-locked testbench can't see it, and its equivalence proof ran out of time. The
-I/O unit bench ``tb_lane_checks`` counts the 8 tail edges and fails on a
-4-cycle tail (``make lane-checks-test``), but unit benches do not count for
-the bar, and the testbench is locked. The control draw passed, 17 of 20.
+The new run ``flush_edge`` catches survivor 26. Survivors 4 and 31 are proved
+unreachable by ``make mutant-proofs``, and 9 and 22 have no port sequence
+found (``runs/mutants_top.rst``). The top's DRC took 2,871 s of the run.
+
+The layout is the one of commit ``5df8d35``: the top's ``final.v`` has MD5
+``8f1815c016b97e2a4335a5e39669f168`` and the slice's
+``377aadc411b19dfe4c2fb1866959000f`` in both runs, and the record run wrote
+the same figures to ``runs/signoff.csv`` as the run of ``5df8d35``, so every
+figure below holds for both.
+
+First run, commit 5df8d35
+-------------------------
+
+The first release run of 1.1 was made in the same way from commit
+``5df8d35``:
+
+::
+
+   make signoff      # 5,332 s, exit 0
+   make release      # 1,437 s, exit 2
+   make handoff      # 61 s, exit 0
+
+The top passed every check but the mutant bar, at 25 of 30 caught where 26
+are needed. Its record run ended SIGNOFF OPEN and its release run SIGNOFF
+FAIL:
+
+::
+
+   SIGNOFF OPEN hsr_top (not signed off): 31 passed; open: mutants; not applicable: frozen, record
+   SIGNOFF FAIL hsr_top (not signed off): 32 passed; failed: mutants; not applicable: frozen
+
+The survivors were mutants 4, 9, 22, 26 and 31, which the new runs and
+proofs answer as above.
 
 Figures against release 1.0
 ---------------------------
 
-The top's layout in this run is the same as the one that the idle-power and
-clock records of release 1.1 measured (``final.v`` MD5
-``8f1815c016b97e2a4335a5e39669f168``), and the slice is unchanged
-(``377aadc411b19dfe4c2fb1866959000f``, the same as in release 1.0).
+The slice is unchanged from release 1.0. The release 1.1 column is the same
+in the runs of ``5df8d35`` and ``38feb20`` except the mutant row.
 
 ==================================================  ===================  ===================
 Figure                                              Release 1.0          Release 1.1
@@ -76,7 +99,7 @@ Full-load standard-cell power, typical              159.55 mW            156.63 
 Cells placed, top and whole                         49,482; 120,114      49,447; 120,079
 Cells at synthesis, top                             39,446               39,452
 Top coverage, lines and branches                    98.66%, 96.64%       98.68%, 96.69%
-Top mutants, all and control                        26 of 30, 17 of 20   25 of 30, 17 of 20
+Top mutants, all and control                        26 of 30, 17 of 20   26 of 30, 17 of 20
 Scan chains, top                                    3,211 to 3,217       3,213 to 3,218
 ==================================================  ===================  ===================
 
@@ -84,12 +107,16 @@ The whole count is the top's placed cells and four slices of 17,658. The
 top's pixel tree came out 0.42 ns longer at the slow corner than in release
 1.0, and its capture registers gained as much hold; the clock report holds
 the tree to the capture's own budget, which it meets with 0.312 ns to spare
-(0.165 ns in release 1.0). The cause of the longer tree was not followed up.
+(0.165 ns in release 1.0). Placement moved the pixel FIFO to the north band,
+and the capture's hold comes from 112 delay cells on the PHY data inputs
+(``runs/pixel_clock.rst``).
 
 Own checks
 ----------
 
-``make signoff`` ran these after the two levels, in the same build:
+``make signoff`` ran these after the two levels, in the same build. The table
+is from the run of ``38feb20``; the run of ``5df8d35`` gave the same results
+for the checks that it had.
 
 ===========================  ====================================================================
 Check                        Result
@@ -107,21 +134,31 @@ Check                        Result
 ``scan-sim``                 slice 2 chains, top 8 chains of 3,213 to 3,218 flops, no error
 ``xcheck``                   pass, with the column-table port case
 ``xcheck-routed``            routed slice and routed top with four routed slices, pass
+``lane-checks``              I/O unit benches pass (P1)
+``active-lead``              RTL, ``workload`` and ``flush``: lead 3 at every slice at all 2 and 27
+                             restarts (P2)
+``bus-exact``                every bench run, every cycle, 0 mismatches at every slice
+``active-lead-routed``       routed netlists, ``workload``: lead 3 at every slice at both restarts
+``mutant-proofs``            mutants 31 and 4 proved, both bad inputs refuted
 ===========================  ====================================================================
 
-The clock gate checks (``lane-checks``, ``active-lead``, ``bus-exact`` and
-``active-lead-routed``) were added to ``make signoff`` after commit
-``5df8d35``, in commits that change no design, constraint or layout file.
-They were run afterwards on the same build of the release clone (section
-"Clock gate checks").
+In the run of ``5df8d35`` the clock gate checks were not yet part of ``make
+signoff``. They were added in commits that change no design, constraint or
+layout file, and were run afterwards on the same build (section "Clock gate
+checks"). ``make mutant-proofs`` came with ``38feb20``. ``make unit``, the
+unit benches, joined ``make signoff`` in commit ``8b932f9``, after the
+sign-off, and changes no design, constraint or layout file; it passed on the
+release clone afterwards (``unit: every unit bench passed``).
 
-``make handoff`` then wrote the 29 hand-off views in 61 s and read every one
-back (``PASS, 29 views read back``).
+``make handoff`` then wrote the 29 hand-off views in 48 s and read
+every one back (``PASS, 29 views read back``), as it did in 61 s in the run
+of ``5df8d35``.
 
 Clock gate checks
 -----------------
 
-On the release clone's build, after pulling the commits that add them:
+On the build of the run of ``5df8d35``, after pulling the commits that add
+them:
 
 ========================  ==========================================================================
 Check                     Result
@@ -156,7 +193,12 @@ each are in the design review's release 1.1 entries.
 CI
 --
 
-``.ci/run`` on a clean clone of commit ``cee22fb`` (the release commit with
+``.ci/run`` on a clean clone of the signed-off commit ``38feb20``, with an
+empty ``HOME``, beside the sign-off run: exit 0 in 910 s, with the top's
+mutant check at 26 of 30 and the mutant proofs and their bad inputs
+included.
+
+Before the sign-off, ``.ci/run`` on a clean clone of commit ``cee22fb`` (the release commit with
 the clock gate checks and the OPEN message of ``make signoff``), with an empty
 ``HOME``: exit 0 in 971 s, the RTL clock gate checks and their fault tests
 included.

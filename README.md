@@ -11,27 +11,26 @@ four of the 24 SRAMs and the receive PHY as a black box.
 
 <img src="doc/images/hsr_top_routed.png" width="480" alt="Routed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
 
-Release 1.1 (commit `5df8d35`) puts the top's north-band pipeline and lane
-checks on clock gates and brings idle power from 14.07% to 6.59% of
-full-load standard-cell power. Its `make signoff` from a fresh clone with an
-empty build folder gave **SIGNOFF PASS for the slice and SIGNOFF OPEN for the
-top**, with one item open: the top's mutant bar, 25 of 30 caught where 26 are
-needed (`signoff/pending`, and "Open points" below). Every own check passed,
-and `make release` passed the slice's release bars but not the top's, where
-nothing may be open (`runs/release_1_1_signoff.rst`). Release 1.0 (commit
-`28a13a5`) is the last release signed off at both levels.
+Release 1.1 puts the top's north-band pipeline and lane checks on clock
+gates and brings idle power from 14.07% to 6.59% of full-load standard-cell
+power. It is signed off at commit `38feb20`: `make signoff` and `make
+release` from a fresh clone with an empty build folder gave **SIGNOFF PASS at
+both levels** and passed the release bars, with nothing in `signoff/pending`
+(`runs/release_1_1_signoff.rst`). Its layout is that of commit `5df8d35`,
+the first release 1.1 run, which missed the top's mutant bar by one.
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run of commit `5df8d35`: `make
+Every figure below comes from the release 1.1 run of commit `38feb20`: `make
 signoff` from a fresh clone with an empty build folder, then `make release`
 and `make handoff` on the same build (`runs/release_1_1_signoff.rst`), unless
-the row names another run. The sign-off figures are also in
+the row names another run. The layout, and so every layout figure, is the
+same as in the run of commit `5df8d35`. The sign-off figures are also in
 `runs/signoff.csv`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, release bars | slice: SIGNOFF PASS in the record and release runs; top: SIGNOFF OPEN (record) and FAIL (release) on the mutant bar alone, 31 and 32 checks passed |
+| Sign-off | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels in the record and release runs; slice 30 and top 32 checks passed in the record run |
 | Slice setup and hold | positive slack | setup +0.345 ns on its port-budget paths (slice sign-off, `setup_slack_ns`) and +0.396 ns inside the slice (flat timing); hold +0.082 ns |
 | Top setup and hold, both modes | positive slack | setup +1.178 ns (func, slow); hold +0.094 ns (func, fast), +0.085 ns (shift, fast) |
 | Flat timing across both levels and the PHY | positive slack | setup +0.396 ns; hold +0.082 ns (func), +0.029 ns (shift) |
@@ -48,7 +47,7 @@ the row names another run. The sign-off figures are also in
 | Size as placed | about 116,000 cells and 24 SRAMs | 120,079 cells (17,658 a slice, 49,447 in the top, `placed_cells`) and 24 SRAMs |
 | Cells at synthesis | slice 42,000, top 64,000 | slice 13,163, top 39,452 |
 | Testbench coverage | 90% of lines and branches | top 98.68% and 96.69%; slice 100% and 100% |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top **25 of 30** (pending) and 17 of 20; slice 28 of 30 and 20 of 20 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20 (survivors in `runs/mutants_top.rst`); slice 28 of 30 and 20 of 20 |
 | Deliberate faults of the known risks | each caught by the testbench | 3 of 3 |
 | DRC and LVS | clean | both levels clean (kit decks, PHY a black box, density not checked) |
 | Antennas across the slice edges | no marker | 0 markers on 31 rules |
@@ -58,15 +57,18 @@ the row names another run. The sign-off figures are also in
 
 ## Release 1.1
 
-Release 1.1 is commit `5df8d35`. The change, its reason and the new gates
+Release 1.1 is commit `38feb20`. The change, its reason and the new gates
 are in the specification ("Power", "RTL freeze"), the review findings P1 to
 P4 with their tests in `doc/design_review.rst`, the idle figures by share in
-`runs/idle_power.rst`, and the run in `runs/release_1_1_signoff.rst`. The
-commits after it add the clock gate checks to `make signoff` and CI and
-change no design, constraint or layout file; those checks were run on the
-release build afterwards. `signoff/pending` holds the mutant row. `make
-handoff` wrote and read back the 29 hand-off views in 61 s in the release
-clone.
+`runs/idle_power.rst`, and the runs in `runs/release_1_1_signoff.rst`. Its
+design, constraints and layout are those of commit `5df8d35`, whose run
+missed the top's mutant bar at 25 of 30. The commits after `5df8d35` add
+the clock gate checks, the testbench runs `flush_edge` and `scan_end_stall`,
+which catch survivor 26, and the proofs of survivors 4 and 31 (`make
+mutant-proofs`, `runs/mutants_top.rst`). `make handoff` wrote and read back
+the 29 hand-off views in the release clone. The commits after `38feb20` add
+the unit benches to `make signoff` and CI (`make unit`) and change no
+design, constraint or layout file.
 
 ## Release 1.0
 
@@ -113,7 +115,8 @@ routed netlists with the RTL, the PHY rail drop and the four-state check of
 the routed netlists (each with its bad-input test), and the scan shift
 simulation through every chain (with its bad-netlist test), and the clock
 gate checks on the RTL (lane checks, active lead and bus pipeline, each with
-its faults). `.ci/run`
+its faults), the mutant proofs with their bad inputs, and the unit benches
+with a fault for each. `.ci/run`
 installs what it needs and calls it. The tools that run each step are
 listed in `tools/README.rst`.
 
@@ -136,6 +139,8 @@ Other targets:
 | `make lane-checks` | the lane checks' unit bench with their gate: a clear while the gate is shut, and the 8-cycle tail (review P1); `make lane-checks-test` feeds it two faults |
 | `make active-lead` | the cycles by which `active` leads the first step at every slice port after each idle stretch, on the RTL (review P2); `make active-lead-routed` on the routed netlists; `make active-lead-test` feeds it one and two extra enable registers |
 | `make bus-exact` | every cycle of every bench run, the gated bus pipeline against the ungated one's relation; `make bus-exact-test` feeds it short holds |
+| `make unit` | the unit benches of the I/O units, the core, the motion unit and the slice (`tests/unit/README.rst`); `make unit-test` feeds each bench a fault |
+| `make mutant-proofs` | proves the top's mutants 4 and 31 unreachable, each beside a reachable mutant that must be refuted (`tests/formal/README.rst`) |
 | `make antenna-strict` | the kit's antenna deck without diode credit on the top's GDS, failing on any marker; `make antenna-strict-test` checks the marker count |
 | `make signoff` | rebuilds every level, runs the whole sign-off at each with `--record`, then the own checks above |
 | `make release` | the sign-off with the release bars on the build that `make signoff` left |
@@ -147,12 +152,11 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 
 ## Open points and known weaknesses
 
-- The top misses the mutant bar by one: 25 of 30 caught, 26 needed. The
-  new survivor shortens the lane-check gate's tail from 8 to 4 cycles, which
-  the checkers' 3 cycles of need hide from the locked testbench; a unit
-  bench catches a 4-cycle tail, but unit benches don't count for the bar.
-  Release 1.1 is therefore SIGNOFF OPEN at the top, and `make release`
-  fails there (`signoff/pending`, `runs/release_1_1_signoff.rst`).
+- Two of the top's mutant survivors, 9 (the merge's tag compare) and 22
+  (slice 0's reset stage in scan mode), rest on arguments from the RTL,
+  not on proofs (`runs/mutants_top.rst`). Survivors 4 and 31 are proved
+  unreachable by `make mutant-proofs`, on the RTL with a latch model of
+  the clock gate.
 - The locked testbench passes with the bus pipeline's hold at 0 and with
   `active` only 1 cycle ahead of the first step; only the clock gate checks
   (`make bus-exact`, `make active-lead`) see those faults. Nothing checks
@@ -163,6 +167,12 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 - The routed active-lead check runs the `workload` run alone in `make
   signoff`, because `flush` on the routed netlists takes over an hour; the
   routed `flush` run passed once (lead 3 at all 27 restarts) outside it.
+- The top's pixel tree is 0.42 ns longer at the slow corner than in
+  release 1.0, because placement moved the pixel FIFO to the north band.
+  Four layouts that held the FIFO by the PHY or the mux at the PHY pin
+  overflowed global routing or gave a later tree, so none was kept. The
+  capture keeps its hold margin through 112 delay cells on the PHY data
+  inputs (`runs/pixel_clock.rst`).
 - What is left of idle power is the ungated trees of `clk`, `pix_clk` and
   `cfg_clk`, the pixel FIFO (not gated, review finding P3) and the front-end
   flops (`runs/idle_power.rst`).
@@ -175,8 +185,21 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 - The hand-off SPEF corners are one extraction with the capacitance scaled,
   as the sign-off's are, and the top's Liberty leaves out the SDC's internal
   exceptions.
-- Some meeting cases of the interface description have their outcome from
-  the RTL and no testbench run (`runs/release_signoff.rst`).
+- FLUSH by command in mid-frame, an IRQ event and its clearing write in
+  one cycle, a write and a read of one column-table entry in one cycle, and
+  a reset between the two beats of a packet have no testbench run. The
+  locked testbench can't time a write or a reset to a given cycle of the
+  design (`doc/design_review.rst`, "Meeting cases with runs of their own").
+  The first two have unit bench runs (`make unit`), the flush without
+  pixels while it runs; the other two have their outcome from the RTL
+  alone.
+- The slice's unit bench passes with one lane's skip terms missing from the
+  saturated flag, because both lanes of a word carry equal weights in every
+  step; that this holds in every reachable state is argued, not proved
+  (`tests/unit/README.rst`).
+- The run `flush_edge` places a frame 15 pixel clocks before the end of a
+  flush. A change of the flush length moves that window, and the run then
+  fails (`tb/README.rst`).
 - The kit's fast SRAM Liberty is characterized at -55 C while the corner is
   `fast_1p32V_m40C`; the PHY's Liberty is not derated, because its launch
   window is the PHY's guarantee at every corner (`signoff/hsr_top.toml`).
