@@ -196,6 +196,8 @@ CI
 ``.ci/run`` on a clean clone of the signed-off commit ``38feb20``, with an
 empty ``HOME``, beside the sign-off run: exit 0 in 910 s, with the top's
 mutant check at 26 of 30 and the mutant proofs and their bad inputs
+included. On a clean clone of ``bd633f2``, which adds the unit benches and
+this record, it gave exit 0 in 981 s, with ``make unit`` and its four faults
 included.
 
 Before the sign-off, ``.ci/run`` on a clean clone of commit ``cee22fb`` (the release commit with
