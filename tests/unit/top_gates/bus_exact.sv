@@ -114,6 +114,49 @@ module bus_exact;
 
   `undef BUS_EXACT_SLICE
 
+  // Each group's gate enable repeats the enable of the group west of it one cycle later
+  wire  [3:0] gate_enable = {hsr_tb.dut.u_bus_pipe.u_group3_gate.enable, hsr_tb.dut.u_bus_pipe.u_group2_gate.enable,
+                             hsr_tb.dut.u_bus_pipe.u_group1_gate.enable, hsr_tb.dut.u_bus_pipe.u_group0_gate.enable};
+  wire  [3:0] stage_rst_n = hsr_tb.dut.slice_rst_n;
+  logic [3:0] enable_last = '0;
+  bit   [3:0] enable_reset_pulse = '0;
+  bit   [3:0] enable_reset_last = '1;
+  int   step_checked = 0;
+  int   step_errors = 0;
+  string step_first = "";
+
+  genvar enable_stage;
+
+  generate
+    for (enable_stage = 0; enable_stage < 4; enable_stage++) begin : g_enable_reset
+      always @(negedge stage_rst_n[enable_stage])
+        enable_reset_pulse[enable_stage] = 1'b1;
+    end
+  endgenerate
+
+  always @(negedge hsr_tb.clk) begin
+    bit [3:0] reset_now;
+
+    for (int index = 0; index < 4; index++)
+      reset_now[index] = (stage_rst_n[index] !== 1'b1) || enable_reset_pulse[index];
+    enable_reset_pulse = '0;
+
+    // Compare where neither group has been in reset since the last sample
+    for (int g = 1; g < 4; g++) begin
+      if (!reset_now[g] && !reset_now[g - 1] && !enable_reset_last[g] && !enable_reset_last[g - 1]) begin
+        step_checked++;
+        if (gate_enable[g] !== enable_last[g - 1]) begin
+          step_errors++;
+          if (step_first == "")
+            step_first = $sformatf("group %0d gate enable at %0.1f ns: %b, group %0d's enable one cycle earlier %b",
+                                   g, $realtime, gate_enable[g], g - 1, enable_last[g - 1]);
+        end
+      end
+    end
+    enable_last = gate_enable;
+    enable_reset_last = reset_now;
+  end
+
   string test = "?";
 
   initial begin
@@ -147,11 +190,14 @@ module bus_exact;
       if (first_ns[slice] >= 0.0 && (first < 0 || first_ns[slice] < first_ns[first]))
         first = slice;
     end
+    $display("BUS EXACT enable step: %0d group cycles checked, %0d mismatches", step_checked, step_errors);
+    total += step_errors;
 
-    if (checked[0] == 0 || checked[1] == 0 || checked[2] == 0 || checked[3] == 0)
-      $display("BUS EXACT FAIL run %s: a slice was never checked", test);
+    if (checked[0] == 0 || checked[1] == 0 || checked[2] == 0 || checked[3] == 0 || step_checked == 0)
+      $display("BUS EXACT FAIL run %s: a slice or the enable step was never checked", test);
     else if (total != 0)
-      $display("BUS EXACT FAIL run %s: %0d mismatches, first %s", test, total, first_error[first]);
+      $display("BUS EXACT FAIL run %s: %0d mismatches, first %s", test, total,
+               first >= 0 ? first_error[first] : step_first);
     else
       $display("BUS EXACT PASS");
   end

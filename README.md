@@ -138,7 +138,7 @@ Other targets:
 | `make idle-power` | runs the workload on the routed netlists, requires every clock gate shut in the idle window, and holds idle against full-load standard-cell power at the typical corner (10%) and full load to release 1.0's 159.55 mW; reports the slow corner (`runs/idle_power.rst`); `make idle-power-test` feeds it bad inputs |
 | `make lane-checks` | the lane checks' unit bench with their gate: a clear while the gate is shut, and the 8-cycle tail (review P1); `make lane-checks-test` feeds it two faults |
 | `make active-lead` | the cycles by which `active` leads the first step at every slice port after each idle stretch, on the RTL (review P2); `make active-lead-routed` on the routed netlists; `make active-lead-test` feeds it one and two extra enable registers |
-| `make bus-exact` | every cycle of every bench run, the gated bus pipeline against the ungated one's relation; `make bus-exact-test` feeds it short holds |
+| `make bus-exact` | every cycle of every bench run, the gated bus pipeline against the ungated one's relation, and each group's gate enable against the group west of it one cycle earlier; `make bus-exact-test` feeds it short holds and all groups on group 0's enable |
 | `make unit` | the unit benches of the I/O units, the core, the motion unit and the slice (`tests/unit/README.rst`); `make unit-test` feeds each bench a fault |
 | `make mutant-proofs` | proves the top's mutants 4 and 31 unreachable, each beside a reachable mutant that must be refuted (`tests/formal/README.rst`) |
 | `make antenna-strict` | the kit's antenna deck without diode credit on the top's GDS, failing on any marker; `make antenna-strict-test` checks the marker count |
@@ -159,11 +159,11 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
   the clock gate.
 - The locked testbench passes with the bus pipeline's hold at 0 and with
   `active` only 1 cycle ahead of the first step; only the clock gate checks
-  (`make bus-exact`, `make active-lead`) see those faults. Nothing checks
-  the one-cycle eastward step of the bus group enables: a pipeline with all
-  four groups on group 0's enable passes `make bus-exact`, since with the
-  16-cycle hold it behaves as the ungated one. The hold passes down to 9
-  cycles in every bench run, and fails at 8.
+  (`make bus-exact`, `make active-lead`) see those faults. The one-cycle
+  eastward step of the bus group enables changes no data with the 16-cycle
+  hold, so `make bus-exact` checks it on the gates' enables themselves, on
+  the RTL only. The hold passes down to 9 cycles in every bench run, and
+  fails at 8.
 - The routed active-lead check runs the `workload` run alone in `make
   signoff`, because `flush` on the routed netlists takes over an hour; the
   routed `flush` run passed once (lead 3 at all 27 restarts) outside it.
