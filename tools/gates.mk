@@ -162,8 +162,8 @@ bus-exact: gates-tools
 	@echo "gates: bus pipeline against the ungated one on the RTL, runs $(BUS_EXACT_TESTS)"
 	$(call gates_pass,$(GATES_BUILD)/bus_exact,bus_exact,BUS EXACT)
 
-# A hold too short for the results in flight must be seen in at least one run
-BUS_EXACT_FAULTS = hold_zero hold_short
+# A hold too short for the results in flight, and groups on a common enable, must each be seen in at least one run
+BUS_EXACT_FAULTS = hold_zero hold_short enable_all_group0
 
 bus-exact-test: TESTS = $(BUS_EXACT_TESTS)
 bus-exact-test: gates-tools
