@@ -148,7 +148,10 @@ layout file, and were run afterwards on the same build (section "Clock gate
 checks"). ``make mutant-proofs`` came with ``38feb20``. ``make unit``, the
 unit benches, joined ``make signoff`` in commit ``8b932f9``, after the
 sign-off, and changes no design, constraint or layout file; it passed on the
-release clone afterwards (``unit: every unit bench passed``).
+release clone afterwards (``unit: every unit bench passed``). The check of
+the bus group enables' eastward step joined ``make bus-exact`` in commit
+``ea1f78c``; run there afterwards, all nine runs passed with 0 enable step
+mismatches (470,226 group cycles checked in ``workload``).
 
 ``make handoff`` then wrote the 29 hand-off views in 48 s and read
 every one back (``PASS, 29 views read back``), as it did in 61 s in the run

@@ -67,8 +67,9 @@ the clock gate checks, the testbench runs `flush_edge` and `scan_end_stall`,
 which catch survivor 26, and the proofs of survivors 4 and 31 (`make
 mutant-proofs`, `runs/mutants_top.rst`). `make handoff` wrote and read back
 the 29 hand-off views in the release clone. The commits after `38feb20` add
-the unit benches to `make signoff` and CI (`make unit`) and change no
-design, constraint or layout file.
+the unit benches to `make signoff` and CI (`make unit`) and the group enable
+step to `make bus-exact`, and change no design, constraint or layout file.
+Both passed on the release clone afterwards.
 
 ## Release 1.0
 
