@@ -140,6 +140,7 @@ module tb_regs;
   int          table_accesses = 0;
   logic        table_answer = 1'b1;
   logic        write_answered = 1'b0;
+  logic [8:0]  table_log [$];
 
   initial begin
     forever begin
@@ -154,6 +155,7 @@ module tb_regs;
           tbl_rdata <= table_memory[tbl_addr];
           tbl_ack <= 1'b1;
           table_accesses++;
+          table_log.push_back({tbl_write, tbl_addr});
         end
       end else if (!tbl_req) begin
         tbl_ack <= 1'b0;
@@ -188,6 +190,11 @@ module tb_regs;
 
   always @(posedge cfg_clk)
     last_cfg_edge = $realtime;
+
+  int cfg_cycle = 0;
+
+  always @(posedge cfg_clk)
+    cfg_cycle++;
 
   always @(ctrl_enable or ctrl_train or deskew or tbl_req)
     if ($realtime > 0 && $realtime - last_cfg_edge > 1.0) begin
@@ -266,6 +273,64 @@ module tb_regs;
     check($sformatf("read %h response", address), 32'(response), 32'(expected_response));
   endtask
 
+  // Offer the chosen channels for one cycle from a falling edge and check that each is taken
+  task automatic offer(string name, logic address_write, logic data_write, logic address_read);
+    awvalid = address_write;
+    wvalid = data_write;
+    arvalid = address_read;
+    #1;
+    check({name, " taken"}, 32'({awvalid & awready, wvalid & wready, arvalid & arready}),
+          32'({address_write, data_write, address_read}));
+    @(negedge cfg_clk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+  endtask
+
+  // Take one write and one read response and note the cfg_clk edge that raised each
+  task automatic take_both(string name, output logic [1:0] write_response, output int write_cycle,
+                           output logic [31:0] read_data, output logic [1:0] read_response,
+                           output int read_cycle);
+    logic write_seen = 1'b0;
+    logic read_seen = 1'b0;
+    write_response = 2'bxx;
+    read_data = 'x;
+    read_response = 2'bxx;
+    write_cycle = -1;
+    read_cycle = -1;
+    bready = 1'b1;
+    rready = 1'b1;
+    repeat (100) begin
+      if (bvalid && !write_seen) begin
+        write_seen = 1'b1;
+        write_response = bresp;
+        write_cycle = cfg_cycle;
+      end
+      if (rvalid && !read_seen) begin
+        read_seen = 1'b1;
+        read_data = rdata;
+        read_response = rresp;
+        read_cycle = cfg_cycle;
+      end
+      @(negedge cfg_clk);
+      if (write_seen && read_seen)
+        break;
+    end
+    bready = 1'b0;
+    rready = 1'b0;
+    check({name, ": write answered"}, 32'(write_seen), 1);
+    check({name, ": read answered"}, 32'(read_seen), 1);
+  endtask
+
+  // Compare the table's accesses since the log was emptied, oldest first
+  task automatic check_table_log(string name, logic [8:0] expected [$]);
+    check({name, ": table accesses"}, 32'(table_log.size()), 32'(expected.size()));
+    foreach (expected[index])
+      if (index < table_log.size())
+        check($sformatf("%s: table access %0d {write, entry}", name, index),
+              32'(table_log[index]), 32'(expected[index]));
+  endtask
+
   task automatic pulse_event(int index, int count);
     repeat (count) begin
       @(negedge clk);
@@ -278,6 +343,11 @@ module tb_regs;
 
   logic [31:0] value;
   logic [1:0]  response;
+  logic [1:0]  write_response;
+  logic [31:0] read_data;
+  logic [1:0]  read_response;
+  int          write_cycle;
+  int          read_cycle;
 
   initial begin
     $display("Reset");
@@ -369,6 +439,74 @@ module tb_regs;
     check("no table access while enabled", 32'(table_accesses), 4);
     write_ok(CTRL, 32'h0);
     read_expect(COLUMN_TABLE + 12'd8, 32'hDEAD_BEEF);
+
+    $display("Table write and read accepted together");
+    write_ok(COLUMN_TABLE + 12'h040, 32'h0A0A_1111);
+    table_log.delete();
+    awaddr = COLUMN_TABLE + 12'h040;
+    wdata = 32'h0B0B_2222;
+    araddr = COLUMN_TABLE + 12'h040;
+    offer("table write and read", 1'b1, 1'b1, 1'b1);
+    take_both("table write and read", write_response, write_cycle, read_data, read_response, read_cycle);
+    check("table write with a read: response", 32'(write_response), 32'(OKAY));
+    check("table read with a write: new value", read_data, 32'h0B0B_2222);
+    check("table read with a write: response", 32'(read_response), 32'(OKAY));
+    check_table_log("table write and read", '{9'h110, 9'h010});
+
+    $display("Table read taken while the write lacks its data");
+    // Offer the data in the cycle right after the read is taken
+    table_log.delete();
+    awaddr = COLUMN_TABLE + 12'h040;
+    wdata = 32'h0C0C_3333;
+    araddr = COLUMN_TABLE + 12'h040;
+    offer("table write address", 1'b1, 1'b0, 1'b0);
+    offer("table read address", 1'b0, 1'b0, 1'b1);
+    offer("table write data", 1'b0, 1'b1, 1'b0);
+    take_both("table read ahead", write_response, write_cycle, read_data, read_response, read_cycle);
+    check("table read ahead of a write: old value", read_data, 32'h0B0B_2222);
+    check("table read ahead of a write: response", 32'(read_response), 32'(OKAY));
+    check("table write behind a read: response", 32'(write_response), 32'(OKAY));
+    check_table_log("table read ahead", '{9'h010, 9'h110});
+    read_expect(COLUMN_TABLE + 12'h040, 32'h0C0C_3333);
+
+    $display("Plain accesses wait for a table access");
+    // Hold back the table's answer so the access stays in service
+    table_answer = 1'b0;
+    awaddr = COLUMN_TABLE + 12'h044;
+    wdata = 32'h0D0D_4444;
+    offer("held table write", 1'b1, 1'b1, 1'b0);
+    repeat (8) if (!tbl_req) @(negedge cfg_clk);
+    check("held table write reaches the table", 32'(tbl_req), 1);
+    araddr = DESKEW;
+    offer("DESKEW read behind a table write", 1'b0, 1'b0, 1'b1);
+    repeat (8) @(negedge cfg_clk);
+    table_answer = 1'b1;
+    take_both("DESKEW read behind a table write", write_response, write_cycle, read_data, read_response, read_cycle);
+    check("held table write: response", 32'(write_response), 32'(OKAY));
+    check("DESKEW read behind a table write", read_data, 32'h333333);
+    check($sformatf("DESKEW read answered at edge %0d, not before the table write at %0d", read_cycle, write_cycle),
+          32'(read_cycle >= write_cycle), 1);
+
+    // Enable the core while a table read is in service
+    table_answer = 1'b0;
+    araddr = COLUMN_TABLE + 12'h044;
+    offer("held table read", 1'b0, 1'b0, 1'b1);
+    repeat (8) if (!tbl_req) @(negedge cfg_clk);
+    check("held table read reaches the table", 32'(tbl_req), 1);
+    awaddr = CTRL;
+    wdata = 32'h1;
+    offer("CTRL write behind a table read", 1'b1, 1'b1, 1'b0);
+    repeat (8) @(negedge cfg_clk);
+    check("ctrl_enable held while a table read is served", 32'(ctrl_enable), 0);
+    table_answer = 1'b1;
+    take_both("CTRL write behind a table read", write_response, write_cycle, read_data, read_response, read_cycle);
+    check("held table read", read_data, 32'h0D0D_4444);
+    check("held table read: response", 32'(read_response), 32'(OKAY));
+    check("CTRL write behind a table read: response", 32'(write_response), 32'(OKAY));
+    check($sformatf("CTRL write answered at edge %0d, not before the table read at %0d", write_cycle, read_cycle),
+          32'(write_cycle >= read_cycle), 1);
+    check("ctrl_enable after the table read", 32'(ctrl_enable), 1);
+    write_ok(CTRL, 32'h0);
 
     $display("Commands");
     write_ok(COMMAND, 32'h1);
