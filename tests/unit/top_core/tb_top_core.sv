@@ -345,6 +345,21 @@ module tb_top_core;
     active_run = slice_active ? active_run + 1 : 0;
   end
 
+  // Arrivals that the core takes while a flush is watched, and what the flush start meets.
+  // A flush starts at the clock edge that first sees cmd_flush high.
+  logic watch_arrivals = 1'b0;
+  int   taken_watched = 0;
+  logic cmd_flush_q = 1'b0;
+  logic start_took_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (watch_arrivals && arr_valid && arr_ready)
+      taken_watched++;
+    if (cmd_flush && !cmd_flush_q)
+      start_took_last = arr_valid & arr_ready & arr_last;
+    cmd_flush_q <= cmd_flush;
+  end
+
   // Framer role: present a frame's arrivals with random bubbles
   task automatic send_frame(int frame, int stop_at);
     for (int n = 0; n < 1024; n++) begin
@@ -428,6 +443,60 @@ module tb_top_core;
     @(negedge clk);
     res_valid = 8'h00;
     res_row = 1'b0;
+  endtask
+
+  // Framer role that goes on through a flush: pixels from..1023, one per cycle with random
+  // bubbles, moving on whether or not the core takes them (the first one without a bubble)
+  task automatic present_rest(int frame, int from);
+    for (int n = from; n < 1024; n++) begin
+      if (n != from)
+        while (($urandom % 5) == 0) begin
+          arr_valid = 1'b0;
+          @(negedge clk);
+        end
+      arr_valid = 1'b1;
+      arr_data = pixel_word(frame, n);
+      arr_last = (n == 1023);
+      @(negedge clk);
+    end
+    arr_valid = 1'b0;
+    arr_last = 1'b0;
+  endtask
+
+  // Framer and register roles: a whole frame whose last pixel the core takes at the same clock
+  // edge that first sees the FLUSH pulse
+  task automatic send_frame_flush_at_last(int frame);
+    send_frame(frame, 1023);
+    arr_valid = 1'b1;
+    arr_data = pixel_word(frame, 1023);
+    arr_last = 1'b1;
+    while (!arr_ready)
+      @(negedge clk);
+    cmd_flush = 1'b1;
+    @(negedge clk);
+    cmd_flush = 1'b0;
+    arr_valid = 1'b0;
+    arr_last = 1'b0;
+  endtask
+
+  task automatic wait_flush_done(int done_before, int limit);
+    int count = 0;
+    while (flush_done_count == done_before && count < limit) begin
+      @(negedge clk);
+      count++;
+    end
+  endtask
+
+  // State after enable, as a flush leaves it
+  task automatic check_after_enable(string where, int scans_before);
+    if (scan_start_count != scans_before + 1 || stat_banks_valid || stat_frame_stored ||
+        core_busy_flush)
+      fail($sformatf("%s: state is not the state after enable (scan starts %0d, banks %0d, stored %0d, busy %0d)",
+                     where, scan_start_count - scans_before, stat_banks_valid, stat_frame_stored,
+                     core_busy_flush));
+    if (stat_offset != 14'd0 || stat_shift != 10'd0)
+      fail($sformatf("%s: OFFSET %0d and SHIFT %0d kept after the flush", where, stat_offset,
+                     stat_shift));
   endtask
 
   logic [31:0] readback;
@@ -555,6 +624,148 @@ module tb_top_core;
         received[2] != 201 || received[3] != 202)
       fail($sformatf("delivered packets %p", received));
 
+    // FLUSH while a frame arrives, and the framer role goes on presenting the rest of the frame
+    // during the flush: those pixels are discarded, and only the flush's own steps follow
+    begin
+      int offset6;
+      int stop;
+      int frames_before;
+      int flushes_before;
+      int scans_before;
+      offset6 = (5 << 4) | 9;
+      stop = 437;
+      $display("Frame 6 makes frame 5's init pass");
+      expect_frame(6, 1024, 2, 1, MODE_INIT, 0, 0);
+      send_frame(6, 1024);
+      send_estimate(1, 0, offset6);
+      wait_expected_empty(200);
+      repeat (5) @(negedge clk);
+      if (!stat_banks_valid || !stat_frame_stored)
+        fail("banks or stored frame not flagged after frame 5's init pass");
+      frames_before = frame_done_count;
+      flushes_before = flush_done_count;
+      scans_before = scan_start_count;
+
+      $display("Frame 7: flush at pixel %0d, the rest of the frame arrives during the flush", stop);
+      expect_frame(7, stop, 3, 1, MODE_NORMAL, offset6, 0);
+      for (int d = 0; d < 1024; d++)
+        expected.push_back(drain_step(d, offset6 >> 4));
+      send_frame(7, stop);
+      // The flush starts in a cycle without an arrival, and the arrivals resume in the next one
+      in_flush_steps = 1'b1;
+      cmd_flush = 1'b1;
+      @(negedge clk);
+      cmd_flush = 1'b0;
+      watch_arrivals = 1'b1;
+      present_rest(7, stop);
+      if (flush_done_count != flushes_before)
+        fail("the flush ended before the rest of frame 7 had arrived");
+      wait_expected_empty(3000);
+      in_flush_steps = 1'b0;
+      wait_flush_done(flushes_before, 400);
+      repeat (20) @(negedge clk);
+      watch_arrivals = 1'b0;
+      if (taken_watched != 0)
+        fail($sformatf("%0d arrivals taken during the flush", taken_watched));
+      if (flush_done_count != flushes_before + 1)
+        fail($sformatf("%0d flush done events for frame 7's flush", flush_done_count - flushes_before));
+      if (frame_done_count != frames_before + 1)
+        fail($sformatf("%0d frame done events for frame 7's flush, expected frame 6's pass alone",
+                       frame_done_count - frames_before));
+      if (gaps_in_flush != 0)
+        fail($sformatf("%0d idle cycles between flush steps", gaps_in_flush));
+      check_after_enable("frame 7's flush", scans_before);
+
+      // Nothing of frame 7 is left: the next frame starts a new scan at rotation 1
+      $display("Frame 8 after the flush");
+      frames_before = frame_done_count;
+      expect_frame(8, 1024, 1, 0, 0, 0, 0);
+      send_frame(8, 1024);
+      wait_expected_empty(200);
+      repeat (5) @(negedge clk);
+      if (frame_done_count != frames_before)
+        fail("a frame done event for the first frame of a scan");
+    end
+
+    // The last pixel of a frame and the flush start meet: the frame is complete, the running
+    // pass ends with its tail, and the new frame's whole pass is made before the drain
+    begin
+      int offset8;
+      int offset9;
+      int frames_before;
+      int flushes_before;
+      int scans_before;
+      offset8 = (20 << 4) | 3;
+      offset9 = (13 << 4) | 12;
+      send_estimate(1, 1, offset8);
+      frames_before = frame_done_count;
+      flushes_before = flush_done_count;
+      scans_before = scan_start_count;
+      $display("Frame 9: its last pixel is taken in the cycle in which the flush starts");
+      expect_frame(9, 1024, 2, 1, MODE_INIT, offset8, 0);
+      expect_frame(9, 0, 3, 1, MODE_NORMAL, offset9, offset8 >> 4);
+      for (int d = 0; d < 1024; d++)
+        expected.push_back(drain_step(d, offset9 >> 4));
+      send_frame_flush_at_last(9);
+      if (!start_took_last)
+        fail("frame 9's last pixel was not taken in the cycle in which the flush started");
+      send_estimate(1, 0, offset9);
+      wait_expected_empty(3000);
+      wait_flush_done(flushes_before, 400);
+      repeat (5) @(negedge clk);
+      if (flush_done_count != flushes_before + 1)
+        fail($sformatf("%0d flush done events for frame 9's flush", flush_done_count - flushes_before));
+      if (frame_done_count != frames_before + 2)
+        fail($sformatf("%0d frame done events for frame 9's flush, expected 2 (frame 8's and frame 9's passes)",
+                       frame_done_count - frames_before));
+      check_after_enable("frame 9's flush", scans_before);
+    end
+
+    // rst_n between the two beats of a packet: tvalid falls at once, the FIFO is emptied, beat 1
+    // of the cut packet never comes, and the packets after the reset are whole
+    begin
+      int received_before;
+      $display("Reset between the beats of packet 300");
+      m_axis_tready = 1'b0;
+      send_packet(300, -1);
+      send_packet(301, -1);
+      send_packet(302, -1);
+      repeat (10) @(negedge clk);
+      if (!m_axis_tvalid || m_axis_tlast || m_axis_tuser != 16'd300)
+        fail("packet 300's beat 0 is not waiting");
+      m_axis_tready = 1'b1;
+      @(negedge clk);
+      m_axis_tready = 1'b0;
+      repeat (3) @(negedge clk);
+      if (!have_beat0 || beat0_tag != 16'd300 || !m_axis_tvalid || !m_axis_tlast ||
+          m_axis_tuser != 16'd300)
+        fail("packet 300's beat 1 is not waiting after its beat 0 was taken");
+      received_before = received.size();
+      #1;
+      rst_n = 1'b0;
+      #0.5;
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid not low at once when rst_n falls");
+      watch_cut = 1'b1;
+      repeat (5) @(negedge clk);
+      rst_n = 1'b1;
+      m_axis_tready = 1'b1;
+      repeat (30) @(negedge clk);
+      if (beats_after_cut != 0)
+        fail($sformatf("%0d beats left the FIFO after the reset emptied it", beats_after_cut));
+      send_packet(310, -1);
+      send_packet(311, -1);
+      send_packet(312, -1);
+      repeat (30) @(negedge clk);
+      watch_cut = 1'b0;
+      if (received.size() != received_before + 3 || received[received_before] != 310 ||
+          received[received_before + 1] != 311 || received[received_before + 2] != 312)
+        fail($sformatf("packets delivered after the reset: %p", received[received_before:$]));
+      if (drop_count != 3 || merge_error_count != 1)
+        fail($sformatf("%0d drops and %0d merge errors after the reset, expected 3 and 1",
+                       drop_count, merge_error_count));
+    end
+
     $display("%0d steps checked, %0d frame done, %0d flush done, %0d drops, %0d merge errors",
              steps_seen, frame_done_count, flush_done_count, drop_count, merge_error_count);
     if (errors == 0)
@@ -568,7 +779,22 @@ module tb_top_core;
   logic [15:0] beat0_tag;
   logic        have_beat0 = 1'b0;
 
+  logic        watch_cut = 1'b0;
+  int          beats_after_cut = 0;
+
   always @(posedge clk) begin
+    // The sink drops a packet that it has half received when rst_n is asserted
+    if (!rst_n) begin
+      have_beat0 = 1'b0;
+      if (m_axis_tvalid)
+        fail("m_axis_tvalid high during rst_n");
+    end
+    if (watch_cut && m_axis_tvalid && m_axis_tready) begin
+      beats_after_cut++;
+      if (m_axis_tuser >= 16'd300 && m_axis_tuser <= 16'd302)
+        fail($sformatf("beat %0d of packet %0d, which the reset cut or emptied, came after the reset",
+                       m_axis_tlast, m_axis_tuser));
+    end
     if (m_axis_tvalid && m_axis_tready) begin
       int tag;
       tag = int'(m_axis_tuser);
@@ -601,9 +827,10 @@ module tb_top_core;
   logic         stalled = 1'b0;
 
   always @(posedge clk) begin
-    if (stalled && {m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata} != held)
+    // rst_n may pull tvalid low under a stall
+    if (stalled && rst_n && {m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata} != held)
       fail($sformatf("stream changed while stalled: %h now %h", held[145:128], {m_axis_tvalid, m_axis_tlast, m_axis_tuser}));
-    stalled <= m_axis_tvalid & ~m_axis_tready;
+    stalled <= m_axis_tvalid & ~m_axis_tready & rst_n;
     held <= {m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata};
   end
 
