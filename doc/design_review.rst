@@ -300,7 +300,7 @@ cycle, a write and a read of one column-table entry in one cycle, and a reset
 between the two beats of a packet still have no testbench run. The
 testbench's operations can't place a FLUSH write inside a frame or time a
 write or reset to a given cycle of the design, and the testbench is locked.
-Two of them have a unit bench run in ``make unit``: the IRQ event and its
-clearing write (``tb_regs``), and FLUSH while a frame arrives at the core,
-without pixels during the flush (``tb_top_core``); the unit benches and
-their limits are described with them (``tests/unit/README.rst``).
+Each of them has a unit bench run in ``make unit``, at the ports of the
+register block (the IRQ event and the table accesses) or of the core (FLUSH
+in mid-frame and the reset between beats), each seen to fail with a fault
+of its own (``tests/unit/README.rst``).

@@ -3,7 +3,10 @@
 UNIT_BUILD := $(abspath $(BUILD))/unit
 
 # Each fault and the bench that must catch it
-UNIT_FAULTS := regs_clear_wins:tb_regs merge_tags_agree:top_core motion_fraction_zero:motion \
+UNIT_FAULTS := fifo_full_wrong:tb_async_fifo framer_line0_short:tb_framer lane_check_bit11:tb_lane_check \
+  regs_clear_wins:tb_regs regs_table_read_first:tb_regs regs_table_read_late:tb_regs \
+  regs_table_plain_overtakes:tb_regs merge_tags_agree:top_core core_flush_arrivals:top_core \
+  core_flush_last_pixel:top_core core_reset_beats:top_core motion_fraction_zero:motion \
   slice_never_saturated:slice
 
 .PHONY: unit unit-test

@@ -22,9 +22,9 @@ fi
 log=$build/run.log
 status=0
 case $bench in
-  tb_regs)
-    BUILD_DIR=$build/bench "$root/tests/unit/top_io/run.sh" --fault "$patch" tb_regs > "$log" 2>&1 || status=$?
-    caught='^tb_regs caught '
+  tb_async_fifo|tb_framer|tb_lane_check|tb_regs)
+    BUILD_DIR=$build/bench "$root/tests/unit/top_io/run.sh" --fault "$patch" "$bench" > "$log" 2>&1 || status=$?
+    caught="^$bench caught "
     # The I/O runner judges a fault run itself: it exits 0 once the bench has caught the fault.
     # Turn that into the bench's failure that the other runners report.
     if [ "$status" -eq 0 ]; then status=1; else status=0; fi

@@ -191,9 +191,8 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
   a reset between the two beats of a packet have no testbench run. The
   locked testbench can't time a write or a reset to a given cycle of the
   design (`doc/design_review.rst`, "Meeting cases with runs of their own").
-  The first two have unit bench runs (`make unit`), the flush without
-  pixels while it runs; the other two have their outcome from the RTL
-  alone.
+  Each has a run in the unit benches of the register block or the core
+  (`make unit`), at the unit's ports rather than the top's.
 - The slice's unit bench passes with one lane's skip terms missing from the
   saturated flag, because both lanes of a word carry equal weights in every
   step; that this holds in every reachable state is argued, not proved
