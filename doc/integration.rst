@@ -303,7 +303,11 @@ clean checkout:
   empty
 * the LEF abstract
 * Liberty for each corner (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-  ``fast_1p32V_m40C``)
+  ``fast_1p32V_m40C``), each written in a timing session with that corner
+  alone, because a session with several corners gives the fast view the
+  slow clock-to-output and hides hold misses. In the release 1.1 hand-off
+  the slice's first clock-to-output arc starts at 1.03 ns in the fast view
+  and 2.50 ns in the slow one.
 * the routed netlist with the scan chains
 * SPEF for each extraction corner
 * the SDC of each mode (``func`` and ``shift``)
