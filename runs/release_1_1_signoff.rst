@@ -201,7 +201,9 @@ empty ``HOME``, beside the sign-off run: exit 0 in 910 s, with the top's
 mutant check at 26 of 30 and the mutant proofs and their bad inputs
 included. On a clean clone of ``bd633f2``, which adds the unit benches and
 this record, it gave exit 0 in 981 s, with ``make unit`` and its four faults
-included.
+included. On a clean clone of ``542c6b1``, with the bus group enable step,
+the unit benches' meeting cases and 14 unit faults, it gave exit 0 in
+1,135 s.
 
 Before the sign-off, ``.ci/run`` on a clean clone of commit ``cee22fb`` (the release commit with
 the clock gate checks and the OPEN message of ``make signoff``), with an empty
