@@ -79,11 +79,13 @@ Offset     Name                   Access  Fields
 0x00C      ``IRQ_STATUS``         RW1C    [0] FRAME_DONE, [1] FLUSH_DONE, [2] SCAN_END, [3] DROP,
                                           [4] SATURATED, [5] MERGE_ERROR, [6] BAD_FRAME
 0x010      ``IRQ_ENABLE``         RW      same bits as ``IRQ_STATUS``; reset 0
-0x014      ``FRAME_COUNT``        R       [15:0] processing passes completed (FRAME_DONE events)
-0x018      ``BAD_FRAME_COUNT``    R       [15:0] bad frames
-0x01C      ``DROP_COUNT``         R       [15:0] packets dropped at the AXI4-Stream FIFO
-0x020      ``SATURATE_COUNT``     R       [15:0] steps with a skipped update
-0x024      ``MERGE_ERROR_COUNT``  R       [15:0] packets discarded by the merge checks
+0x014      ``FRAME_COUNT``        R, W    [31:0] processing passes completed (FRAME_DONE events);
+                                          a write loads it
+0x018      ``BAD_FRAME_COUNT``    R, W    [15:0] bad frames; a write clears it
+0x01C      ``DROP_COUNT``         R, W    [15:0] packets dropped at the AXI4-Stream FIFO; a write clears it
+0x020      ``SATURATE_COUNT``     R, W    [15:0] steps with a skipped update; a write clears it
+0x024      ``MERGE_ERROR_COUNT``  R, W    [15:0] packets discarded by the merge checks; a write clears
+                                          it
 0x028      ``OFFSET``             R       [13:0] cumulative offset O of the last estimated frame, 1/16 column
 0x02C      ``SHIFT``              R       [9:0] last increment D, signed, 1/16 column
 0x030      ``DESKEW``             RW      [23:0] static deskew bits to the PHY; reset 0
@@ -93,13 +95,40 @@ Offset     Name                   Access  Fields
                                           [31:16] column 2i+1; each entry {weight[9:0], band[5:0]}
 =========  =====================  ======  ==================================================================
 
-The counters saturate at 65,535 and are cleared by ``rst_n``. ``LANE_ERRORS``
-are also cleared by ``rst_n``. A write to ``LANE_ERRORS[k]`` clears lane k
-alone, and the clear wins over errors counted in the same ``cfg_clk`` cycle
-(two ``clk`` cycles). ``IRQ_STATUS`` bits are set by their events and cleared
-by writing 1; an event in the same cycle as the clearing write wins. ``irq``
-is registered, so it follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``cfg_clk``
-cycle later.
+``FRAME_COUNT`` is 32 bits wide and wraps to 0 after 2^32 - 1, which takes
+about 13 hours at the full frame rate. A write sets it to the written value,
+so you can align it with your own frame index. The other four counters
+(0x018 to 0x024) and ``LANE_ERRORS[k]`` are 16 bits wide and saturate at
+65,535. A write of any value clears the register written and no other.
+``rst_n`` clears all of them.
+
+A counter write is executed in the ``cfg_clk`` cycle in which the port holds
+both its halves. The load or clear then acts on the counter for exactly the
+next ``cfg_clk`` cycle, the one in which ``s_axil_bvalid`` is first high, and
+it wins over events in both ``clk`` cycles of it. A write and an event in the
+same ``cfg_clk`` cycle therefore leave the written value, or 0 after a clear,
+and an event in a later ``clk`` cycle counts on top of it. An event that is
+lost this way still sets its ``IRQ_STATUS`` bit. A read taken with the write
+returns the written value, as "AXI4-Lite" above states for every register.
+
+``IRQ_STATUS`` bits are set by their events and cleared by writing 1. An
+event in the same cycle as the clearing write wins. ``irq`` is registered, so
+it follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``cfg_clk`` cycle later.
+
+Release 1.1, which the RTL in ``rtl/`` builds, differs from release 1.2 in
+these counters alone:
+
+======================================  ==================================  ==================================
+Register or write                       Release 1.1                         Release 1.2
+======================================  ==================================  ==================================
+``FRAME_COUNT``                         R, [15:0], saturates at 65,535      R, W, [31:0], wraps, a write
+                                                                            loads it
+``BAD_FRAME_COUNT``, ``DROP_COUNT``,    R, a write is ignored with OKAY     R, W, a write clears it
+``SATURATE_COUNT``,
+``MERGE_ERROR_COUNT``
+``LANE_ERRORS[k]`` write while          OKAY                                SLVERR, and nothing changes
+``STATUS.CORE_RESET`` is set
+======================================  ==================================  ==================================
 
 The ``STATUS`` bits are:
 
@@ -129,6 +158,8 @@ Access                          Response
                                 A refused read returns 0, and a refused write changes nothing.
 ``COMMAND`` write               SLVERR while ``STATUS.CORE_RESET`` is set, whatever the data.
                                 Otherwise OKAY, also with bit 0 clear, which does nothing.
+Counter or ``LANE_ERRORS[k]``   SLVERR while ``STATUS.CORE_RESET`` is set, and the write changes
+write                           nothing. Otherwise OKAY.
 ==============================  ==================================================================
 
 A column-table access that the core has taken can still be cut by a core
@@ -145,7 +176,8 @@ The column-table memory is not reset; read an entry only after writing it.
 The testbench run ``registers`` checks the refusal while enabled, and
 ``resets`` checks the refusal during a core reset and the cut accesses.
 
-Where other requests meet in the core, the outcome is as follows:
+Where other requests meet on one register or in the core, the outcome is as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +211,33 @@ Where other requests meet in the core, the outcome is as follows:
    * - ``DESKEW`` write while frames arrive
      - Not refused. The new bits reach the PHY at once, whatever the lanes
        carry.
+   * - ``FRAME_COUNT`` write and a FRAME_DONE event in the same ``cfg_clk``
+       cycle
+     - The counter holds the written value. A FRAME_DONE event in a later
+       ``clk`` cycle counts on top of it.
+   * - Write to another counter or to ``LANE_ERRORS[k]`` and an event in the
+       same ``cfg_clk`` cycle
+     - The clear wins and the counter is 0. An event in a later ``clk`` cycle
+       counts from 0.
+   * - Counter or ``LANE_ERRORS[k]`` write while ``STATUS.CORE_RESET`` is set
+     - SLVERR, and the register keeps its value. This includes the two
+       ``cfg_clk`` cycles after the core has left reset, in which
+       ``CORE_RESET`` is still set.
+   * - The same write in the first ``cfg_clk`` cycle after ``CORE_RESET``
+       clears
+     - OKAY, and the load or clear acts as usual, since the counters left
+       reset two ``cfg_clk`` cycles before.
+   * - ``rst_n`` asserted during a counter write
+     - The counter is 0 when the core leaves reset. A write executed after
+       ``rst_n`` falls is answered SLVERR, because ``CORE_RESET`` is set at
+       once. A write executed before keeps its OKAY, and the reset wins over
+       its load or clear.
+   * - ``cfg_rst_n`` asserted in the cycle after a ``FRAME_COUNT`` write is
+       executed
+     - The register reset clears the held write data while the load still
+       acts, so ``FRAME_COUNT`` is loaded with 0 instead of the written
+       value. The response is lost. Write the value again after the reset.
+       A clear acts as usual.
 
 AXI4-Stream
 -----------

@@ -114,9 +114,9 @@ valid PRBS15 sequence never holds 15 zeros in a row; a lane that is stuck at
 zero therefore never locks.
 
 The checker of a lane counts the error bits in ``LANE_ERRORS[k]`` (16 bits,
-saturating, cleared by a write). It reports lock in ``LANE_LOCK`` bit k after
-64 consecutive words without an error, and drops lock on the first word with
-an error. The first 15 bits after the checker starts (after reset or when
+saturating, cleared by a write outside a core reset). It reports lock in
+``LANE_LOCK`` bit k after 64 consecutive words without an error, and drops
+lock on the first word with an error. The first 15 bits after the checker starts (after reset or when
 ``CTRL.TRAIN`` rises) only fill the history and are not checked. Only fully
 checked words count towards lock. The first word fills the history and the
 second has three unchecked bits, so lock comes 66 words after the checker
@@ -245,7 +245,9 @@ output.
 
 Every completed pass, in any mode, sets ``IRQ_STATUS.FRAME_DONE`` and counts in
 ``FRAME_COUNT``. The first frame of a scan makes no pass while it arrives,
-because nothing is stored yet.
+because nothing is stored yet. From release 1.2 ``FRAME_COUNT`` is 32 bits
+wide and wraps, and a write loads it (interface description, "Registers").
+In release 1.1 it is 16 bits wide and saturates at 65,535.
 
 Split and share weights
 -----------------------
@@ -452,7 +454,8 @@ Reset              Effect
 ``rst_n`` alone    Resets the core, the slices and, through a synchronizer, the capture side and the FIFO.
                    Frames, passes, queued results and packets in flight are lost, and ``m_axis_tvalid`` is
                    low from the assertion on. Registers keep their values; an access that reaches the core
-                   (the column table, FLUSH) gets SLVERR while the core is in reset. With ``CTRL.ENABLE``
+                   (the column table, FLUSH, and from release 1.2 a write to a counter or to
+                   ``LANE_ERRORS``) gets SLVERR while the core is in reset. With ``CTRL.ENABLE``
                    still set the core starts as after enable once the reset has ended.
 ``cfg_rst_n``      Resets the registers: ``CTRL`` clears, so the core stops as if disabled. The registers
 alone              that feed the core take the reset at a ``cfg_clk`` edge, so the core never sees a
@@ -633,3 +636,21 @@ The slice is as wide as its delay memory with its halo and routing strip, and
 as high as 62% utilization of the rows beside the memory column needs. The
 top is the west column and four slices wide, at 2:1. The floorplan derives
 both in full.
+
+Release 1.2 makes the third change, to the event counters. ``FRAME_COUNT``
+saturated at 65,535, which a scan at the sensor rate reaches 0.71 s after it
+starts, so software could not follow the frames of a longer scan. It is now
+32 bits wide and wraps, and a write loads it so that software can align it
+with its own frame index. The other counters could be cleared only by
+``rst_n``, which also resets the core. A write now clears each of them alone,
+as it already did for ``LANE_ERRORS[k]``. Because these writes reach logic
+that ``rst_n`` holds in reset, they are refused while the core is in reset,
+and so is a ``LANE_ERRORS[k]`` write. The interface description ("Registers")
+gives the timing and the meeting cases. The ports, the other registers, the
+data path and the slice are unchanged.
+
+Release 1.2 is built as an ECO on release 1.1's layout rather than as a new
+layout. The patches in ``eco/`` are applied to a copy of the RTL, and an ECO
+stage takes the change into release 1.1's final top database. The slice and
+the outlines above are those of release 1.1, and the RTL in ``rtl/`` still
+builds release 1.1.
