@@ -3,9 +3,10 @@
 set -euo pipefail
 
 level=$1
+top=${PLACED_TOP:-$level}
 netlist=$(readlink -f "$PLACED_NETLIST")
 stages=$(readlink -f "$PLACED_STAGES")
-job=$(readlink -f "$(dirname "$0")/eqcheck_placed_$level.yaml")
+job=$(readlink -f "$(dirname "$0")/eqcheck_placed_$top.yaml")
 scripts=$(readlink -f "$(dirname "$0")/../scripts")
 start=$(date +%s)
 
@@ -36,7 +37,7 @@ port_options=()
 for port in $PLACED_SCAN_OUTPUTS; do
   port_options+=(--remove-port "$port")
 done
-gatesyn ref --top "$level" "${library_options[@]}" "${box_options[@]}" "${port_options[@]}" \
+gatesyn ref --top "$top" "${library_options[@]}" "${box_options[@]}" "${port_options[@]}" \
   -o "$work/in/reference.v" --findings "$work/in/reference.findings" $PLACED_RTL > "$work/reference.log" 2>&1 \
   || { tail -n 20 "$work/reference.log"; exit 1; }
 echo "equivalence: reference written, $(grep -c . "$work/in/reference.findings") findings"
@@ -46,7 +47,7 @@ edit_options=()
 for port in $PLACED_SCAN_OUTPUTS; do
   edit_options+=(--remove-port "$port")
 done
-python3 "$scripts/functional_netlist.py" "$netlist" "$work/in/netlist.v" --top "$level" "${edit_options[@]}"
+python3 "$scripts/functional_netlist.py" "$netlist" "$work/in/netlist.v" --top "$top" "${edit_options[@]}"
 
 # Prove, and pass only on exit 0
 cd "$work"

@@ -9,6 +9,8 @@ ACTIVE_LEAD_ROUTED_TESTS ?= workload
 BUS_EXACT_TESTS ?= workload motion saturate stalls flush malformed training registers resets
 GATES_TOP_NETLIST ?= $(BUILD)/hsr_top/final.v
 GATES_SLICE_NETLIST ?= $(BUILD)/hsr_slice/final.v
+GATES_RTL ?= $(hsr_top_RTL)
+LANE_CHECKS_RUN ?= tests/unit/top_io/run.sh
 
 GATES_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -73,13 +75,13 @@ endef
 gates-tools:
 	@command -v $(SIMULATOR) > /dev/null || { echo "gates: $(SIMULATOR) not found"; exit 1; }
 	@command -v patch > /dev/null || { echo "gates: patch not found"; exit 1; }
-	@test -n "$(hsr_top_RTL)" || { echo "gates: no RTL list for hsr_top"; exit 1; }
+	@test -n "$(GATES_RTL)" || { echo "gates: no RTL list for hsr_top"; exit 1; }
 
 # Lane checkers behind their gate, then the gate without its clear term and with a short tail
 LANE_CHECKS_FAULTS = lane_clear_gate lane_tail_short
 
 lane-checks:
-	BUILD_DIR=$(GATES_BUILD)/top_io tests/unit/top_io/run.sh tb_lane_checks
+	BUILD_DIR=$(GATES_BUILD)/top_io $(LANE_CHECKS_RUN) tb_lane_checks
 
 lane-checks-test:
 	@for name in $(LANE_CHECKS_FAULTS); do \
@@ -158,7 +160,7 @@ endef
 # Bus pipeline against the ungated one over every run of the bench
 bus-exact: TESTS = $(BUS_EXACT_TESTS)
 bus-exact: gates-tools
-	@$(call gates_files,$(GATES_BUILD)/bus_exact,$(hsr_top_RTL),tests/unit/top_gates/bus_exact.sv)
+	@$(call gates_files,$(GATES_BUILD)/bus_exact,$(GATES_RTL),tests/unit/top_gates/bus_exact.sv)
 	@echo "gates: bus pipeline against the ungated one on the RTL, runs $(BUS_EXACT_TESTS)"
 	$(call gates_pass,$(GATES_BUILD)/bus_exact,bus_exact,BUS EXACT)
 

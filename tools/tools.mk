@@ -69,11 +69,14 @@ tools-check:
 
 # Prove a level's placed or routed netlist equal to its RTL in functional mode.
 # These never rebuild the netlist, so they run on whatever the layout last wrote.
+# LEVEL_LAYOUT and LEVEL_EQUIV_WORK, where set, take the place of $(BUILD)/LEVEL for the
+# netlist and for the work folder.
 # $(call layout_equivalence,LEVEL,placed|final)
 define layout_equivalence
-	@PLACED_NETLIST=$(BUILD)/$(1)/$(2).v \
+	@PLACED_NETLIST=$(or $($(1)_LAYOUT),$(BUILD)/$(1))/$(2).v \
 	PLACED_STAGES=$(BUILD)/$(1)/synth/stages \
-	PLACED_WORK=$(BUILD)/$(1)/eqcheck_$(2) \
+	PLACED_WORK=$(or $($(1)_EQUIV_WORK),$(BUILD)/$(1))/eqcheck_$(2) \
+	PLACED_TOP=$($(1)_TOP) \
 	PLACED_LIBS="$($(1)_LIBS)" \
 	PLACED_RTL="$($(1)_RTL)" \
 	PLACED_BLACKBOXES="$($(1)_BLACKBOXES)" \

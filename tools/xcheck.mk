@@ -3,6 +3,7 @@
 XCHECK_BUILD ?= $(abspath $(BUILD))/xcheck
 XCHECK_SEED ?= 1
 XCHECK_ARGS ?=
+XCHECK_RTL ?= $(hsr_top_RTL)
 XCHECK_BENCH := tests/xcheck/hsr_xcheck_tb.sv
 XCHECK_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -19,9 +20,9 @@ XCHECK_RUN = $(SIMULATOR) sim -f $(XCHECK_BUILD)/files.f -DFUNCTIONAL --timescal
 
 xcheck:
 	@command -v $(SIMULATOR) > /dev/null || { echo "xcheck: $(SIMULATOR) not found"; exit 1; }
-	@test -n "$(hsr_top_RTL)" || { echo "xcheck: no RTL list for hsr_top"; exit 1; }
+	@test -n "$(XCHECK_RTL)" || { echo "xcheck: no RTL list for hsr_top"; exit 1; }
 	@mkdir -p $(XCHECK_BUILD)
-	@printf '%s\n' $(hsr_top_RTL) $(XCHECK_MODELS) $(XCHECK_BENCH) > $(XCHECK_BUILD)/files.f
+	@printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_BENCH) > $(XCHECK_BUILD)/files.f
 	@echo "xcheck: hsr_top from reset, seed $(XCHECK_SEED), log in $(XCHECK_BUILD)/run.log"
 	@start=$$(date +%s%N); status=0; \
 	$(XCHECK_RUN) $(XCHECK_ARGS) 2>&1 | tee $(XCHECK_BUILD)/run.log || status=$$?; \
@@ -36,7 +37,7 @@ xcheck:
 xcheck-selftest:
 	@command -v $(SIMULATOR) > /dev/null || { echo "xcheck: $(SIMULATOR) not found"; exit 1; }
 	@mkdir -p $(XCHECK_BUILD)
-	@printf '%s\n' $(hsr_top_RTL) $(XCHECK_MODELS) $(XCHECK_BENCH) > $(XCHECK_BUILD)/files.f
+	@printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_BENCH) > $(XCHECK_BUILD)/files.f
 	@echo "xcheck: self-test with +break, log in $(XCHECK_BUILD)/break.log"
 	@status=0; $(XCHECK_RUN) +break > $(XCHECK_BUILD)/break.log 2>&1 || status=$$?; \
 	grep -m 1 "unknown output after" $(XCHECK_BUILD)/break.log || true; \
@@ -80,7 +81,7 @@ xcheck-routed: xcheck-routed-slice xcheck-routed-top
 # Copy the routed netlists, so that a layout run can't change them under the check
 xcheck-routed-inputs:
 	@command -v $(SIMULATOR) > /dev/null || { echo "xcheck: $(SIMULATOR) not found"; exit 1; }
-	@test -n "$(hsr_top_RTL)" || { echo "xcheck: no RTL list for hsr_top"; exit 1; }
+	@test -n "$(XCHECK_RTL)" || { echo "xcheck: no RTL list for hsr_top"; exit 1; }
 	@for netlist in $(XCHECK_SLICE_NETLIST) $(XCHECK_TOP_NETLIST); do \
 	  test -s $$netlist || { echo "xcheck: $$netlist is missing, route both levels first"; exit 1; }; \
 	done
@@ -90,7 +91,7 @@ xcheck-routed-inputs:
 	@md5sum $(XCHECK_ROUTED)/inputs/*.v
 
 # The slice runs alone inside the RTL top, so only the RTL of its own folder is left out
-XCHECK_TOP_RTL = $(filter-out rtl/slice/%,$(hsr_top_RTL))
+XCHECK_TOP_RTL ?= $(filter-out rtl/slice/%,$(XCHECK_RTL))
 
 xcheck-routed-slice: xcheck-routed-inputs
 	$(call xcheck_netlist,$(XCHECK_ROUTED)/slice,$(XCHECK_TOP_RTL) $(XCHECK_ROUTED)/inputs/hsr_slice.v,,routed hsr_slice in the RTL top)
