@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # Functional ECO plan from two synthesized netlists
 #
-# Compares the released and the patched netlist register by register. Each register input,
-# macro input and output port is keyed by the structure of its fan-in cone, down to
-# registers, macros and ports by name, with buffers looked through. Where a key differs,
-# the patched cone is taken over: a net whose key the released netlist already has is
-# reused from its driver in the layout, and every other gate is copied as a new cell.
+# Takes the fan-in cones of the registers that the patch changes, and of the registers that
+# it adds, from the patched synthesis. Each net is keyed by the structure of its cone, down to
+# registers, macros and ports by name, with buffers and inverter pairs looked through. A net
+# whose key the released layout's netlist already has is taken from its driver there, and
+# every other gate is copied as a new cell.
 
 import argparse
 import fnmatch
@@ -290,11 +290,12 @@ def main():
         if inst in layout.cells:
             raise SystemExit(f"eco: register {inst} is gone from the patched netlist; this plan does not remove registers")
 
-    # Index the released nets by key, driver first, buffers skipped
+    # Index the layout's nets by key, buffers skipped. The layout's repairs insert inverters and
+    # restructure gates, so a gate is reused only for the function it has in the layout.
     reuse = {}
-    for net, (inst, pin) in released.driver.items():
-        if released.kind(inst) in ("gate", "boundary") and inst in layout.cells:
-            reuse.setdefault(released.digest(net), (inst, pin))
+    for net, (inst, pin) in layout.driver.items():
+        if layout.kind(inst) in ("gate", "boundary"):
+            reuse.setdefault(layout.digest(net), (inst, pin))
 
     # Resolve each patched net to a layout pin or a new cell
     plan = []
@@ -332,7 +333,7 @@ def main():
                 cell = f"eco_cell_{counter['cell']}"
                 out_net = f"eco_net_{counter['cell']}"
                 resolved[net] = f"net {out_net}"
-                plan.append(f"cell {cell} {patched.cells[inst]}")
+                plan.append(f"cell {cell} {patched.cells[inst]} {inst}")
                 plan.append(f"connect {cell} {pin} net {out_net}")
                 for input_pin in patched.input_pins(inst):
                     plan.append(f"connect {cell} {input_pin} {resolve(patched.pins[inst][input_pin])}")

@@ -62,6 +62,11 @@ proc family {inst} {
   return $name
 }
 
+# Name as the plan gives it, without the escapes that the database keeps
+proc plain_name {name} {
+  return [string map {\\[ [ \\] ]} $name]
+}
+
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -158,8 +163,10 @@ while {[gets $plan line] >= 0} {
   set words [split $line " "]
   switch [lindex $words 0] {
     register {
+      # Escape the brackets as the released registers' names have them, or the extracted
+      # parasitics name instances that the netlist lacks
       lassign $words kind name master
-      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
       lappend new_registers $inst
     }
     cell {
@@ -353,7 +360,7 @@ set enable_count 0
 foreach domain {clk other} {
   set group {}
   foreach inst $new_registers {
-    set neighbour [find_inst [dict get $neighbours [$inst getName]]]
+    set neighbour [find_inst [dict get $neighbours [plain_name [$inst getName]]]]
     set on_clk [string match *_clk [[[$neighbour findITerm CLK] getNet] getName]]
     if {($domain eq "clk") == $on_clk} {
       lappend group $inst
@@ -368,7 +375,7 @@ foreach domain {clk other} {
   set leaf NULL
   set on_leaf 0
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group] {
-    set neighbour [find_inst [dict get $neighbours [$inst getName]]]
+    set neighbour [find_inst [dict get $neighbours [plain_name [$inst getName]]]]
     if {$leaf eq "NULL" || $on_leaf >= $max_sinks} {
       incr leaf_count
       set leaf [new_branch $neighbour CLK eco_clock_leaf_$leaf_count]
@@ -444,7 +451,7 @@ proc clock_root {inst} {
 # Stitch each new register into the chain ahead of the nearest released flop of its clock
 set stitched {}
 foreach inst $new_registers {
-  set neighbour [find_inst [dict get $neighbours [$inst getName]]]
+  set neighbour [find_inst [dict get $neighbours [plain_name [$inst getName]]]]
   set source [clock_root $neighbour]
   if {$source eq "none"} {
     error "eco: no clock port behind [$neighbour getName]"
@@ -519,7 +526,7 @@ while {$again} {
     set count [expr {min([llength $fresh], $sinks - $max_sinks + 1)}]
     set moved {}
     foreach iterm [lrange $fresh 0 [expr {$count - 1}]] {
-      lappend moved [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      lappend moved [get_pins [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
     }
     incr split
     insert_buffer -buffer_cell $port_buffer_cell -load_pins $moved -buffer_name eco_split_$split -net_name eco_split_net_$split
@@ -617,6 +624,23 @@ foreach inst [$block getInsts] {
   }
 }
 place_new_cells
+
+# Route every net of a new cell again, since the placer may have moved the cell under its wires
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      touch $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
 global_route -end_incremental
 detailed_route -output_drc $out/reports/eco_counters_drc.rpt -verbose 1
 set resized 0
