@@ -199,10 +199,13 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds scripts/
 
 # Top clock skew and insertion, and the pixel tree against the capture's hold rule, at the slow
 # and the fast corner. The report reads the layout as it is and never rebuilds it, since a
-# rebuild from a changed RTL would place the top again.
+# rebuild from a changed RTL would place the top again. The reports go beside the DEF unless
+# TOP_CLOCK_OUT names a folder for them.
+TOP_CLOCK_OUT ?=
 top_clock_report = test -f $(1) || { echo "clock: $(1) is missing"; exit 1; }; \
   LEVEL=top DEF=$(1) SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_LAYOUT_SLICE_VIEWS) THREADS=$(LAYOUT_THREADS) CORNER=$(2) \
-  REPORT=$(basename $(1))_clock_$(2).rpt $(LAYOUT) scripts/clock_report_top.tcl 2>&1 | grep "^clock: "
+  $(if $(TOP_CLOCK_OUT),OUT=$(TOP_CLOCK_OUT) REPORT=$(TOP_CLOCK_OUT)/$(notdir $(basename $(1))),REPORT=$(basename $(1)))_clock_$(2).rpt \
+  $(LAYOUT) scripts/clock_report_top.tcl 2>&1 | grep "^clock: "
 
 clock-report-top:
 	@$(call top_clock_report,$(TOP_CLOCK_DEF),slow)

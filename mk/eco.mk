@@ -85,3 +85,20 @@ doc/images/hsr_top_eco_routed.png: $(ECO_BUILD)/final.def scripts/picture_eco.tc
 	convert $(ECO_BUILD)/routed_full.png -resize $(PICTURE_WIDTH_top)x -colors 64 PNG8:$@
 	convert $(ECO_BUILD)/routed_detail.png -resize 900x -colors 64 PNG8:doc/images/hsr_top_eco_registers.png
 	@echo "pictures: wrote $@ and doc/images/hsr_top_eco_registers.png"
+
+# Clock arrival of the new leaves' sinks against their sibling leaves' sinks, one session for
+# each corner. The test must reject the layout when the window is narrowed to 10 ps.
+.PHONY: eco-clock-report eco-clock-report-test
+eco_clock_report = test -f $(ECO_BUILD)/final.def || { echo "eco_clock: $(ECO_BUILD)/final.def is missing"; exit 1; }; \
+  DEF=$(ECO_BUILD)/final.def OUT=$(ECO_BUILD)/clock SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_LAYOUT_SLICE_VIEWS) \
+  THREADS=$(LAYOUT_THREADS) CORNER=$(1) $(LAYOUT) scripts/eco_clock_report.tcl 2>&1 | grep "^eco_clock: "; \
+  test $${PIPESTATUS[0]} -eq 0
+
+eco-clock-report:
+	@$(call eco_clock_report,slow)
+	@$(call eco_clock_report,fast)
+
+eco-clock-report-test:
+	@if (export LEAF_WINDOW=0.01; $(call eco_clock_report,slow)); then \
+	  echo "eco-clock-report-test: a 10 ps window was not rejected"; exit 1; \
+	else echo "eco-clock-report-test: a 10 ps window rejected as it should be"; fi
