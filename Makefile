@@ -101,38 +101,59 @@ early-slice: $(BUILD)/hsr_slice/synth.v
 early-top: $(BUILD)/hsr_top/synth.v
 	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.early
 
-# Whole sign-off, one level at a time, the slice first, then the own checks. The runs write
-# their figures to runs/signoff.csv, and make release then holds the same build to them.
+# Whole sign-off: the slice first, then release 1.1's top and the counter ECO of release 1.2
+# side by side, then the own checks. The runs write their figures to runs/signoff.csv, and
+# make release then holds the same build to them.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 7
+SIGNOFF_LEVELS := hsr_slice hsr_top hsr_top_eco
+signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
+  > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict; exit $$status
+
 # A failed level or check lets the rest run, and the target fails at the end.
-signoff: synth views
+signoff: synth synth-eco views
 	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target"; exit 1)
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target"; exit 1)
+	$(MAKE) eco-top gds-eco eco-frozen
 	@failed=""; open=""; mkdir -p $(SIGNOFF_OUT); \
-	for level in hsr_slice hsr_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
-	    | tee $(SIGNOFF_OUT)/$$level.verdict || failed="$$failed $$level"; \
-	  grep -q '^SIGNOFF OPEN' $(SIGNOFF_OUT)/$$level.verdict && open="$$open $$level"; \
-	done; \
+	( $(call signoff_level,hsr_slice,$(SIGNOFF_THREADS)) ) || failed="$$failed hsr_slice"; \
+	( $(call signoff_level,hsr_top,$(SIGNOFF_TOP_THREADS)) ) & top=$$!; \
+	( $(call signoff_level,hsr_top_eco,$(SIGNOFF_TOP_THREADS)) ) & eco=$$!; \
+	wait $$top || failed="$$failed hsr_top"; \
+	wait $$eco || failed="$$failed hsr_top_eco"; \
+	for level in $(SIGNOFF_LEVELS); do grep -q '^SIGNOFF OPEN' $(SIGNOFF_OUT)/$$level.verdict && open="$$open $$level"; done; \
 	$(MAKE) -k -j 3 signoff-scripts || failed="$$failed own-checks"; \
+	$(MAKE) eco-signoff-scripts || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: every own check passed; OPEN, with pending items, at:$$open"; \
-	else echo "signoff: both levels and every own check passed"; fi
+	else echo "signoff: every level and every own check passed"; fi
 
 # Release bars on the build that make signoff left, where no item may be open
 .PHONY: release
 release:
-	@for level in hsr_slice hsr_top; do \
+	@for level in $(SIGNOFF_LEVELS); do \
 	  test -s $(SIGNOFF_OUT)/$$level/report.json || { echo "release: run make signoff first"; exit 1; }; \
 	done
 	signoff run signoff/hsr_slice.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/hsr_slice.release
 	signoff run signoff/hsr_top.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/hsr_top.release
+	signoff run signoff/hsr_top_eco.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/hsr_top_eco.release
 
 # The project's own checks that the sign-off command does not make
 .PHONY: signoff-scripts
 signoff-scripts: check-floorplan clock-report-slice clock-report-top flat-timing idle-power phy-rails antenna-strict \
   scan-sim xcheck xcheck-routed lane-checks active-lead active-lead-routed bus-exact mutant-proofs unit
+
+# The own checks again on the ECO's top, with the new leaves' clock arrival and the patched
+# register block's unit bench
+.PHONY: eco-signoff-scripts
+eco-signoff-scripts:
+	@failed=""; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) eco-clock-report || failed="$$failed eco-clock-report"; \
+	$(MAKE) unit-eco || failed="$$failed unit-eco"; \
+	if [ -n "$$failed" ]; then echo "eco-signoff-scripts: FAILED:$$failed"; exit 1; fi; \
+	echo "eco-signoff-scripts: every check passed"
 
 # Continuous integration: the test command
 CI_OUT := $(BUILD)/ci
@@ -141,11 +162,13 @@ ci:
 	$(MAKE) ci-checks
 	$(MAKE) ci-model
 	$(MAKE) xcheck
-	$(MAKE) synth
-	$(MAKE) layout
-	$(MAKE) route-slice gds-slice route-top
+	$(MAKE) synth synth-eco
+	$(MAKE) -j 2 ci-checks-eco ci-layout-flow
 	$(MAKE) ci-layout
 	$(MAKE) equiv-final
+	$(MAKE) eco-top eco-check-equivalence
+	$(MAKE) eco-check-scan-sim eco-check-xcheck-routed eco-clock-report
+	$(MAKE) unit-eco unit-eco-test
 	$(MAKE) phy-rails phy-rails-test
 	$(MAKE) xcheck-routed xcheck-routed-selftest
 	$(MAKE) scan-sim
@@ -159,6 +182,15 @@ ci:
 ci-checks:
 	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_slice
 	signoff run signoff/hsr_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_top
+
+# The ECO's function checks run beside the layout, which keeps eight threads busy
+.PHONY: ci-checks-eco ci-layout-flow
+ci-checks-eco: eco-sources
+	signoff run signoff/hsr_top_eco.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_top_eco
+
+ci-layout-flow:
+	$(MAKE) layout
+	$(MAKE) route-slice gds-slice route-top
 
 ci-model:
 	python3 -m unittest model.test_model

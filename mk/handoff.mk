@@ -10,6 +10,9 @@ HANDOFF_SLICE := $(HANDOFF)/hsr_slice
 HANDOFF_TOP := $(HANDOFF)/hsr_top
 HANDOFF_PHY := $(HANDOFF)/phy
 HANDOFF_BUDGETS := $(HANDOFF)/budgets
+
+# The top's views come from release 1.2, the counter ECO on release 1.1's layout
+HANDOFF_TOP_BUILD := $(BUILD)/hsr_top_eco
 ifndef HANDOFF_RUN
 HANDOFF_RUN := make $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL)) at $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
 endif
@@ -57,7 +60,7 @@ $(HANDOFF_SLICE)/hsr_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLI
 	  $(call handoff_record,$$view,flow/handoff/extract.tcl,$<); done
 
 $(HANDOFF_TOP)/hsr_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/hsr_top_$(corner).spef) &: \
-    $(TOP_BUILD)/final.def $(HANDOFF_SLICE)/hsr_slice.lef flow/handoff/extract.tcl
+    $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_SLICE)/hsr_slice.lef flow/handoff/extract.tcl
 	@mkdir -p $(HANDOFF_TOP)
 	$(call handoff_session,extract,$(HANDOFF_WORK)/hsr_top/extract.log,LEVEL=top SLICE_VIEWS=$(HANDOFF_SLICE) DEF=$< \
 	  OUT=$(HANDOFF_WORK)/hsr_top SPEF_DIR=$(HANDOFF_TOP) LEF=$(HANDOFF_TOP)/hsr_top.lef \
@@ -73,10 +76,10 @@ $(HANDOFF_SLICE)/hsr_slice_%.lib: $(HANDOFF_SLICE)/hsr_slice_%.spef $(SLICE_BUIL
 	@$(call handoff_record,$@,flow/handoff/liberty.tcl,$(SLICE_BUILD)/final.def)
 
 $(HANDOFF_TOP)/hsr_top_%.lib: $(HANDOFF_TOP)/hsr_top_%.spef $(HANDOFF_SLICE)/hsr_slice_%.lib $(HANDOFF_SLICE)/hsr_slice.lef \
-    $(TOP_BUILD)/final.def $(TOP_SDC) flow/handoff/liberty.tcl
+    $(HANDOFF_TOP_BUILD)/final.def $(TOP_SDC) flow/handoff/liberty.tcl
 	$(call handoff_session,liberty,$(HANDOFF_WORK)/hsr_top/liberty_$*.log,LEVEL=top CORNER=$(call corner_role,$*) \
-	  SLICE_VIEWS=$(HANDOFF_SLICE) DEF=$(TOP_BUILD)/final.def OUT=$(HANDOFF_WORK)/hsr_top SDC=$(TOP_SDC) SPEF=$< LIBERTY=$@)
-	@$(call handoff_record,$@,flow/handoff/liberty.tcl,$(TOP_BUILD)/final.def)
+	  SLICE_VIEWS=$(HANDOFF_SLICE) DEF=$(HANDOFF_TOP_BUILD)/final.def OUT=$(HANDOFF_WORK)/hsr_top SDC=$(TOP_SDC) SPEF=$< LIBERTY=$@)
+	@$(call handoff_record,$@,flow/handoff/liberty.tcl,$(HANDOFF_TOP_BUILD)/final.def)
 
 # Constraints of each mode with the port budgets resolved on the routed tree
 $(HANDOFF_SLICE)/hsr_slice_%.sdc: constraints/hsr_slice_%.sdc $(HANDOFF_SLICE)/hsr_slice_slow_1p08V_125C.spef \
@@ -86,10 +89,10 @@ $(HANDOFF_SLICE)/hsr_slice_%.sdc: constraints/hsr_slice_%.sdc $(HANDOFF_SLICE)/h
 	@$(call handoff_record,$@,flow/handoff/constraints.tcl,$< $(SLICE_BUILD)/final.def)
 
 $(HANDOFF_TOP)/hsr_top_%.sdc: constraints/hsr_top_%.sdc $(HANDOFF_TOP)/hsr_top_slow_1p08V_125C.spef \
-    $(HANDOFF_SLICE)/hsr_slice_slow_1p08V_125C.lib $(TOP_BUILD)/final.def flow/handoff/constraints.tcl
+    $(HANDOFF_SLICE)/hsr_slice_slow_1p08V_125C.lib $(HANDOFF_TOP_BUILD)/final.def flow/handoff/constraints.tcl
 	$(call handoff_session,constraints,$(HANDOFF_WORK)/hsr_top/constraints_$*.log,LEVEL=top CORNER=slow \
-	  SLICE_VIEWS=$(HANDOFF_SLICE) DEF=$(TOP_BUILD)/final.def OUT=$(HANDOFF_WORK)/hsr_top SDC=$< SPEF=$(word 2,$^) SDC_OUT=$@)
-	@$(call handoff_record,$@,flow/handoff/constraints.tcl,$< $(TOP_BUILD)/final.def)
+	  SLICE_VIEWS=$(HANDOFF_SLICE) DEF=$(HANDOFF_TOP_BUILD)/final.def OUT=$(HANDOFF_WORK)/hsr_top SDC=$< SPEF=$(word 2,$^) SDC_OUT=$@)
+	@$(call handoff_record,$@,flow/handoff/constraints.tcl,$< $(HANDOFF_TOP_BUILD)/final.def)
 
 # Routed GDS and netlists as the layout wrote them
 $(HANDOFF_SLICE)/hsr_slice.gds: $(SLICE_BUILD)/final.gds
@@ -97,7 +100,7 @@ $(HANDOFF_SLICE)/hsr_slice.gds: $(SLICE_BUILD)/final.gds
 	cp $< $@
 	@$(call handoff_record,$@,copy,$<)
 
-$(HANDOFF_TOP)/hsr_top.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF_TOP)/hsr_top.gds: $(HANDOFF_TOP_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 	@$(call handoff_record,$@,copy,$<)
@@ -107,10 +110,10 @@ $(HANDOFF_SLICE)/hsr_slice.v: $(SLICE_BUILD)/final.def
 	cp $(SLICE_BUILD)/final.v $@
 	@$(call handoff_record,$@,copy,$(SLICE_BUILD)/final.v)
 
-$(HANDOFF_TOP)/hsr_top.v: $(TOP_BUILD)/final.def
+$(HANDOFF_TOP)/hsr_top.v: $(HANDOFF_TOP_BUILD)/final.def
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/final.v $@
-	@$(call handoff_record,$@,copy,$(TOP_BUILD)/final.v)
+	cp $(HANDOFF_TOP_BUILD)/final.v $@
+	@$(call handoff_record,$@,copy,$(HANDOFF_TOP_BUILD)/final.v)
 
 # PHY views from its sheet and its stub
 $(HANDOFF_PHY)/sensor_rx_phy%: views/phy/sensor_rx_phy%
