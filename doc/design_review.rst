@@ -265,6 +265,68 @@ findings were folded into the plan, and each has a test or a run.
      - ``make scan-sim`` (shift through every chain of both levels) and
        ``make check-floorplan``
 
+Release 1.2 entries
+-------------------
+
+The plan for release 1.2 (the event counters, as an ECO on release 1.1's
+layout) was reviewed before its patch was written. The three findings were
+folded into the plan, and each has a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The counters' upper bits and the wrap are out of reach of every
+       top-level run: bit 16 first changes after 65,536 frames, 0.71 s of
+       simulated time. The locked testbench reads every counter under the
+       mask 0xFFFF, and ``MERGE_ERROR_COUNT`` never leaves 0 at the top, so
+       a patch that keeps the saturation, loses the carry into bit 16 or
+       never clears, passes every locked run.
+     - A write presets ``FRAME_COUNT``, so one run presets it near bit 16
+       and near the wrap and reads it whole across both. The twelfth run
+       also clears the counters that count at the top. A unit bench covers
+       saturation, the clears and a clear against an event in each ``clk``
+       cycle of its strobe. The ECO's mutant draw runs before any layout
+       work.
+     - the testbench run ``counters``; ``make unit-eco``, seen to fail with
+       ``frame_count_saturates`` and ``event_wins_clear``
+       (``eco/unit/README.rst``); the mutant bar of the ECO's sign-off
+   * - E2
+     - serious
+     - The clear strobes are ``cfg_clk`` registers, as ``lane_clear`` is.
+       Clocked from the ``clk`` tree, a strobe lasts one ``clk`` cycle, so an
+       event in the second ``clk`` cycle of the clearing write counts 1
+       where the RTL gives 0, and equivalence fails on the register's
+       clock. Sixteen new count flops also need two leaf buffers under the
+       fanout limit of 8.
+     - Each new flop goes on its own clock's tree: the strobes on the
+       register clock's leaves, the count flops on ``clk`` leaves. The ECO
+       adds three leaves of at most 8 sinks, cloned from a sibling on a
+       parent with room.
+     - sign-off equivalence of the ECO's top with the re-synthesized
+       patched RTL; ``make eco-clock-report`` (each new leaf's sinks
+       within 0.1 ns of its siblings' at slow and fast); ``make unit-eco``
+   * - E3
+     - minor
+     - With ``rst_n`` low a clearing write is answered OKAY although the
+       counters are held in reset. Release 1.1 has the same gap for
+       ``LANE_ERRORS[k]`` writes.
+     - Counter writes and ``LANE_ERRORS[k]`` writes are answered SLVERR
+       while ``STATUS.CORE_RESET`` is set and change nothing, as a
+       ``COMMAND`` write is.
+     - the ``counters`` run (each write in a reset with ``rst_n`` alone,
+       then once a cycle after it ends); ``make unit-eco`` (the first cycle
+       after ``CORE_RESET`` clears), seen to fail with
+       ``counters_okay_in_core_reset``, ``load_in_core_reset`` and
+       ``lane_clear_in_core_reset``
+
 Meeting cases with runs of their own
 ------------------------------------
 

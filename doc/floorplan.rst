@@ -511,3 +511,51 @@ and fails on any miss of:
 ``make check-floorplan-test`` runs the check on a small bad slice layout in
 ``tests/cases/floorplan`` and passes only if the check rejects each of the
 faults planted in it.
+
+Release 1.2 counter ECO
+-----------------------
+
+Release 1.2 changes the register block's event counters as an ECO on release
+1.1's final top database (``build/hsr_top/final.odb``, after its hold ECO), so
+the outline, pins, macros, grid, slices and every released cell keep their
+places. ``make eco-top`` runs the stage (``flow/top/eco_counters.tcl``) from
+a plan that ``make eco-plan`` derives from the patched synthesis
+(``scripts/eco_netlist.py``): the fan-in cones of the changed registers
+(the counters, the lane clears, the write response and the upper half of the
+read data) and of the 21 new registers (``FRAME_COUNT[31:16]``, the load
+strobe and the four clear strobes). A gate that the layout already has with
+the same function is reused, and the gates that the change leaves without a
+load are removed.
+
+The new cells are started beside what they connect to and legalized into
+free sites with every released cell locked, so they fill the gaps in the
+register block's part of the north band: the 592 new cells lie between
+x = 433 and 1,520 um and y = 1,935 and 2,079 um
+(``doc/images/hsr_top_eco_registers.png``, new cells marked). The stage
+fails if a released cell moves. Only the fill of the gaps that the new cells
+take changes.
+
+Each new register goes on the tree of its own clock. The 16 count flops take
+two new ``clk`` leaves of 8 sinks, each a ``sg13g2_buf_4`` cloned from the
+leaf of a neighbouring counter flop on the same parent net, which had 7
+loads. The five strobes take one new register-clock leaf, an ``sg13g2_inv_8``
+cloned from the leaf of ``cmd_flush``. ``make eco-clock-report`` compares the
+new leaves' sinks with their sibling leaves' sinks at both corners and fails
+beyond 0.1 ns. The reset and scan enable pins take the nearest branch of
+their tree with room under the fanout limit of 8, and three reset and two
+scan enable branches are cloned where none has room.
+
+Each new flop is stitched into the chain ahead of the nearest register-block
+flop of its own clock, so no new shift path crosses a clock domain. Chain 0
+grows by 5 flops and chain 3 by 16:
+
+=====  =====  ===========  =========  ======
+Level  Chain  Slice flops  Top flops  Length
+=====  =====  ===========  =========  ======
+top    0      1,946        1,277      3,223
+top    3      1,946        1,286      3,232
+=====  =====  ===========  =========  ======
+
+The other chains keep their release 1.1 lengths. The touched nets are routed
+incrementally, and slew, load and setup are repaired on them with every
+released cell held as it is. ``runs/eco_counters.rst`` gives the figures.
