@@ -101,13 +101,13 @@ early-slice: $(BUILD)/hsr_slice/synth.v
 early-top: $(BUILD)/hsr_top/synth.v
 	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.early
 
-# Whole sign-off: the slice beside release 1.1's top, then the counter ECO of release 1.2,
-# then the own checks. Two top-level DRC runs side by side would need more memory than the
-# machine has. The runs write their figures to runs/signoff.csv, and make release then holds
-# the same build to them.
+# Whole sign-off, one level at a time: the slice, release 1.1's top, then the counter ECO of
+# release 1.2, then the own checks. The top's LVS takes the slice as clean only from the
+# slice's finished sign-off, and two top-level DRC runs side by side would need more memory
+# than the machine has. The runs write their figures to runs/signoff.csv, and make release
+# then holds the same build to them.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
-SIGNOFF_SLICE_THREADS ?= 6
 SIGNOFF_LEVELS := hsr_slice hsr_top hsr_top_eco
 signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict; exit $$status
@@ -118,10 +118,9 @@ signoff: synth synth-eco views
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target"; exit 1)
 	$(MAKE) eco-top gds-eco eco-frozen
 	@failed=""; open=""; mkdir -p $(SIGNOFF_OUT); \
-	( $(call signoff_level,hsr_slice,$(SIGNOFF_SLICE_THREADS)) ) & slice=$$!; \
-	( $(call signoff_level,hsr_top,$(SIGNOFF_THREADS)) ) || failed="$$failed hsr_top"; \
-	wait $$slice || failed="$$failed hsr_slice"; \
-	( $(call signoff_level,hsr_top_eco,$(SIGNOFF_THREADS)) ) || failed="$$failed hsr_top_eco"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  ( $(call signoff_level,$$level,$(SIGNOFF_THREADS)) ) || failed="$$failed $$level"; \
+	done; \
 	for level in $(SIGNOFF_LEVELS); do grep -q '^SIGNOFF OPEN' $(SIGNOFF_OUT)/$$level.verdict && open="$$open $$level"; done; \
 	$(MAKE) -k -j 3 signoff-scripts || failed="$$failed own-checks"; \
 	$(MAKE) eco-signoff-scripts || failed="$$failed eco-checks"; \
