@@ -51,3 +51,5 @@ hsr_top,route,1.321,0.000,0.140,0,0,-,-,runs/release_1_1_signoff.rst
 hsr_top,eco,-,-,0.063,0,0,-,-,runs/release_1_1_signoff.rst
 hsr_top,signoff,1.178,0.000,0.085,0,0,1001503,-,runs/release_1_1_signoff.rst
 hsr_slice,signoff,0.345,0.000,0.082,0,0,374164,-,runs/release_1_1_signoff.rst
+hsr_top_eco,eco,0.346,0.000,0.112,0,0,-,-,runs/eco_counters.rst
+hsr_top_eco,signoff,0.203,0.000,0.093,0,0,1005720,-,runs/release_1_2_signoff.rst

@@ -31,3 +31,20 @@ hsr_top,setup_slack_ns,1.17789
 hsr_top,synth_cells,39452
 hsr_top,timed_endpoints,62306
 hsr_top,wire_length_um,3.48086e+06
+hsr_top_eco,aspect_ratio,1.99914
+hsr_top_eco,bench_frame_cycles,1088
+hsr_top_eco,bench_idle_end_ns,221402
+hsr_top_eco,bench_idle_start_ns,196402
+hsr_top_eco,cell_area_um2,1.00572e+06
+hsr_top_eco,core_area_um2,8.65217e+06
+hsr_top_eco,die_area_um2,8.73528e+06
+hsr_top_eco,excepted_endpoints,954
+hsr_top_eco,exceptions,16
+hsr_top_eco,hold_slack_ns,0.092568
+hsr_top_eco,max_delays_ns,15
+hsr_top_eco,period_ns,7.8125
+hsr_top_eco,power_mw,195.929
+hsr_top_eco,setup_slack_ns,0.202875
+hsr_top_eco,synth_cells,39824
+hsr_top_eco,timed_endpoints,62422
+hsr_top_eco,wire_length_um,3.54352e+06

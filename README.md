@@ -9,51 +9,74 @@ finished scene column out on AXI4-Stream. Software controls it over
 AXI4-Lite. The top level `hsr_top` holds four hardened slices `hsr_slice`,
 four of the 24 SRAMs and the receive PHY as a black box.
 
-<img src="doc/images/hsr_top_routed.png" width="480" alt="Routed top level: PHY in the southwest corner, the west column and north band of top logic, four slices in a row">
+<img src="doc/images/hsr_top_eco_routed.png" width="480" alt="Routed top level of release 1.2: PHY in the southwest corner, the west column and north band of top logic, four slices in a row, the ECO's new cells marked in the north band">
 
-Release 1.1 puts the top's north-band pipeline and lane checks on clock
-gates and brings idle power from 14.07% to 6.59% of full-load standard-cell
-power. It is signed off at commit `38feb20`: `make signoff` and `make
-release` from a fresh clone with an empty build folder gave **SIGNOFF PASS at
-both levels** and passed the release bars, with nothing in `signoff/pending`
-(`runs/release_1_1_signoff.rst`). Its layout is that of commit `5df8d35`,
-the first release 1.1 run, which missed the top's mutant bar by one.
+Release 1.2 mends two faults of the register map as a functional ECO on
+release 1.1's layout. `FRAME_COUNT` saturated at 65,535, which a scan
+reaches 0.71 s after it starts; it is now 32 bits, wraps, and a write loads
+it. The other four counters could be cleared only by `rst_n`, which also
+drops the scan; a write now clears each of them alone. These writes and a
+`LANE_ERRORS[k]` write are answered SLVERR while the core is in reset. The
+frozen design in `rtl/`, `tb/`, `tests/cases/` and `constraints/` still
+builds release 1.1; the change is a patch set in `eco/` and a stage on
+release 1.1's final top database (`make eco-top`). Release 1.2 is signed
+off at commit `0a3f2da`: `make signoff` from a fresh clone with an empty
+build folder gave **SIGNOFF PASS for `hsr_slice`, `hsr_top` (release 1.1,
+rebuilt with `final.v` unchanged) and `hsr_top_eco`**, with every own check
+passing, and `make release` and `make handoff` passed on the same build
+(`runs/release_1_2_signoff.rst`). The hand-off views come from the ECO's
+top.
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run of commit `38feb20`: `make
-signoff` from a fresh clone with an empty build folder, then `make release`
-and `make handoff` on the same build (`runs/release_1_1_signoff.rst`), unless
-the row names another run. The layout, and so every layout figure, is the
-same as in the run of commit `5df8d35`. The sign-off figures are also in
-`runs/signoff.csv`.
+Every figure below comes from the release 1.2 run of commit `0a3f2da`
+(`runs/release_1_2_signoff.rst`): the top's figures are those of the ECO's
+top `hsr_top_eco`, the slice's are release 1.1's slice, which the ECO reuses
+unchanged. The sign-off figures are also in `runs/signoff.csv`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS at both levels in the record and release runs; slice 30 and top 32 checks passed in the record run |
-| Slice setup and hold | positive slack | setup +0.345 ns on its port-budget paths (slice sign-off, `setup_slack_ns`) and +0.396 ns inside the slice (flat timing); hold +0.082 ns |
-| Top setup and hold, both modes | positive slack | setup +1.178 ns (func, slow); hold +0.094 ns (func, fast), +0.085 ns (shift, fast) |
-| Flat timing across both levels and the PHY | positive slack | setup +0.396 ns; hold +0.082 ns (func), +0.029 ns (shift) |
-| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.470 ns (slow), +0.622 ns (fast) |
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS for `hsr_slice` (30 checks), `hsr_top` (32) and `hsr_top_eco` (33) in the record run; release bars passed at all three |
+| Slice setup and hold | positive slack | setup +0.345 ns on its port-budget paths, hold +0.082 ns |
+| Top setup and hold, both modes | positive slack | setup +0.203 ns (func, slow, the new 32-bit increment); hold +0.094 ns (func, fast), +0.093 ns (shift, fast) |
+| Flat timing across both levels and the PHY | positive slack | setup +0.202 ns (func, slow); hold +0.082 ns (func, fast), +0.062 ns (shift, fast) |
+| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.497 ns (slow), +0.633 ns (fast), from the clock report |
 | Pixel clock insertion | within the capture's budget | 1.161 ns against 1.473 ns (slow), 0.506 ns against 1.001 ns (fast) |
-| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.595% |
+| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.596% |
 | Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV |
-| Idle power, typical corner (judged) | 10% for release 1.1; the specification's limit is 15% | 6.59% (10.32 of 156.63 mW) |
-| Idle power, slow corner (reported) | not judged | 6.60% (8.31 of 125.85 mW, 125 C) |
-| Full-load standard-cell power, typical | not above release 1.0's 159.55 mW | 156.63 mW |
+| Idle power, typical corner | 10% | 6.66% of full-load standard-cell power |
+| Full-load standard-cell power, typical | at most 159.55 mW | 156.76 mW |
 | Frame rate | 1,088 pixel clocks a frame | 1,088 |
-| Die area, slice | at most 1,395,350 um2 | 1,395,322.6 um2 (864.48 x 1,614.06 um) |
-| Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2 (4,178.88 x 2,090.34 um), 1.9991 |
-| Size as placed | about 116,000 cells and 24 SRAMs | 120,079 cells (17,658 a slice, 49,447 in the top, `placed_cells`) and 24 SRAMs |
-| Cells at synthesis | slice 42,000, top 64,000 | slice 13,163, top 39,452 |
-| Testbench coverage | 90% of lines and branches | top 98.68% and 96.69%; slice 100% and 100% |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20 (survivors in `runs/mutants_top.rst`); slice 28 of 30 and 20 of 20 |
-| Deliberate faults of the known risks | each caught by the testbench | 3 of 3 |
-| DRC and LVS | clean | both levels clean (kit decks, PHY a black box, density not checked) |
-| Antennas across the slice edges | no marker | 0 markers on 31 rules |
-| Scan shift | every chain | 8 chains of 3,213 to 3,218 flops, no error |
-| Four-state reset check | no unknown control output | RTL, routed slice and routed top pass |
-| Clock gates (review P1, P2) | lane clear with the gate shut; `active` at least 2 cycles ahead of the first step | unit bench passes; lead 3 at every slice after every idle stretch, RTL and routed top |
+| Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2 (4,178.88 x 2,090.34 um), 1.9991, release 1.1's outline |
+| Cells at synthesis | top 64,000 | 39,824 (patched top) |
+| Testbench coverage | 90% of lines and branches | top 98.685% and 96.711% over the twelve runs of the patched bench; slice 100% and 100% |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20 (release 1.1's survivors, `runs/mutants_top.rst`); slice 28 of 30 and 20 of 20 |
+| DRC and LVS | clean | every level clean (kit decks, PHY a black box, density not checked) |
+| Scan shift | every chain | 8 chains of 3,213 to 3,232 flops, no error |
+| Four-state reset check | no unknown control output | patched RTL, routed slice and the ECO's routed top pass |
+| Clock gates (review P1, P2) | as release 1.1 | lane checks, bus pipeline and routed active lead pass on the patched design |
+| ECO: cells moved | none | 0 |
+| ECO: cells added | at most 650 (estimate 593) | 592 |
+| ECO: cells removed | at most 260 (estimate 245) | 245 |
+| ECO: nets rerouted | at most 1,300 | 1,210 |
+| ECO: new clock leaves | balanced to their siblings, 8 sinks at most | 3 leaves of 8, 8 and 5 sinks, within 0.057 ns of their siblings at slow and 0.035 ns at fast |
+| ECO: equivalence | the routed netlist equals the re-synthesized patched RTL | sign-off equivalence passes, and the own equivalence job too |
+
+## Release 1.2
+
+Release 1.2 is commit `0a3f2da`. The behaviour is in the specification
+("RTL freeze") and the interface description ("Registers", the meeting
+cases and the refusals), with release 1.1's beside it. The review findings
+E1 to E3 and their tests are in `doc/design_review.rst`; the patches and the
+twelfth testbench run `counters` in `eco/README.rst`; the unit bench of the
+patched register block in `eco/unit/README.rst`; the ECO's place in the
+floorplan in `doc/floorplan.rst` ("Release 1.2 counter ECO",
+`doc/images/hsr_top_eco_registers.png`); the ECO's estimate, trials and
+timing in `runs/eco_counters.rst`; and the release run in
+`runs/release_1_2_signoff.rst`. The ECO's sign-off configuration is
+`signoff/hsr_top_eco.toml`, which includes the locked top limits unchanged
+and the frozen table `signoff/hsr_top_eco.frozen.toml` that `make
+eco-frozen` writes from the stage's change report.
 
 ## Release 1.1
 
@@ -117,7 +140,11 @@ the routed netlists (each with its bad-input test), and the scan shift
 simulation through every chain (with its bad-netlist test), and the clock
 gate checks on the RTL (lane checks, active lead and bus pipeline, each with
 its faults), the mutant proofs with their bad inputs, and the unit benches
-with a fault for each. `.ci/run`
+with a fault for each. For release 1.2 it also runs the same sign-off
+function checks on the patched design beside the layout, the ECO stage on
+the routed top, the equivalence of the ECO's routed netlist with the patched
+RTL, the scan shift and four-state check of the ECO's top, the new clock
+leaves' report, and the counter unit bench with its faults. `.ci/run`
 installs what it needs and calls it. The tools that run each step are
 listed in `tools/README.rst`.
 
@@ -143,7 +170,15 @@ Other targets:
 | `make unit` | the unit benches of the I/O units, the core, the motion unit and the slice (`tests/unit/README.rst`); `make unit-test` feeds each bench a fault |
 | `make mutant-proofs` | proves the top's mutants 4 and 31 unreachable, each beside a reachable mutant that must be refuted (`tests/formal/README.rst`) |
 | `make antenna-strict` | the kit's antenna deck without diode credit on the top's GDS, failing on any marker; `make antenna-strict-test` checks the marker count |
-| `make signoff` | rebuilds every level, runs the whole sign-off at each with `--record`, then the own checks above |
+| `make eco-sources` | copies the sources to `build/eco`, applies the release 1.2 patches in `eco/` and generates the `counters` cases |
+| `make synth-eco`, `make eco-plan` | synthesizes the patched top, and plans the netlist change against release 1.1's layout (`scripts/eco_netlist.py`) |
+| `make eco-top gds-eco` | the counter ECO stage on release 1.1's final top database, and its GDS (`doc/floorplan.rst`, `runs/eco_counters.rst`) |
+| `make eco-frozen` | writes the ECO sign-off's frozen table from the stage's change report |
+| `make eco-checks` | the own checks above again on the ECO's top, each in `build/eco_checks/`, with equivalence against the patched RTL |
+| `make eco-clock-report` | each new clock leaf's sinks against its sibling leaves' at slow and fast; `make eco-clock-report-test` narrows the window to 10 ps |
+| `make unit-eco` | the unit bench of the patched register block; `make unit-eco-test` feeds it five faults |
+| `make pictures-eco` | the ECO's top with its new cells marked |
+| `make signoff` | rebuilds every level, runs the whole sign-off at the slice, release 1.1's top and the ECO with `--record`, then the own checks above on both tops |
 | `make release` | the sign-off with the release bars on the build that `make signoff` left |
 | `make handoff` | builds every hand-off view into `build/handoff/` and reads each back; `make handoff-test` feeds the reads bad views |
 
@@ -153,6 +188,24 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 
 ## Open points and known weaknesses
 
+- Release 1.2: a register reset (`cfg_rst_n`) that falls in the cycle
+  after a `FRAME_COUNT` write clears the write data while the load strobe
+  still acts, so the counter loads 0 (interface description, meeting
+  cases). The asynchronous reset then reaches the `clk` counter through the
+  write data; no check times that path.
+- Release 1.2: the ECO's mutant draw places no mutant in the new counter
+  logic, so the mutant bar says nothing about it. The `counters` run and the
+  unit bench's five faults stand in. The top testbench can't tell the two
+  `clk` cycles of a strobe apart and sees saturation and drop events only
+  in bursts, so the cycle-exact cases (a clear against an event in each
+  cycle, saturation, the first cycle after a core reset) rest on the unit
+  bench, at the register block's ports (`eco/unit/README.rst`).
+- Release 1.2: the new 32-bit increment is a ripple chain and is now the
+  top's worst setup path at slow (`runs/eco_counters.rst`).
+- Release 1.2: the strict antenna check (`make antenna-strict`) runs on
+  release 1.1's GDS, not on the ECO's; the sign-off's antenna check passed
+  on the ECO. The ECO's idle-power windows are placed by the RTL run of the
+  repository's own bench, since the ECO leaves the frame timing unchanged.
 - Two of the top's mutant survivors, 9 (the merge's tag compare) and 22
   (slice 0's reset stage in scan mode), rest on arguments from the RTL,
   not on proofs (`runs/mutants_top.rst`). Survivors 4 and 31 are proved
