@@ -16,7 +16,8 @@ TOP_SHIFT_SDC := constraints/hsr_top_shift.sdc
 SLICE_VIEWS := $(SLICE_BUILD)/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/hsr_slice.lef \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SLICE_VIEWS)/hsr_slice_$(corner).lib)
-FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/layout_hook.tcl
+# The spare stage's procedures are read by no released stage
+FLOW_COMMON := $(filter-out flow/common/spares.tcl,$(wildcard flow/common/*.tcl)) tools/layout_hook.tcl
 PICTURE_WIDTH_slice := 420
 PICTURE_WIDTH_top := 900
 
@@ -26,7 +27,7 @@ define layout_stage
 	@echo "layout: $(1) $(2), log in $(3)/$(2).log"
 	OUT=$(3) NETLIST=$(4) SDC=$(5) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(LAYOUT_THREADS) FLOW_HOOK=$(LAYOUT_HOOK) \
 	  $(if $(6),CORNERS="$(6)") $(LAYOUT) flow/$(1)/$(2).tcl > $(3)/$(2).log 2>&1 || { tail -n 20 $(3)/$(2).log; exit 1; }
-	@grep -E "^(floorplan|scan|pdn|place|place_global_route|cts|cts_tree|global_route|route|eco|views): " $(3)/$(2).log || true
+	@grep -E "^(floorplan|scan|pdn|place|place_global_route|cts|cts_tree|global_route|route|eco|spares|views): " $(3)/$(2).log || true
 endef
 
 # Layout targets that the whole sign-off and CI run
