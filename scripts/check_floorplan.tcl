@@ -409,11 +409,20 @@ foreach net_name {VDD VSS} {
 }
 
 # Scan chains
+# Spare flops are left out by their leaf name, spare_<cluster>_<cell>, and counted apart. The
+# cluster id (letters, then digits) is required, so that a functional register named spare_... is
+# still held to the scan rules.
+proc is_spare {name} {
+  return [regexp {^spare_[A-Za-z]+[0-9]+_} [lindex [split $name /.] end]]
+}
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach cell $cells {
   set master [[$cell getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match sg13g2_sdf* $master] && [is_spare [$cell getName]]} {
+    dict set spare_flops [$cell getName] 0
+  } elseif {[string match sg13g2_sdf* $master]} {
     dict set scan_flops [$cell getName] 0
   } elseif {[string match sg13g2_df* $master]} {
     lappend plain_flops [$cell getName]
@@ -423,13 +432,26 @@ check [expr {[llength $plain_flops] == 0}] "every flop has its scan twin ([lleng
 
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set enabled {}
+set spare_enabled {}
 foreach load [loads_through_buffers $enable_net] {
-  if {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SCE" && [dict exists $scan_flops [[$load getInst] getName]]} {
-    dict set enabled [[$load getInst] getName] 1
+  if {![string match *dbITerm* $load] || [[$load getMTerm] getName] ne "SCE"} {
+    continue
+  }
+  set name [[$load getInst] getName]
+  if {[dict exists $scan_flops $name]} {
+    dict set enabled $name 1
+  } elseif {[dict exists $spare_flops $name]} {
+    dict set spare_enabled $name 1
+  }
+}
+set unreached {}
+foreach name [dict keys $scan_flops] {
+  if {![dict exists $enabled $name]} {
+    lappend unreached $name
   }
 }
 check [expr {[dict size $enabled] == [dict size $scan_flops]}] \
-  "$scan_enable_port reaches every scan flop ([dict size $enabled] of [dict size $scan_flops])"
+  "$scan_enable_port reaches every scan flop ([dict size $enabled] of [dict size $scan_flops][such_as $unreached])"
 
 set chain_count 0
 for {set k 0} {$k < $scan_chains} {incr k} {
@@ -465,7 +487,11 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   set unsafe {}
   set previous ""
   foreach flop $flops {
-    dict incr scan_flops [$flop getName]
+    if {[dict exists $spare_flops [$flop getName]]} {
+      dict incr spare_flops [$flop getName]
+    } else {
+      dict incr scan_flops [$flop getName]
+    }
     if {$previous ne "" && ![safe_shift $previous $flop]} {
       lappend unsafe [$flop getName]
     }
@@ -477,16 +503,29 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 check [expr {$chain_count == $planned_chains}] "$chain_count chains, $planned_chains planned"
 set missed 0
 set repeated 0
+set examples {}
 dict for {name count} $scan_flops {
   if {$count == 0} {
     incr missed
+    lappend examples $name
   } elseif {$count > 1} {
     incr repeated
+    lappend examples $name
   }
 }
-check [expr {$missed == 0 && $repeated == 0}] "every scan flop is on exactly one chain ($missed missed, $repeated repeated)"
+check [expr {$missed == 0 && $repeated == 0}] \
+  "every scan flop is on exactly one chain ($missed missed, $repeated repeated[such_as $examples])"
+set spare_chained [dict keys [dict filter $spare_flops value {[1-9]*}]]
+check [expr {[dict size $spare_enabled] == 0 && [llength $spare_chained] == 0}] \
+  "[dict size $spare_flops] spare flops left out by name, none on $scan_enable_port or a chain\
+  ([dict size $spare_enabled] on $scan_enable_port, [llength $spare_chained] on chains[such_as [concat [dict keys $spare_enabled] $spare_chained]])"
 
 source $root/scripts/check_floorplan_$level.tcl
+
+# Spare clusters and their distance to the logic
+if {[info exists ::env(SPARE_DISTANCE)] && $::env(SPARE_DISTANCE) ne ""} {
+  source $root/scripts/check_spares.tcl
+}
 
 puts "check: $checks checks, $failures failed"
 if {$failures > 0} {

@@ -188,6 +188,13 @@ if {[llength $unannotated]} {
 # Check for unclocked and unconstrained endpoints
 # The SDC bounds the asynchronous inputs and crossings by set_max_delay with set_false_path -hold.
 # check_setup counts such an endpoint as unconstrained, so it is accepted when its setup side has a path.
+# Spare flops have their clock tied low, so their pins are left out by the instance's leaf name,
+# spare_<cluster>_<cell>, and counted apart. The cluster id (letters, then digits) is required, so
+# that a functional register named spare_... still counts.
+proc spare_pin {name} {
+  set instance [join [lrange [split $name /] 0 end-1] /]
+  return [regexp {^spare_[A-Za-z]+[0-9]+_} [lindex [split $instance /.] end]]
+}
 check_setup -verbose -no_clock -unconstrained_endpoints > $out/check_setup.rpt
 set section ""
 set expected {}
@@ -209,13 +216,16 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set bounded {}
+set spare_pins {}
 dict for {what count} $expected {
   set names [expr {[dict exists $listed $what] ? [dict get $listed $what] : {}}]
   if {[llength $names] != $count} {
     error "flat: $out/check_setup.rpt counts $count $what but lists [llength $names]"
   }
   foreach name $names {
-    if {[string match *unconstrained* $what] \
+    if {[spare_pin $name]} {
+      dict incr spare_pins $what
+    } elseif {[string match *unconstrained* $what] \
           && [llength [find_timing_paths -path_delay max -to [get_pins $name]]] > 0} {
       lappend bounded $name
     } else {
@@ -223,7 +233,9 @@ dict for {what count} $expected {
     }
   }
 }
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_pins]]
 progress "check_setup: [llength $bounded] endpoints bounded for setup only ([join $bounded {, }])"
+progress "check_setup: $spare_count spare pins left out by name[join [lmap {what count} $spare_pins {string cat ", $count " $what}] {}]"
 
 # Group the endpoints by where their worst path starts and ends
 proc side {name} {
@@ -382,7 +394,7 @@ close $summary
 set seconds [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
 set line "flat: $role $mode $verdict, [dict get $figures setup], [dict get $figures hold],\
-  [llength $unannotated] unannotated nets, $seconds s"
+  [llength $unannotated] unannotated nets, $spare_count spare pins left out, $seconds s"
 if {[llength $faults]} {
   append line ": " [join [lrange $faults 0 4] "; "]
   if {[llength $faults] > 5} {

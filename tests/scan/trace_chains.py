@@ -12,6 +12,10 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
+# Spare cells are known by their leaf name, spare_<cluster>_<cell>. The cluster id (letters, then
+# digits) is required, so that a functional register whose name starts with spare_ is still counted.
+SPARE = re.compile(r"spare_[A-Za-z]+\d+_")
+
 
 class TraceError(Exception):
     pass
@@ -24,6 +28,10 @@ def fail(message):
 
 def plain(name):
     return name[1:] if name.startswith("\\") else name
+
+
+def is_spare(name):
+    return SPARE.match(re.split(r"[/.]", name)[-1]) is not None
 
 
 class Module:
@@ -76,7 +84,10 @@ class Module:
                     self.loads.setdefault(net, []).append((instance, pin))
 
     def scan_flops(self):
-        return [name for name, (cell, _) in self.instances.items() if SCAN_FLOP.match(cell)]
+        return [name for name, (cell, _) in self.instances.items() if SCAN_FLOP.match(cell) and not is_spare(name)]
+
+    def spare_flops(self):
+        return [name for name, (cell, _) in self.instances.items() if SCAN_FLOP.match(cell) and is_spare(name)]
 
 
 def read_netlist(path, top):
@@ -271,13 +282,15 @@ def main():
         # Trace each block first, so that its chains can be spliced into the level above
         blocks = {}
         block_flops = {}
+        block_spares = {}
         for item in args.block:
             name, netlist = item.split("=", 1)
             print(f"trace: reading block {name} from {netlist}", flush=True)
             block = read_netlist(netlist, name)
             block.index({})
             blocks[name] = dict(enumerate(trace_level(block, {})))
-            block_flops[name] = len(block.scan_flops())
+            block_flops[name] = block.scan_flops()
+            block_spares[name] = len(block.spare_flops())
 
         print(f"trace: reading {args.top} from {args.netlist}", flush=True)
         module = read_netlist(args.netlist, args.top)
@@ -286,17 +299,28 @@ def main():
     except TraceError as error:
         fail(str(error))
 
-    # Every scan flop must sit on exactly one chain
+    # Every scan flop but the spares must sit on exactly one chain
     own = set(module.scan_flops())
-    expected = len(own)
-    for cell, _ in module.instances.values():
-        expected += block_flops.get(cell, 0)
+    scan_flops = set(own)
+    own_spares = len(module.spare_flops())
+    block_spare_count = 0
+    for instance, (cell, _) in module.instances.items():
+        scan_flops.update(f"{instance}/{flop}" for flop in block_flops.get(cell, []))
+        block_spare_count += block_spares.get(cell, 0)
+    expected = len(scan_flops)
     paths = [flop for flops, _ in chains for flop, _ in flops]
+    chained_spares = [flop for flop in paths if is_spare(flop)]
+    if chained_spares:
+        fail(f"{len(chained_spares)} spare flops sit on chains, such as {chained_spares[0]}")
     if len(set(paths)) != len(paths):
         fail("a flop sits on more than one chain")
     if len(paths) != expected:
-        fail(f"{len(paths)} flops on chains, {expected} scan flops in the netlist")
+        unchained = sorted(scan_flops - set(paths))
+        example = f", {len(unchained)} on no chain such as {unchained[0]}" if unchained else ""
+        fail(f"{len(paths)} flops on chains, {expected} scan flops in the netlist{example}")
 
+    print(f"trace: {own_spares + block_spare_count} spare flops left out by name "
+          f"({own_spares} own, {block_spare_count} in blocks)")
     print(f"trace: {args.top} has {len(chains)} chains holding all {expected} scan flops")
     records = []
     for index, (flops, parity) in enumerate(chains):
