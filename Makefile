@@ -101,29 +101,66 @@ early-slice: $(BUILD)/hsr_slice/synth.v
 early-top: $(BUILD)/hsr_top/synth.v
 	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.early
 
-# Whole sign-off, one level at a time: the slice, release 1.1's top, then the counter ECO of
-# release 1.2, then the own checks. The top's LVS takes the slice as clean only from the
-# slice's finished sign-off, and two top-level DRC runs side by side would need more memory
-# than the machine has. The runs write their figures to runs/signoff.csv, and make release
-# then holds the same build to them.
+# Whole sign-off of one release, one level at a time. Every release's layout is rebuilt on the
+# way, and the final netlists of the releases before it must keep the MD5 sums of their records
+# (runs/released_md5.tsv). The top's LVS takes the slice as clean only from the slice's finished
+# sign-off, and two top-level DRC runs side by side would need more memory than the machine has.
+# The runs write their figures to runs/signoff.csv, and make release then holds the same build
+# to them.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
-SIGNOFF_LEVELS := hsr_slice hsr_top hsr_top_eco
+SIGNOFF_RELEASE ?= 1.3
+RELEASE_LEVELS_1.1 := hsr_slice hsr_top
+RELEASE_LEVELS_1.2 := hsr_slice hsr_top hsr_top_eco
+RELEASE_LEVELS_1.3 := hsr_slice_spares hsr_top_spares
+RELEASE_CHECKS_1.1 := signoff-scripts
+RELEASE_CHECKS_1.2 := signoff-scripts eco-signoff-scripts
+RELEASE_CHECKS_1.3 := spare-signoff-scripts
+RELEASE_LAYOUTS_1.1 := layout-1.1
+RELEASE_LAYOUTS_1.2 := layout-1.1 layout-1.2
+RELEASE_LAYOUTS_1.3 := layout-1.1 layout-1.2 layout-1.3
+SIGNOFF_LEVELS := $(RELEASE_LEVELS_$(SIGNOFF_RELEASE))
 signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict; exit $$status
 
-# A failed level or check lets the rest run, and the target fails at the end.
-signoff: synth synth-eco views
+.PHONY: layout-1.1 layout-1.2 layout-1.3 released-md5 released-md5-test
+layout-1.1: synth views
 	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target"; exit 1)
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target"; exit 1)
+
+layout-1.2: synth-eco
 	$(MAKE) eco-top gds-eco eco-frozen
+
+layout-1.3:
+	$(MAKE) spares-slice views-spares-slice gds-spares spares-slice-lef spares-top
+
+# Final netlists of the signed-off releases against their records
+released-md5:
+	python3 scripts/released_md5.py runs/released_md5.tsv --release $(SIGNOFF_RELEASE)
+
+released-md5-test:
+	@mkdir -p $(BUILD)
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$4 = "00000000000000000000000000000000" } 1' runs/released_md5.tsv \
+	  > $(BUILD)/released_md5_bad.tsv
+	@if python3 scripts/released_md5.py $(BUILD)/released_md5_bad.tsv --release $(SIGNOFF_RELEASE); then \
+	  echo "released-md5-test: a changed record was not rejected"; exit 1; \
+	else echo "released-md5-test: a changed record rejected as it should be"; fi
+
+# A failed level or check lets the rest run, and the target fails at the end.
+signoff:
+	@test -n "$(SIGNOFF_LEVELS)" || { echo "signoff: no release $(SIGNOFF_RELEASE), releases are 1.1, 1.2 and 1.3"; exit 1; }
+	@echo "signoff: release $(SIGNOFF_RELEASE), levels $(SIGNOFF_LEVELS)"
+	for step in $(RELEASE_LAYOUTS_$(SIGNOFF_RELEASE)); do $(MAKE) $$step || exit 1; done
+	$(MAKE) released-md5
 	@failed=""; open=""; mkdir -p $(SIGNOFF_OUT); \
 	for level in $(SIGNOFF_LEVELS); do \
 	  ( $(call signoff_level,$$level,$(SIGNOFF_THREADS)) ) || failed="$$failed $$level"; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do grep -q '^SIGNOFF OPEN' $(SIGNOFF_OUT)/$$level.verdict && open="$$open $$level"; done; \
-	$(MAKE) -k -j 3 signoff-scripts || failed="$$failed own-checks"; \
-	$(MAKE) eco-signoff-scripts || failed="$$failed eco-checks"; \
+	for checks in $(RELEASE_CHECKS_$(SIGNOFF_RELEASE)); do \
+	  if [ $$checks = signoff-scripts ]; then $(MAKE) -k -j 3 $$checks || failed="$$failed $$checks"; \
+	  else $(MAKE) $$checks || failed="$$failed $$checks"; fi; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: every own check passed; OPEN, with pending items, at:$$open"; \
 	else echo "signoff: every level and every own check passed"; fi
@@ -134,9 +171,9 @@ release:
 	@for level in $(SIGNOFF_LEVELS); do \
 	  test -s $(SIGNOFF_OUT)/$$level/report.json || { echo "release: run make signoff first"; exit 1; }; \
 	done
-	signoff run signoff/hsr_slice.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/hsr_slice.release
-	signoff run signoff/hsr_top.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/hsr_top.release
-	signoff run signoff/hsr_top_eco.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/hsr_top_eco.release
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/$$level.release || exit 1; \
+	done
 
 # The project's own checks that the sign-off command does not make
 .PHONY: signoff-scripts
@@ -166,8 +203,7 @@ ci:
 	$(MAKE) ci-layout
 	$(MAKE) equiv-final
 	$(MAKE) eco-top eco-check-equivalence
-	$(MAKE) eco-check-scan-sim eco-check-xcheck-routed eco-clock-report
-	$(MAKE) unit-eco unit-eco-test
+	$(MAKE) -j 2 ci-spares ci-eco
 	$(MAKE) phy-rails phy-rails-test
 	$(MAKE) xcheck-routed xcheck-routed-selftest
 	$(MAKE) scan-sim
@@ -177,6 +213,12 @@ ci:
 	$(MAKE) bus-exact bus-exact-test
 	$(MAKE) mutant-proofs
 	$(MAKE) unit unit-test
+
+# The ECO's own checks run beside the spare stages
+.PHONY: ci-eco
+ci-eco:
+	$(MAKE) eco-check-scan-sim eco-check-xcheck-routed eco-clock-report
+	$(MAKE) unit-eco unit-eco-test
 
 ci-checks:
 	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_slice

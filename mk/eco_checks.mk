@@ -8,6 +8,13 @@ ECO_SIGNOFF ?= $(SIGNOFF_OUT)/hsr_top_eco
 ECO_OUT ?= $(BUILD)/eco_checks
 ECO_THREADS ?= 8
 
+# The slice that the top holds, as the layout flow and the sign-off command wrote it. A spare
+# layout's floorplan check also measures the distance to the spares when ECO_SPARE_DISTANCE is set.
+ECO_SLICE_LAYOUT ?= $(SLICE_BUILD)
+ECO_SLICE_SIGNOFF ?= $(SIGNOFF_OUT)/hsr_slice
+ECO_SLICE_VIEWS ?= $(TOP_LAYOUT_SLICE_VIEWS)
+ECO_SPARE_DISTANCE ?=
+
 ECO_CHECKS ?= idle-power active-lead-routed flat-timing phy-rails clock-report xcheck xcheck-routed \
   scan-sim floorplan lane-checks bus-exact equivalence
 
@@ -74,7 +81,8 @@ eco-check-flat-timing:
 	@status=0; for entry in $(ECO_FLAT_CORNERS); do \
 	  $(ECO_MAKE) flat-timing FLAT_CORNERS=$${entry%%:*} FLAT_THREADS=2 FLAT_OUT=$(ECO_OUT)/flat_timing/$${entry%%:*} \
 	    SIGNOFF_OUT=$(SIGNOFF_OUT) FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
-	    FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/$${entry#*:}.spef || status=1; \
+	    FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/$${entry#*:}.spef FLAT_SLICE_NETLIST=$(ECO_SLICE_SIGNOFF)/layout/final.v \
+	    FLAT_SLICE_SPEF=$(ECO_SLICE_SIGNOFF)/parasitics/$${entry#*:}.spef || status=1; \
 	done; exit $$status
 
 # PHY rail drop on the routed DEF
@@ -88,11 +96,13 @@ eco-check-phy-rails:
 # frame timing as it was.
 eco-check-idle-power:
 	$(ECO_MAKE) idle-power POWER_WORK=$(abspath $(ECO_OUT))/idle_power POWER_THREADS=4 \
-	  POWER_TOP_NETLIST=$(ECO_LAYOUT)/final.v POWER_TOP_SPEF=$(ECO_LAYOUT)/final.spef
+	  POWER_TOP_NETLIST=$(ECO_LAYOUT)/final.v POWER_TOP_SPEF=$(ECO_LAYOUT)/final.spef \
+	  POWER_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/final.v POWER_SLICE_SPEF=$(ECO_SLICE_LAYOUT)/final.spef
 
 # Top clock report at slow and fast
 eco-check-clock-report:
-	$(ECO_MAKE) clock-report-top TOP_CLOCK_DEF=$(ECO_LAYOUT)/final.def TOP_CLOCK_OUT=$(ECO_OUT)/clock_report LAYOUT_THREADS=2
+	$(ECO_MAKE) clock-report-top TOP_CLOCK_DEF=$(ECO_LAYOUT)/final.def TOP_CLOCK_OUT=$(ECO_OUT)/clock_report LAYOUT_THREADS=2 \
+	  TOP_LAYOUT_SLICE_VIEWS=$(ECO_SLICE_VIEWS)
 
 # Four-state checks on the patched RTL and on the routed netlist
 eco-check-xcheck:
@@ -102,17 +112,17 @@ eco-check-xcheck:
 eco-check-xcheck-routed:
 	$(ECO_MAKE) xcheck-routed XCHECK_BUILD=$(abspath $(ECO_OUT))/xcheck_routed XCHECK_THREADS=4 \
 	  'XCHECK_RTL=$$(hsr_top_eco_RTL)' 'XCHECK_TOP_RTL=$$(filter-out $$(ECO_COPY)/rtl/slice/%,$$(hsr_top_eco_RTL))' \
-	  XCHECK_TOP_NETLIST=$(ECO_LAYOUT)/final.v
+	  XCHECK_TOP_NETLIST=$(ECO_LAYOUT)/final.v XCHECK_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/final.v
 
 # Scan shift through every chain, traced from the routed netlists
 eco-check-scan-sim:
 	$(ECO_MAKE) scan-sim SCAN_WORK=$(abspath $(ECO_OUT))/scan_sim SCAN_THREADS=4 \
-	  SCAN_TOP_NETLIST=$(ECO_LAYOUT)/final.v SCAN_SLICE_NETLIST=$(SLICE_BUILD)/final.v
+	  SCAN_TOP_NETLIST=$(ECO_LAYOUT)/final.v SCAN_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/final.v
 
 # Floorplan and scan check on the routed DEF
 eco-check-floorplan:
 	@test -s $(ECO_LAYOUT)/final.def || { echo "floorplan: $(ECO_LAYOUT)/final.def is missing"; exit 1; }
-	$(call CHECK_FLOORPLAN,top,$(ECO_LAYOUT)/final.def)
+	SPARE_DISTANCE=$(ECO_SPARE_DISTANCE) $(call CHECK_FLOORPLAN,top,$(ECO_LAYOUT)/final.def)
 
 # Clock gate checks
 eco-check-lane-checks:
@@ -123,7 +133,7 @@ eco-check-bus-exact:
 
 eco-check-active-lead-routed:
 	$(ECO_MAKE) active-lead-routed GATES_BUILD=$(abspath $(ECO_OUT))/active_lead_routed GATES_THREADS=4 GATES_ROUTED_JOBS=1 \
-	  GATES_TOP_NETLIST=$(ECO_LAYOUT)/final.v
+	  GATES_TOP_NETLIST=$(ECO_LAYOUT)/final.v GATES_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/final.v
 
 eco-check-equivalence:
 	@test -n "$(hsr_top_eco_RTL)" || { echo "equivalence: no RTL list for hsr_top_eco"; exit 1; }

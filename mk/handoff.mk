@@ -11,8 +11,9 @@ HANDOFF_TOP := $(HANDOFF)/hsr_top
 HANDOFF_PHY := $(HANDOFF)/phy
 HANDOFF_BUDGETS := $(HANDOFF)/budgets
 
-# The top's views come from release 1.2, the counter ECO on release 1.1's layout
-HANDOFF_TOP_BUILD := $(BUILD)/hsr_top_eco
+# The views come from release 1.3, the spare cells in release 1.1's slice and release 1.2's top
+HANDOFF_SLICE_BUILD := $(BUILD)/hsr_slice_spares
+HANDOFF_TOP_BUILD := $(BUILD)/hsr_top_spares
 ifndef HANDOFF_RUN
 HANDOFF_RUN := make $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL)) at $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
 endif
@@ -52,7 +53,7 @@ endef
 
 # Parasitics and abstract of each level, from one extraction
 $(HANDOFF_SLICE)/hsr_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/hsr_slice_$(corner).spef) &: \
-    $(SLICE_BUILD)/final.def flow/handoff/extract.tcl
+    $(HANDOFF_SLICE_BUILD)/final.def flow/handoff/extract.tcl
 	@mkdir -p $(HANDOFF_SLICE)
 	$(call handoff_session,extract,$(HANDOFF_WORK)/hsr_slice/extract.log,LEVEL=slice DEF=$< OUT=$(HANDOFF_WORK)/hsr_slice \
 	  SPEF_DIR=$(HANDOFF_SLICE) LEF=$(HANDOFF_SLICE)/hsr_slice.lef SLOW_CAP_SCALE=$(SLOW_CAP_SCALE) FAST_CAP_SCALE=$(FAST_CAP_SCALE))
@@ -69,11 +70,11 @@ $(HANDOFF_TOP)/hsr_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/hs
 	  $(call handoff_record,$$view,flow/handoff/extract.tcl,$<); done
 
 # Timing models, one session for each corner, the top's on the slice models of its corner
-$(HANDOFF_SLICE)/hsr_slice_%.lib: $(HANDOFF_SLICE)/hsr_slice_%.spef $(SLICE_BUILD)/final.def $(SLICE_SDC) \
+$(HANDOFF_SLICE)/hsr_slice_%.lib: $(HANDOFF_SLICE)/hsr_slice_%.spef $(HANDOFF_SLICE_BUILD)/final.def $(SLICE_SDC) \
     flow/handoff/liberty.tcl
 	$(call handoff_session,liberty,$(HANDOFF_WORK)/hsr_slice/liberty_$*.log,LEVEL=slice CORNER=$(call corner_role,$*) \
-	  DEF=$(SLICE_BUILD)/final.def OUT=$(HANDOFF_WORK)/hsr_slice SDC=$(SLICE_SDC) SPEF=$< LIBERTY=$@)
-	@$(call handoff_record,$@,flow/handoff/liberty.tcl,$(SLICE_BUILD)/final.def)
+	  DEF=$(HANDOFF_SLICE_BUILD)/final.def OUT=$(HANDOFF_WORK)/hsr_slice SDC=$(SLICE_SDC) SPEF=$< LIBERTY=$@)
+	@$(call handoff_record,$@,flow/handoff/liberty.tcl,$(HANDOFF_SLICE_BUILD)/final.def)
 
 $(HANDOFF_TOP)/hsr_top_%.lib: $(HANDOFF_TOP)/hsr_top_%.spef $(HANDOFF_SLICE)/hsr_slice_%.lib $(HANDOFF_SLICE)/hsr_slice.lef \
     $(HANDOFF_TOP_BUILD)/final.def $(TOP_SDC) flow/handoff/liberty.tcl
@@ -83,10 +84,10 @@ $(HANDOFF_TOP)/hsr_top_%.lib: $(HANDOFF_TOP)/hsr_top_%.spef $(HANDOFF_SLICE)/hsr
 
 # Constraints of each mode with the port budgets resolved on the routed tree
 $(HANDOFF_SLICE)/hsr_slice_%.sdc: constraints/hsr_slice_%.sdc $(HANDOFF_SLICE)/hsr_slice_slow_1p08V_125C.spef \
-    $(SLICE_BUILD)/final.def flow/handoff/constraints.tcl
+    $(HANDOFF_SLICE_BUILD)/final.def flow/handoff/constraints.tcl
 	$(call handoff_session,constraints,$(HANDOFF_WORK)/hsr_slice/constraints_$*.log,LEVEL=slice CORNER=slow \
-	  DEF=$(SLICE_BUILD)/final.def OUT=$(HANDOFF_WORK)/hsr_slice SDC=$< SPEF=$(word 2,$^) SDC_OUT=$@)
-	@$(call handoff_record,$@,flow/handoff/constraints.tcl,$< $(SLICE_BUILD)/final.def)
+	  DEF=$(HANDOFF_SLICE_BUILD)/final.def OUT=$(HANDOFF_WORK)/hsr_slice SDC=$< SPEF=$(word 2,$^) SDC_OUT=$@)
+	@$(call handoff_record,$@,flow/handoff/constraints.tcl,$< $(HANDOFF_SLICE_BUILD)/final.def)
 
 $(HANDOFF_TOP)/hsr_top_%.sdc: constraints/hsr_top_%.sdc $(HANDOFF_TOP)/hsr_top_slow_1p08V_125C.spef \
     $(HANDOFF_SLICE)/hsr_slice_slow_1p08V_125C.lib $(HANDOFF_TOP_BUILD)/final.def flow/handoff/constraints.tcl
@@ -95,7 +96,7 @@ $(HANDOFF_TOP)/hsr_top_%.sdc: constraints/hsr_top_%.sdc $(HANDOFF_TOP)/hsr_top_s
 	@$(call handoff_record,$@,flow/handoff/constraints.tcl,$< $(HANDOFF_TOP_BUILD)/final.def)
 
 # Routed GDS and netlists as the layout wrote them
-$(HANDOFF_SLICE)/hsr_slice.gds: $(SLICE_BUILD)/final.gds
+$(HANDOFF_SLICE)/hsr_slice.gds: $(HANDOFF_SLICE_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 	@$(call handoff_record,$@,copy,$<)
@@ -105,10 +106,10 @@ $(HANDOFF_TOP)/hsr_top.gds: $(HANDOFF_TOP_BUILD)/final.gds
 	cp $< $@
 	@$(call handoff_record,$@,copy,$<)
 
-$(HANDOFF_SLICE)/hsr_slice.v: $(SLICE_BUILD)/final.def
+$(HANDOFF_SLICE)/hsr_slice.v: $(HANDOFF_SLICE_BUILD)/final.def
 	@mkdir -p $(@D)
-	cp $(SLICE_BUILD)/final.v $@
-	@$(call handoff_record,$@,copy,$(SLICE_BUILD)/final.v)
+	cp $(HANDOFF_SLICE_BUILD)/final.v $@
+	@$(call handoff_record,$@,copy,$(HANDOFF_SLICE_BUILD)/final.v)
 
 $(HANDOFF_TOP)/hsr_top.v: $(HANDOFF_TOP_BUILD)/final.def
 	@mkdir -p $(@D)
