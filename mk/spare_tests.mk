@@ -22,7 +22,7 @@ spare_def = $(or $(DEF),$(if $(filter top,$(1)),$(SPARE_TOP_LAYOUT),$(SPARE_SLIC
 
 # The scan tracer, the floorplan check and flat timing must leave spare flops out and still
 # refuse an unchained or unclocked flop of any other name
-spare-s1-test: spare-scan-test spare-floorplan-test spare-flat-test
+spare-s1-test: spare-scan-test spare-floorplan-test spare-flat-test spare-clock-test
 	@echo "spare-s1-test: every check left the spares out and refused the other flops"
 
 spare-scan-test:
@@ -47,3 +47,16 @@ spare-distance-test:
 	    tests/spares/distance_test.sh $$level $$([ $$level = top ] && echo $(call spare_def,top) || echo $(call spare_def,slice)) \
 	    || status=1; \
 	done; exit $$status
+
+# The slice clock report must leave the spare flops out and refuse a flop of another name
+# that has no clock
+.PHONY: spare-clock-test
+spare-clock-test:
+	@mkdir -p $(SPARE_TEST_WORK)/clock
+	python3 tests/spares/plant.py def-flop --def $(SPARE_SLICE_LAYOUT)/final.def --name plant_flop \
+	  --out $(SPARE_TEST_WORK)/clock/plain.def
+	@output=$$($(MAKE) -s --no-print-directory clock-report-slice CLOCK_DEF=$(SPARE_TEST_WORK)/clock/plain.def 2>&1 || true); \
+	echo "$$output" | grep "^clock: "; \
+	if echo "$$output" | grep -q "^clock: FAIL, 1 register clock pins have no clock arrival, such as plant_flop/CLK"; then \
+	  echo "spare-clock-test: the unclocked flop was refused"; \
+	else echo "spare-clock-test: the unclocked flop was not refused"; exit 1; fi

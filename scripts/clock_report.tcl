@@ -32,14 +32,26 @@ set lead_min [expr {[info exists ::env(LEAD_MIN)] ? $::env(LEAD_MIN) : 0.5}]
 set lead_max [expr {[info exists ::env(LEAD_MAX)] ? $::env(LEAD_MAX) : 0.8}]
 
 # Split the clock pins into registers and memories
+# Spare flops have their clock tied low, so they are left out by name and counted apart. Any
+# other register clock pin without an arrival fails the report.
 set registers {}
 set memories {}
+set spares 0
+set unclocked {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[regexp {^spare_[A-Za-z]+[0-9]+_} [$inst getName]]} {
+    incr spares
     continue
   }
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || [string match -nocase "*inf" $arrival]} {
+    if {![[$inst getMaster] isBlock]} {
+      lappend unclocked [get_full_name $pin]
+    }
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
     lappend memories [list [get_full_name $pin] $arrival]
   } else {
     lappend registers [list [get_full_name $pin] $arrival]
@@ -90,7 +102,12 @@ if {[llength $leads] > 0} {
   puts [format "clock: %d memory pins lead the registers by %.3f to %.3f ns" \
     [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
+puts "clock: $spares spare flops left out by name"
 puts "clock: report in $report_file"
+if {[llength $unclocked] > 0} {
+  puts "clock: FAIL, [llength $unclocked] register clock pins have no clock arrival, such as [lindex $unclocked 0]"
+  exit 1
+}
 if {$faults > 0 || [llength $memories] == 0} {
   puts "clock: FAIL, [expr {$faults > 0 ? "$faults memory pins outside the lead window" : "no memory clock pin found"}]"
   exit 1
