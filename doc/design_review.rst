@@ -327,6 +327,83 @@ folded into the plan, and each has a test or a run.
        ``counters_okay_in_core_reset``, ``load_in_core_reset`` and
        ``lane_clear_in_core_reset``
 
+Release 1.3 entries
+-------------------
+
+The plan for release 1.3 (spare cells in the signed-off layouts of both
+levels, for the metal-only fix of release 1.4) gave three findings, which
+were folded into the plan. Their numbers are those of this review, apart
+from the second review's S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Spare flops break three of the project's own checks that run again
+       on the spare layouts. The scan chain trace counts every scan flop of
+       the level and fails with more scan flops in the netlist than on
+       chains. The floorplan check fails "scan_en reaches every scan flop"
+       and "every scan flop is on exactly one chain". Flat timing fails on
+       the spare flops' clock pins, which are tied low and so have no
+       clock.
+     - The scan chain trace (``tests/scan/trace_chains.py``, run by the
+       scan shift simulation), the floorplan check and flat timing each
+       leave out the ``spare_`` cells by leaf name (``spare_<cluster>_<cell>``,
+       cluster id required) and count them apart in their reports. Each
+       still fails on an unchained or unclocked flop that is not a spare,
+       and the trace and the floorplan check fail on a spare flop found on
+       a chain. The slice's clock report counted registers the same way
+       (its insertion read -inf on the spare flops' tied clocks), so it
+       leaves them out by name too and now fails on any other register
+       clock pin without an arrival, which it used to skip.
+     - ``make spare-s1-test`` (``spare-scan-test``, ``spare-floorplan-test``,
+       ``spare-flat-test`` and ``spare-clock-test``), which adds a flop on no chain or with no
+       clock and passes only if each check refuses it under a plain name
+       (and the trace under ``u_sad.spare_word``) and leaves it out under a
+       spare name; the scan shift simulation, floorplan check and flat
+       timing on the spare top in ``make signoff``'s own checks
+   * - S2
+     - serious
+     - Release 1.4's RTL patch, added to the patches that ``make`` applies
+       to release 1.2's copy, changes the RTL that release 1.2 and release
+       1.3's top are synthesized and proved from. Release 1.2 is then no
+       longer rebuilt, and equivalence of the spare top, whose ``w_data``
+       flops still have their reset, fails on 32 registers.
+     - Release 1.2's patch list (``eco/01`` to ``05``) and its copy
+       (``build/eco``) stay exactly as they are. The spare top is proved
+       against release 1.2's patched RTL and the spare slice against the
+       slice RTL. ``make signoff`` compares the ``final.v`` MD5 sums of
+       releases 1.1 and 1.2 with their records (``runs/released_md5.tsv``).
+       The fix is completed by release 1.4, which has a patch list and a
+       copy of its own.
+     - sign-off equivalence of ``hsr_top_spares`` (design
+       ``build/eco/design.json``, synthesis ``build/hsr_top_eco/synth.v``)
+       and of ``hsr_slice_spares``; ``make released-md5`` in ``make
+       signoff``, and ``make released-md5-test``, which must fail on a
+       changed record
+   * - S3
+     - medium
+     - In the slice, about a quarter of the logic stands in the strip east
+       of the memories, between the lane bands. With clusters in the front
+       end and the two bands only, a cell there (an inverter 223 um below
+       lane A's band and 227 um above lane B's) is about 320 um from the
+       nearest cluster, against the 250 um rule, and a budget of 1% to 2%
+       of the cells cannot meet the rule.
+     - The east strip is a cluster region of its own, cut at the bands into
+       ``east_south``, ``east_middle``, ``east_north`` and ``east_delay``,
+       which hold 8 of the slice's 22 clusters. The count follows from the
+       rule.
+     - the distance item of the floorplan check at each level (173.1 um at
+       the slice against 250 um in the working build's spare stage runs of
+       release 1.3), with ``make spare-distance-test``
+
 Meeting cases with runs of their own
 ------------------------------------
 

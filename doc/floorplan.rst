@@ -559,3 +559,248 @@ top    3      1,946        1,286      3,232
 The other chains keep their release 1.1 lengths. The touched nets are routed
 incrementally, and slew, load and setup are repaired on them with every
 released cell held as it is. ``runs/eco_counters.rst`` gives the figures.
+
+Spare cells
+-----------
+
+Release 1.3 adds clusters of spare cells to the signed-off layouts of both
+levels, so that a later fix can be made on the metal layers alone. The
+function does not change. The clusters go into free sites of release 1.1's
+final slice database (``build/hsr_slice/final.odb``) and of release 1.2's
+final top database (``build/hsr_top_eco/final.odb``), which then takes the
+spare slice's views. Each level has a stage of its own,
+``flow/slice/spares.tcl`` and ``flow/top/spares.tcl``, on the procedures in
+``flow/common/spares.tcl``::
+
+   make spares-slice          # clusters in the slice: build/hsr_slice_spares/final.def
+   make views-spares-slice    # the spare slice's abstract and Liberty views
+   make spares-slice-lef      # the spare slice's abstract against release 1.1's
+   make spares-top            # clusters in the top: build/hsr_top_spares/final.def
+   make gds-spares            # final.gds of both levels
+   make pictures-spares       # doc/images/hsr_slice_spares.png and hsr_top_spares.png
+
+``make layout-1.3`` runs the first five. The figures in this section
+are from the working build's spare stage runs of release 1.3.
+
+.. image:: images/hsr_slice_spares.png
+   :width: 30%
+
+.. image:: images/hsr_top_spares.png
+   :width: 65%
+
+Each cluster is marked by a box in both pictures, widened so that it shows
+at the scale of the die.
+
+Cluster
+~~~~~~~
+
+Every cluster holds the same 21 cells, 13 of them gates:
+
+================================  ====================  =====  ==========================================
+Cells                             Master                Count  Use
+================================  ====================  =====  ==========================================
+``inv_0``, ``inv_1``              ``sg13g2_inv_2``      2      inverter
+``buf_0``                         ``sg13g2_buf_4``      1      buffer for a long wire or several loads
+``nand2_0``, ``nand2_1``          ``sg13g2_nand2_2``    2      two-input NAND
+``nor2_0``, ``nor2_1``            ``sg13g2_nor2_2``     2      two-input NOR
+``a21oi_0``                       ``sg13g2_a21oi_2``    1      AND-OR-invert
+``o21ai_0``                       ``sg13g2_o21ai_1``    1      OR-AND-invert
+``xor2_0``                        ``sg13g2_xor2_1``     1      compare or toggle
+``mux2_0``                        ``sg13g2_mux2_2``     1      select or load enable
+``dff_0``, ``dff_1``              ``sg13g2_sdfrbpq_1``  2      scan flop with reset, as the design's own
+``tie_0`` to ``tie_3``            ``sg13g2_tielo``      4      tie the spare inputs low
+``free_hi_0``, ``free_hi_1``      ``sg13g2_tiehi``      2      constant 1 for a fix
+``free_lo_0``, ``free_lo_1``      ``sg13g2_tielo``      2      constant 0 for a fix
+================================  ====================  =====  ==========================================
+
+The 13 gates have 32 inputs, and the four ``tie_`` cells drive 8 of them
+each, which is the fanout limit of the kit's Liberty files. Every gate
+output and every free tie output is left open. The spare flops have ``CLK``,
+``D``, ``SCE``, ``SCD`` and ``RESET_B`` tied low. With ``RESET_B`` low the
+flop is held in reset and ``Q`` is 0. Spare flops are on no clock tree and
+in no scan chain, and ``scan_en`` does not reach them.
+
+A spare cell is named ``spare_<cluster>_<cell>``, with the cell names of the
+table above, and the net of tie cell k is ``spare_<cluster>_tie_net_<k>``:
+
+=====  ======================  ========================  ==========================
+Level  Cluster ids             Example cell              Example tie net
+=====  ======================  ========================  ==========================
+slice  ``s00`` to ``s21``      ``spare_s07_nand2_1``     ``spare_s07_tie_net_0``
+top    ``t00`` to ``t55``      ``spare_t12_dff_0``       ``spare_t12_tie_net_3``
+=====  ======================  ========================  ==========================
+
+Every spare cell and every tie net is marked do-not-touch against later
+repair.
+
+Grid
+~~~~
+
+No logic cell of a level may be more than 250 um from the centre of a
+cluster, measured Manhattan from cell centre to cluster centre. The centre of
+a cluster is the mean of its cells' centres.
+
+The stage cuts each logic region into a grid of nx by ny equal rectangles
+and puts a grid point at the centre of each. A location in a region W by H
+lies in one of these rectangles and is at most half its width and half its
+height from that rectangle's point, so the farthest any location lies from
+its point is W/(2nx) + H/(2ny). For each region the stage picks the fewest
+points (and among those, the smallest reach) that keep this figure within a
+grid distance below the 250 um rule. The difference is held back for the
+spread of a cluster, whose cells land in free sites around the point and
+move its centre off it. The slice holds back 70 um (a grid distance of
+180 um), because its rows are about two-thirds full and a cluster spreads
+over several rows. The top holds back 30 um (220 um), because its rows are
+about half empty and a cluster stays close to its point.
+
+In the slice's front end (854.9 by 112.4 um), for example, one row of points
+leaves 180 - 56.2 = 123.8 um along x. That needs 854.9 / (2 x 123.8) = 3.45
+points, rounded up to 4, whose reach is 106.9 + 56.2 = 163.1 um.
+
+The slice's regions are the front end above the delay memory's halo, the
+two lane bands between the halos of their banks, and the east strip beside
+the memories, outside their halos. The east strip is cut at the bands into
+four regions beside ``u_bank_b_odd`` (``east_south``), beside
+``u_bank_b_even`` and ``u_bank_a_odd`` (``east_middle``), beside
+``u_bank_a_even`` (``east_north``) and beside ``u_delay_mem``
+(``east_delay``):
+
+===============  ===============  ======  ===============  ==========  ====================
+Region           Size (um)        Points  Pitch (um)       Reach (um)  Clusters
+===============  ===============  ======  ===============  ==========  ====================
+``front_end``    854.9 x 112.4    4 x 1   213.7 in x       163.1       ``s00`` to ``s03``
+``lane_a``       854.9 x 172.3    5 x 1   171.0 in x       171.6       ``s04`` to ``s08``
+``lane_b``       854.9 x 172.3    5 x 1   171.0 in x       171.6       ``s09`` to ``s13``
+``east_south``   159.3 x 229.8    1 x 2   114.9 in y       137.1       ``s14``, ``s15``
+``east_middle``  159.3 x 470.3    1 x 3   156.8 in y       158.0       ``s16`` to ``s18``
+``east_north``   159.3 x 239.8    1 x 2   119.9 in y       139.6       ``s19``, ``s20``
+``east_delay``   60.0 x 211.3     1 x 1                    135.7       ``s21``
+===============  ===============  ======  ===============  ==========  ====================
+
+The top's regions are the north band over the slices and the parts of the
+west column around its memories and above and beside the PHY:
+
+==========================  ===============  ======  ===============  ==========  ====================
+Region                      Size (um)        Points  Pitch (um)       Reach (um)  Clusters
+==========================  ===============  ======  ===============  ==========  ====================
+``north_band``              4,169.3 x 446.0  20 x 2  208.5 x 223.0    215.7       ``t00`` to ``t39``
+``west_top``                635.5 x 118.3    2 x 1   317.8 in x       218.0       ``t40``, ``t41``
+``west_beside_memories``    198.5 x 865.6    1 x 4   216.4 in y       207.4       ``t42`` to ``t45``
+``west_motion``             437.1 x 113.4    2 x 1   218.5 in x       166.0       ``t46``, ``t47``
+``west_broadcast``          437.1 x 113.4    2 x 1   218.5 in x       166.0       ``t48``, ``t49``
+``west_over_phy``           635.5 x 132.8    3 x 1   211.8 in x       172.3       ``t50`` to ``t52``
+``west_beside_phy``         220.3 x 512.4    1 x 3   170.8 in y       195.6       ``t53`` to ``t55``
+==========================  ===============  ======  ===============  ==========  ====================
+
+The clusters are numbered region by region in the order of the tables, and
+within a region row by row from the south, west to east.
+
+=============================================  =============================  ============================
+Figure                                         Slice                          Top
+=============================================  =============================  ============================
+Clusters                                       22                             56
+Spare cells                                    462                            1,176
+Spare cells against the placed cells           2.6% of 17,658 (fill aside)    2.4% of 49,794 logic cells
+Spare gates against the logic cells            286, 2.0% of about 14,000      728, 1.5% of 49,794
+Largest logic cell distance to a cluster       173.1 um                       215.9 um
+Farthest spare cell from its grid point        62.2 um                        59.5 um
+=============================================  =============================  ============================
+
+The slice's largest distance is that of a buffer beside lane A's odd bank at
+x = 8.2, y = 882.6 um. The top's is that of ``output_buffer_irq`` at
+x = 626.6, y = 2,080.9 um, in the northwest corner.
+
+Places kept clear
+~~~~~~~~~~~~~~~~~
+
+No spare cell may stand in:
+
+* a memory halo (10 um in the slice, 20 um at the top);
+* at the top, the slices, the channels between them, the PHY's 20 um
+  keep-out, and the closed strips north and east of the PHY, which are the
+  block's obstructions;
+* the part of each row that holds a port register or, at the top, a capture
+  register, from 40 um west of the first such register to 40 um east of the
+  last.
+
+The port registers are those that take an input port on ``D`` or drive an
+output port from ``Q``. The stage finds them through the port buffers and
+the hold delay cells, because these now stand between many pins and their
+registers. In the slice, 175 port registers keep 20 rows clear in this
+way, and at the top 153 port and capture registers keep 13 rows clear.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage removes the fill, then places each cluster's cells, widest first,
+on the free sites nearest its grid point. It stops if a cell finds no free
+site within 120 um of the point. Every released cell is then locked for
+legalization, and the stage fails if any of them has moved or changed
+master or orientation after legalization, after routing or after the fill.
+Only fill gives way. The spare cells take their supply from the rails as
+every cell does.
+
+The tie nets are routed incrementally into the released wiring. The router
+takes up again the released nets that run beside the new pins:
+
+=====  ===============  ======================
+Level  Tie nets added   Released nets routed
+                        again
+=====  ===============  ======================
+slice  88               178
+top    224              177
+=====  ===============  ======================
+
+The rows are then filled again. A fill cell that lands where a released one
+stood, with the same master, takes that one's name, so only the fill beside
+the spares is new. The stage writes the cells added and removed against its
+start to ``reports/spares_changes.txt``. Timing of the stage session, at the
+slow corner for setup and the fast corner for hold:
+
+=====  ===================  ====================  ===================
+Level  Slack                Released layout (ns)  With spares (ns)
+=====  ===================  ====================  ===================
+slice  setup, slow          +0.430                +0.429
+slice  hold, fast           +0.055                +0.055
+top    setup, slow          +0.346                +0.346
+top    hold, fast           +0.112                +0.112
+=====  ===================  ====================  ===================
+
+The spare slice's abstract came out equal to release 1.1's (``make
+spares-slice-lef`` compares the two LEF files byte for byte), so the top's
+routing beside the slices stands and is not checked again.
+
+The sign-off command counts 17 cells added a cluster (374 in the slice, 952
+at the top). It leaves out the free tie cells, whose outputs are open, as it
+leaves out fill. The project's own change count (``scripts/def_changes.py``,
+run by ``make spare-changes``) counts all 21 (462 and 1,176), and fails if a
+released cell moved, changed or went.
+
+Spare checks
+~~~~~~~~~~~~
+
+The floorplan check (``scripts/check_floorplan.tcl``) runs its spare items
+when it is given the distance, which make sets to 250 um::
+
+   make spare-check-floorplan-slice
+   make eco-check-floorplan ECO_LAYOUT=build/hsr_top_spares ECO_SPARE_DISTANCE=250
+   make spare-distance-test
+
+The spare items fail on any miss of:
+
+* every logic cell within 250 um of a cluster centre, reported with the
+  farthest cell and its cluster;
+* every cluster holding its 21 cells by role and master;
+* every tie output driving at most 8 loads, every spare input tied to a
+  ``sg13g2_tielo`` of its own cluster, every gate and free tie output open,
+  and every spare flop held in reset by a tie-low cell;
+* no spare cell in a memory halo, an obstruction or placement blockage, the
+  PHY keep-out, a channel between slices, or a port or capture register
+  span, each kind reported on its own.
+
+The scan items leave the spare flops out by name, count them apart, and
+fail if a spare flop is on ``scan_en`` or a chain (design review, "Release
+1.3 entries", S1). ``make spare-distance-test`` removes the cluster whose
+loss leaves a logic cell farthest out and passes only if the distance item
+then fails. Without the distance the check runs as before and gives no
+spare item.

@@ -266,6 +266,98 @@ for the PHY. You must add the fill over the block's outline and check density
 on the filled chip. Timing, parasitics and IR drop were all computed without
 fill, so the capacitance that fill adds is in none of the figures here.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries clusters of spare cells, so that a later
+fix can be made on the metal layers alone (floorplan, "Spare cells"). The
+top holds 56 clusters (``t00`` to ``t55``) in its north band and west
+column, and the slice holds 22 (``s00`` to ``s21``). The four slices are one
+hardened block, so each carries the same 22 clusters, and a fix inside the
+slice changes all four alike. No logic cell of either level is more than
+250 um from the centre of a cluster.
+
+Every cluster offers the same cells:
+
+=====================  =====  ==============================================
+Master                 Count  State in the layout
+=====================  =====  ==============================================
+``sg13g2_inv_2``       2      inputs tied low, output open
+``sg13g2_buf_4``       1      input tied low, output open
+``sg13g2_nand2_2``     2      inputs tied low, output open
+``sg13g2_nor2_2``      2      inputs tied low, output open
+``sg13g2_a21oi_2``     1      inputs tied low, output open
+``sg13g2_o21ai_1``     1      inputs tied low, output open
+``sg13g2_xor2_1``      1      inputs tied low, output open
+``sg13g2_mux2_2``      1      inputs tied low, output open
+``sg13g2_sdfrbpq_1``   2      ``CLK``, ``D``, ``SCE``, ``SCD`` and ``RESET_B``
+                              tied low, so held in reset with ``Q`` at 0
+``sg13g2_tielo``       4      ``tie_0`` to ``tie_3``, driving the 32 tied
+                              inputs, 8 each
+``sg13g2_tiehi``       2      free, output open
+``sg13g2_tielo``       2      free, output open
+=====================  =====  ==============================================
+
+Finding the spares
+~~~~~~~~~~~~~~~~~~
+
+A spare is any instance whose leaf name has the form
+``spare_<cluster>_<cell>``, such as ``spare_t12_mux2_0`` at the top or
+``u_slice2/spare_s07_dff_1`` inside a slice. The tie nets are
+``spare_<cluster>_tie_net_<k>``. In an OpenROAD or OpenSTA session you can
+list them with queries such as::
+
+   get_cells spare_t12_*                # cluster t12 of the top
+   get_cells -hierarchical spare_*      # every spare of the linked netlists
+
+The slices' spares show only where the slice's netlist is read, since the
+top's netlist holds each slice as one instance. You can also search the
+routed netlists of the hand-off and the layouts' DEF files
+(``build/hsr_slice_spares/final.def`` and ``build/hsr_top_spares/final.def``)
+by name::
+
+   grep -E "^ *sg13g2_[a-z0-9_]+ spare_" hsr_slice.v    # every spare of the slice with its master
+   grep "^ *- spare_t12_" final.def                     # cluster t12's cells and tie nets
+
+Using a spare in a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take the cells from the cluster nearest the logic that the fix changes. The
+spare cells and tie nets are marked do-not-touch against repair, so clear
+the mark on those that the fix takes and leave it on the rest. Then:
+
+#. Disconnect each spare input that the fix uses from its tie net, and
+   connect the fix's nets to it on the metal layers. The inputs that the
+   fix does not use stay on their tie net, and the tie cell stays with them.
+#. Take a constant from a free ``sg13g2_tiehi`` or ``sg13g2_tielo`` of the
+   cluster, at most 8 loads on each.
+#. A spare flop needs all of its tied inputs moved. ``RESET_B`` goes to the
+   reset branch of its domain, or to a free ``sg13g2_tiehi`` if it needs no
+   reset, ``CLK`` to a leaf of its clock tree with room under the fanout
+   limit of 8, and ``D`` to the fix's data. For scan test, ``SCE`` goes to
+   ``scan_en`` and ``SCD`` into the chain that runs through its place. A
+   flop that is left out of scan keeps both tied low.
+
+No cell is added, removed or moved, and the fill stays as it is, so the base
+layers do not change.
+
+The project's own scan chain trace, floorplan check and flat timing leave
+out the spare flops by their names (design review, "Release 1.3 entries",
+S1). A spare flop that a fix puts to use would therefore escape the checks
+on its chain and its clock. A fix that uses a spare flop must either rename
+it or extend those checks to it.
+
+Views of the spare slice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off views are built from the release 1.3 layouts of both levels.
+The slice's views (LEF and Liberty) of release 1.3 differ from release
+1.1's only by the spare cells' area and leakage, because the spares reach
+no port and lie on no timing path. The LEF abstract is identical, which
+``make spares-slice-lef`` checks byte for byte, and the top's routing
+beside the slices is unchanged. The Liberty views of the two releases are
+not compared by a check of the project.
+
 Estimates
 ---------
 
