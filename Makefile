@@ -219,6 +219,7 @@ ci:
 ci-eco:
 	$(MAKE) eco-check-scan-sim eco-check-xcheck-routed eco-clock-report
 	$(MAKE) unit-eco unit-eco-test
+	$(MAKE) unit-metal unit-metal-test
 
 ci-checks:
 	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_slice

@@ -130,6 +130,10 @@ Register or write                       Release 1.1                         Rele
 ``STATUS.CORE_RESET`` is set
 ======================================  ==================================  ==================================
 
+Releases 1.2 and 1.3 have the same registers. Release 1.4 differs from them
+only when a register reset meets a ``FRAME_COUNT`` load, as the last two
+meeting cases below give.
+
 The ``STATUS`` bits are:
 
 ================  ==========================================================================
@@ -234,10 +238,17 @@ follows:
        its load or clear.
    * - ``cfg_rst_n`` asserted in the cycle after a ``FRAME_COUNT`` write is
        executed
+     - From release 1.4 ``FRAME_COUNT`` takes the written value. The load
+       still acts at both ``clk`` edges of the cycle, and the held write data
+       has no reset, so the reset does not change what it loads. The response
+       is lost. A clear acts as usual.
+   * - The same reset in releases 1.2 and 1.3
      - The register reset clears the held write data while the load still
        acts, so ``FRAME_COUNT`` is loaded with 0 instead of the written
-       value. The response is lost. Write the value again after the reset.
-       A clear acts as usual.
+       value in simulation. The reset is not timed against ``clk``, so in
+       the hardware each bit can take the written bit or 0, or go
+       metastable. The response is lost. Write the value again after the
+       reset. A clear acts as usual.
 
 AXI4-Stream
 -----------

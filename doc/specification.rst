@@ -463,6 +463,31 @@ alone              that feed the core take the reset at a ``cfg_clk`` edge, so t
 both               Everything starts as after power-up.
 =================  ============================================================================================
 
+Two groups of registers have no reset. The two flops that sample
+``cfg_rst_n`` for the core-facing registers (``u_cfg_reset_sample``) take
+the pin as their data, so the pin cannot reset them. From release 1.4 the
+write data that the AXI4-Lite port holds (``u_regs.w_data``, 32 bits) has no
+reset either, so that a register reset cannot change what a ``FRAME_COUNT``
+load takes on ``clk``. The write data is loaded only when the port takes a
+write's data half, which it does neither during a register reset, nor while
+it holds a write, nor while a write response waits. It is unknown after
+power-up until the first write. Each reader uses it only for a write that
+the port has taken since the last reset:
+
+=============================  ===========================================================================
+Reader                         When it acts on the write data
+=============================  ===========================================================================
+``FRAME_COUNT`` load           At both ``clk`` edges of the ``cfg_clk`` cycle after an executed
+                               ``FRAME_COUNT`` write. The response is pending then, so the data can't
+                               change, and a register reset in that cycle leaves it as written.
+``IRQ_STATUS`` clear,          At the ``cfg_clk`` edge that executes a write to the register.
+``IRQ_ENABLE``
+``CTRL``, ``DESKEW``,          At the ``cfg_clk`` edge that executes a write to the register.
+``COMMAND`` (FLUSH)
+Column-table write data        At the ``cfg_clk`` edge that starts a column-table access. A read loads it
+                               too, but the memory is not written on a read, so that value is never used.
+=============================  ===========================================================================
+
 Frames that arrive while ``CTRL.ENABLE`` is clear are ignored and counted
 nowhere. Clearing ``CTRL.ENABLE`` stops the core at once: the stored frame, the passes
 and the bank contents are abandoned (run FLUSH first to keep them). The slices
@@ -654,3 +679,20 @@ layout. The patches in ``eco/`` are applied to a copy of the RTL, and an ECO
 stage takes the change into release 1.1's final top database. The slice and
 the outlines above are those of release 1.1, and the RTL in ``rtl/`` still
 builds release 1.1.
+
+Release 1.4 makes the fourth change, to the reset of the write data. In
+releases 1.2 and 1.3 a register reset in the ``cfg_clk`` cycle after a
+``FRAME_COUNT`` write clears the write data while the load still feeds it to
+the ``clk`` counter flops. The reset can fall at any time against ``clk``, so
+each counter bit can take the written bit or 0, or go metastable, and a
+register reset alone must not leave a ``clk`` register undefined. The write
+data now has no reset ("Clocks, resets and modes" above), and ``FRAME_COUNT``
+takes the written value. The interface description ("Registers") gives the
+meeting case in both forms. Nothing else changes.
+
+Release 1.4 is built as a metal-only change of release 1.3's top, which is
+release 1.2's top with spare cells added. Its patch, in ``eco/release_1_4/``,
+is applied after release 1.2's patches to a copy of its own, so release 1.2's
+patches and copy stay as they are and still build releases 1.2 and 1.3. In
+the layout the reset pins of the 32 write-data flops leave the reset net for
+spare tie-high cells, and no cell is added, removed or moved.
