@@ -727,7 +727,11 @@ The port registers are those that take an input port on ``D`` or drive an
 output port from ``Q``. The stage finds them through the port buffers and
 the hold delay cells, because these now stand between many pins and their
 registers. In the slice, 175 port registers keep 20 rows clear in this
-way, and at the top 153 port and capture registers keep 13 rows clear.
+way, and at the top 153 port and capture registers keep 13 rows clear. The
+top stage follows the capture path through buffers only, so it finds fewer
+than the floorplan check, which counts 191 port registers in 13 rows and 112
+capture registers in 78 rows at the top (release 1.3's record run) and finds
+no spare in any of their spans.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~

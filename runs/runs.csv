@@ -53,3 +53,7 @@ hsr_top,signoff,1.178,0.000,0.085,0,0,1001503,-,runs/release_1_1_signoff.rst
 hsr_slice,signoff,0.345,0.000,0.082,0,0,374164,-,runs/release_1_1_signoff.rst
 hsr_top_eco,eco,0.346,0.000,0.112,0,0,-,-,runs/eco_counters.rst
 hsr_top_eco,signoff,0.203,0.000,0.093,0,0,1005720,-,runs/release_1_2_signoff.rst
+hsr_slice_spares,spares,0.429,0.000,0.055,0,0,-,-,runs/spare_cells.rst
+hsr_top_spares,spares,0.346,0.000,0.112,0,0,-,-,runs/spare_cells.rst
+hsr_slice_spares,signoff,0.342,0.000,0.082,0,0,381109,-,runs/release_1_3_signoff.rst
+hsr_top_spares,signoff,0.203,0.000,0.093,0,0,1023398,-,runs/release_1_3_signoff.rst

@@ -14,6 +14,21 @@ hsr_slice,setup_slack_ns,0.345073
 hsr_slice,synth_cells,13163
 hsr_slice,timed_endpoints,24030
 hsr_slice,wire_length_um,1.45255e+06
+hsr_slice_spares,bench_frame_cycles,1088
+hsr_slice_spares,bench_idle_end_ns,221402
+hsr_slice_spares,bench_idle_start_ns,196402
+hsr_slice_spares,cell_area_um2,381109
+hsr_slice_spares,core_area_um2,1.3669e+06
+hsr_slice_spares,die_area_um2,1.39532e+06
+hsr_slice_spares,excepted_endpoints,0
+hsr_slice_spares,exceptions,2
+hsr_slice_spares,hold_slack_ns,0.081936
+hsr_slice_spares,period_ns,7.8125
+hsr_slice_spares,power_mw,33.7638
+hsr_slice_spares,setup_slack_ns,0.34231
+hsr_slice_spares,synth_cells,13163
+hsr_slice_spares,timed_endpoints,24030
+hsr_slice_spares,wire_length_um,1.45808e+06
 hsr_top,aspect_ratio,1.99914
 hsr_top,bench_frame_cycles,1088
 hsr_top,bench_idle_end_ns,221402
@@ -48,3 +63,20 @@ hsr_top_eco,setup_slack_ns,0.202875
 hsr_top_eco,synth_cells,39824
 hsr_top_eco,timed_endpoints,62422
 hsr_top_eco,wire_length_um,3.54352e+06
+hsr_top_spares,aspect_ratio,1.99914
+hsr_top_spares,bench_frame_cycles,1088
+hsr_top_spares,bench_idle_end_ns,221402
+hsr_top_spares,bench_idle_start_ns,196402
+hsr_top_spares,cell_area_um2,1.0234e+06
+hsr_top_spares,core_area_um2,8.65217e+06
+hsr_top_spares,die_area_um2,8.73528e+06
+hsr_top_spares,excepted_endpoints,954
+hsr_top_spares,exceptions,16
+hsr_top_spares,hold_slack_ns,0.092619
+hsr_top_spares,max_delays_ns,15
+hsr_top_spares,period_ns,7.8125
+hsr_top_spares,power_mw,195.952
+hsr_top_spares,setup_slack_ns,0.202801
+hsr_top_spares,synth_cells,39824
+hsr_top_spares,timed_endpoints,62422
+hsr_top_spares,wire_length_um,3.55455e+06

@@ -118,7 +118,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the spare stage adds clusters in free sites of the released slice and moves or removes no released cell"
 
 # The stage's own bounds, from its estimate: 22 clusters of 21 cells, the 88 tie nets, and
-# the released nets beside them that the router takes up again (176 in the stage's own count).
+# the released nets beside them that the router takes up again (178 in the stage's own count).
 # The sign-off counts 17 cells a cluster, since it leaves out the free tie cells, whose outputs
 # are open, as it leaves out fill.
 [[goal]]

@@ -9,7 +9,96 @@ finished scene column out on AXI4-Stream. Software controls it over
 AXI4-Lite. The top level `hsr_top` holds four hardened slices `hsr_slice`,
 four of the 24 SRAMs and the receive PHY as a black box.
 
-<img src="doc/images/hsr_top_eco_routed.png" width="480" alt="Routed top level of release 1.2: PHY in the southwest corner, the west column and north band of top logic, four slices in a row, the ECO's new cells marked in the north band">
+<img src="doc/images/hsr_top_spares.png" width="480" alt="Top level of release 1.3: PHY in the southwest corner, the west column and north band of top logic, four slices in a row, the 56 spare clusters marked in green in the north band and the west column">
+
+Release 1.3 puts clusters of spare cells into the signed-off layouts of both
+levels, so that a later fix can be made on the metal layers alone. The
+function does not change. Each cluster holds 13 gates (inverters, a buffer,
+NAND, NOR, AOI, OAI, XOR, a mux and two scan flops with reset), the four
+tie-low cells that hold their inputs, and two free tie-high and two free
+tie-low cells. The clusters stand on a grid derived from the rule that no
+logic cell is more than 250 um from a cluster: 22 in the slice, in the front
+end, both lane bands and the east strip beside the memories, and 56 at the
+top, in the north band and the west column. The stages (`make spares-slice`,
+`make spares-top`) work on release 1.1's final slice and release 1.2's final
+top, lock every released cell, let only fill give way, and route the tie
+nets incrementally; the spare slice's abstract is release 1.1's byte for
+byte. Release 1.3 is signed off at commit `8827b1d`: `make signoff` from a
+fresh clone with an empty build folder rebuilt releases 1.1 and 1.2 with
+their `final.v` MD5 sums unchanged and gave **SIGNOFF PASS for
+`hsr_slice_spares` and `hsr_top_spares`**, with every own check passing,
+and `make release` and `make handoff` passed on the same build
+(`runs/release_1_3_signoff.rst`). The hand-off views come from release 1.3.
+
+## Targets and results
+
+Every figure below comes from the release 1.3 run of commit `8827b1d`
+(`runs/release_1_3_signoff.rst`): the top's figures are those of
+`hsr_top_spares`, the slice's those of `hsr_slice_spares`. The sign-off
+figures are also in `runs/signoff.csv`, and the spares' own figures, with
+the estimate and the figures before and after, in `runs/spare_cells.rst`.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS for `hsr_slice_spares` (31 checks) and `hsr_top_spares` (33) in the record run; release bars passed at both |
+| Releases 1.1 and 1.2 rebuilt | `final.v` MD5 as recorded | slice `377aadc4...`, top `8f1815c0...`, ECO top `50cd051b...`, all as recorded (`runs/released_md5.tsv`) |
+| Slice setup and hold | positive slack | setup +0.342 ns on its port-budget paths, hold +0.082 ns |
+| Top setup and hold, both modes | positive slack | setup +0.203 ns (func, slow); hold +0.093 ns |
+| Flat timing across both levels and the PHY | positive slack | setup +0.202 ns (func, slow); hold +0.082 ns (func, fast), +0.062 ns (shift, fast); 288 spare flop clock pins left out by name |
+| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.497 ns (slow), from the clock report |
+| Pixel clock insertion | within the capture's budget | 1.161 ns against 1.473 ns (slow) |
+| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.596% |
+| Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV |
+| Idle power, typical corner | 10% | 6.66% of full-load standard-cell power |
+| Full-load standard-cell power, typical | at most 159.55 mW | 156.79 mW |
+| Frame rate | 1,088 pixel clocks a frame | 1,088 |
+| Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2 (4,178.88 x 2,090.34 um), 1.9991, release 1.1's outline |
+| Cells at synthesis | top 64,000 | 39,824 (release 1.2's patched top) |
+| Testbench coverage | 90% of lines and branches | top 98.685% and 96.711%; slice 100% and 100% |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20; slice 28 of 30 and 20 of 20 |
+| DRC and LVS | clean | both levels clean (kit decks, PHY a black box, density not checked) |
+| Scan shift | every chain | every chain of both levels, spare flops left out by name |
+| Four-state reset check | no unknown control output | release 1.2's patched RTL, the routed spare slice and the routed spare top pass |
+| Clock gates (review P1, P2) | as release 1.1 | lane checks, bus pipeline and routed active lead pass |
+| Spares: clusters and cells | grid from the 250 um rule | slice 22 clusters, 462 cells; top 56 clusters, 1,176 cells (728 gates, 1.5% of 49,794 logic cells) |
+| Spares: largest distance to a cluster | 250 um | slice 173.1 um, top 215.9 um |
+| Spares: cells moved or removed | none | 0 and 0 at both levels |
+| Spares: cells added (sign-off's count, free ties aside) | slice 374, top 952 | 374 and 952 |
+| Spares: nets rerouted | slice 300, top 450 | 266 and 401 |
+| Spares: equivalence | the start's RTL | the spare slice equals the slice RTL, the spare top release 1.2's patched RTL |
+
+## Release 1.3
+
+Release 1.3 is commit `8827b1d`. The cluster, the grid and its derivation,
+the places where no cluster may stand and both pictures are in
+`doc/floorplan.rst` ("Spare cells"); how the chip team finds the spares and
+uses them in a metal-only fix is in `doc/integration.rst` ("Spare cells");
+the review findings S1 to S3 and their tests are in `doc/design_review.rst`
+("Release 1.3 entries"); the estimate, the figures before and after and
+what failed on the way are in `runs/spare_cells.rst`; and the release run
+is in `runs/release_1_3_signoff.rst`. The sign-off configurations are
+`signoff/hsr_slice_spares.toml` and `signoff/hsr_top_spares.toml`, which
+include the locked limits of their level unchanged.
+
+`make signoff` signs off the newest release. `make signoff
+SIGNOFF_RELEASE=1.2` (or `1.1`) signs off an earlier release's levels with
+its own checks; `make release` follows the same variable.
+
+Open points of release 1.3:
+
+- The spare checks of placement were seen to fail on memory halos, port
+  register spans and every cluster item, but never on an obstruction, a
+  channel between slices, the PHY keep-out or a capture register span.
+- The spare slice's Liberty views are not compared with release 1.1's.
+- The stricter antenna deck ran on release 1.1's GDS only.
+- The project's own checks leave spare flops out by name, so a fix that
+  puts a spare flop to use must rename it or extend those checks.
+- Release 1.2's open points stand, among them the register reset in the
+  cycle after a `FRAME_COUNT` write, which release 1.4 mends (its
+  specification, RTL patch and unit case are in; its metal-only layout
+  stage and sign-off are not).
+
+## Release 1.2
 
 Release 1.2 mends two faults of the register map as a functional ECO on
 release 1.1's layout. `FRAME_COUNT` saturated at 65,535, which a scan
@@ -24,47 +113,10 @@ off at commit `0a3f2da`: `make signoff` from a fresh clone with an empty
 build folder gave **SIGNOFF PASS for `hsr_slice`, `hsr_top` (release 1.1,
 rebuilt with `final.v` unchanged) and `hsr_top_eco`**, with every own check
 passing, and `make release` and `make handoff` passed on the same build
-(`runs/release_1_2_signoff.rst`). The hand-off views come from the ECO's
-top.
+(`runs/release_1_2_signoff.rst`, which also holds its figures). Its
+hand-off views came from the ECO's top.
 
-## Targets and results
-
-Every figure below comes from the release 1.2 run of commit `0a3f2da`
-(`runs/release_1_2_signoff.rst`): the top's figures are those of the ECO's
-top `hsr_top_eco`, the slice's are release 1.1's slice, which the ECO reuses
-unchanged. The sign-off figures are also in `runs/signoff.csv`.
-
-| Target | Limit | Measured |
-|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS for `hsr_slice` (30 checks), `hsr_top` (32) and `hsr_top_eco` (33) in the record run; release bars passed at all three |
-| Slice setup and hold | positive slack | setup +0.345 ns on its port-budget paths, hold +0.082 ns |
-| Top setup and hold, both modes | positive slack | setup +0.203 ns (func, slow, the new 32-bit increment); hold +0.094 ns (func, fast), +0.093 ns (shift, fast) |
-| Flat timing across both levels and the PHY | positive slack | setup +0.202 ns (func, slow); hold +0.082 ns (func, fast), +0.062 ns (shift, fast) |
-| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.497 ns (slow), +0.633 ns (fast), from the clock report |
-| Pixel clock insertion | within the capture's budget | 1.161 ns against 1.473 ns (slow), 0.506 ns against 1.001 ns (fast) |
-| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.596% |
-| Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV |
-| Idle power, typical corner | 10% | 6.66% of full-load standard-cell power |
-| Full-load standard-cell power, typical | at most 159.55 mW | 156.76 mW |
-| Frame rate | 1,088 pixel clocks a frame | 1,088 |
-| Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2 (4,178.88 x 2,090.34 um), 1.9991, release 1.1's outline |
-| Cells at synthesis | top 64,000 | 39,824 (patched top) |
-| Testbench coverage | 90% of lines and branches | top 98.685% and 96.711% over the twelve runs of the patched bench; slice 100% and 100% |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20 (release 1.1's survivors, `runs/mutants_top.rst`); slice 28 of 30 and 20 of 20 |
-| DRC and LVS | clean | every level clean (kit decks, PHY a black box, density not checked) |
-| Scan shift | every chain | 8 chains of 3,213 to 3,232 flops, no error |
-| Four-state reset check | no unknown control output | patched RTL, routed slice and the ECO's routed top pass |
-| Clock gates (review P1, P2) | as release 1.1 | lane checks, bus pipeline and routed active lead pass on the patched design |
-| ECO: cells moved | none | 0 |
-| ECO: cells added | at most 650 (estimate 593) | 592 |
-| ECO: cells removed | at most 260 (estimate 245) | 245 |
-| ECO: nets rerouted | at most 1,300 | 1,210 |
-| ECO: new clock leaves | balanced to their siblings, 8 sinks at most | 3 leaves of 8, 8 and 5 sinks, within 0.057 ns of their siblings at slow and 0.035 ns at fast |
-| ECO: equivalence | the routed netlist equals the re-synthesized patched RTL | sign-off equivalence passes, and the own equivalence job too |
-
-## Release 1.2
-
-Release 1.2 is commit `0a3f2da`. The behaviour is in the specification
+The behaviour is in the specification
 ("RTL freeze") and the interface description ("Registers", the meeting
 cases and the refusals), with release 1.1's beside it. The review findings
 E1 to E3 and their tests are in `doc/design_review.rst`; the patches and the
@@ -144,7 +196,13 @@ with a fault for each. For release 1.2 it also runs the same sign-off
 function checks on the patched design beside the layout, the ECO stage on
 the routed top, the equivalence of the ECO's routed netlist with the patched
 RTL, the scan shift and four-state check of the ECO's top, the new clock
-leaves' report, and the counter unit bench with its faults. `.ci/run`
+leaves' report, and the counter unit bench with its faults. For release 1.3
+it runs both spare stages, compares the released `final.v` files with their
+records, and runs the change count, the spare items of the floorplan check
+at both levels with the test that removes a cluster, and the S1 tests of the
+scan trace, floorplan check, flat timing and slice clock report, beside the
+ECO's checks. For release 1.4 it runs the unit case of the register reset
+against the `FRAME_COUNT` load on both copies. `.ci/run`
 installs what it needs and calls it. The tools that run each step are
 listed in `tools/README.rst`.
 
@@ -178,8 +236,15 @@ Other targets:
 | `make eco-clock-report` | each new clock leaf's sinks against its sibling leaves' at slow and fast; `make eco-clock-report-test` narrows the window to 10 ps |
 | `make unit-eco` | the unit bench of the patched register block; `make unit-eco-test` feeds it five faults |
 | `make pictures-eco` | the ECO's top with its new cells marked |
-| `make signoff` | rebuilds every level, runs the whole sign-off at the slice, release 1.1's top and the ECO with `--record`, then the own checks above on both tops |
-| `make release` | the sign-off with the release bars on the build that `make signoff` left |
+| `make spares-slice spares-top gds-spares` | the spare stages on release 1.1's final slice and release 1.2's final top, and their GDS (`doc/floorplan.rst`, `runs/spare_cells.rst`); `make views-spares-slice` and `make spares-slice-lef` write the spare slice's views and compare its abstract with release 1.1's |
+| `make spare-changes` | holds each spare layout to its start: every added cell a spare, none removed, moved or changed; `make spare-changes-test` feeds it release 1.2's change |
+| `make spare-signoff-scripts` | the own checks on both spare levels: the ECO's checks on the spare top with the spare slice, the slice's floorplan and clock checks, the abstract and the change count |
+| `make spare-s1-test`, `make spare-distance-test` | the spare checks' bad inputs: an unchained or unclocked flop that is not a spare, and a layout with one cluster removed |
+| `make pictures-spares` | both spare layouts with their clusters marked |
+| `make released-md5` | the released `final.v` files against `runs/released_md5.tsv`; `make released-md5-test` feeds it a changed record |
+| `make metal-sources`, `make unit-metal` | the release 1.4 copy (release 1.2's patches and `eco/release_1_4/`), and its unit case of a register reset in the cycle after a `FRAME_COUNT` write; `make unit-metal-test` runs the case on release 1.2's copy, where it must fail |
+| `make signoff` | rebuilds releases 1.1, 1.2 and 1.3, checks the released `final.v` files against their records, runs the whole sign-off of release 1.3's two levels with `--record`, then their own checks; `SIGNOFF_RELEASE=1.1` or `1.2` signs off an earlier release |
+| `make release` | the sign-off with the release bars on the build that `make signoff` left, for the same release |
 | `make handoff` | builds every hand-off view into `build/handoff/` and reads each back; `make handoff-test` feeds the reads bad views |
 
 Everything builds under `build/`. The reference model is in `model/`
