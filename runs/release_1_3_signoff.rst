@@ -103,6 +103,18 @@ equivalence                the spare top's routed netlist equals release 1.2's
                            patched RTL
 =========================  ===================================================
 
+Continuous integration
+----------------------
+
+CI ran on a clean clone with an empty ``HOME`` at commit ``6ef2652``, which
+adds release 1.4's unit case to it: exit 0 in 1,880 s, with a helper's
+layout work on the same machine. At ``8827b1d`` it took 1,995 s beside the
+release run itself. The spare stages and checks run beside the ECO's own
+checks, and the spare layouts that CI built have the release run's
+``final.v`` MD5 sums. These two sums now stand in ``runs/released_md5.tsv``
+as release 1.3's record, so later runs of ``make signoff`` and CI check
+them as well.
+
 What was not run or not checked
 -------------------------------
 
