@@ -94,9 +94,12 @@ Open points of release 1.3:
 - The project's own checks leave spare flops out by name, so a fix that
   puts a spare flop to use must rename it or extend those checks.
 - Release 1.2's open points stand, among them the register reset in the
-  cycle after a `FRAME_COUNT` write, which release 1.4 mends (its
-  specification, RTL patch and unit case are in; its metal-only layout
-  stage and sign-off are not).
+  cycle after a `FRAME_COUNT` write, which release 1.4 mends. Its
+  specification, RTL patch, unit case and a first metal-only stage are in
+  (`make metal-top`, which moves the 32 `w_data` reset pins to four spare
+  tie-high cells with only Metal1 to Metal3, Via1 and Via2 changed, and
+  `make metal-layers`). Its synthesis, sign-off configuration, own checks
+  and release run are not, so release 1.4 is not signed off.
 
 ## Release 1.2
 
@@ -243,6 +246,7 @@ Other targets:
 | `make pictures-spares` | both spare layouts with their clusters marked |
 | `make released-md5` | the released `final.v` files against `runs/released_md5.tsv`; `make released-md5-test` feeds it a changed record |
 | `make metal-sources`, `make unit-metal` | the release 1.4 copy (release 1.2's patches and `eco/release_1_4/`), and its unit case of a register reset in the cycle after a `FRAME_COUNT` write; `make unit-metal-test` runs the case on release 1.2's copy, where it must fail |
+| `make metal-top`, `make metal-layers` | the first metal-only stage of release 1.4 on release 1.3's final top, not yet signed off, and the layers whose wiring changed against release 1.3, which must be Metal1 to Metal3, Via1 and Via2; `make metal-layers-test` leaves Metal3 out of the allowed layers |
 | `make signoff` | rebuilds releases 1.1, 1.2 and 1.3, checks the released `final.v` files against their records, runs the whole sign-off of release 1.3's two levels with `--record`, then their own checks; `SIGNOFF_RELEASE=1.1` or `1.2` signs off an earlier release |
 | `make release` | the sign-off with the release bars on the build that `make signoff` left, for the same release |
 | `make handoff` | builds every hand-off view into `build/handoff/` and reads each back; `make handoff-test` feeds the reads bad views |
