@@ -12,6 +12,23 @@ metal-sources: $(METAL_COPY)/design.json
 $(METAL_COPY)/design.json: $(METAL_INPUTS) scripts/eco_sources.sh
 	scripts/eco_sources.sh $(METAL_COPY) $(METAL_PATCHES)
 
+# Synthesis of the release 1.4 top, with release 1.1's settings. Equivalence of the metal-only
+# top is proved against this netlist.
+METAL_BUILD := $(BUILD)/hsr_top_metal
+hsr_top_metal_TOP := hsr_top
+hsr_top_metal_RTL := $(patsubst rtl/%,$(METAL_COPY)/rtl/%,$(hsr_top_RTL))
+hsr_top_metal_SDC := $(hsr_top_SDC)
+hsr_top_metal_LIBS := $(hsr_top_LIBS)
+hsr_top_metal_LEFS := $(hsr_top_LEFS)
+hsr_top_metal_BLACKBOXES := $(hsr_top_BLACKBOXES)
+hsr_top_metal_RESETS := $(hsr_top_RESETS)
+
+.PHONY: synth-metal
+synth-metal: $(METAL_BUILD)/synth.v
+
+$(METAL_BUILD)/synth.v: $(METAL_COPY)/design.json $(hsr_top_metal_SDC) $(PHY_VIEWS) $(SLICE_VIEW) tools/synth.tcl | $(PHY_REBUILT)
+	$(call synthesize,hsr_top_metal)
+
 # Register reset in the cycle after a FRAME_COUNT write, on the release 1.4 copy and,
 # where it must fail, on release 1.2's
 METAL_UNIT_BUILD := $(abspath $(BUILD))/metal_unit
@@ -32,7 +49,6 @@ unit-metal-test: eco-sources
 
 # Metal-only stage on release 1.3's final top, timed with the spare slice's views. Make reads
 # this file ahead of mk/spares.mk, so the spare layouts' folders are named here again.
-METAL_BUILD := $(BUILD)/hsr_top_metal
 METAL_START_TOP := $(BUILD)/hsr_top_spares
 METAL_START_SLICE := $(BUILD)/hsr_slice_spares
 METAL_COMMON := flow/common/setup.tcl flow/common/views.tcl
@@ -74,3 +90,106 @@ metal-layers-test:
 	if [ $$status -eq 1 ] && grep -q "^layer_changes: FAIL, Metal3 changed" $(METAL_BUILD)/layer_changes_test.log; then \
 	  echo "metal-layers-test: a change on Metal3 rejected as it should be"; \
 	else echo "metal-layers-test: a change on Metal3 was not rejected (exit $$status)"; exit 1; fi
+
+# Own checks on the metal-only top
+METAL_OUT ?= $(BUILD)/metal_checks
+METAL_TIES := spare_t21_free_hi_0 spare_t21_free_hi_1 spare_t22_free_hi_0 spare_t22_free_hi_1
+
+# Recovery and removal on the reset branches and the FRAME_COUNT load path, before and after
+# the fix, one session for each corner and layout
+# $(call metal_timing,LABEL,DEF,CORNER)
+metal_timing = mkdir -p $(METAL_OUT)/timing; status=0; \
+  DEF=$(2) OUT=$(METAL_OUT)/timing SDC=$(TOP_SDC) SLICE_VIEWS=$(SPARE_SLICE_VIEWS) THREADS=2 CORNER=$(3) LABEL=$(1) \
+  BRANCH_LIST=$(METAL_OUT)/timing/branches.txt $(LAYOUT) scripts/metal_timing.tcl > $(METAL_OUT)/timing/$(1)_$(3).log 2>&1 || status=$$?; \
+  grep "^metal_timing: " $(METAL_OUT)/timing/$(1)_$(3).log || true; \
+  test $$status -eq 0 && test "$$(grep -c '^metal_timing: PASS' $(METAL_OUT)/timing/$(1)_$(3).log)" -eq 1
+
+.PHONY: metal-timing
+metal-timing:
+	@test -f $(METAL_START_TOP)/final.def -a -f $(METAL_BUILD)/final.def || { echo "metal_timing: a layout is missing"; exit 1; }
+	@$(call metal_timing,before,$(METAL_START_TOP)/final.def,slow)
+	@$(call metal_timing,after,$(METAL_BUILD)/final.def,slow)
+	@$(call metal_timing,before,$(METAL_START_TOP)/final.def,fast)
+	@$(call metal_timing,after,$(METAL_BUILD)/final.def,fast)
+
+# The check must fail when it takes release 1.3's top for the fixed one: the write-data reset
+# pins are then on their branches and still timed
+.PHONY: metal-timing-test
+metal-timing-test:
+	@mkdir -p $(METAL_OUT)/timing_test
+	@if $(MAKE) --no-print-directory metal-timing-bad METAL_OUT=$(METAL_OUT)/timing_test > $(METAL_OUT)/timing_test/run.log 2>&1; then \
+	  echo "metal-timing-test: release 1.3's top passed as the fixed one"; exit 1; fi; \
+	grep -m 2 "^metal_timing: FAIL" $(METAL_OUT)/timing_test/run.log; \
+	if grep -q "reset pin is not on a spare tie-high cell" $(METAL_OUT)/timing_test/run.log; then \
+	  echo "metal-timing-test: release 1.3's top rejected as it should be"; \
+	else echo "metal-timing-test: the check failed for another reason"; exit 1; fi
+
+.PHONY: metal-timing-bad
+metal-timing-bad:
+	@$(call metal_timing,before,$(METAL_START_TOP)/final.def,slow)
+	@$(call metal_timing,after,$(METAL_START_TOP)/final.def,slow)
+
+# No cell added, removed, moved or resized against release 1.3's top, fill included
+.PHONY: metal-changes
+metal-changes:
+	python3 scripts/def_changes.py $(METAL_START_TOP)/final.def $(METAL_BUILD)/final.def --added 0
+
+# Release 1.3's own checks on the metal-only top, with the release 1.4 RTL, the spare slice
+# inside, and the four tie cells that the fix uses
+.PHONY: metal-checks-top metal-signoff-scripts
+metal-checks-top:
+	$(MAKE) eco-checks ECO_LEVEL=hsr_top_metal ECO_RTL_COPY=$(METAL_COPY) ECO_LAYOUT=$(METAL_BUILD) \
+	  ECO_SIGNOFF=$(SIGNOFF_OUT)/hsr_top_metal ECO_OUT=$(METAL_OUT)/top \
+	  ECO_SLICE_LAYOUT=$(METAL_START_SLICE) ECO_SLICE_SIGNOFF=$(SIGNOFF_OUT)/hsr_slice_spares \
+	  ECO_SLICE_VIEWS=$(SPARE_SLICE_VIEWS) ECO_SPARE_DISTANCE=$(SPARE_DISTANCE) ECO_SPARE_USED="$(METAL_TIES)"
+
+metal-signoff-scripts:
+	@failed=""; \
+	$(MAKE) metal-changes || failed="$$failed metal-changes"; \
+	$(MAKE) metal-layers || failed="$$failed metal-layers"; \
+	$(MAKE) metal-timing || failed="$$failed metal-timing"; \
+	$(MAKE) unit-metal || failed="$$failed unit-metal"; \
+	$(MAKE) metal-checks-top || failed="$$failed metal-checks-top"; \
+	if [ -n "$$failed" ]; then echo "metal-signoff-scripts: FAILED:$$failed"; exit 1; fi; \
+	echo "metal-signoff-scripts: every check passed"
+
+# Picture of the register block with the rewired flops, the tie cells and the changed nets
+.PHONY: pictures-metal
+pictures-metal: doc/images/hsr_top_metal_registers.png
+
+doc/images/hsr_top_metal_registers.png: $(METAL_BUILD)/final.def scripts/picture_metal.tcl
+	@mkdir -p doc/images
+	@test -s $(METAL_OUT)/timing/branches.txt || { echo "pictures: run make metal-timing first for the branch list"; exit 1; }
+	DEF=$< IMAGE=$(METAL_BUILD)/registers.png OUT=$(METAL_BUILD)/picture TIES="$(METAL_TIES)" \
+	  BRANCHES="$$(cat $(METAL_OUT)/timing/branches.txt)" SLICE_VIEWS=$(SPARE_SLICE_VIEWS) THREADS=2 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/picture_metal.tcl > $(METAL_BUILD)/picture.log 2>&1
+	convert $(METAL_BUILD)/registers.png -resize 900x -colors 64 PNG8:$@
+	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"
+
+# The floorplan check of the metal-only top, and the same check without the list of the spares
+# that the fix uses, where it must fail on their four connected outputs
+.PHONY: metal-check-floorplan metal-floorplan-test metal-check-equivalence ci-metal
+metal-check-floorplan:
+	$(MAKE) eco-check-floorplan ECO_LAYOUT=$(METAL_BUILD) ECO_SPARE_DISTANCE=$(SPARE_DISTANCE) ECO_SPARE_USED="$(METAL_TIES)"
+
+metal-floorplan-test:
+	@mkdir -p $(METAL_OUT)
+	@if $(MAKE) --no-print-directory eco-check-floorplan ECO_LAYOUT=$(METAL_BUILD) ECO_SPARE_DISTANCE=$(SPARE_DISTANCE) \
+	    > $(METAL_OUT)/floorplan_test.log 2>&1; then \
+	  echo "metal-floorplan-test: four connected spare ties went through"; exit 1; fi; \
+	if grep -q "FAIL.*every spare gate and free tie output is left open (4 connected" $(METAL_OUT)/floorplan_test.log; then \
+	  echo "metal-floorplan-test: the four connected ties rejected as they should be without the list"; \
+	else grep -m 3 "FAIL" $(METAL_OUT)/floorplan_test.log; echo "metal-floorplan-test: the check failed for another reason"; exit 1; fi
+
+metal-check-equivalence:
+	$(MAKE) eco-check-equivalence ECO_LEVEL=hsr_top_metal ECO_RTL_COPY=$(METAL_COPY) ECO_LAYOUT=$(METAL_BUILD) \
+	  ECO_OUT=$(METAL_OUT)/top
+
+# CI: the release 1.4 synthesis and stage on the spare top, and the metal checks that need no
+# sign-off run
+ci-metal:
+	$(MAKE) layout-1.4
+	$(MAKE) metal-changes metal-layers metal-layers-test
+	$(MAKE) metal-timing metal-timing-test
+	$(MAKE) metal-check-floorplan metal-floorplan-test
+	$(MAKE) metal-check-equivalence
