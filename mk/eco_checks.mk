@@ -14,6 +14,11 @@ ECO_SLICE_LAYOUT ?= $(SLICE_BUILD)
 ECO_SLICE_SIGNOFF ?= $(SIGNOFF_OUT)/hsr_slice
 ECO_SLICE_VIEWS ?= $(TOP_LAYOUT_SLICE_VIEWS)
 ECO_SPARE_DISTANCE ?=
+ECO_SPARE_USED ?=
+
+# The release whose RTL the checks read: its level name and its copy of the sources
+ECO_LEVEL ?= hsr_top_eco
+ECO_RTL_COPY ?= $(ECO_COPY)
 
 ECO_CHECKS ?= idle-power active-lead-routed flat-timing phy-rails clock-report xcheck xcheck-routed \
   scan-sim floorplan lane-checks bus-exact equivalence
@@ -39,6 +44,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -j1
 # Equivalence of the routed netlist with the patched RTL
 hsr_top_eco_LAYOUT = $(ECO_LAYOUT)
 hsr_top_eco_EQUIV_WORK = $(ECO_OUT)/equivalence
+$(ECO_LEVEL)_LAYOUT = $(ECO_LAYOUT)
+$(ECO_LEVEL)_EQUIV_WORK = $(ECO_OUT)/equivalence
 
 .PHONY: eco-checks $(addprefix eco-check-,$(ECO_CHECKS))
 
@@ -46,7 +53,7 @@ hsr_top_eco_EQUIV_WORK = $(ECO_OUT)/equivalence
 # A check starts as soon as its threads are free, the first listed first.
 eco-checks:
 	@mkdir -p $(ECO_OUT)
-	@echo "eco-checks: $(ECO_LAYOUT) and $(ECO_SIGNOFF) with the RTL in $(ECO_COPY), $(ECO_THREADS) threads, logs in $(ECO_OUT)"
+	@echo "eco-checks: $(ECO_LAYOUT) and $(ECO_SIGNOFF) with the RTL in $(ECO_RTL_COPY), $(ECO_THREADS) threads, logs in $(ECO_OUT)"
 	@declare -A weight=( $(foreach check,$(ECO_CHECKS),[$(check)]=$(ECO_WEIGHT_$(check))) ) started=() owner=(); \
 	pending=($(ECO_CHECKS)); free=$(ECO_THREADS); failed=""; begin=$$(date +%s); \
 	for check in "$${pending[@]}"; do \
@@ -106,12 +113,12 @@ eco-check-clock-report:
 
 # Four-state checks on the patched RTL and on the routed netlist
 eco-check-xcheck:
-	$(ECO_MAKE) xcheck XCHECK_BUILD=$(abspath $(ECO_OUT))/xcheck 'XCHECK_RTL=$$(hsr_top_eco_RTL)' \
+	$(ECO_MAKE) xcheck XCHECK_BUILD=$(abspath $(ECO_OUT))/xcheck 'XCHECK_RTL=$$($(ECO_LEVEL)_RTL)' \
 	  XCHECK_ARGS="--threads 2 --build-threads 2"
 
 eco-check-xcheck-routed:
 	$(ECO_MAKE) xcheck-routed XCHECK_BUILD=$(abspath $(ECO_OUT))/xcheck_routed XCHECK_THREADS=4 \
-	  'XCHECK_RTL=$$(hsr_top_eco_RTL)' 'XCHECK_TOP_RTL=$$(filter-out $$(ECO_COPY)/rtl/slice/%,$$(hsr_top_eco_RTL))' \
+	  'XCHECK_RTL=$$($(ECO_LEVEL)_RTL)' 'XCHECK_TOP_RTL=$$(filter-out $(ECO_RTL_COPY)/rtl/slice/%,$$($(ECO_LEVEL)_RTL))' \
 	  XCHECK_TOP_NETLIST=$(ECO_LAYOUT)/final.v XCHECK_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/final.v
 
 # Scan shift through every chain, traced from the routed netlists
@@ -122,21 +129,21 @@ eco-check-scan-sim:
 # Floorplan and scan check on the routed DEF
 eco-check-floorplan:
 	@test -s $(ECO_LAYOUT)/final.def || { echo "floorplan: $(ECO_LAYOUT)/final.def is missing"; exit 1; }
-	SPARE_DISTANCE=$(ECO_SPARE_DISTANCE) $(call CHECK_FLOORPLAN,top,$(ECO_LAYOUT)/final.def)
+	SPARE_DISTANCE=$(ECO_SPARE_DISTANCE) SPARE_USED='$(ECO_SPARE_USED)' $(call CHECK_FLOORPLAN,top,$(ECO_LAYOUT)/final.def)
 
 # Clock gate checks
 eco-check-lane-checks:
-	$(ECO_MAKE) lane-checks GATES_BUILD=$(abspath $(ECO_OUT))/lane_checks LANE_CHECKS_RUN=$(ECO_COPY)/tests/unit/top_io/run.sh
+	$(ECO_MAKE) lane-checks GATES_BUILD=$(abspath $(ECO_OUT))/lane_checks LANE_CHECKS_RUN=$(ECO_RTL_COPY)/tests/unit/top_io/run.sh
 
 eco-check-bus-exact:
-	$(ECO_MAKE) bus-exact GATES_BUILD=$(abspath $(ECO_OUT))/bus_exact GATES_THREADS=4 'GATES_RTL=$$(hsr_top_eco_RTL)'
+	$(ECO_MAKE) bus-exact GATES_BUILD=$(abspath $(ECO_OUT))/bus_exact GATES_THREADS=4 'GATES_RTL=$$($(ECO_LEVEL)_RTL)'
 
 eco-check-active-lead-routed:
 	$(ECO_MAKE) active-lead-routed GATES_BUILD=$(abspath $(ECO_OUT))/active_lead_routed GATES_THREADS=4 GATES_ROUTED_JOBS=1 \
 	  GATES_TOP_NETLIST=$(ECO_LAYOUT)/final.v GATES_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/final.v
 
 eco-check-equivalence:
-	@test -n "$(hsr_top_eco_RTL)" || { echo "equivalence: no RTL list for hsr_top_eco"; exit 1; }
+	@test -n "$($(ECO_LEVEL)_RTL)" || { echo "equivalence: no RTL list for $(ECO_LEVEL)"; exit 1; }
 	@test -s $(ECO_LAYOUT)/final.v || { echo "equivalence: $(ECO_LAYOUT)/final.v is missing"; exit 1; }
-	@mkdir -p $(hsr_top_eco_EQUIV_WORK)
-	$(call layout_equivalence,hsr_top_eco,final)
+	@mkdir -p $($(ECO_LEVEL)_EQUIV_WORK)
+	$(call layout_equivalence,$(ECO_LEVEL),final)

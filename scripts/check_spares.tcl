@@ -7,6 +7,10 @@ if {![string is double -strict $spare_distance] || $spare_distance <= 0} {
 }
 set spare_tie_loads 8
 
+# Spare cells that a later fix connects (SPARE_USED, leaf names). Each must be connected, a
+# tie to at most $spare_tie_loads loads, and every other spare output stays open.
+set spare_used [expr {[info exists ::env(SPARE_USED)] ? [lsort -unique $::env(SPARE_USED)] : {}}]
+
 # Cells of one cluster by role and master
 set cluster_plan {
   gate sg13g2_inv_2 2
@@ -157,6 +161,8 @@ set overloaded {}
 set untied {}
 set driven {}
 set live_reset {}
+set used_found {}
+set used_open {}
 dict for {id members} $clusters {
   foreach member $members {
     lassign $member cell role
@@ -164,7 +170,17 @@ dict for {id members} $clusters {
     foreach iterm [$cell getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal]} {
-        if {$role eq "tie"} {
+        set leaf [lindex [split $name /.] end]
+        if {[lsearch -exact $spare_used $leaf] >= 0} {
+          lappend used_found $leaf
+          set net [$iterm getNet]
+          set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+          if {$loads == 0} {
+            lappend used_open $leaf
+          } elseif {$role ne "gate" && $loads > $spare_tie_loads} {
+            lappend overloaded "$name ($loads)"
+          }
+        } elseif {$role eq "tie"} {
           set net [$iterm getNet]
           set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
           if {$loads > $spare_tie_loads} {
@@ -196,8 +212,22 @@ check [expr {[llength $overloaded] == 0}] \
   "every spare tie output drives at most $spare_tie_loads loads ([llength $overloaded] more[such_as $overloaded])"
 check [expr {[llength $untied] == 0}] \
   "every spare input is tied to a tie-low cell of its own cluster ([llength $untied] not[such_as $untied])"
-check [expr {[llength $driven] == 0}] \
-  "every spare gate and free tie output is left open ([llength $driven] connected[such_as $driven])"
+if {[llength $spare_used] > 0} {
+  set used_missing {}
+  foreach leaf $spare_used {
+    if {[lsearch -exact $used_found $leaf] < 0} {
+      lappend used_missing $leaf
+    }
+  }
+  check [expr {[llength $used_missing] == 0 && [llength $used_open] == 0}] \
+    "the [llength $spare_used] spare cells in use by a fix are found and connected ([join $spare_used {, }];\
+     [llength $used_missing] not found[such_as $used_missing], [llength $used_open] open[such_as $used_open])"
+  check [expr {[llength $driven] == 0}] \
+    "every other spare gate and free tie output is left open ([llength $driven] connected[such_as $driven])"
+} else {
+  check [expr {[llength $driven] == 0}] \
+    "every spare gate and free tie output is left open ([llength $driven] connected[such_as $driven])"
+}
 check [expr {[llength $live_reset] == 0}] \
   "every spare flop is held in reset by a tie-low cell ([llength $live_reset] not[such_as $live_reset])"
 
