@@ -106,24 +106,32 @@ early-top: $(BUILD)/hsr_top/synth.v
 # (runs/released_md5.tsv). The top's LVS takes the slice as clean only from the slice's finished
 # sign-off, and two top-level DRC runs side by side would need more memory than the machine has.
 # The runs write their figures to runs/signoff.csv, and make release then holds the same build
-# to them.
+# to them. From release 1.4 on, a level's own checks start once its run ends, beside the next
+# level's run, which then takes one thread fewer.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
-SIGNOFF_RELEASE ?= 1.3
+SIGNOFF_RELEASE ?= 1.4
 RELEASE_LEVELS_1.1 := hsr_slice hsr_top
 RELEASE_LEVELS_1.2 := hsr_slice hsr_top hsr_top_eco
 RELEASE_LEVELS_1.3 := hsr_slice_spares hsr_top_spares
+RELEASE_LEVELS_1.4 := hsr_slice_spares hsr_top_spares hsr_top_metal
 RELEASE_CHECKS_1.1 := signoff-scripts
 RELEASE_CHECKS_1.2 := signoff-scripts eco-signoff-scripts
 RELEASE_CHECKS_1.3 := spare-signoff-scripts
+RELEASE_CHECKS_1.4 :=
+# Own checks that start as soon as their level is signed off, beside the next level's run,
+# one set at a time; their logs are $(SIGNOFF_OUT)/CHECKS.log
+LEVEL_CHECKS_1.4_hsr_top_spares := spare-signoff-scripts
+LEVEL_CHECKS_1.4_hsr_top_metal := metal-signoff-scripts
 RELEASE_LAYOUTS_1.1 := layout-1.1
 RELEASE_LAYOUTS_1.2 := layout-1.1 layout-1.2
 RELEASE_LAYOUTS_1.3 := layout-1.1 layout-1.2 layout-1.3
+RELEASE_LAYOUTS_1.4 := layout-1.1 layout-1.2 layout-1.3 layout-1.4
 SIGNOFF_LEVELS := $(RELEASE_LEVELS_$(SIGNOFF_RELEASE))
 signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict; exit $$status
 
-.PHONY: layout-1.1 layout-1.2 layout-1.3 released-md5 released-md5-test
+.PHONY: layout-1.1 layout-1.2 layout-1.3 layout-1.4 released-md5 released-md5-test
 layout-1.1: synth views
 	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target"; exit 1)
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target"; exit 1)
@@ -133,6 +141,9 @@ layout-1.2: synth-eco
 
 layout-1.3:
 	$(MAKE) spares-slice views-spares-slice gds-spares spares-slice-lef spares-top
+
+layout-1.4:
+	$(MAKE) synth-metal metal-top gds-metal
 
 # Final netlists of the signed-off releases against their records
 released-md5:
@@ -148,14 +159,24 @@ released-md5-test:
 
 # A failed level or check lets the rest run, and the target fails at the end.
 signoff:
-	@test -n "$(SIGNOFF_LEVELS)" || { echo "signoff: no release $(SIGNOFF_RELEASE), releases are 1.1, 1.2 and 1.3"; exit 1; }
+	@test -n "$(SIGNOFF_LEVELS)" || { echo "signoff: no release $(SIGNOFF_RELEASE), releases are 1.1, 1.2, 1.3 and 1.4"; exit 1; }
 	@echo "signoff: release $(SIGNOFF_RELEASE), levels $(SIGNOFF_LEVELS)"
 	for step in $(RELEASE_LAYOUTS_$(SIGNOFF_RELEASE)); do $(MAKE) $$step || exit 1; done
 	$(MAKE) released-md5
-	@failed=""; open=""; mkdir -p $(SIGNOFF_OUT); \
+	@failed=""; open=""; mkdir -p $(SIGNOFF_OUT); checking=""; \
+	declare -A level_checks=( $(foreach level,$(SIGNOFF_LEVELS),[$(level)]="$(LEVEL_CHECKS_$(SIGNOFF_RELEASE)_$(level))") ); \
 	for level in $(SIGNOFF_LEVELS); do \
-	  ( $(call signoff_level,$$level,$(SIGNOFF_THREADS)) ) || failed="$$failed $$level"; \
+	  threads=$(SIGNOFF_THREADS); if [ -n "$$checking" ]; then threads=$$(( threads - 1 )); fi; \
+	  ( $(call signoff_level,$$level,$$threads) ) || failed="$$failed $$level"; \
+	  if [ -n "$${level_checks[$$level]}" ]; then \
+	    if [ -n "$$checking" ]; then wait $$checks_pid || failed="$$failed $$checking"; fi; \
+	    checking="$${level_checks[$$level]}"; echo "signoff: $$checking started on $$level"; \
+	    ( status=0; for check in $$checking; do \
+	        $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; tail -n 1 $(SIGNOFF_OUT)/$$check.log; \
+	      done; exit $$status ) & checks_pid=$$!; \
+	  fi; \
 	done; \
+	if [ -n "$$checking" ]; then wait $$checks_pid || failed="$$failed $$checking"; checking=""; fi; \
 	for level in $(SIGNOFF_LEVELS); do grep -q '^SIGNOFF OPEN' $(SIGNOFF_OUT)/$$level.verdict && open="$$open $$level"; done; \
 	for checks in $(RELEASE_CHECKS_$(SIGNOFF_RELEASE)); do \
 	  if [ $$checks = signoff-scripts ]; then $(MAKE) -k -j 3 $$checks || failed="$$failed $$checks"; \
@@ -204,6 +225,11 @@ ci:
 	$(MAKE) equiv-final
 	$(MAKE) eco-top eco-check-equivalence
 	$(MAKE) -j 2 ci-spares ci-eco
+	$(MAKE) -j 2 ci-metal ci-late
+
+# The release 1.1 checks that close CI, beside the metal-only stage
+.PHONY: ci-late
+ci-late:
 	$(MAKE) phy-rails phy-rails-test
 	$(MAKE) xcheck-routed xcheck-routed-selftest
 	$(MAKE) scan-sim
