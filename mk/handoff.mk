@@ -11,9 +11,9 @@ HANDOFF_TOP := $(HANDOFF)/hsr_top
 HANDOFF_PHY := $(HANDOFF)/phy
 HANDOFF_BUDGETS := $(HANDOFF)/budgets
 
-# The views come from release 1.3, the spare cells in release 1.1's slice and release 1.2's top
+# The views come from release 1.4: release 1.3's spare slice and the metal-only top
 HANDOFF_SLICE_BUILD := $(BUILD)/hsr_slice_spares
-HANDOFF_TOP_BUILD := $(BUILD)/hsr_top_spares
+HANDOFF_TOP_BUILD := $(BUILD)/hsr_top_metal
 ifndef HANDOFF_RUN
 HANDOFF_RUN := make $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL)) at $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
 endif
