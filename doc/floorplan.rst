@@ -808,3 +808,50 @@ fail if a spare flop is on ``scan_en`` or a chain (design review, "Release
 loss leaves a logic cell farthest out and passes only if the distance item
 then fails. Without the distance the check runs as before and gives no
 spare item.
+
+Metal-only fix (release 1.4)
+----------------------------
+
+Release 1.4 takes the reset off the 32 write-data flops of the register
+block (``u_regs.w_data``, specification, "Release 1.4"). In the layout it is
+a change of wiring on release 1.3's final top (``flow/top/metal.tcl``, run
+by ``make metal-top``): the flops stay ``sg13g2_sdfrbpq_1`` cells in their
+places, and each ``RESET_B`` pin leaves its reset branch and goes to a spare
+``sg13g2_tiehi``, at most 8 pins a tie cell. No cell is added, removed,
+moved or resized, and fill stays.
+
+* Tie cells: the free tie-high cells of the clusters nearest the register
+  block's flops, ``spare_t21_free_hi_0`` and ``_1`` and
+  ``spare_t22_free_hi_0`` and ``_1``, each holding 8 reset pins. The
+  farthest pin is 196.3 um from its tie cell.
+* Reset branches: the 32 pins sat on six branches of the register reset.
+  Two of them (``net4092``, ``net9587``) have wiring on Metal4: they are
+  trimmed at the pins that leave them, and their Metal4 and upper pieces are
+  kept as they were. The other four stay on Metal3 and below and are routed
+  again. Four branches hold no reset pin afterwards; their buffers stay in
+  place with no load.
+* Layers: the new wires and the trimmed pieces are on Metal1 to Metal3 and
+  Via1 and Via2. Via3 and everything above it are those of release 1.3, so
+  five masks change (Metal1, Via1, Metal2, Via2, Metal3). ``make
+  metal-layers`` compares every net's shapes by layer against release 1.3's
+  DEF and fails on a change outside those layers; the sign-off holds the
+  rest under ``[frozen] layers``.
+* One piece of ``net9587``'s Metal4 wiring, 12 um long, leads to a trimmed
+  pin and now ends open. It is left so that Metal4 and its vias stay as they
+  were.
+
+.. image:: images/hsr_top_metal_registers.png
+   :width: 900
+   :alt: The register block under the north edge after the fix: the 32 write-data flops in green, the four tie-high cells with their nets in yellow below them, and the reset branches that lost pins in cyan
+
+The picture (``make pictures-metal``) shows the register block and the tie
+cells below it: the write-data flops in green, the four tie cells and their
+nets in yellow, the reset branches that lost pins in cyan.
+
+The floorplan check runs on the metal-only top with the four tie cells
+named as in use (``make metal-check-floorplan``, ``SPARE_USED``): they must
+be connected, drive at most 8 loads, and every other spare output must stay
+open. Without the list the same check fails on the four connected outputs
+(``make metal-floorplan-test``). The record of the stage, with the timing of
+the reset branches and of the counter's load path before and after, is
+``runs/metal_eco.rst``.
