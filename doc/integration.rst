@@ -347,11 +347,26 @@ S1). A spare flop that a fix puts to use would therefore escape the checks
 on its chain and its clock. A fix that uses a spare flop must either rename
 it or extend those checks to it.
 
+Spares in use
+~~~~~~~~~~~~~
+
+Release 1.4 uses four spares of the top, all free tie-high cells:
+``spare_t21_free_hi_0`` and ``_1`` and ``spare_t22_free_hi_0`` and ``_1``.
+Each holds 8 of the 32 ``RESET_B`` pins of the register block's write-data
+flops, on the nets ``spare_<cell>_net`` (floorplan, "Metal-only fix (release
+1.4)"). They are no longer free: their outputs carry 8 loads, the limit. The
+other spare cells of both levels are as release 1.3 left them. The
+floorplan check names the cells in use and fails on any other connected
+spare output.
+
+The hand-off's top views come from release 1.4's metal-only top
+(``build/hsr_top_metal``); the slice's views are release 1.3's.
+
 Views of the spare slice
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hand-off views are built from the release 1.3 layouts of both levels.
-The slice's views (LEF and Liberty) of release 1.3 differ from release
+The slice's hand-off views are built from the release 1.3 slice.
+Its views (LEF and Liberty) of release 1.3 differ from release
 1.1's only by the spare cells' area and leakage, because the spares reach
 no port and lie on no timing path. The LEF abstract is identical, which
 ``make spares-slice-lef`` checks byte for byte, and the top's routing
