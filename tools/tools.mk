@@ -49,6 +49,7 @@ endef
 
 # Four-state reset check
 -include tools/xcheck.mk
+-include tools/xcheck_wdata.mk
 
 # Scan shift through every chain of the placed netlists
 -include tools/scan.mk
