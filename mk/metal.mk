@@ -185,11 +185,13 @@ metal-check-equivalence:
 	$(MAKE) eco-check-equivalence ECO_LEVEL=hsr_top_metal ECO_RTL_COPY=$(METAL_COPY) ECO_LAYOUT=$(METAL_BUILD) \
 	  ECO_OUT=$(METAL_OUT)/top
 
-# CI: the release 1.4 synthesis and stage on the spare top, and the metal checks that need no
-# sign-off run
+# CI: the release 1.4 synthesis and stage on the spare top, the metal checks that need no
+# sign-off run, and the write data's four-state checks
 ci-metal:
 	$(MAKE) layout-1.4
 	$(MAKE) metal-changes metal-layers metal-layers-test
 	$(MAKE) metal-timing metal-timing-test
 	$(MAKE) metal-check-floorplan metal-floorplan-test
 	$(MAKE) metal-check-equivalence
+	$(MAKE) unit-metal-x unit-metal-x-test
+	$(MAKE) xcheck-wdata xcheck-wdata-test

@@ -73,3 +73,59 @@ times out after 600 s, and when the log has no ``PASS`` or ``FAIL`` line.
 ``unit-metal-test`` passes only when the bench ends with ``FAIL: 4 errors``
 and each error is a ``FRAME_COUNT`` read after the reset. On the release 1.4
 copy that target fails, since the bench passes there.
+
+Write data after reset
+----------------------
+
+Because ``w_data`` has no reset, it is unknown from power-up until the port
+takes the first write, and no control output may depend on it before then.
+Two four-state checks cover this, one on the register block and one on the
+routed top. Every flop starts at X in both, and no register initialisation
+option is given to the simulator.
+
+``unit/tb_regs_wdata_unknown.sv`` drives the register block as the
+reset-load bench does, with one addition: a column-table responder that
+acknowledges a request one ``clk`` cycle later. It checks at every falling
+``clk`` edge, in these phases:
+
+=====================  =============================================================  ==========
+Phase                  Traffic                                                        ``w_data``
+=====================  =============================================================  ==========
+In reset               last 8 of the 16 ``cfg_clk`` cycles of a reset of both         all X
+After reset, idle      200 ``clk`` cycles, no access                                  all X
+After reset, reads     every register from 0x000 to 0x05C, one column-table word      all X
+After the write        ``IRQ_ENABLE`` written with 0xA5C35A55, then 60 cycles         0xA5C35A55
+Through ``cfg_rst_n``  ``cfg_rst_n`` alone for 16 ``cfg_clk`` cycles, then 60 cycles  0xA5C35A55
+=====================  =============================================================  ==========
+
+In every phase these outputs must be known: the AXI4-Lite ready, valid and
+response signals, ``irq``, ``ctrl_enable``, ``ctrl_train``, ``cmd_flush``,
+``lane_clear`` and ``tbl_req``, with ``rdata`` while ``rvalid`` is high and
+``tbl_write`` and ``tbl_addr`` while ``tbl_req`` is high. A phase gives at
+most one error for the write data and one for the control outputs, however
+many points miss.
+
+A plain register read does not touch ``w_data``. A column-table read copies
+it into ``tbl_wdata`` with ``tbl_write`` low, as the specification ("Clocks,
+resets and modes") describes, so ``tbl_wdata`` is unknown after a table read
+that comes before the first write. The bench checks that ``tbl_wdata``
+equals ``w_data`` and that ``tbl_write`` is low at that point, and does not
+require ``tbl_wdata`` to be known.
+
+The routed-top check is described in *Four-state reset check*, section
+*Write data until the first write*. Run all four targets from the project
+root:
+
+.. code-block:: shell
+
+   make unit-metal-x        # release 1.4 copy, must pass
+   make unit-metal-x-test   # release 1.2's copy, must fail
+   make xcheck-wdata        # release 1.4's routed top, must pass
+   make xcheck-wdata-test   # release 1.3's routed top, must fail
+
+``unit/run_wdata.sh`` runs the bench as ``unit/run.sh`` runs the reset-load
+bench, under ``build/metal_unit_x/``. ``unit-metal-x-test`` passes only when
+the bench ends with ``FAIL: 4 errors``, every error is on ``w_data``, and one
+of them is ``w_data known after reset``. Release 1.2's copy clears
+``w_data`` in reset and again on ``cfg_rst_n``, which gives one error in each
+phase but the one after the write.

@@ -246,6 +246,7 @@ Other targets:
 | `make pictures-spares` | both spare layouts with their clusters marked |
 | `make released-md5` | the released `final.v` files against `runs/released_md5.tsv`; `make released-md5-test` feeds it a changed record |
 | `make metal-sources`, `make unit-metal` | the release 1.4 copy (release 1.2's patches and `eco/release_1_4/`), and its unit case of a register reset in the cycle after a `FRAME_COUNT` write; `make unit-metal-test` runs the case on release 1.2's copy, where it must fail |
+| `make unit-metal-x`, `make xcheck-wdata` | the four-state checks that `u_regs.w_data` is unknown from reset until the first write, on the release 1.4 register block and on the routed metal-only top; `make unit-metal-x-test` and `make xcheck-wdata-test` run them on release 1.2's copy and release 1.3's top, where they must fail |
 | `make metal-top`, `make metal-layers` | the first metal-only stage of release 1.4 on release 1.3's final top, not yet signed off, and the layers whose wiring changed against release 1.3, which must be Metal1 to Metal3, Via1 and Via2; `make metal-layers-test` leaves Metal3 out of the allowed layers |
 | `make signoff` | rebuilds releases 1.1, 1.2 and 1.3, checks the released `final.v` files against their records, runs the whole sign-off of release 1.3's two levels with `--record`, then their own checks; `SIGNOFF_RELEASE=1.1` or `1.2` signs off an earlier release |
 | `make release` | the sign-off with the release bars on the build that `make signoff` left, for the same release |
