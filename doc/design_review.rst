@@ -387,7 +387,15 @@ from the second review's S1 to S5.
        ``build/eco/design.json``, synthesis ``build/hsr_top_eco/synth.v``)
        and of ``hsr_slice_spares``; ``make released-md5`` in ``make
        signoff``, and ``make released-md5-test``, which must fail on a
-       changed record
+       changed record. Release 1.4's run of commit ``44e8149``
+       (``runs/release_1_4_signoff.rst``) completes the row: its patch list
+       is release 1.2's five and ``eco/release_1_4/06_w_data_reset.patch``,
+       applied to a copy of its own (``build/eco_1_4``) that only
+       ``hsr_top_metal`` reads. In that run releases 1.1 to 1.3 rebuilt
+       with all five ``final.v`` MD5 sums as recorded, ``hsr_top_spares``
+       again signed off against release 1.2's copy, and ``hsr_top_metal``
+       signed off with equivalence against the synthesis of release 1.4's
+       copy (``build/hsr_top_metal/synth.v``)
    * - S3
      - medium
      - In the slice, about a quarter of the logic stands in the strip east

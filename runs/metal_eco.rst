@@ -15,11 +15,11 @@ top database (``build/hsr_top_spares/final.odb``); the floorplan document
 This record gives the masks that changed, the nets routed again against the
 estimate, the tie cells and their loads, the timing on the reset branches
 and the counter's load path before and after, and what failed or went
-unchecked. The stage figures come from ``build/hsr_top_metal/metal.log``
-and the timing figures from ``make metal-timing``, both in the working
-build (the stage script is unchanged since commit ``9fcae68``, the timing
-script was added in ``370b026``); the sign-off figures name their run
-below.
+unchecked. The figures were first read in the working build and came out
+the same in the release run of commit ``44e8149`` (``make signoff`` in a
+fresh clone, ``runs/release_1_4_signoff.rst``), whose own checks ran
+``make metal-changes``, ``make metal-layers`` and ``make metal-timing``
+on the stage it built.
 
 Masks
 -----
@@ -122,6 +122,74 @@ before and after. The stage's own sessions, with both corners loaded, read
 the whole top at slow setup +0.346 ns before and +0.344 ns after, hold
 +0.334 ns at slow and +0.112 ns at fast, before and after.
 
+Sign-off
+--------
+
+``hsr_top_metal`` signs off with SIGNOFF PASS in the release run of commit
+``44e8149``, beside ``hsr_slice_spares`` and ``hsr_top_spares``, with its
+frozen start being release 1.3's final top:
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 416 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS hsr_top_metal: 33 passed; not applicable: record
+
+===================  ===========  ============  ===========
+Figure               Goal         Release 1.3   Release 1.4
+===================  ===========  ============  ===========
+cells added          exactly 4    952           4
+cells removed        0            0             0
+cells moved          0            0             0
+cells resized        0            0             0
+nets rerouted        at most 10   401           10
+setup slack          positive     +0.203 ns     +0.201 ns
+hold slack           positive     +0.093 ns     +0.093 ns
+static IR drop       1.5%         0.596%        0.596%
+===================  ===========  ============  ===========
+
+The release 1.3 column is ``hsr_top_spares`` against its own start,
+release 1.2's top. The worst setup path is the same in both, the 32-bit
+increment of ``FRAME_COUNT`` from release 1.2, and it is 1.7 ps slower in
+release 1.4 because the output net of ``eco_cell_493`` on it carries
+15.41 fF against 15.20 fF. That net's own wiring did not change (it is not
+among the 10), so the difference is coupling to a rewired neighbour in the
+new extraction. The own checks of
+the metal-only top all passed in the same run; their figures are in
+``runs/release_1_4_signoff.rst``.
+
+Write data after reset
+----------------------
+
+With no reset, ``w_data`` must stay unknown from reset until the port takes
+the first write, and no control output may depend on it before then. Two
+four-state checks hold this, each with every flop starting at X: the
+register block's unit bench (``make unit-metal-x``) and a bench on the
+routed metal-only top with the four routed spare slices (``make
+xcheck-wdata``). Each fails on its bad input, where ``w_data`` is reset to
+0: release 1.2's copy (``make unit-metal-x-test``, ``FAIL: 4 errors``) and
+release 1.3's top (``make xcheck-wdata-test``). The CI run of commit
+``2edb19b`` on a clean clone ran all four, on a metal-only ``final.v`` equal
+to the release run's (``b5f317d642971012c4fc96cc9df215ff``):
+
+.. code-block:: text
+
+   in reset: 16 points, w_data all X, control outputs known
+   after reset, idle: 200 points, w_data all X, control outputs known
+   after reset, 25 reads: 206 points, w_data all X, control outputs known
+   after the write: 60 points, w_data a5c35a55, control outputs known
+   through cfg_rst_n: 94 points, w_data a5c35a55, control outputs known
+   [   5.005 us] 608 cycles checked, 492 with w_data all X and 108 with w_data a5c35a55
+   XCHECK PASS
+   [0.258 us] w_data known after reset, 0 cycles after the release and before any write: 00000000
+
+The last line is the bad input's, on release 1.3's top. A column-table read
+before the first write copies the unknown ``w_data`` into ``tbl_wdata`` with
+``tbl_write`` low, which the unit bench allows. The routed bench checks the
+AXI4-Lite outputs and ``irq`` only, after a reset of both, and not during
+the reset. The control outputs inside the top are checked on the routed top
+by the four-state reset check of the own checks, with its column-table port.
+
 What failed or went unchecked
 -----------------------------
 
@@ -129,5 +197,11 @@ What failed or went unchecked
   unusual via orientations; none occur on the six branches, and it would
   stop with an error on another net rather than pass it.
 * A register reset that lands right at the ``cfg_clk`` edge that executes
-  the write, not in the cycle after it, is covered by no test, and the case
-  was not analysed in full.
+  the write, not in the cycle after it, is covered by no test. Read from the
+  RTL, not simulated: the reset clears ``aw_held`` and ``w_held`` at once,
+  so ``frame_count_load`` (reset only at a ``cfg_clk`` edge) can take either
+  value at that edge, or go metastable for a short time, and has one ``clk``
+  period (7.8 ns) to settle before the counter reads it. The counter then
+  keeps its count or takes the written value, both defined because
+  ``w_data`` holds it. The same race stands in front of every core-facing
+  register since release 1.1 and is not part of the fix.

@@ -63,6 +63,23 @@ hsr_top_eco,setup_slack_ns,0.202875
 hsr_top_eco,synth_cells,39824
 hsr_top_eco,timed_endpoints,62422
 hsr_top_eco,wire_length_um,3.54352e+06
+hsr_top_metal,aspect_ratio,1.99914
+hsr_top_metal,bench_frame_cycles,1088
+hsr_top_metal,bench_idle_end_ns,221402
+hsr_top_metal,bench_idle_start_ns,196402
+hsr_top_metal,cell_area_um2,1.0234e+06
+hsr_top_metal,core_area_um2,8.65217e+06
+hsr_top_metal,die_area_um2,8.73528e+06
+hsr_top_metal,excepted_endpoints,954
+hsr_top_metal,exceptions,16
+hsr_top_metal,hold_slack_ns,0.092776
+hsr_top_metal,max_delays_ns,15
+hsr_top_metal,period_ns,7.8125
+hsr_top_metal,power_mw,195.952
+hsr_top_metal,setup_slack_ns,0.201106
+hsr_top_metal,synth_cells,39752
+hsr_top_metal,timed_endpoints,62358
+hsr_top_metal,wire_length_um,3.55527e+06
 hsr_top_spares,aspect_ratio,1.99914
 hsr_top_spares,bench_frame_cycles,1088
 hsr_top_spares,bench_idle_end_ns,221402
