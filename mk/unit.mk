@@ -7,7 +7,7 @@ UNIT_FAULTS := fifo_full_wrong:tb_async_fifo framer_line0_short:tb_framer lane_c
   regs_clear_wins:tb_regs regs_table_read_first:tb_regs regs_table_read_late:tb_regs \
   regs_table_plain_overtakes:tb_regs merge_tags_agree:top_core core_flush_arrivals:top_core \
   core_flush_last_pixel:top_core core_reset_beats:top_core motion_fraction_zero:motion \
-  slice_never_saturated:slice
+  slice_never_saturated:slice slice_frame_start_stuck:slice
 
 .PHONY: unit unit-test
 unit:

@@ -12,6 +12,10 @@ module hsr_slice_tb;
   // Bubbles between steps, in percent of the steps, for each frame
   int frame_bubbles [FRAMES] = '{0, 0, 30, 0, 0, 50, 0, 10, 0, 0, 25, 0};
 
+  // Stored frames whose pass flips frame_init after its first step. The slice
+  // must keep the mode that frame_start latched, although the core never sends this.
+  bit frame_init_flipped [FRAMES] = '{0, 1, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0};
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
   logic        active = 1'b0;
@@ -306,8 +310,8 @@ module hsr_slice_tb;
 
   // Run one frame period: store frame `frame` (if any) and process the stored one
   task automatic frame_period(int frame, int stored, int rotation, bit process_skip,
-                              bit process_init, int column_offset, int fraction,
-                              int last_column, int bubbles);
+                              bit process_init, bit init_flipped, int column_offset,
+                              int fraction, int last_column, int bubbles);
     int pixel [2];
     for (int n = 0; n < 1028; n++) begin
       bit store = frame >= 0 && n < 1024;
@@ -365,7 +369,8 @@ module hsr_slice_tb;
       end
 
       step(store, n[0], read, rotate_right(t, rotation), t & 3, data,
-           col && q == 0, process_init, col, q & 7, x, share_left, share_right,
+           col && q == 0, process_init ^ (init_flipped && q != 0), col, q & 7, x,
+           share_left, share_right,
            left_en, right_en, c == 0, left_finish, right_finish, left_tag, right_tag,
            1'b0, bubbles, pixel);
 
@@ -568,6 +573,7 @@ module hsr_slice_tb;
       int stored;
       bit skip;
       bit init;
+      bit init_flipped;
       int rotation;
       int column_offset;
       int fraction;
@@ -579,11 +585,13 @@ module hsr_slice_tb;
       column_offset = stored >= 0 ? frame_column[stored] : 0;
       fraction = stored >= 0 ? frame_fraction[stored] : 0;
       bubbles = frame < FRAMES ? frame_bubbles[frame] : 0;
-      $display("slice bench: %s %0d, pass %s, offset %0d.%0d, bubbles %0d%%",
+      init_flipped = stored >= 0 && frame_init_flipped[stored];
+      $display("slice bench: %s %0d, pass %s%s, offset %0d.%0d, bubbles %0d%%",
                frame < FRAMES ? "frame" : "flush after frame", frame < FRAMES ? frame : stored,
                stored < 0 ? "none" : (skip ? "skip" : (init ? "init" : "normal")),
+               init_flipped ? " (frame_init flipped after the start)" : "",
                column_offset, fraction, bubbles);
-      frame_period(frame < FRAMES ? frame : -1, stored, rotation, skip, init,
+      frame_period(frame < FRAMES ? frame : -1, stored, rotation, skip, init, init_flipped,
                    column_offset, fraction, last_column, bubbles);
       if (stored >= 1)
         last_column = column_offset;
