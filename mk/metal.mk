@@ -189,6 +189,7 @@ metal-check-equivalence:
 # sign-off run, and the write data's four-state checks
 ci-metal:
 	$(MAKE) layout-1.4
+	$(MAKE) released-md5 SIGNOFF_RELEASE=1.4
 	$(MAKE) metal-changes metal-layers metal-layers-test
 	$(MAKE) metal-timing metal-timing-test
 	$(MAKE) metal-check-floorplan metal-floorplan-test

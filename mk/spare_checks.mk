@@ -49,7 +49,7 @@ spare-signoff-scripts:
 .PHONY: ci-spares
 ci-spares:
 	$(MAKE) layout-1.3
-	$(MAKE) released-md5 released-md5-test
+	$(MAKE) released-md5 released-md5-test SIGNOFF_RELEASE=1.3
 	$(MAKE) spare-changes spare-changes-test
 	$(MAKE) spare-check-floorplan-slice
 	$(MAKE) eco-check-floorplan ECO_LAYOUT=$(SPARE_TOP_BUILD) ECO_SPARE_DISTANCE=$(SPARE_DISTANCE)
