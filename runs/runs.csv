@@ -57,3 +57,5 @@ hsr_slice_spares,spares,0.429,0.000,0.055,0,0,-,-,runs/spare_cells.rst
 hsr_top_spares,spares,0.346,0.000,0.112,0,0,-,-,runs/spare_cells.rst
 hsr_slice_spares,signoff,0.342,0.000,0.082,0,0,381109,-,runs/release_1_3_signoff.rst
 hsr_top_spares,signoff,0.203,0.000,0.093,0,0,1023398,-,runs/release_1_3_signoff.rst
+hsr_top_metal,metal,0.344,0.000,0.112,0,-,-,-,runs/metal_eco.rst
+hsr_top_metal,signoff,0.201,0.000,0.093,0,0,1023398,-,runs/release_1_4_signoff.rst

@@ -9,7 +9,120 @@ finished scene column out on AXI4-Stream. Software controls it over
 AXI4-Lite. The top level `hsr_top` holds four hardened slices `hsr_slice`,
 four of the 24 SRAMs and the receive PHY as a black box.
 
-<img src="doc/images/hsr_top_spares.png" width="480" alt="Top level of release 1.3: PHY in the southwest corner, the west column and north band of top logic, four slices in a row, the 56 spare clusters marked in green in the north band and the west column">
+<img src="doc/images/hsr_top_metal_registers.png" width="600" alt="Register block of release 1.4's top: the 32 write-data flops and their new tie nets, the four spare tie-high cells marked in the north band">
+
+Release 1.4 mends a fault of the register reset as a metal-only fix on
+release 1.3's final top. A register reset (`cfg_rst_n`) that fell in the
+`cfg_clk` cycle after an executed `FRAME_COUNT` write cleared the 32
+write-data flops (`u_regs.w_data`) while the load strobe still acted, so
+the reset reached the `clk` counter through an untimed path, and each
+counter bit could take the written bit, 0, or go metastable. The write data
+now has no reset. It is read only after an executed write, keeps the
+written value through a register reset, and `FRAME_COUNT` takes that value.
+In the layout the 32 `RESET_B` pins leave their reset branches and go to
+four free spare tie-high cells of release 1.3, 8 pins each. No cell is
+added, removed, moved or resized, fill stays, and five masks change:
+Metal1, Via1, Metal2, Via2 and Metal3. Via3 to TopMetal2 are release 1.3's.
+Release 1.4 is signed off at commit `44e8149`: `make signoff` from a fresh
+clone with an empty build folder rebuilt releases 1.1 to 1.3 with their
+`final.v` MD5 sums unchanged and gave **SIGNOFF PASS for
+`hsr_slice_spares`, `hsr_top_spares` and `hsr_top_metal`**, with the
+metal-only top's base layers frozen and every own check passing, and
+`make release` and `make handoff` passed on the same build (`runs/release_1_4_signoff.rst`). The hand-off's top
+views come from release 1.4, the slice's from release 1.3.
+
+## Targets and results
+
+Every figure below comes from the release 1.4 run of commit `44e8149`
+(`runs/release_1_4_signoff.rst`): the top's figures are those of
+`hsr_top_metal`, the slice's those of `hsr_slice_spares`, which release
+1.4 reuses. The sign-off figures are also in `runs/signoff.csv`, and the
+fix's own figures, before and after, in `runs/metal_eco.rst`.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS for `hsr_slice_spares` (31 checks), `hsr_top_spares` (33) and `hsr_top_metal` (33) in the record run; release bars passed at all three |
+| Releases 1.1 to 1.3 rebuilt | `final.v` MD5 as recorded | all five as recorded (`runs/released_md5.tsv`); the metal-only top's is `b5f317d6...` |
+| Metal-only fix: frozen start | release 1.3's final top | base layers (cells, places, fill), ports, pins, pin order, outline and Via3 to TopMetal2 held, 13 of 13 |
+| Metal-only fix: masks changed | Metal1 to Metal3 and their vias | Metal1, Via1, Metal2, Via2 and Metal3, on 10 nets |
+| Metal-only fix: cells | none added, removed, moved or resized | 0 by name; the sign-off counts the 4 tie cells used as added (goal exactly 4), 0 removed, moved, resized |
+| Metal-only fix: nets rerouted | estimate 10 | 10 (the six reset branches and four tie nets) |
+| Write-data reset pins | on spare tie-high cells, no recovery or removal check | all 32, 8 a tie cell, untimed at slow and fast; the other reset branches' recovery and removal positive before and after |
+| Slice setup and hold | positive slack | setup +0.342 ns on its port-budget paths, hold +0.082 ns |
+| Top setup and hold, both modes | positive slack | setup +0.201 ns (func, slow); hold +0.093 ns |
+| Flat timing across both levels and the PHY | positive slack | setup +0.200 ns (func, slow); hold +0.082 ns (func, fast), +0.062 ns (shift, fast) |
+| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.497 ns (slow), +0.633 ns (fast), from the clock report |
+| Pixel clock insertion | within the capture's budget | 1.161 ns against 1.473 ns (slow) |
+| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.596% |
+| Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV |
+| Idle power, typical corner | 10% | 6.66% of full-load standard-cell power |
+| Full-load standard-cell power, typical | at most 159.55 mW | 156.79 mW |
+| Frame rate | 1,088 pixel clocks a frame | 1,088 |
+| Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2 (4,178.88 x 2,090.34 um), 1.9991, release 1.1's outline |
+| Cells at synthesis | top 64,000 | 39,752 (the sign-off's synthesis of release 1.4's copy) |
+| Testbench coverage | 90% of lines and branches | top 98.686% and 96.719%; slice 100% and 100% |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20; slice 27 of 30 and 20 of 20 |
+| DRC and LVS | clean | both levels clean (kit decks, PHY a black box, density not checked) |
+| Scan shift | every chain | 8 chains holding all 25,747 scan flops of the top, 2 of the slice |
+| Four-state checks | no unknown control output; `w_data` unknown until the first write | release 1.4's patched RTL and the routed metal-only top pass both; release 1.2's copy and release 1.3's top fail the second, as they must |
+| Register reset after a `FRAME_COUNT` write | the written value | the written value at all four reset points of the unit case; release 1.2's RTL fails it |
+| Clock gates (review P1, P2) | as release 1.1 | lane checks, bus pipeline and routed active lead pass |
+| Spares | grid from the 250 um rule | farthest logic cell 215.9 um from a cluster; 4 of the top's 112 free tie-high cells in use |
+
+## Release 1.4
+
+Release 1.4 is commit `44e8149`. The behaviour is in the specification and
+the interface description ("Release 1.4"), with release 1.2's text kept
+for that release; the RTL patch and its unit cases are in
+`eco/release_1_4/` (`eco/release_1_4/README.rst`), after release 1.2's five
+and in a copy of its own (`make metal-sources`, `build/eco_1_4`), so `make`
+still rebuilds releases 1.2 and 1.3 exactly. The stage is
+`flow/top/metal.tcl` (`make metal-top`) on release 1.3's final top database,
+with its picture in the floorplan document ("Metal-only fix (release
+1.4)"); the masks, the nets, the tie cells and their loads and the timing
+before and after are in `runs/metal_eco.rst`; the spares that the fix uses
+are named in `doc/integration.rst` ("Spares in use"); review finding S2 of
+release 1.3 and its run are in `doc/design_review.rst`; and the release run
+is in `runs/release_1_4_signoff.rst`. The sign-off configuration is
+`signoff/hsr_top_metal.toml`, which includes the locked top limits
+unchanged.
+
+`make signoff` signs off the newest release, 1.4. `make signoff
+SIGNOFF_RELEASE=1.3` (or `1.2`, `1.1`) signs off an earlier release's levels
+with its own checks; `make release` follows the same variable.
+
+Open points of release 1.4:
+
+- The sign-off counts the four tie cells that the fix connects as added,
+  because it leaves free tie cells out of its start as it leaves out fill,
+  so the goal for cells added is exactly 4, not 0. `make metal-changes`
+  holds the stage to 0 cells added by name.
+- A register reset at the `cfg_clk` edge that executes the write, rather
+  than in the cycle after it, has no test. Read from the RTL, the write is
+  then either taken or lost, and the counter keeps its count or takes the
+  written value (`runs/metal_eco.rst`).
+- The routed-top check of the write data covers a reset of both clocks'
+  resets only; a register reset alone is checked on the register block's
+  RTL. The write data's two four-state checks came after `44e8149` and run
+  in CI, not among the release run's own checks.
+- A 12 um piece of a trimmed reset branch on Metal4 (`net9587`) now ends
+  open, and `rebuffer4094` and `rebuffer4097` drive no load; they stay so
+  that Metal4 and the cells do not change.
+- The mutant draw of the patched design leaves the same seven survivors as
+  releases 1.2 and 1.3 (4 and 31 proved unreachable, 9 and 22 argued, 92,
+  94 and 110 among the control mutants that the bar allows); none of them
+  is in the register block.
+- In this run the spare slice caught 27 of 30 mutants, where release
+  1.3's record run of the same slice read 28 of 30; why the two runs
+  differ was not looked into. Survivor 13 (`in_frame_start` stuck at 1)
+  is now caught by the slice's unit bench (fault
+  `slice_frame_start_stuck` in `make unit-test`), with a stimulus that the
+  core never sends. Survivors 10 and 16 change no output of the slice, as
+  argued from the RTL in `tests/unit/README.rst`, not proved.
+- The stage's wire reader stops on junction and short opcodes and unusual
+  via orientations, none of which occur on the six branches.
+
+## Release 1.3
 
 Release 1.3 puts clusters of spare cells into the signed-off layouts of both
 levels, so that a later fix can be made on the metal layers alone. The
@@ -28,50 +141,10 @@ fresh clone with an empty build folder rebuilt releases 1.1 and 1.2 with
 their `final.v` MD5 sums unchanged and gave **SIGNOFF PASS for
 `hsr_slice_spares` and `hsr_top_spares`**, with every own check passing,
 and `make release` and `make handoff` passed on the same build
-(`runs/release_1_3_signoff.rst`). The hand-off views come from release 1.3.
+(`runs/release_1_3_signoff.rst`). Its hand-off views came from release 1.3.
 
-## Targets and results
-
-Every figure below comes from the release 1.3 run of commit `8827b1d`
-(`runs/release_1_3_signoff.rst`): the top's figures are those of
-`hsr_top_spares`, the slice's those of `hsr_slice_spares`. The sign-off
-figures are also in `runs/signoff.csv`, and the spares' own figures, with
-the estimate and the figures before and after, in `runs/spare_cells.rst`.
-
-| Target | Limit | Measured |
-|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS for `hsr_slice_spares` (31 checks) and `hsr_top_spares` (33) in the record run; release bars passed at both |
-| Releases 1.1 and 1.2 rebuilt | `final.v` MD5 as recorded | slice `377aadc4...`, top `8f1815c0...`, ECO top `50cd051b...`, all as recorded (`runs/released_md5.tsv`) |
-| Slice setup and hold | positive slack | setup +0.342 ns on its port-budget paths, hold +0.082 ns |
-| Top setup and hold, both modes | positive slack | setup +0.203 ns (func, slow); hold +0.093 ns |
-| Flat timing across both levels and the PHY | positive slack | setup +0.202 ns (func, slow); hold +0.082 ns (func, fast), +0.062 ns (shift, fast); 288 spare flop clock pins left out by name |
-| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.497 ns (slow), from the clock report |
-| Pixel clock insertion | within the capture's budget | 1.161 ns against 1.473 ns (slow) |
-| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.596% |
-| Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV |
-| Idle power, typical corner | 10% | 6.66% of full-load standard-cell power |
-| Full-load standard-cell power, typical | at most 159.55 mW | 156.79 mW |
-| Frame rate | 1,088 pixel clocks a frame | 1,088 |
-| Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2 (4,178.88 x 2,090.34 um), 1.9991, release 1.1's outline |
-| Cells at synthesis | top 64,000 | 39,824 (release 1.2's patched top) |
-| Testbench coverage | 90% of lines and branches | top 98.685% and 96.711%; slice 100% and 100% |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20; slice 28 of 30 and 20 of 20 |
-| DRC and LVS | clean | both levels clean (kit decks, PHY a black box, density not checked) |
-| Scan shift | every chain | every chain of both levels, spare flops left out by name |
-| Four-state reset check | no unknown control output | release 1.2's patched RTL, the routed spare slice and the routed spare top pass |
-| Clock gates (review P1, P2) | as release 1.1 | lane checks, bus pipeline and routed active lead pass |
-| Spares: clusters and cells | grid from the 250 um rule | slice 22 clusters, 462 cells; top 56 clusters, 1,176 cells (728 gates, 1.5% of 49,794 logic cells) |
-| Spares: largest distance to a cluster | 250 um | slice 173.1 um, top 215.9 um |
-| Spares: cells moved or removed | none | 0 and 0 at both levels |
-| Spares: cells added (sign-off's count, free ties aside) | slice 374, top 952 | 374 and 952 |
-| Spares: nets rerouted | slice 300, top 450 | 266 and 401 |
-| Spares: equivalence | the start's RTL | the spare slice equals the slice RTL, the spare top release 1.2's patched RTL |
-
-## Release 1.3
-
-Release 1.3 is commit `8827b1d`. The cluster, the grid and its derivation,
-the places where no cluster may stand and both pictures are in
-`doc/floorplan.rst` ("Spare cells"); how the chip team finds the spares and
+The cluster, the grid and its derivation, the places where no cluster may
+stand and both pictures are in `doc/floorplan.rst` ("Spare cells"); how the chip team finds the spares and
 uses them in a metal-only fix is in `doc/integration.rst` ("Spare cells");
 the review findings S1 to S3 and their tests are in `doc/design_review.rst`
 ("Release 1.3 entries"); the estimate, the figures before and after and
@@ -79,10 +152,6 @@ what failed on the way are in `runs/spare_cells.rst`; and the release run
 is in `runs/release_1_3_signoff.rst`. The sign-off configurations are
 `signoff/hsr_slice_spares.toml` and `signoff/hsr_top_spares.toml`, which
 include the locked limits of their level unchanged.
-
-`make signoff` signs off the newest release. `make signoff
-SIGNOFF_RELEASE=1.2` (or `1.1`) signs off an earlier release's levels with
-its own checks; `make release` follows the same variable.
 
 Open points of release 1.3:
 
@@ -93,13 +162,9 @@ Open points of release 1.3:
 - The stricter antenna deck ran on release 1.1's GDS only.
 - The project's own checks leave spare flops out by name, so a fix that
   puts a spare flop to use must rename it or extend those checks.
-- Release 1.2's open points stand, among them the register reset in the
-  cycle after a `FRAME_COUNT` write, which release 1.4 mends. Its
-  specification, RTL patch, unit case and a first metal-only stage are in
-  (`make metal-top`, which moves the 32 `w_data` reset pins to four spare
-  tie-high cells with only Metal1 to Metal3, Via1 and Via2 changed, and
-  `make metal-layers`). Its synthesis, sign-off configuration, own checks
-  and release run are not, so release 1.4 is not signed off.
+- Release 1.2's open points stand for releases 1.2 and 1.3, among them
+  the register reset in the cycle after a `FRAME_COUNT` write, which
+  release 1.4 mends.
 
 ## Release 1.2
 
@@ -204,8 +269,14 @@ it runs both spare stages, compares the released `final.v` files with their
 records, and runs the change count, the spare items of the floorplan check
 at both levels with the test that removes a cluster, and the S1 tests of the
 scan trace, floorplan check, flat timing and slice clock report, beside the
-ECO's checks. For release 1.4 it runs the unit case of the register reset
-against the `FRAME_COUNT` load on both copies. `.ci/run`
+ECO's checks. For release 1.4 it runs the synthesis of the patched copy and
+the metal-only stage on the spare top, the change count, the layer check
+with its bad input, the timing of the reset branches before and after with
+its bad input, the floorplan check with and without the list of used spares,
+the equivalence of the metal-only top with the patched RTL, the unit case
+of the register reset against the `FRAME_COUNT` load on both copies, and the
+four-state checks of the write data on the register block and the routed
+top, each on its bad input as well. `.ci/run`
 installs what it needs and calls it. The tools that run each step are
 listed in `tools/README.rst`.
 
@@ -247,8 +318,12 @@ Other targets:
 | `make released-md5` | the released `final.v` files against `runs/released_md5.tsv`; `make released-md5-test` feeds it a changed record |
 | `make metal-sources`, `make unit-metal` | the release 1.4 copy (release 1.2's patches and `eco/release_1_4/`), and its unit case of a register reset in the cycle after a `FRAME_COUNT` write; `make unit-metal-test` runs the case on release 1.2's copy, where it must fail |
 | `make unit-metal-x`, `make xcheck-wdata` | the four-state checks that `u_regs.w_data` is unknown from reset until the first write, on the release 1.4 register block and on the routed metal-only top; `make unit-metal-x-test` and `make xcheck-wdata-test` run them on release 1.2's copy and release 1.3's top, where they must fail |
-| `make metal-top`, `make metal-layers` | the first metal-only stage of release 1.4 on release 1.3's final top, not yet signed off, and the layers whose wiring changed against release 1.3, which must be Metal1 to Metal3, Via1 and Via2; `make metal-layers-test` leaves Metal3 out of the allowed layers |
-| `make signoff` | rebuilds releases 1.1, 1.2 and 1.3, checks the released `final.v` files against their records, runs the whole sign-off of release 1.3's two levels with `--record`, then their own checks; `SIGNOFF_RELEASE=1.1` or `1.2` signs off an earlier release |
+| `make synth-metal`, `make metal-top gds-metal` | synthesizes release 1.4's copy, and runs the metal-only stage on release 1.3's final top database and its GDS (`doc/floorplan.rst`, `runs/metal_eco.rst`) |
+| `make metal-layers`, `make metal-changes` | the layers whose wiring changed against release 1.3, which must be Metal1 to Metal3, Via1 and Via2 (`make metal-layers-test` leaves Metal3 out of the allowed layers), and the cells and nets changed, which must be none and the ten expected |
+| `make metal-timing` | recovery and removal on the six reset branches and the counter's load path, before and after, at slow and fast; `make metal-timing-test` takes release 1.3's top for the fixed one |
+| `make metal-signoff-scripts` | the own checks of the metal-only top: the above, the unit case, and the ECO's checks with the spare slice and equivalence against release 1.4's copy |
+| `make pictures-metal` | the register block with the rewired flops, the tie cells used and the changed nets |
+| `make signoff` | rebuilds releases 1.1 to 1.4, checks the released `final.v` files against their records, runs the whole sign-off of release 1.4's three levels (`hsr_slice_spares`, `hsr_top_spares`, `hsr_top_metal`) with `--record`, each release's own checks beside the next level; `SIGNOFF_RELEASE=1.1`, `1.2` or `1.3` signs off an earlier release |
 | `make release` | the sign-off with the release bars on the build that `make signoff` left, for the same release |
 | `make handoff` | builds every hand-off view into `build/handoff/` and reads each back; `make handoff-test` feeds the reads bad views |
 
@@ -258,11 +333,11 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 
 ## Open points and known weaknesses
 
-- Release 1.2: a register reset (`cfg_rst_n`) that falls in the cycle
-  after a `FRAME_COUNT` write clears the write data while the load strobe
-  still acts, so the counter loads 0 (interface description, meeting
+- Releases 1.2 and 1.3: a register reset (`cfg_rst_n`) that falls in the
+  cycle after a `FRAME_COUNT` write clears the write data while the load
+  strobe still acts, so the counter loads 0 (interface description, meeting
   cases). The asynchronous reset then reaches the `clk` counter through the
-  write data; no check times that path.
+  write data; no check times that path. Release 1.4 mends it.
 - Release 1.2: the ECO's mutant draw places no mutant in the new counter
   logic, so the mutant bar says nothing about it. The `counters` run and the
   unit bench's five faults stand in. The top testbench can't tell the two
