@@ -153,9 +153,12 @@ CI ran on a clean clone of commit ``2edb19b`` with an empty ``HOME``, beside
 the release run: exit 0 in 2,148 s. It builds release 1.4's synthesis and
 stage, and runs the metal checks that need no sign-off run and the write
 data's four-state checks (``runs/metal_eco.rst``, "Write data after
-reset"). The commits after ``44e8149`` add those checks, the
-slice unit bench's test for mutant survivor 13 and the records, and change
-no design, constraint, layout or sign-off file.
+reset"). At commit ``9f3e48b``, which adds this record, the slice unit
+bench's new fault and the check of release 1.4's netlist record after the
+metal-only stage, CI passed on a clean clone with an empty ``HOME`` in
+2,007 s, with the machine otherwise idle. The commits after ``44e8149``
+add those checks, the slice unit bench's test for mutant survivor 13 and
+the records, and change no design, constraint, layout or sign-off file.
 
 What was not run or not checked
 -------------------------------

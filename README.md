@@ -9,7 +9,7 @@ finished scene column out on AXI4-Stream. Software controls it over
 AXI4-Lite. The top level `hsr_top` holds four hardened slices `hsr_slice`,
 four of the 24 SRAMs and the receive PHY as a black box.
 
-<img src="doc/images/hsr_top_metal_registers.png" width="600" alt="Register block of release 1.4's top: the 32 write-data flops and their new tie nets, the four spare tie-high cells marked in the north band">
+<img src="doc/images/hsr_top_metal_registers.png" width="600" alt="Register block of release 1.4's top under the north edge: the 32 write-data flops in green, the four spare tie-high cells and their nets in yellow, the reset branches that lost pins in cyan">
 
 Release 1.4 mends a fault of the register reset as a metal-only fix on
 release 1.3's final top. A register reset (`cfg_rst_n`) that fell in the
@@ -28,15 +28,18 @@ clone with an empty build folder rebuilt releases 1.1 to 1.3 with their
 `final.v` MD5 sums unchanged and gave **SIGNOFF PASS for
 `hsr_slice_spares`, `hsr_top_spares` and `hsr_top_metal`**, with the
 metal-only top's base layers frozen and every own check passing, and
-`make release` and `make handoff` passed on the same build (`runs/release_1_4_signoff.rst`). The hand-off's top
-views come from release 1.4, the slice's from release 1.3.
+`make release` and `make handoff` passed on the same build
+(`runs/release_1_4_signoff.rst`). The hand-off's top views come from
+release 1.4, the slice's from release 1.3.
 
 ## Targets and results
 
 Every figure below comes from the release 1.4 run of commit `44e8149`
 (`runs/release_1_4_signoff.rst`): the top's figures are those of
 `hsr_top_metal`, the slice's those of `hsr_slice_spares`, which release
-1.4 reuses. The sign-off figures are also in `runs/signoff.csv`, and the
+1.4 reuses. The write data's four-state checks, which came after that
+commit, are from the CI run of commit `2edb19b` on the same metal-only
+netlist. The sign-off figures are also in `runs/signoff.csv`, and the
 fix's own figures, before and after, in `runs/metal_eco.rst`.
 
 | Target | Limit | Measured |
