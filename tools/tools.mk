@@ -60,6 +60,12 @@ endef
 # Clock gate checks: lane checks, active lead and the bus pipeline against the ungated one
 -include tools/gates.mk
 
+# Release 1.5 power tests: the dividers' unit bench and the slice lockstep
+-include tools/power_tests.mk
+
+# Release 1.5 analysis: the slice register groups' activity in the full-load window
+-include tools/slice_activity.mk
+
 # Installed tools that the flow calls
 .PHONY: tools-check
 tools-check:
