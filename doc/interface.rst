@@ -356,3 +356,61 @@ abandoned pass may have left a first row without its second. The step empties
 both row queues and drops the unwritten updates, finished words and quotients
 that are still in the slice. Results that have already left the result
 registers are not recalled.
+
+Result ports from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the slice gates the clock of its result value and tag
+registers and of the divider stages behind them (specification, "Release
+1.5"). Its result ports then carry release 1.4's values in the cycles below,
+which is the slice's guarantee to the top:
+
+======================  ================================================  ==========================================================
+Port                    Release 1.4's value                               Read by the top
+======================  ================================================  ==========================================================
+``result_valid``        in every cycle                                    all eight lane bits in every cycle: the merge's any-lane
+                                                                          and all-lanes flags, and the flush sequence's wait for
+                                                                          128 quiet cycles
+``result_row``          in every cycle                                    slice 0's bit alone, for all eight lanes, registered by
+                                                                          the merge in every cycle and used in every cycle in which
+                                                                          any lane of any slice is valid
+``result_value``        lane A's half whenever ``result_valid[0]`` is     all 128 bits, registered by the merge in every cycle; they
+                        set, lane B's whenever ``result_valid[1]`` is     reach AXI4-Stream only in a packet whose two rows have all
+                        set                                               eight lanes valid
+``result_tag``          as ``result_value``                               all 128 bits, registered by the merge in every cycle; they
+                                                                          are compared, and slice 0's lane A tag becomes
+                                                                          ``m_axis_tuser``, only for rows with all eight lanes
+                                                                          valid
+``result_saturated``    in every cycle                                    slice 0's bit alone, in every cycle, as the SATURATED
+                                                                          event (``SATURATE_COUNT``, ``IRQ_STATUS.SATURATED``)
+======================  ================================================  ==========================================================
+
+In the cycles that the table leaves out, a half of ``result_value`` or
+``result_tag`` can differ from release 1.4, because the result registers and
+the divider stages behind them load only when a valid word passes.
+
+The top reads the fields as follows, from ``hsr_top``, ``hsr_bus_pipe`` and
+``hsr_merge``. Each slice's five result ports form one 68-bit word, with
+``result_value`` at [31:0], ``result_tag`` at [63:32], ``result_valid`` at
+[65:64], ``result_row`` at [66] and ``result_saturated`` at [67]. The return
+registers of the bus pipeline (``u_bus_pipe``) carry the whole word of every
+slice to the core, four cycles after the slice drives it, in every cycle in
+which their group's gate is open. ``hsr_top`` unpacks all eight valid bits,
+all value and tag halves and the four saturated bits, but takes the row from
+slice 0's word alone (``core_result[66]``), so the row bits of slices 1 to 3
+are carried and never read. The sequencer restarts its quiet count on any
+valid bit. The merge (``u_core.u_merge``) registers the valid, row, value and
+tag fields and slice 0's saturated bit in every cycle, and ignores the
+saturated bits of slices 1 to 3. It keeps a first row's values and slice 0's
+lane A tag whenever any lane is valid with the row at 0, but marks them good
+only when all eight lanes are valid and their tags agree. A packet is pushed
+to the AXI4-Stream FIFO only when both rows are good, so the value and tag of
+a lane reach ``m_axis_tdata``, ``m_axis_tuser``, ``MERGE_ERROR_COUNT`` or
+``IRQ_STATUS`` only in cycles in which that lane's valid bit is set.
+
+The registers that copy the result word without looking at it can
+therefore hold other values than in release 1.4 in the cycles that the
+table leaves out: the bus pipeline's return registers and the merge's input
+and first-row registers. A comparison of release 1.5 with release 1.4 holds
+at the top's ports and at the slice's result ports under the rule above, not
+register by register in those places.

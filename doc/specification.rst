@@ -548,6 +548,31 @@ lane checks' gate. Error counts and lock hold their values while it is shut.
 Every gate's test input is ``scan_en``, and its enable and hold flops are
 scan flops on the chain of their region.
 
+From release 1.5 each slice also gates its dividers, its row-queue entries
+and its result value and tag registers, to lower the power at full load
+("Release 1.5" below). The new gates are ``hsr_clock_gate`` cells
+(``sg13g2_slgcp_1``) fed from ``gated_clk``, so all of them are shut while
+the slice's own gate is. A release 1.5 slice holds 27 gates:
+
+==================================================  ==========================================  ======================================
+Gate in ``hsr_slice``                               Clocks                                      Enable
+==================================================  ==========================================  ======================================
+``u_clock_gate``                                    every other register, the nine memory       ``active``, registered (``active_q``)
+                                                    clock pins and the gates below
+``u_dividers.g_stage_gate[0].u_gate``               the data flops of operand stage 0 in both   either divider's input valid
+                                                    dividers
+``u_dividers.g_stage_gate[k].u_gate``               the data flops of quotient stage k (1 to    ``valid_chain[k-1]`` of either divider
+                                                    16) in both dividers
+``u_queue.u_first_row.g_entry_gate[k].u_gate``      entry k (0 to 3) of the first row's queue,  a write to the entry in this cycle
+                                                    82 flops                                    (``entry_write[k]``)
+``u_queue.u_second_row.g_entry_gate[k].u_gate``     entry k (0 to 3) of the second row's        the same
+                                                    queue, 82 flops
+``u_result_gate``                                   ``result_value`` and ``result_tag``         either divider's output valid
+==================================================  ==========================================  ======================================
+
+The new gates have no enable flop of their own, since each enable is
+decoded from valid bits and queue controls that the slice already holds.
+
 Idle power, with clocks running and no frames, must stay within 15% of the
 standard-cell power at full load; release 1.1 aims at 10%. It is judged at the
 typical corner (1.2 V, 25 C), from the same workload on the routed netlists,
@@ -696,3 +721,104 @@ is applied after release 1.2's patches to a copy of its own, so release 1.2's
 patches and copy stay as they are and still build releases 1.2 and 1.3. In
 the layout the reset pins of the 32 write-data flops leave the reset net for
 spare tie-high cells, and no cell is added, removed or moved.
+
+Release 1.5 makes the fifth change, for the slices' power at full load: the
+dividers, the row-queue entries and the result value and tag registers of
+each slice take clock gates of their own ("Power" above, "Release 1.5"
+below).
+
+Release 1.5
+-----------
+
+Release 1.5 lowers the standard-cell power of the slices at full load. The
+full-load standard-cell power of the whole design at the typical corner must
+be at most 141.1 mW, against 156.79 mW in release 1.4's record run, and idle
+power must stay within 10% of the new full-load figure. The function, the
+ports, the resets, the scan chains and the top are those of release 1.4.
+
+The patch in ``eco/release_1_5/`` is applied after release 1.4's patches to a
+copy of its own (``make power-sources``, ``build/eco_1_5``), so the copies of
+releases 1.2 and 1.4 stay as they are and still build those releases.
+
+Divider stages
+~~~~~~~~~~~~~~
+
+The dividers of both lanes are placed in one module, ``hsr_slice_dividers``
+(instance ``u_dividers``), which holds ``u_divider_a`` and ``u_divider_b``
+and one clock gate for each of their 17 stages. Stage 0 holds the prepared
+operands and stages 1 to 16 one quotient bit each. A stage's gate is shared
+by both lanes and opens in a cycle in which either divider has a valid word
+at the stage's input: stage 0 on either input valid, and stage k on
+``valid_chain[k-1]`` of either divider. The gate clocks the stage's data
+flops in both dividers. The valid flop of every stage, and the row bit at the
+top of divider A's side field, stay on the slice's gated clock
+(``gated_clk`` from ``u_clock_gate``):
+
+==========================  =========  =========  ====================
+Field of a stage            Divider A  Divider B  Clock
+==========================  =========  =========  ====================
+valid                       1          1          ``gated_clk``
+overflow                    1          1          the stage's gate
+remainder                   10         10         the stage's gate
+dividend and quotient bits  16         16         the stage's gate
+weight                      10         10         the stage's gate
+side, tag                   16         16         the stage's gate
+side, row                   1                     ``gated_clk``
+==========================  =========  =========  ====================
+
+The valid flops stay on ``gated_clk`` so that a stage's valid bit still
+falls when no word enters it, and a clear still drops the words in flight at
+the next edge. The row bit stays because the top takes slice 0's
+``result_row`` for all eight lanes in every cycle in which any lane of any
+slice is valid, so it must move as in release 1.4 even when slice 0 itself
+has no valid word.
+
+Row-queue entries and result registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four entries of both row queues (82 flops an entry) has a gate of
+its own, which opens in the cycle in which the entry is written. That is the
+cycle in which the first word of a push goes to the entry at the write
+pointer, or the right word of a two-word push goes to the entry after it. The
+entry's hold mux is removed, so its input only selects between the first and
+the right word. The pointers and the count stay on ``gated_clk``.
+
+``result_value`` and ``result_tag`` take ``u_result_gate``, which opens when
+either divider's output is valid. ``result_valid``, ``result_row`` and
+``result_saturated`` stay on ``gated_clk``.
+
+Result ports
+~~~~~~~~~~~~
+
+``result_valid``, ``result_row`` and ``result_saturated`` carry release 1.4's
+values in every cycle. Lane A's half of ``result_value`` and ``result_tag``
+(bits [15:0]) carries release 1.4's value whenever ``result_valid[0]`` is
+set, and lane B's half (bits [31:16]) whenever ``result_valid[1]`` is set.
+In other cycles a half can differ from release 1.4, because the result
+registers and the divider stages behind them load only when a valid word
+passes. The interface description ("Slice ports") states this as the slice's guarantee
+and shows where the top reads each field.
+
+Scan, resets and layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate takes ``scan_en`` on its test input, so in shift every gated
+flop is clocked, and each slice chain keeps its 1,946 flops. Every flop that
+moves to a new gate keeps its asynchronous reset and reset value.
+
+The slice is laid out again from the patched copy (level ``hsr_slice_power``)
+with its released power grid, clock tree and routing scripts and release
+1.3's spare stage. Release 1.1's die, core, rows, band heights and memory
+places are fixed inputs of its floorplan, and the pins are fixed where
+release 1.3's slice has them. The LEF abstract must keep release 1.3's
+geometry byte for byte, so that release 1.4's top stands unchanged around the
+new slices (level ``hsr_top_power``). The slice's mean register clock arrival
+must stay within 0.02 ns of release 1.3's at the slow and fast corners, and
+the port registers' within 0.1 ns, because the top's shift-mode port budgets
+count from the mean arrival of all registers.
+
+Other groups of 16 flops or more that load in under half the full-load cycles
+(the delay unit's first pixels, read word and slot buffers, and the finished
+words of the accumulate's last stage) stay on ``gated_clk`` in release 1.5.
+With gates of their own the clock tree put every register about 0.1 ns later
+than release 1.3's, which the top can't absorb.
