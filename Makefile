@@ -110,28 +110,32 @@ early-top: $(BUILD)/hsr_top/synth.v
 # level's run, which then takes one thread fewer.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
-SIGNOFF_RELEASE ?= 1.4
+SIGNOFF_RELEASE ?= 1.5
 RELEASE_LEVELS_1.1 := hsr_slice hsr_top
 RELEASE_LEVELS_1.2 := hsr_slice hsr_top hsr_top_eco
 RELEASE_LEVELS_1.3 := hsr_slice_spares hsr_top_spares
 RELEASE_LEVELS_1.4 := hsr_slice_spares hsr_top_spares hsr_top_metal
+RELEASE_LEVELS_1.5 := hsr_slice_power hsr_top_power
 RELEASE_CHECKS_1.1 := signoff-scripts
 RELEASE_CHECKS_1.2 := signoff-scripts eco-signoff-scripts
 RELEASE_CHECKS_1.3 := spare-signoff-scripts
 RELEASE_CHECKS_1.4 :=
+RELEASE_CHECKS_1.5 :=
 # Own checks that start as soon as their level is signed off, beside the next level's run,
 # one set at a time; their logs are $(SIGNOFF_OUT)/CHECKS.log
 LEVEL_CHECKS_1.4_hsr_top_spares := spare-signoff-scripts
 LEVEL_CHECKS_1.4_hsr_top_metal := metal-signoff-scripts
+LEVEL_CHECKS_1.5_hsr_top_power := power-signoff-scripts
 RELEASE_LAYOUTS_1.1 := layout-1.1
 RELEASE_LAYOUTS_1.2 := layout-1.1 layout-1.2
 RELEASE_LAYOUTS_1.3 := layout-1.1 layout-1.2 layout-1.3
 RELEASE_LAYOUTS_1.4 := layout-1.1 layout-1.2 layout-1.3 layout-1.4
+RELEASE_LAYOUTS_1.5 := layout-1.1 layout-1.2 layout-1.3 layout-1.4 layout-1.5
 SIGNOFF_LEVELS := $(RELEASE_LEVELS_$(SIGNOFF_RELEASE))
 signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict; exit $$status
 
-.PHONY: layout-1.1 layout-1.2 layout-1.3 layout-1.4 released-md5 released-md5-test
+.PHONY: layout-1.1 layout-1.2 layout-1.3 layout-1.4 layout-1.5 released-md5 released-md5-test
 layout-1.1: synth views
 	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target"; exit 1)
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target"; exit 1)
@@ -144,6 +148,9 @@ layout-1.3:
 
 layout-1.4:
 	$(MAKE) synth-metal metal-top gds-metal
+
+layout-1.5:
+	$(MAKE) synth-power layout-power power-lef synth-top-power top-power gds-top-power
 
 # Final netlists of the signed-off releases against their records
 released-md5:
@@ -159,7 +166,7 @@ released-md5-test:
 
 # A failed level or check lets the rest run, and the target fails at the end.
 signoff:
-	@test -n "$(SIGNOFF_LEVELS)" || { echo "signoff: no release $(SIGNOFF_RELEASE), releases are 1.1, 1.2, 1.3 and 1.4"; exit 1; }
+	@test -n "$(SIGNOFF_LEVELS)" || { echo "signoff: no release $(SIGNOFF_RELEASE), releases are 1.1, 1.2, 1.3, 1.4 and 1.5"; exit 1; }
 	@echo "signoff: release $(SIGNOFF_RELEASE), levels $(SIGNOFF_LEVELS)"
 	for step in $(RELEASE_LAYOUTS_$(SIGNOFF_RELEASE)); do $(MAKE) $$step || exit 1; done
 	$(MAKE) released-md5
@@ -225,7 +232,7 @@ ci:
 	$(MAKE) equiv-final
 	$(MAKE) eco-top eco-check-equivalence
 	$(MAKE) -j 2 ci-spares ci-eco
-	$(MAKE) -j 2 ci-metal ci-late
+	$(MAKE) -j 3 ci-metal ci-late ci-power
 
 # The release 1.1 checks that close CI, beside the metal-only stage
 .PHONY: ci-late

@@ -95,9 +95,24 @@ close $report
 report_clock_skew -digits 3 >> $report_file
 report_clock_latency -digits 3 >> $report_file
 
+# Average the port registers by their RTL names, which buffering in the layout leaves alone
+set port_patterns [expr {[info exists ::env(PORT_REGISTERS)] ? $::env(PORT_REGISTERS) : {in_* result_*}}]
+set port_times {}
+foreach item $registers {
+  lassign $item name arrival
+  foreach pattern $port_patterns {
+    if {[string match $pattern $name]} {
+      lappend port_times $arrival
+      break
+    }
+  }
+}
+set port_mean [expr {[llength $port_times] ? [tcl::mathop::+ {*}$port_times] / [llength $port_times] : 0.0}]
+
 set leads [lmap item $memories {expr {$mean - [lindex $item 1]}}]
 puts [format "clock: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
   [llength $registers] $first $last $mean [expr {$last - $first}]]
+puts [format "clock: %d port registers, mean %.3f ns" [llength $port_times] $port_mean]
 if {[llength $leads] > 0} {
   puts [format "clock: %d memory pins lead the registers by %.3f to %.3f ns" \
     [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
@@ -111,5 +126,31 @@ if {[llength $unclocked] > 0} {
 if {$faults > 0 || [llength $memories] == 0} {
   puts "clock: FAIL, [expr {$faults > 0 ? "$faults memory pins outside the lead window" : "no memory clock pin found"}]"
   exit 1
+}
+
+# Hold the register and port register means to a reference layout's, where one is given
+if {[info exists ::env(REFERENCE_REPORT)]} {
+  set source [open $::env(REFERENCE_REPORT)]
+  set reference [read $source]
+  close $source
+  if {![regexp {clock: \d+ registers, .* mean ([0-9.]+) ns, spread} $reference -> reference_mean] ||
+      ![regexp {clock: (\d+) port registers, mean ([0-9.]+) ns} $reference -> reference_ports reference_port_mean]} {
+    puts "clock: FAIL, no register means in $::env(REFERENCE_REPORT)"
+    exit 1
+  }
+  set mean_limit $::env(MEAN_TOLERANCE)
+  set port_limit $::env(PORT_TOLERANCE)
+  set mean_shift [expr {$mean - $reference_mean}]
+  set port_shift [expr {$port_mean - $reference_port_mean}]
+  puts [format "clock: register mean %.3f ns against %.3f ns, %+.3f ns (limit %.2f ns)" $mean $reference_mean $mean_shift $mean_limit]
+  puts [format "clock: port register mean %.3f ns against %.3f ns, %+.3f ns (limit %.2f ns)" $port_mean $reference_port_mean $port_shift $port_limit]
+  if {[llength $port_times] == 0 || [llength $port_times] != $reference_ports} {
+    puts "clock: FAIL, [llength $port_times] port registers against $reference_ports in the reference"
+    exit 1
+  }
+  if {abs($mean_shift) > $mean_limit || abs($port_shift) > $port_limit} {
+    puts "clock: FAIL, a register mean moved beyond its limit"
+    exit 1
+  }
 }
 puts "clock: PASS"
