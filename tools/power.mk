@@ -62,7 +62,7 @@ idle-power-activity: idle-power-inputs
 	echo "power: netlist run took $$(( $$(date +%s) - start )) s"
 	$(POWER_SCRIPT) split --windows $(POWER_WORK)/windows.json --log $(POWER_WORK)/gate.log \
 	  --vcd $(POWER_WORK)/activity.vcd --top-netlist $(POWER_WORK)/inputs/hsr_top.v \
-	  --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(POWER_WORK)
+	  --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(POWER_WORK) --gates $(POWER_GATES)
 
 # The same windows at the slow corner are reported beside the judged figure
 idle-power: idle-power-activity
@@ -79,7 +79,8 @@ idle-power: idle-power-activity
 	done
 	$(POWER_SCRIPT) judge --reports $(POWER_WORK)/reports_slow --corner $(POWER_REPORT_CORNER) --report-only \
 	  | tee $(POWER_WORK)/reports_slow/judge.txt
-	$(POWER_SCRIPT) judge --reports $(POWER_WORK)/reports --corner $(POWER_CORNER) | tee $(POWER_WORK)/reports/judge.txt
+	$(POWER_SCRIPT) judge --reports $(POWER_WORK)/reports --corner $(POWER_CORNER) --full-ceiling $(POWER_CEILING_MW) \
+	  | tee $(POWER_WORK)/reports/judge.txt
 
 # Each bad input must make the measurement fail: $(call power_expect_fail,NAME,COMMANDS,MESSAGE)
 define power_expect_fail
@@ -102,19 +103,19 @@ idle-power-test:
 	$(call power_expect_fail,full_as_idle,\
 	  cp $(POWER_WORK)/reports/full_*.rpt $(BAD)/full_as_idle/ && \
 	  $(call power_window,idle,$(POWER_WORK)/full.vcd,$(POWER_SCOPE),$(POWER_WORK)/inputs/hsr_top.v,$(BAD)/full_as_idle) && \
-	  $(POWER_SCRIPT) judge --reports $(BAD)/full_as_idle,IDLE POWER FAIL)
+	  $(POWER_SCRIPT) judge --reports $(BAD)/full_as_idle --full-ceiling $(POWER_CEILING_MW),IDLE POWER FAIL)
 	$(call power_expect_fail,missing_netlist,\
 	  $(call power_window,full,$(POWER_WORK)/full.vcd,$(POWER_SCOPE),$(BAD)/missing_netlist/hsr_top.v,$(BAD)/missing_netlist),\
 	  POWER_TOP_NETLIST .* is missing)
 	$(call power_expect_fail,slice_scope,\
 	  $(call power_window,full,$(POWER_WORK)/full.vcd,$(POWER_SCOPE)/u_slice0,$(POWER_WORK)/inputs/hsr_top.v,$(BAD)/slice_scope) && \
 	  cp $(POWER_WORK)/reports/idle_*.rpt $(BAD)/slice_scope/ && \
-	  $(POWER_SCRIPT) judge --reports $(BAD)/slice_scope,annotates [0-9.]+% of pins)
+	  $(POWER_SCRIPT) judge --reports $(BAD)/slice_scope --full-ceiling $(POWER_CEILING_MW),annotates [0-9.]+% of pins)
 	$(call power_expect_fail,empty_window,\
 	  sed -n '/^\$$dumpon/q;p' $(POWER_WORK)/activity.vcd > $(BAD)/empty_window/activity.vcd && \
 	  $(POWER_SCRIPT) split --windows $(POWER_WORK)/windows.json --log $(POWER_WORK)/gate.log \
 	    --vcd $(BAD)/empty_window/activity.vcd --top-netlist $(POWER_WORK)/inputs/hsr_top.v \
-	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/empty_window,the dump has no idle window)
+	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/empty_window --gates $(POWER_GATES),the dump has no idle window)
 	$(call power_expect_fail,gate_open,\
 	  id=$$(sed -n '/enddefinitions/q;/ \\u_core.u_sequencer.motion_gate_enable /p' $(POWER_WORK)/activity.vcd | awk '{print $$4}') && \
 	  test -n "$$id" && \
@@ -122,7 +123,7 @@ idle-power-test:
 	    $(POWER_WORK)/activity.vcd > $(BAD)/gate_open/activity.vcd && \
 	  $(POWER_SCRIPT) split --windows $(POWER_WORK)/windows.json --log $(POWER_WORK)/gate.log \
 	    --vcd $(BAD)/gate_open/activity.vcd --top-netlist $(POWER_WORK)/inputs/hsr_top.v \
-	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/gate_open,1 clock gates are open)
+	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/gate_open --gates $(POWER_GATES),1 clock gates are open)
 	$(call power_expect_fail,bus_gate_open,\
 	  id=$$(sed -n '/enddefinitions/q;/ \\u_bus_pipe.group_enable\[2\] /p' $(POWER_WORK)/activity.vcd | awk '{print $$4}') && \
 	  test -n "$$id" && \
@@ -130,7 +131,7 @@ idle-power-test:
 	    $(POWER_WORK)/activity.vcd > $(BAD)/bus_gate_open/activity.vcd && \
 	  $(POWER_SCRIPT) split --windows $(POWER_WORK)/windows.json --log $(POWER_WORK)/gate.log \
 	    --vcd $(BAD)/bus_gate_open/activity.vcd --top-netlist $(POWER_WORK)/inputs/hsr_top.v \
-	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/bus_gate_open,1 clock gates are open.*u_bus_pipe.group_enable)
+	    --slice-netlist $(POWER_WORK)/inputs/hsr_slice.v --out $(BAD)/bus_gate_open --gates $(POWER_GATES),1 clock gates are open.*u_bus_pipe.group_enable)
 	$(call power_expect_fail,full_over_ceiling,\
 	  $(POWER_SCRIPT) judge --reports $(POWER_WORK)/reports --full-ceiling 150,OVER the ceiling of 150.00 mW)
 	@echo "power: every bad input was rejected"
