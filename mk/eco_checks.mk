@@ -97,14 +97,16 @@ eco-check-phy-rails:
 	$(ECO_MAKE) phy-rails PHY_RAILS_DEF=$(ECO_LAYOUT)/final.def
 
 # Idle power on the routed netlist
-# The judge holds idle power to 10% at the typical corner and full load to 159.55 mW, which are
-# the ECO's bars. The windows are placed by the repository's RTL run, because the patched bench
+# The judge holds idle power to 10% of full load at the typical corner, full load to
+# POWER_CEILING_MW and the netlists to POWER_GATES clock gates, which a release sets on the
+# command line. The windows are placed by the repository's RTL run, because the patched bench
 # must run from the project root and the runner moves into its own copy. The ECO leaves the
 # frame timing as it was.
 eco-check-idle-power:
 	$(ECO_MAKE) idle-power POWER_WORK=$(abspath $(ECO_OUT))/idle_power POWER_THREADS=4 \
 	  POWER_TOP_NETLIST=$(ECO_LAYOUT)/final.v POWER_TOP_SPEF=$(ECO_LAYOUT)/final.spef \
-	  POWER_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/final.v POWER_SLICE_SPEF=$(ECO_SLICE_LAYOUT)/final.spef
+	  POWER_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/final.v POWER_SLICE_SPEF=$(ECO_SLICE_LAYOUT)/final.spef \
+	  POWER_GATES=$(POWER_GATES) POWER_CEILING_MW=$(POWER_CEILING_MW)
 
 # Top clock report at slow and fast
 eco-check-clock-report:

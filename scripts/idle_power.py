@@ -13,14 +13,11 @@ FULL_FRAMES = 2
 IDLE_DELAY_NS = 10000.0
 IDLE_TAIL_NS = 1000.0
 IDLE_MIN_NS = 5000.0
-# Release 1.1 holds idle power to 10%, under the specification's 15%, and full-load
-# standard-cell power at the typical corner to release 1.0's figure
+# Release 1.1 holds idle power to 10%, under the specification's 15%. The full-load ceiling
+# and the clock gate count are each release's own, given on the command line.
 LIMIT_PCT = 10.0
 REQUIRED_PCT = 15.0
-FULL_LOAD_CEILING_MW = 159.55
 ANNOTATION_FLOOR_PCT = 95.0
-# One in each slice, motion, broadcast and merge in the core, four bus pipeline groups and the lane checks
-CLOCK_GATES = 12
 
 
 class PowerError(Exception):
@@ -99,8 +96,8 @@ def command_split(args):
 
     netlists = [("", args.top_netlist)] + [(f"u_slice{index}.", args.slice_netlist) for index in range(4)]
     gates = clock_gates(netlists)
-    if len(gates) != CLOCK_GATES:
-        raise PowerError(f"{len(gates)} clock gates found in the netlists, expected {CLOCK_GATES}")
+    if len(gates) != args.gates:
+        raise PowerError(f"{len(gates)} clock gates found in the netlists, expected {args.gates}")
     enables = [net for gate in gates for net in gate]
 
     header = []
@@ -264,6 +261,8 @@ def parse_annotation(path):
 # Standard-cell power of both windows and their ratio
 def command_judge(args):
     folder = Path(args.reports)
+    if args.full_ceiling is None and not args.report_only:
+        raise PowerError("no full-load ceiling given, set --full-ceiling")
     figures_out = {}
     for name in ("full", "idle"):
         for suffix in ("power", "macros", "annotation", "instances"):
@@ -347,13 +346,14 @@ def main():
     split.add_argument("--top-netlist", required=True)
     split.add_argument("--slice-netlist", required=True)
     split.add_argument("--out", required=True)
+    split.add_argument("--gates", type=int, required=True)
     judge = commands.add_parser("judge")
     judge.add_argument("--reports", required=True)
     judge.add_argument("--macros", type=int, default=25)
     judge.add_argument("--shares", type=int, default=14)
     judge.add_argument("--corner", default="typ_1p20V_25C")
     judge.add_argument("--report-only", action="store_true")
-    judge.add_argument("--full-ceiling", type=float, default=FULL_LOAD_CEILING_MW)
+    judge.add_argument("--full-ceiling", type=float)
     args = parser.parse_args()
     try:
         for name in ("log", "windows", "vcd", "top_netlist", "slice_netlist"):
