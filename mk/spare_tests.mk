@@ -60,3 +60,12 @@ spare-clock-test:
 	if echo "$$output" | grep -q "^clock: FAIL, 1 register clock pins have no clock arrival, such as plant_flop/CLK"; then \
 	  echo "spare-clock-test: the unclocked flop was refused"; \
 	else echo "spare-clock-test: the unclocked flop was not refused"; exit 1; fi
+
+# The overlap items must fail on a spare moved into an obstruction, a channel between the
+# slices, the PHY keep-out and a capture register span of the top
+SPARE_PLACE_WORK ?= $(BUILD)/spare_place_test
+
+.PHONY: spare-place-test
+spare-place-test:
+	SLICE_VIEWS=$(SPARE_TEST_VIEWS) SPARE_DISTANCE=$(SPARE_DISTANCE) SPARE_PLACE_WORK=$(SPARE_PLACE_WORK) \
+	  tests/spares/place_test.sh $(call spare_def,top)
