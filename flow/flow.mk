@@ -275,17 +275,43 @@ flat-timing-test:
 # joins, so a copy of the deck is made at run time in which no diode protects a gate.
 ANTENNA_OUT ?= $(BUILD)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(TOP_BUILD)/final.gds
+ANTENNA_TOP_CELL ?= hsr_top
 
-.PHONY: antenna-strict antenna-strict-test
+# The deck takes every processor unless ANTENNA_THREADS is set
+ANTENNA_THREADS ?=
 
-antenna-strict: $(TOP_BUILD)/final.gds
-	@mkdir -p $(ANTENNA_OUT)
+# Strict deck on one GDS: $(call antenna_strict,GDS,TOP_CELL,OUT)
+define antenna_strict
+	@mkdir -p $(3)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	@echo "antenna: strict deck on $<, log in $(ANTENNA_OUT)/run.log"
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $<) -rd topcell=hsr_top \
-	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/run.log 2>&1 || { tail -n 20 $(ANTENNA_OUT)/run.log; exit 1; }
-	python3 scripts/antenna_markers.py $(ANTENNA_OUT)/antenna.lyrdb
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(3)/strict.drc
+	@echo "antenna: strict deck on $(1), top cell $(2), log in $(3)/run.log"
+	klayout -b -r $(3)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+	  $(if $(ANTENNA_THREADS),-rd threads=$(ANTENNA_THREADS)) \
+	  -rd report=$(abspath $(3))/antenna.lyrdb > $(3)/run.log 2>&1 || { tail -n 20 $(3)/run.log; exit 1; }
+	python3 scripts/antenna_markers.py $(3)/antenna.lyrdb
+endef
+
+.PHONY: antenna-strict antenna-strict-test antenna-strict-slice antenna-strict-top
+
+antenna-strict: $(ANTENNA_GDS)
+	$(call antenna_strict,$<,$(ANTENNA_TOP_CELL),$(ANTENNA_OUT))
+
+# The newest layout of each level. These never rebuild the GDS, so an older release's can be
+# given in its place.
+ANTENNA_SLICE_GDS ?= $(BUILD)/hsr_slice_power/spares/final.gds
+ANTENNA_TOP_GDS ?= $(BUILD)/hsr_top_power/final.gds
+ANTENNA_SLICE_OUT ?= $(BUILD)/antenna_slice
+ANTENNA_TOP_OUT ?= $(BUILD)/antenna_top
+
+antenna-strict-slice:
+	@test -s $(ANTENNA_SLICE_GDS) || { echo "antenna: $(ANTENNA_SLICE_GDS) is missing"; exit 1; }
+	$(call antenna_strict,$(ANTENNA_SLICE_GDS),hsr_slice,$(ANTENNA_SLICE_OUT))
+
+antenna-strict-top:
+	@test -s $(ANTENNA_TOP_GDS) || { echo "antenna: $(ANTENNA_TOP_GDS) is missing"; exit 1; }
+	$(call antenna_strict,$(ANTENNA_TOP_GDS),hsr_top,$(ANTENNA_TOP_OUT))
 
 # The marker count must fail on a report with one marker and on one that names no rule
 antenna-strict-test:
