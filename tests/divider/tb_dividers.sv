@@ -512,17 +512,20 @@ module tb_dividers;
     total = errors_result + errors_valid + errors_row + errors_hold + errors_scan;
     $display("divider: errors: result %0d, valid %0d, row %0d, hold %0d, scan %0d", errors_result, errors_valid,
              errors_row, errors_hold, errors_scan);
+    // Keep the verdicts exclusive, since a simulator may finish the block after $finish
     if (total == 0 && !unchecked) begin
       $display("DIVIDER PASS");
+      $display("BENCH PASS");
       $finish;
+    end else begin
+      if (unchecked)
+        $display("DIVIDER FAIL: a check never ran or words were left over (stages never held or loaded:%s), %0d errors",
+                 (stages_unchecked == "") ? " none" : stages_unchecked, total);
+      else
+        $display("DIVIDER FAIL: %0d errors (result %0d, valid %0d, row %0d, hold %0d, scan %0d)", total,
+                 errors_result, errors_valid, errors_row, errors_hold, errors_scan);
+      $fatal(1);
     end
-    if (unchecked)
-      $display("DIVIDER FAIL: a check never ran or words were left over (stages never held or loaded:%s), %0d errors",
-               (stages_unchecked == "") ? " none" : stages_unchecked, total);
-    else
-      $display("DIVIDER FAIL: %0d errors (result %0d, valid %0d, row %0d, hold %0d, scan %0d)", total,
-               errors_result, errors_valid, errors_row, errors_hold, errors_scan);
-    $fatal(1);
   end
 
 endmodule
