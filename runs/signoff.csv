@@ -14,6 +14,21 @@ hsr_slice,setup_slack_ns,0.345073
 hsr_slice,synth_cells,13163
 hsr_slice,timed_endpoints,24030
 hsr_slice,wire_length_um,1.45255e+06
+hsr_slice_power,bench_frame_cycles,1088
+hsr_slice_power,bench_idle_end_ns,221402
+hsr_slice_power,bench_idle_start_ns,196402
+hsr_slice_power,cell_area_um2,377901
+hsr_slice_power,core_area_um2,1.3669e+06
+hsr_slice_power,die_area_um2,1.39532e+06
+hsr_slice_power,excepted_endpoints,0
+hsr_slice_power,exceptions,2
+hsr_slice_power,hold_slack_ns,0.086553
+hsr_slice_power,period_ns,7.8125
+hsr_slice_power,power_mw,23.3943
+hsr_slice_power,setup_slack_ns,0.578832
+hsr_slice_power,synth_cells,12275
+hsr_slice_power,timed_endpoints,24082
+hsr_slice_power,wire_length_um,1.31715e+06
 hsr_slice_spares,bench_frame_cycles,1088
 hsr_slice_spares,bench_idle_end_ns,221402
 hsr_slice_spares,bench_idle_start_ns,196402
