@@ -232,7 +232,8 @@ ci:
 	$(MAKE) equiv-final
 	$(MAKE) eco-top eco-check-equivalence
 	$(MAKE) -j 2 ci-spares ci-eco
-	$(MAKE) -j 3 ci-metal ci-late ci-power
+	$(MAKE) -j 2 ci-metal ci-late
+	$(MAKE) ci-power
 
 # The release 1.1 checks that close CI, beside the metal-only stage
 .PHONY: ci-late

@@ -11,9 +11,10 @@ HANDOFF_TOP := $(HANDOFF)/hsr_top
 HANDOFF_PHY := $(HANDOFF)/phy
 HANDOFF_BUDGETS := $(HANDOFF)/budgets
 
-# The views come from release 1.4: release 1.3's spare slice and the metal-only top
-HANDOFF_SLICE_BUILD := $(BUILD)/hsr_slice_spares
-HANDOFF_TOP_BUILD := $(BUILD)/hsr_top_metal
+# The views come from release 1.5: its gated slice, and release 1.4's metal-only top with its GDS
+# merged with the new slices
+HANDOFF_SLICE_BUILD := $(BUILD)/hsr_slice_power/spares
+HANDOFF_TOP_BUILD := $(BUILD)/hsr_top_power
 ifndef HANDOFF_RUN
 HANDOFF_RUN := make $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL)) at $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
 endif

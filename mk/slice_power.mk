@@ -196,9 +196,15 @@ power-check-clock-slice:
 
 power-checks-slice: power-check-floorplan-slice power-check-clock-slice power-lef top-power-netlist
 
-# The top's checks are release 1.2's, on release 1.4's top with the release 1.5 slices inside
+# The top's checks are release 1.2's, on release 1.4's top with the release 1.5 slices inside.
+# The idle-power judge takes release 1.5's gates, the top's 12 and 26 more in each slice, and
+# its full-load ceiling.
+POWER_RELEASE_GATES := 116
+POWER_RELEASE_CEILING_MW := 141.1
+
 power-checks-top:
 	$(MAKE) eco-checks ECO_LEVEL=hsr_top_power ECO_RTL_COPY=$(POWER_COPY) ECO_LAYOUT=$(POWER_TOP_BUILD) \
+	  POWER_GATES=$(POWER_RELEASE_GATES) POWER_CEILING_MW=$(POWER_RELEASE_CEILING_MW) \
 	  ECO_SIGNOFF=$(SIGNOFF_OUT)/hsr_top_power ECO_OUT=$(POWER_OUT)/top \
 	  ECO_SLICE_LAYOUT=$(POWER_SPARE_BUILD) ECO_SLICE_SIGNOFF=$(SIGNOFF_OUT)/hsr_slice_power \
 	  ECO_SLICE_VIEWS=$(POWER_SLICE_VIEWS) ECO_SPARE_DISTANCE=$(SPARE_DISTANCE) ECO_SPARE_USED="$(METAL_TIES)"
@@ -226,6 +232,7 @@ doc/images/hsr_slice_power.png: $(POWER_SPARE_BUILD)/final.def scripts/picture_g
 .PHONY: ci-power
 ci-power:
 	$(MAKE) layout-1.5
+	$(MAKE) released-md5 SIGNOFF_RELEASE=1.5
 	signoff run signoff/hsr_slice_power.toml -j 4 --early $(POWER_SLICE_BUILD)/placed.def --out $(CI_OUT)/hsr_slice_power.early
 	$(MAKE) power-check-floorplan-slice
 	$(MAKE) power-divider power-divider-test

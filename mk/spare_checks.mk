@@ -55,3 +55,4 @@ ci-spares:
 	$(MAKE) eco-check-floorplan ECO_LAYOUT=$(SPARE_TOP_BUILD) ECO_SPARE_DISTANCE=$(SPARE_DISTANCE)
 	$(MAKE) spare-distance-test
 	$(MAKE) spare-s1-test
+	$(MAKE) spare-place-test
