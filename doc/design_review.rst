@@ -412,6 +412,89 @@ from the second review's S1 to S5.
        the slice against 250 um in the working build's spare stage runs of
        release 1.3), with ``make spare-distance-test``
 
+Release 1.5 entries
+-------------------
+
+The plan for release 1.5 (clock gates on the slices' divider stages, row-queue
+entries and result registers, in a drop-in slice under release 1.4's top)
+gave five findings, V1 to V5, which were folded into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - serious
+     - The slice floorplan sizes the outline from the cell area, with band
+       heights rounded to rows. Gating removes the row-queue entries' hold
+       muxes, the bands lose rows, and the die, the pins and the abstract
+       all change under release 1.4's frozen top.
+     - Release 1.1's band heights are fixed inputs of release 1.5's
+       floorplan (``flow/slice/floorplan_power.tcl``), which gives release
+       1.1's die, core, rows and memory places, and the pins are fixed
+       where release 1.3's slice has them. The placed utilization is
+       reported against the fixed rows.
+     - ``make power-lef``: the abstract's geometry byte-equal to release
+       1.3's, with the pins' antenna figures listed where they differ (not
+       byte-equal, an open point); ``[frozen]`` ports, pins, pin order and
+       outline of ``hsr_slice_power`` (4 of 4 in its first record run);
+       ``make power-check-floorplan-slice``
+   * - V2
+     - serious
+     - The frozen top counts its shift-mode port budgets from the mean
+       ``clk`` arrival of all registers, most of them in the slices. A slice
+       tree 0.1 ns later moves that reference by about 0.06 ns and takes the
+       top's +0.062 ns of flat shift hold at fast to zero.
+     - The slice's mean register arrival at slow and fast, both modes,
+       stays within 0.02 ns of release 1.3's and the port registers' within
+       0.1 ns, checked after the tree and before routing. A trial that also
+       gated the delay unit's and the accumulate's last stage's groups
+       failed this by +0.107 to +0.323 ns, so those groups stay ungated.
+     - ``make clock-compare-power``, which routing waits for
+       (-0.005/+0.004 ns, ports -0.012/-0.028 ns); flat timing of
+       ``hsr_top_power`` in both modes at both corners in ``make
+       power-signoff-scripts``
+   * - V3
+     - medium
+     - The idle-power script expects exactly 12 clock gates, and its default
+       ceiling of 159.55 mW passes a full load of 150 mW, so the 141.1 mW
+       target fails no check.
+     - The gate count and the full-load ceiling are settings of each
+       release: 12 and 159.55 mW up to release 1.4, 116 and 141.1 mW for
+       release 1.5.
+     - the idle-power judge of ``make power-signoff-scripts`` on the routed
+       top with the new slices; ``make idle-power-judge-test``, which fails
+       on 11 and 13 gates, a netlist with a gate removed and a full load
+       above the ceiling
+   * - V4
+     - medium
+     - One stage gate with its test input tied low stops that stage in
+       shift and breaks the chain, while shift timing, equivalence (scan
+       enable at 0) and the testbench all pass.
+     - Every new gate takes ``scan_en``. The scan shift simulation, the
+       slice floorplan check and the slice clock report run again on
+       release 1.5.
+     - ``make scan-sim`` on the release 1.5 top with its slices, in ``make
+       power-signoff-scripts``; the dividers' bench checks that
+       ``scan_en`` opens every stage's gate
+   * - V5
+     - low
+     - The top takes slice 0's ``result_row`` for all eight lanes whenever
+       any lane is valid. Gating divider A's stages by lane A's valid alone
+       leaves that row stale when only another lane is valid.
+     - One gate a stage, shared by both dividers and opened by either
+       lane's valid. Divider A's row bit stays on the slice's gated clock.
+       The interface description states where the top reads each result
+       field.
+     - ``make power-lockstep``, release 1.5's slices beside release 1.4's
+       in the testbench's workload and malformed runs, and ``make
+       power-lockstep-test``, which fails on the row bit gated
+
 Meeting cases with runs of their own
 ------------------------------------
 
