@@ -195,6 +195,8 @@ power-check-clock-slice:
 	$(MAKE) --no-print-directory clock-compare-power
 
 power-checks-slice: power-check-floorplan-slice power-check-clock-slice power-lef top-power-netlist
+	$(MAKE) power-divider power-lockstep
+	$(MAKE) antenna-strict-slice ANTENNA_THREADS=4
 
 # The top's checks are release 1.2's, on release 1.4's top with the release 1.5 slices inside.
 # The idle-power judge takes release 1.5's gates, the top's 12 and 26 more in each slice, and
@@ -213,6 +215,9 @@ power-signoff-scripts:
 	@failed=""; \
 	$(MAKE) -k power-checks-slice || failed="$$failed power-checks-slice"; \
 	$(MAKE) power-checks-top || failed="$$failed power-checks-top"; \
+	$(MAKE) idle-power-judge-test POWER_JUDGE_RUN=$(POWER_OUT)/top/idle_power POWER_JUDGE_WORK=$(POWER_OUT)/power_judge \
+	  POWER_GATES=$(POWER_RELEASE_GATES) POWER_CEILING_MW=$(POWER_RELEASE_CEILING_MW) || failed="$$failed idle-power-judge-test"; \
+	$(MAKE) antenna-strict-top ANTENNA_THREADS=4 || failed="$$failed antenna-strict-top"; \
 	if [ -n "$$failed" ]; then echo "power-signoff-scripts: FAILED:$$failed"; exit 1; fi; \
 	echo "power-signoff-scripts: every check passed"
 
