@@ -195,7 +195,7 @@ power-check-clock-slice:
 	$(MAKE) --no-print-directory clock-compare-power
 
 power-checks-slice: power-check-floorplan-slice power-check-clock-slice power-lef top-power-netlist
-	$(MAKE) power-divider power-lockstep
+	$(MAKE) power-divider slice-ports power-lockstep
 	$(MAKE) antenna-strict-slice ANTENNA_THREADS=4
 
 # The top's checks are release 1.2's, on release 1.4's top with the release 1.5 slices inside.
@@ -241,4 +241,5 @@ ci-power:
 	signoff run signoff/hsr_slice_power.toml -j 4 --early $(POWER_SLICE_BUILD)/placed.def --out $(CI_OUT)/hsr_slice_power.early
 	$(MAKE) power-check-floorplan-slice
 	$(MAKE) power-divider power-divider-test
+	$(MAKE) slice-ports slice-ports-test
 	$(MAKE) power-lockstep power-lockstep-test

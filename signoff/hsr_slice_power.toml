@@ -129,6 +129,11 @@ what = "unread_input"
 names = ["col_x[9]"]
 reason = "a bank word is addressed by the scene column modulo 512, and the tags carry the full column, so bit 9 of col_x selects nothing; the step bus keeps the whole column for the top's tap and the specification's port table"
 
+# Slice bench at the ports, for the clear and pass-mode rules that the core's own steps never reach
+[[extra_bench]]
+top = "tb_slice_ports"
+files = ["tests/slice_power/tb_slice_ports.sv"]
+
 # Same-edge forward dropped
 [[fault]]
 patch = "tests/faults/stale_forward.patch"
