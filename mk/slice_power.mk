@@ -179,6 +179,23 @@ $(POWER_TOP_BUILD)/final.gds: $(POWER_TOP_BUILD)/final.def $(POWER_SPARE_BUILD)/
 	  -rd black_boxes=sensor_rx_phy > $(POWER_TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(POWER_TOP_BUILD)/gds.log; exit 1; }
 	@grep "^gds: " $(POWER_TOP_BUILD)/gds.log
 
+# The top's layout against release 1.4's final top, in place of the sign-off's frozen check,
+# which refuses a start equal to the final layout: the DEF and the netlist byte-equal, and no
+# cell added, removed, moved or resized by name
+.PHONY: top-power-frozen top-power-frozen-test
+top-power-frozen:
+	cmp $(POWER_TOP_START)/final.def $(POWER_TOP_BUILD)/final.def
+	cmp $(POWER_TOP_START)/final.v $(POWER_TOP_BUILD)/final.v
+	python3 scripts/def_changes.py $(POWER_TOP_START)/final.def $(POWER_TOP_BUILD)/final.def --added 0
+	@echo "top-power-frozen: the release 1.5 top is release 1.4's final top, byte for byte"
+
+# The check must fail on release 1.3's top, whose wiring release 1.4 changed
+top-power-frozen-test:
+	@if $(MAKE) --no-print-directory top-power-frozen POWER_TOP_BUILD=$(BUILD)/hsr_top_spares > $(BUILD)/top_power_frozen_test.log 2>&1; then \
+	  echo "top-power-frozen-test: release 1.3's top passed as release 1.4's"; exit 1; \
+	else grep -m 1 "differ" $(BUILD)/top_power_frozen_test.log; \
+	  echo "top-power-frozen-test: release 1.3's top rejected as it should be"; fi
+
 # Own checks of release 1.5
 POWER_OUT ?= $(BUILD)/power_checks
 
@@ -194,7 +211,7 @@ power-check-clock-slice:
 	$(MAKE) --no-print-directory clock-report-slice CLOCK_DEF=$(POWER_SPARE_BUILD)/final.def
 	$(MAKE) --no-print-directory clock-compare-power
 
-power-checks-slice: power-check-floorplan-slice power-check-clock-slice power-lef top-power-netlist
+power-checks-slice: power-check-floorplan-slice power-check-clock-slice power-lef top-power-netlist top-power-frozen
 	$(MAKE) power-divider slice-ports power-lockstep
 	$(MAKE) antenna-strict-slice ANTENNA_THREADS=4
 
@@ -238,6 +255,7 @@ doc/images/hsr_slice_power.png: $(POWER_SPARE_BUILD)/final.def scripts/picture_g
 ci-power:
 	$(MAKE) layout-1.5
 	$(MAKE) released-md5 SIGNOFF_RELEASE=1.5
+	$(MAKE) top-power-frozen top-power-frozen-test
 	signoff run signoff/hsr_slice_power.toml -j 4 --early $(POWER_SLICE_BUILD)/placed.def --out $(CI_OUT)/hsr_slice_power.early
 	$(MAKE) power-check-floorplan-slice
 	$(MAKE) power-divider power-divider-test
