@@ -19,7 +19,7 @@ power_tests_patch = rm -rf $(1)/source && mkdir -p $(1)/source && cp -R $(POWER_
 DIVIDER_BUILD := $(POWER_TESTS_BUILD)/divider
 DIVIDER_SEED ?= 1
 DIVIDER_CYCLES ?= 200000
-DIVIDER_FAULTS ?= stage_gate_late stage_gate_open
+DIVIDER_FAULTS ?= stage_gate_late stage_gate_open clamp_lost
 
 # The line that each fault's failure must show: stage 5's late gate must break the hold check at
 # stage 5 and at no other stage
@@ -28,6 +28,10 @@ DIVIDER_FAULT_stage_gate_late = ^divider: hold errors at stages 5$$
 # lane's load: the gate opens in every cycle without a lane B word and stays shut for a lane B
 # word alone, which the chip never sends, so only this bench sees it
 DIVIDER_FAULT_stage_gate_open = ^divider: hold errors at stages 4$$
+
+# The clamp lost, as slice mutant survivor 19 loses it in divider B: a mean over 4095 never
+# comes from 12-bit pixels, so only this bench's operands reach it
+DIVIDER_FAULT_clamp_lost = ^divider: errors: result [1-9]
 
 # Write the file list and run the bench on an RTL folder: $(call divider_run,FOLDER,RTL)
 # Leaves the exit status in $$status, the bench's last verdict in $$last and the time in $$seconds.
