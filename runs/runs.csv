@@ -59,3 +59,10 @@ hsr_slice_spares,signoff,0.342,0.000,0.082,0,0,381109,-,runs/release_1_3_signoff
 hsr_top_spares,signoff,0.203,0.000,0.093,0,0,1023398,-,runs/release_1_3_signoff.rst
 hsr_top_metal,metal,0.344,0.000,0.112,0,-,-,-,runs/metal_eco.rst
 hsr_top_metal,signoff,0.201,0.000,0.093,0,0,1023398,-,runs/release_1_4_signoff.rst
+hsr_slice_power,cts,0.129,0.000,0.095,-,-,-,-,runs/slice_power.rst
+hsr_slice_power,cts,0.454,0.000,0.094,-,-,-,-,runs/slice_power.rst
+hsr_slice_power,floorplan,-,-,-,-,-,325416,59.6,runs/release_1_5_signoff.rst
+hsr_slice_power,placement,0.206,0.000,-,0,-,350943,64.3,runs/release_1_5_signoff.rst
+hsr_slice_power,cts,0.588,0.000,0.094,-,-,-,-,runs/release_1_5_signoff.rst
+hsr_slice_power,route,0.675,0.000,0.084,0,0,-,-,runs/release_1_5_signoff.rst
+hsr_slice_power,spares,0.675,0.000,0.084,0,0,-,-,runs/release_1_5_signoff.rst
