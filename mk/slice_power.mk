@@ -249,6 +249,16 @@ doc/images/hsr_slice_power.png: $(POWER_SPARE_BUILD)/final.def scripts/picture_g
 	convert $(POWER_SLICE_BUILD)/gates_full.png -resize 500x -colors 64 PNG8:$@
 	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"
 
+# Picture of the whole routed top of release 1.5, release 1.4's top with the new slices
+doc/images/hsr_top_power.png: $(POWER_TOP_BUILD)/final.def flow/common/picture.tcl
+	@mkdir -p doc/images $(POWER_TOP_BUILD)/picture
+	LEVEL=top DEF=$< IMAGE=$(POWER_TOP_BUILD)/routed_full.png OUT=$(POWER_TOP_BUILD)/picture SLICE_VIEWS=$(POWER_SLICE_VIEWS) \
+	  THREADS=4 QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/picture.tcl > $(POWER_TOP_BUILD)/picture.log 2>&1
+	convert $(POWER_TOP_BUILD)/routed_full.png -resize 600x -colors 64 PNG8:$@
+	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"
+
+pictures-power: doc/images/hsr_top_power.png
+
 # CI: the release 1.5 slice through routing and the spare stage, its early sign-off checks, the
 # abstract against release 1.3's, the tree's register means, and the gate tests
 .PHONY: ci-power
