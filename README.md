@@ -9,10 +9,10 @@ finished scene column out on AXI4-Stream. Software controls it over
 AXI4-Lite. The top level `hsr_top` holds four hardened slices `hsr_slice`,
 four of the 24 SRAMs and the receive PHY as a black box.
 
-<img src="doc/images/hsr_top_routed.png" width="450" alt="Routed top of release 1.1: the top's own logic in the north band and the west column, the west column's SRAMs, the receive PHY in the south-west corner and the four hardened slices">
+<img src="doc/images/hsr_top_power.png" width="600" alt="Routed top of release 1.4, which release 1.5 keeps: the top's own logic in the north band and the west column, the west column's SRAMs, the receive PHY in the south-west corner and the four hardened slices">
 
-The picture shows the routed top of release 1.1, on which releases 1.2 to
-1.5 are built.
+The picture (`make pictures-power`) shows the routed top of release 1.4,
+which release 1.5 keeps around its new slices.
 
 Release 1.4 is the newest signed-off release, at commit `44e8149`. It takes
 the reset off the register block's 32 write-data flops as a metal-only fix of
