@@ -359,13 +359,28 @@ other spare cells of both levels are as release 1.3 left them. The
 floorplan check names the cells in use and fails on any other connected
 spare output.
 
-The hand-off's top views come from release 1.4's metal-only top
-(``build/hsr_top_metal``); the slice's views are release 1.3's.
+The hand-off's slice views come from release 1.5's gated slice
+(``build/hsr_slice_power/spares``), and the top's from release 1.4's
+metal-only top, unchanged in release 1.5 (``build/hsr_top_power``), whose
+GDS holds the release 1.5 slices.
+
+Views of the release 1.5 slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.5 slice is placed and routed afresh from its gated netlist on
+release 1.1's floorplan, with the pins where release 1.3 put them. Its LEF
+abstract keeps release 1.3's pins, obstructions and size byte for byte
+(``make power-lef``), so the top's routing beside the slices stands. The
+pins' antenna figures differ, because they describe the slice's own wiring
+at each pin, and the Liberty views carry the new slice's timing and power.
+Its port registers reach the pins a few hundredths of a nanosecond earlier
+than release 1.3's, within the 0.1 ns that the top's budgets allow
+(specification, "Release 1.5").
 
 Views of the spare slice
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice's hand-off views are built from the release 1.3 slice.
+Release 1.3's slice views were built from the release 1.3 slice.
 Its views (LEF and Liberty) of release 1.3 differ from release
 1.1's only by the spare cells' area and leakage, because the spares reach
 no port and lie on no timing path. The LEF abstract is identical, which
