@@ -73,7 +73,7 @@ unchanged around the new slices as ``hsr_top_power``, whose GDS is release
 1.4's DEF merged with the new slice GDS.
 
 =======================================  ================  ================
-Figure (working build, same layout)      Release 1.3/1.4   Release 1.5
+Figure (record run of ``dbb0ca8``)       Release 1.3/1.4   Release 1.5
 =======================================  ================  ================
 Slice cells at synthesis                 13,168            12,280
 Slice utilization, floorplan / placed    60.9% / 65.6%     59.6% / 64.3%
@@ -81,12 +81,14 @@ Slice register mean at the tree, slow    1.973 ns          1.968 ns
 Slice register mean at the tree, fast    0.982 ns          0.986 ns
 Port register mean at the tree, slow     1.933 ns          1.921 ns
 Slice setup / hold (sign-off)            +0.342 / +0.082   +0.579 / +0.087
+Top hold (sign-off)                      +0.093            +0.052
+Flat hold, shift at fast                 +0.062            +0.033
 Slice power (sign-off's own run)         33.764 mW         23.394 mW
 Full-load standard-cell power            156.79 mW         117.60 mW
 Idle power                               6.66%             8.88%
 =======================================  ================  ================
 
-The record run's figures are in `Release 1.5 sign-off`__.
+The whole record is in `Release 1.5 sign-off`__.
 
 __ ../runs/release_1_5_signoff.rst
 

@@ -66,3 +66,5 @@ hsr_slice_power,placement,0.206,0.000,-,0,-,350943,64.3,runs/release_1_5_signoff
 hsr_slice_power,cts,0.588,0.000,0.094,-,-,-,-,runs/release_1_5_signoff.rst
 hsr_slice_power,route,0.675,0.000,0.084,0,0,-,-,runs/release_1_5_signoff.rst
 hsr_slice_power,spares,0.675,0.000,0.084,0,0,-,-,runs/release_1_5_signoff.rst
+hsr_slice_power,signoff,0.579,0.000,0.087,0,0,377900,-,runs/release_1_5_signoff.rst
+hsr_top_power,signoff,0.201,0.000,0.052,0,0,1023400,-,runs/release_1_5_signoff.rst

@@ -95,6 +95,23 @@ hsr_top_metal,setup_slack_ns,0.201106
 hsr_top_metal,synth_cells,39752
 hsr_top_metal,timed_endpoints,62358
 hsr_top_metal,wire_length_um,3.55527e+06
+hsr_top_power,aspect_ratio,1.99914
+hsr_top_power,bench_frame_cycles,1088
+hsr_top_power,bench_idle_end_ns,221402
+hsr_top_power,bench_idle_start_ns,196402
+hsr_top_power,cell_area_um2,1.0234e+06
+hsr_top_power,core_area_um2,8.65217e+06
+hsr_top_power,die_area_um2,8.73528e+06
+hsr_top_power,excepted_endpoints,954
+hsr_top_power,exceptions,16
+hsr_top_power,hold_slack_ns,0.051756
+hsr_top_power,max_delays_ns,15
+hsr_top_power,period_ns,7.8125
+hsr_top_power,power_mw,154.394
+hsr_top_power,setup_slack_ns,0.201106
+hsr_top_power,synth_cells,39752
+hsr_top_power,timed_endpoints,62358
+hsr_top_power,wire_length_um,3.55527e+06
 hsr_top_spares,aspect_ratio,1.99914
 hsr_top_spares,bench_frame_cycles,1088
 hsr_top_spares,bench_idle_end_ns,221402

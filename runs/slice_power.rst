@@ -379,4 +379,36 @@ runs take about 2 s each. ::
 Result
 ------
 
-The measured figure comes from the release 1.5 sign-off run.
+Release 1.5's own checks measured the routed top with the routed release 1.5
+slices in the same full-load window, at the typical corner, in the record
+run of commit ``dbb0ca8`` (``make power-signoff-scripts`` in
+``make signoff``, `Release 1.5 sign-off`__):
+
+__ release_1_5_signoff.rst
+
+===============================  ==========  ==========  ==========
+Share (mW)                       1.4         1.5         1.5
+                                 measured    estimate    measured
+===============================  ==========  ==========  ==========
+slices: flops                    55.95       29.34       30.69
+slices: clock trees and gates    30.65       18.22       16.97
+slices: other cells              12.62       12.31       12.63
+top                              57.58       57.58       57.31
+all standard cells               156.79      117.45      **117.60**
+memories, beside                 108.92                  108.89
+idle, all standard cells         10.45                   10.44
+idle share of full load          6.66%                   **8.88%**
+===============================  ==========  ==========  ==========
+
+::
+
+   power: full-load standard-cell power 117.60 mW, within the ceiling of 141.10 mW
+   IDLE POWER PASS idle 8.88% of full-load standard-cell power at typ_1p20V_25C (limit 10%, the specification's 15%)
+
+The saving is 39.19 mW against the estimate's 39.35 mW, and the target of
+141.1 mW is met by 23.5 mW. The flops came out 1.35 mW above the estimate
+and the clock trees 1.25 mW below it: the new trees behind the gates are
+smaller than the share of release 1.4's tree that the estimate kept. Idle
+power is unchanged, so its share of the lower full load rises to 8.88%,
+within the 10% bar. The working build's measurement of the same netlists
+gave the same figures.
