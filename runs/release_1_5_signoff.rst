@@ -166,7 +166,8 @@ CI
 --
 
 The CI run of commit ``6d8e548`` on a clean clone with an empty HOME passed
-in 2,138 s, beside this record run. It adds release 1.5's slice through
+in 2,138 s, beside this record run, and that of commit ``939e6ca``, with the
+dividers' bench's two later faults, in 1,899 s. It adds release 1.5's slice through
 detailed routing and the spare stage, its early sign-off checks, the
 abstract against release 1.3's, the tree's register means, the dividers'
 bench, the port bench and the lockstep with their faults, and the top's
