@@ -167,10 +167,11 @@ budgets above count from the mean register arrival, which is 2.287 ns after
 the ``clk`` pin, so a launch or capture on your side that is clocked at the
 pin loses that much of its budget.
 
-``pix_clk`` never leaves the block. The PHY makes it at 100 MHz, with no
-phase relation to ``clk``, and launches its lanes 0.8 to 2.8 ns after its
-rising edge at every corner (interface description, "PHY"). It reaches the
-core only through the pixel FIFO and the pixel domain's reset synchronizer.
+``pix_clk`` never leaves the block. The PHY makes it at 100 MHz within
+100 ppm, with no phase relation to ``clk``, and launches its lanes 0.8 to
+2.8 ns after its rising edge at every corner (interface description, "PHY").
+It reaches the core only through the pixel FIFO and the pixel domain's reset
+synchronizer.
 
 The pixel clock tree is bounded by the capture's hold, not by a fixed
 figure (specification, "Clocks, resets and modes"): every PHY-to-capture

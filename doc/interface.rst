@@ -50,8 +50,9 @@ The port has a 12-bit byte address and 32-bit data; the two low address bits
 are ignored. It takes one write and one read at a time. A write needs both its
 address and its data, which may come in either order or together; the response
 follows. A read returns one cycle or more after its address. Addresses that
-are not listed read as zero and ignore writes, with OKAY. Writes to the
-read-only registers are ignored with OKAY as well.
+are not listed read as zero and ignore writes, with OKAY. Bits outside the
+listed fields read as zero and ignore writes. Writes to the read-only registers
+are ignored with OKAY as well.
 
 A write and a read may be outstanding together. Once the write has both its
 address and its data, it takes effect ahead of any read that is still waiting,
@@ -60,8 +61,8 @@ run ``registers``). This holds for the column table too, and for the status
 that the write changes at once: a ``STATUS`` read that comes with a ``CTRL``
 or ``COMMAND`` write shows ``RUNNING``, ``FLUSH_BUSY``, ``FRAME_STORED`` and
 ``BANKS_VALID`` as the write leaves them. A read accepted while the write
-still lacks its data goes first and returns the old value. While a
-column-table access is being served, every other access waits for it.
+still lacks its address or its data goes first and returns the old value.
+While a column-table access is being served, every other access waits for it.
 
 While ``cfg_rst_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
 and ``rvalid`` are low.
@@ -147,9 +148,9 @@ Bit               Set while
                   ``rst_n`` falls
 ``BANKS_VALID``   the banks hold valid words, from the end of an init pass until
                   ``FRAME_STORED`` clears
-``CORE_RESET``    the core is in reset, from the fall of ``rst_n`` until two ``cfg_clk``
-                  cycles after the core leaves reset (on the third ``clk`` edge after
-                  ``rst_n`` rises)
+``CORE_RESET``    the core is in reset, from the fall of ``rst_n`` until the second
+                  ``cfg_clk`` edge after the core leaves reset (on the third ``clk``
+                  edge after ``rst_n`` rises)
 ``LANE_LOCK``     as the ``LANE_LOCK`` register
 ================  ==========================================================================
 
@@ -224,13 +225,12 @@ follows:
      - The clear wins and the counter is 0. An event in a later ``clk`` cycle
        counts from 0.
    * - Counter or ``LANE_ERRORS[k]`` write while ``STATUS.CORE_RESET`` is set
-     - SLVERR, and the register keeps its value. This includes the two
-       ``cfg_clk`` cycles after the core has left reset, in which
-       ``CORE_RESET`` is still set.
+     - SLVERR, and the register keeps its value. This includes the time
+       after the core has left reset in which ``CORE_RESET`` is still set.
    * - The same write in the first ``cfg_clk`` cycle after ``CORE_RESET``
        clears
-     - OKAY, and the load or clear acts as usual, since the counters left
-       reset two ``cfg_clk`` cycles before.
+     - OKAY, and the load or clear acts as usual, since the counters have
+       left reset by the time ``CORE_RESET`` clears.
    * - ``rst_n`` asserted during a counter write
      - The counter is 0 when the core leaves reset. A write executed after
        ``rst_n`` falls is answered SLVERR, because ``CORE_RESET`` is set at
@@ -281,7 +281,7 @@ PHY
 =======================  =====  =====  ===============================================================
 Pin                      Dir    Width  Function
 =======================  =====  =====  ===============================================================
-``pix_clk``              out    1      pixel clock, 100 MHz
+``pix_clk``              out    1      pixel clock, 100 MHz within 100 ppm
 ``lane_data``            out    96     lane k's pixel at [12k+11:12k]
 ``lane_line_valid``      out    8      line valid of each lane
 ``lane_frame_valid``     out    8      frame valid of each lane

@@ -19,9 +19,11 @@ Data order and rates
 --------------------
 
 Each of the eight PHY lanes carries two sensor rows as two lines of 512
-pixels, first row first. Lane k carries rows 2k and 2k+1. A frame is 1,024
-pixel clocks of pixels and at least 64 of blanking, so at the sensor rate a
-frame arrives every 1,088 pixel clocks (10.88 us at 100 MHz).
+pixels, first row first. Lane k carries rows 2k and 2k+1. A frame period is
+1,024 pixel clocks of pixels and at least 64 of blanking. The blanking is
+every pixel clock of the period without a pixel, the gap between the two lines
+included, and it may fall anywhere in the period. At the sensor rate a frame
+therefore arrives every 1,088 pixel clocks (10.88 us at 100 MHz).
 
 Pixel n of a frame (0 to 1,023, counted per lane in arrival order) lies on
 line n/512 (integer division) at column n mod 512. Arrival pair t (0 to 511)
@@ -92,13 +94,14 @@ like a good one. It updates neither the motion estimate nor the accumulators.
 ``BAD_FRAME_COUNT`` counts bad frames. A frame that ends the scan is not
 counted there and gets no estimate; it sets ``IRQ_STATUS.SCAN_END``.
 
-When the scan ends, the frame in progress is abandoned, the core runs the
-flush sequence, and it then waits for the next rising frame valid, which
-starts a new scan exactly as after enable. Pixels that arrive during the flush
-sequence are discarded. The framer starts again only at a frame's first line
-after the flush has ended, so a frame already under way at that point is
-skipped whole. No pixel reaches the core while ``CTRL.ENABLE`` is clear, while
-``CTRL.TRAIN`` is set or while any flush sequence runs.
+When the scan ends, the frame in progress is abandoned and the core runs the
+flush sequence. Pixels that arrive during the flush sequence are discarded.
+No pixel reaches the core while ``CTRL.ENABLE`` is clear, while
+``CTRL.TRAIN`` is set or while any flush sequence runs. Frames are taken
+again from the next frame whose first line starts after the enable, the end
+of a flush or the clearing of ``CTRL.TRAIN``, and a frame whose first line
+has already started at that point is skipped whole. After an enable or a
+flush, the first frame taken starts a new scan.
 
 Training mode
 -------------
@@ -128,8 +131,8 @@ If ``CTRL.TRAIN`` is set while ``CTRL.ENABLE`` is set and a frame is under
 way in the framer, that frame ends the scan as a malformed frame does: it is
 abandoned, ``IRQ_STATUS.SCAN_END`` is set and the flush sequence runs. This
 keeps the delay-memory schedule in step, because the rest of the frame never
-reaches the core. Training set between frames ends nothing, and when it
-clears, the framer starts again at the next frame's first line.
+reaches the core. Training set between frames ends nothing, and the scan goes
+on with the next frame whose first line starts after training clears.
 
 For the LFSR basics behind the checker (characteristic polynomials, primitive
 polynomials and maximal-length sequences, and the all-zero state) see section
@@ -216,12 +219,15 @@ the last profile. A bad frame gets no estimate: its offset is that of the last
 good frame, and the last profile and s_prev are kept.
 
 Each frame's shift must reach every slice within 64 ``clk`` cycles (500 ns)
-of the frame's last pixel, counted from the ``pix_clk`` edge at which the PHY
-launches that pixel. The estimate is ready at most 35 cycles after the core
-takes the pixel, which is at most 38 cycles after that edge with the capture
-and the FIFO, so it is in place before the frame's processing starts with the
-next frame. The shift reaches the slices on the common step bus, so every
-slice gets it in the same cycle.
+of the frame's end, counted from the ``pix_clk`` edge at which the PHY
+launches the fall of frame valid. That edge comes at least one pixel clock
+after the one that launches the frame's last pixel. The core takes the last
+pixel only with the frame-end marker, because only the fall of frame valid
+shows that no third line makes the frame bad. The estimate is ready at most
+35 cycles after the core takes the marker, which is at most 38 cycles after
+the fall of frame valid with the capture and the FIFO, so it is in place
+before the frame's processing starts with the next frame. The shift reaches
+the slices on the common step bus, so every slice gets it in the same cycle.
 
 Frame modes
 -----------
@@ -244,8 +250,9 @@ read can reach a finish, so no unwritten memory data reaches control or the
 output.
 
 Every completed pass, in any mode, sets ``IRQ_STATUS.FRAME_DONE`` and counts in
-``FRAME_COUNT``. The first frame of a scan makes no pass while it arrives,
-because nothing is stored yet. From release 1.2 ``FRAME_COUNT`` is 32 bits
+``FRAME_COUNT``. The drain of a flush sequence is not a pass, so it sets no
+``FRAME_DONE`` and is not counted. The first frame of a scan makes no pass
+while it arrives, because nothing is stored yet. From release 1.2 ``FRAME_COUNT`` is 32 bits
 wide and wraps, and a write loads it (interface description, "Registers").
 In release 1.1 it is 16 bits wide and saturates at 65,535.
 
@@ -357,7 +364,7 @@ runs, a FLUSH command is ignored.
    just arrived, first lets any tail steps finish. The frame that has just
    arrived is then the stored frame, and its whole pass is made in the same
    way once its estimate is ready.
-3. If the banks hold valid words, a drain pass reads every word: for each
+3. If the banks hold valid words, a drain reads every word: for each
    scene column x from I_last to I_last + 511, first row then second row, the
    word is finished with the tag {b(x - I_last), x} unless its weight sum is
    zero. Nothing is written.
@@ -397,14 +404,15 @@ the packet.
 Clocks, resets and modes
 ------------------------
 
-=============  ========================================  ==========  ==========================================
-Clock          Source                                    Period      Domain
-=============  ========================================  ==========  ==========================================
-``clk``        top port                                  7.8125 ns   core, slices, SRAMs
-``cfg_clk``    top port, ``clk`` divided by two,         15.625 ns   AXI4-Lite and registers
+=============  ========================================  ===============  ==========================================
+Clock          Source                                    Period           Domain
+=============  ========================================  ===============  ==========================================
+``clk``        top port                                  7.8125 ns        core, slices, SRAMs
+``cfg_clk``    top port, ``clk`` divided by two,         15.625 ns        AXI4-Lite and registers
                rising edges aligned at the boundary
-``pix_clk``    PHY output ``u_phy/pix_clk``              10 ns       capture and FIFO write side, asynchronous
-=============  ========================================  ==========  ==========================================
+``pix_clk``    PHY output ``u_phy/pix_clk``              10 ns (100 MHz   capture and FIFO write side, asynchronous
+                                                         within 100 ppm)
+=============  ========================================  ===============  ==========================================
 
 ``clk`` and ``cfg_clk`` are timed as related clocks, and signals between the
 core and the registers need no synchronizer. ``pix_clk`` is crossed only by
@@ -453,10 +461,11 @@ Reset              Effect
 =================  ============================================================================================
 ``rst_n`` alone    Resets the core, the slices and, through a synchronizer, the capture side and the FIFO.
                    Frames, passes, queued results and packets in flight are lost, and ``m_axis_tvalid`` is
-                   low from the assertion on. Registers keep their values; an access that reaches the core
-                   (the column table, FLUSH, and from release 1.2 a write to a counter or to
-                   ``LANE_ERRORS``) gets SLVERR while the core is in reset. With ``CTRL.ENABLE``
-                   still set the core starts as after enable once the reset has ended.
+                   low from the assertion on. The counters and ``LANE_ERRORS`` clear. ``OFFSET``, ``SHIFT``
+                   and ``LANE_LOCK`` read 0 until the core sets them again. The other registers keep their
+                   values. An access that reaches the core (the column table, FLUSH, and from release 1.2 a
+                   write to a counter or to ``LANE_ERRORS``) gets SLVERR while the core is in reset. With
+                   ``CTRL.ENABLE`` still set the core starts as after enable once the reset has ended.
 ``cfg_rst_n``      Resets the registers: ``CTRL`` clears, so the core stops as if disabled. The registers
 alone              that feed the core take the reset at a ``cfg_clk`` edge, so the core never sees a
                    half-cleared setting. The AXI4-Lite port accepts nothing during the reset.
@@ -495,7 +504,10 @@ then empty their row queues and drop the words still in their pipelines, so
 nothing of the abandoned pass reaches the merge. Results that reach the merge
 while ``CTRL.ENABLE`` is clear are discarded, and a packet cut short by the
 disable is not counted in ``MERGE_ERROR_COUNT``. Packets already in the merge
-FIFO still leave. Setting it starts a scan at the next rising frame valid.
+FIFO still leave. While ``CTRL.ENABLE`` is clear, ``OFFSET`` and ``SHIFT`` keep
+their values. Setting it clears them and starts a scan with the next frame
+whose first line starts after the write. A frame whose first line has already
+started then is skipped whole.
 
 The modes are ``func`` and ``shift``. In scan mode ``scan_mode`` selects
 ``clk`` for the pixel and register domains through test clock muxes and
