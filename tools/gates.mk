@@ -93,7 +93,7 @@ lane-checks-test:
 # Active lead at every slice port on the RTL
 active-lead: TESTS = $(ACTIVE_LEAD_TESTS)
 active-lead: gates-tools
-	@$(call gates_files,$(GATES_BUILD)/active_lead,$(hsr_top_RTL),tests/unit/top_gates/active_lead.sv)
+	@$(call gates_files,$(GATES_BUILD)/active_lead,$(GATES_RTL),tests/unit/top_gates/active_lead.sv)
 	@echo "gates: active lead on the RTL, runs $(ACTIVE_LEAD_TESTS)"
 	$(call gates_pass,$(GATES_BUILD)/active_lead,active_lead,ACTIVE LEAD)
 
