@@ -48,24 +48,43 @@ AXI4-Lite
 
 The port has a 12-bit byte address and 32-bit data; the two low address bits
 are ignored. It takes one write and one read at a time. A write needs both its
-address and its data, which may come in either order or together; the response
-follows. A read returns one cycle or more after its address. Addresses that
-are not listed read as zero and ignore writes, with OKAY. Bits outside the
-listed fields read as zero and ignore writes. Writes to the read-only registers
-are ignored with OKAY as well.
+address and its data, which may come in either order or together, and the
+response follows. A read returns one cycle or more after its address.
+``s_axil_arready`` stays low while a read response waits for
+``s_axil_rready``, as ``s_axil_awready`` and ``s_axil_wready`` stay low while
+a write response waits, so the port takes a read only when no other read is
+held or answered. Addresses that are not listed read as zero and ignore
+writes, with OKAY. Bits outside the listed fields read as zero and ignore
+writes. Writes to the read-only registers are ignored with OKAY as well.
 
 A write and a read may be outstanding together. Once the write has both its
-address and its data, it takes effect ahead of any read that is still waiting,
-so a read accepted in the same cycle or later returns the new value (testbench
-run ``registers``). This holds for the column table too, and for the status
+address and its data, it takes effect ahead of any read accepted in the same
+cycle or later, so that read returns the new value (testbench run
+``registers``). This holds for the column table too, and for the status
 that the write changes at once: a ``STATUS`` read that comes with a ``CTRL``
 or ``COMMAND`` write shows ``RUNNING``, ``FLUSH_BUSY``, ``FRAME_STORED`` and
 ``BANKS_VALID`` as the write leaves them. A read accepted while the write
-still lacks its address or its data goes first and returns the old value.
-While a column-table access is being served, every other access waits for it.
+still lacks its address or its data goes first and returns the old value. It
+keeps that place when it has to wait and the write gets its second half in the
+meantime, for example behind a column-table write that is issued again after
+a core reset. While a column-table access is being served, every other access
+waits for it.
 
 While ``cfg_rst_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
-and ``rvalid`` are low.
+and ``rvalid`` are low. They drop as soon as ``cfg_rst_n`` falls, but the
+port's channel state clears only at the sampled register reset, the third
+``cfg_clk`` edge after the fall. An access that the port has taken before the
+fall can still be executed at the two edges before that, and its response is
+lost. A column-table access started then runs to its end.
+
+The port takes each half of an access (write address, write data or read
+address) in one flop (``aw_held``, ``w_held``, ``ar_held``), which samples
+whether the port accepts. ``cfg_rst_n`` ends the accepting at once, so a half presented at an
+edge close to which ``cfg_rst_n`` falls may or may not be taken, and a fall
+within that flop's setup and hold window can leave it metastable for up to
+one ``cfg_clk`` period. Either way the access gets no response. Reset the
+master with ``cfg_rst_n``, and after the reset repeat any access whose
+response was lost, keeping in mind that a write may already have landed.
 
 Registers
 ---------
@@ -148,9 +167,9 @@ Bit               Set while
                   ``rst_n`` falls
 ``BANKS_VALID``   the banks hold valid words, from the end of an init pass until
                   ``FRAME_STORED`` clears
-``CORE_RESET``    the core is in reset, from the fall of ``rst_n`` until the second
-                  ``cfg_clk`` edge after the core leaves reset (on the third ``clk``
-                  edge after ``rst_n`` rises)
+``CORE_RESET``    the core is in reset, from the first ``cfg_clk`` edge after ``rst_n``
+                  falls until the second ``cfg_clk`` edge after the core leaves reset
+                  (on the third ``clk`` edge after ``rst_n`` rises)
 ``LANE_LOCK``     as the ``LANE_LOCK`` register
 ================  ==========================================================================
 
@@ -166,6 +185,27 @@ Access                          Response
 Counter or ``LANE_ERRORS[k]``   SLVERR while ``STATUS.CORE_RESET`` is set, and the write changes
 write                           nothing. Otherwise OKAY.
 ==============================  ==================================================================
+
+These refusals and ``CORE_RESET`` follow one flop that takes the core reset
+state at every ``cfg_clk`` edge (specification, "Clocks, resets and modes").
+An access that reaches the core and is executed at the first edge after
+``rst_n`` falls is not refused, and a column-table access started then is cut
+as described below. One executed from the second edge on is refused. An
+access is executed one edge after it is accepted at the earliest, so one
+accepted after ``rst_n`` falls is always refused. When ``rst_n`` falls close to an edge, that flop can
+take either value, so an access executed at the next edge can have either
+outcome.
+
+A column-table access is a four-phase handshake with the core, which serves it
+on ``clk`` between its own reads of the table. The register block takes the
+core's acknowledge on ``cfg_clk`` before it acts on it, so the request phase
+and the release phase each end at the second ``cfg_clk`` edge after the
+acknowledge changes. That is one cycle (15.625 ns) a phase, and two an
+access, longer than if the handshake used the acknowledge directly. A read
+takes its data at the edge that samples the acknowledge. The core's read data
+has no reset, so a read whose acknowledge is sampled at an edge close to which
+``rst_n`` falls is answered either OKAY with the word read, or SLVERR with 0
+as a cut read.
 
 A column-table access that the core has taken can still be cut by a core
 reset. A cut write is answered OKAY and issued again once the core leaves
@@ -202,6 +242,15 @@ follows:
    * - ``CTRL.ENABLE`` cleared, or ``rst_n`` asserted, while a flush runs
      - The flush is abandoned with the rest of the scan. ``FLUSH_BUSY``
        clears, and ``FLUSH_DONE`` is not set.
+   * - ``CTRL.ENABLE`` cleared while a pass or a drain sends packets, and set
+       again at once
+     - Of the abandoned pass, only the packets already in the AXI4-Stream
+       FIFO at the disable leave. The merge takes no result until the clear
+       step has come back from every slice (specification, "Clocks, resets
+       and modes"), so no result of the abandoned pass is taken after the
+       enable. A step of the abandoned pass that skipped an update can still
+       count in ``SATURATE_COUNT`` and set ``IRQ_STATUS.SATURATED`` after
+       the disable, also while ``CTRL.ENABLE`` is clear.
    * - ``CTRL.TRAIN`` set while a flush runs
      - The flush runs to its end and ends no scan. The lane checkers take the
        captured words from the write on.
@@ -233,9 +282,13 @@ follows:
        left reset by the time ``CORE_RESET`` clears.
    * - ``rst_n`` asserted during a counter write
      - The counter is 0 when the core leaves reset. A write executed after
-       ``rst_n`` falls is answered SLVERR, because ``CORE_RESET`` is set at
-       once. A write executed before keeps its OKAY, and the reset wins over
-       its load or clear.
+       the first ``cfg_clk`` edge after the fall is answered SLVERR, because
+       ``CORE_RESET`` is set at that edge. A write executed at that edge or
+       before keeps its OKAY, and the reset wins over its load or clear.
+   * - ``cfg_rst_n`` asserted while the port holds a write
+     - The write can still take effect ("AXI4-Lite" above), and its
+       response is lost. A ``FRAME_COUNT`` write executed then loads the
+       counter, and a write to another counter clears it.
    * - ``cfg_rst_n`` asserted in the cycle after a ``FRAME_COUNT`` write is
        executed
      - From release 1.4 ``FRAME_COUNT`` takes the written value. The load
@@ -305,7 +358,8 @@ Port                      Dir    Width  Function
 ========================  =====  =====  ========================================================================
 ``clk``                   in     1      core clock
 ``rst_n``                 in     1      core reset, asynchronous assertion, released on ``clk``
-``active``                in     1      clock-gate enable of the slice tree; high at least 2 cycles before a step
+``active``                in     1      clock-gate enable of the slice tree; high in a step's own cycle and from
+                                        at least 2 cycles before it
 ``lane_valid``            in     1      a step
 ``lane_store``            in     1      the step carries a pixel of each lane to store
 ``lane_phase``            in     1      0: first pixel of the pair, the memory is read; 1: second, the pair is written
@@ -355,7 +409,12 @@ core sends exactly one each time ``CTRL.ENABLE`` is cleared, because the
 abandoned pass may have left a first row without its second. The step empties
 both row queues and drops the unwritten updates, finished words and quotients
 that are still in the slice. Results that have already left the result
-registers are not recalled.
+registers are not recalled. The top relies on this timing. The port register
+takes the step at the first edge after it is on the port, and the words in
+flight are dropped at the second, so from then on the result registers hold
+only results of later steps. The bus pipeline follows the
+step to that point and returns it beside the results as the clear marker
+(specification, "Clocks, resets and modes").
 
 Result ports from release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

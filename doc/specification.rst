@@ -30,8 +30,10 @@ line n/512 (integer division) at column n mod 512. Arrival pair t (0 to 511)
 is pixels 2t and 2t+1, so it carries line t/256, columns 2(t mod 256) and
 2(t mod 256)+1.
 
-The core runs at 128 MHz and takes one word of eight pixels per cycle from the
-capture FIFO, 1.28 times the sensor rate, so it never back-pressures the PHY.
+The core runs at 128 MHz and can take one word of eight pixels per cycle,
+1.28 times the sensor rate. It takes no pixel while it finishes a frame and
+starts the next pass, and the words that arrive meanwhile wait in the pixel
+buffer ("Pixel buffer" below), so the PHY is never held off.
 Every word taken from the FIFO is one *step* of the core. The core also makes
 steps of its own that carry no pixel: four tail steps after each frame that
 arrives while a pass runs (so none after the first frame of a scan), and the
@@ -71,7 +73,7 @@ Fault                                                  Action
 =====================================================  ==========================================================
 a line longer than 512 pixels                          the pixels after 512 are dropped; the frame is bad
 a third or later line                                  dropped; the frame is bad
-the second line ends short, at most 64 pixels missing  zero pixels are padded in the blanking; the frame is bad
+the second line ends short, at most 64 pixels missing  zero pixels are padded; the frame is bad
 the second line ends short by more than 64 pixels      the scan ends (see scan end)
 the first line ends short by any number of pixels      the scan ends, since the second line follows with no gap
 frame valid falls during the first line, or no second  the scan ends
@@ -81,13 +83,17 @@ lanes disagree on line or frame valid                  the frame is bad
 
 Padding of a short second line starts as soon as the shortfall is known,
 either at the frame end or when a third line starts. The pixels of that third
-line are discarded.
+line are discarded. A frame with a short second line must be followed by at
+least 64 pixel clocks from the fall of its frame valid to the next frame's
+first pixel. The sensor's cadence gives them when the missing pixel clocks
+follow the short line and the blanking follows the frame.
 
-The pixel FIFO cannot overflow with legal traffic. If it does, the next entry
-written carries an overflow flag, which marks the frame in progress bad. A
-flagged frame-start entry marks the new frame bad, and also the open frame
-if it closes one. A frame start that comes while a frame is still open (its
-end marker was lost) first closes the open frame by the rules above.
+With legal traffic the pixel FIFO cannot overflow ("Pixel buffer" below). If
+it does, the next entry written carries an overflow flag, which marks the
+frame in progress bad. A flagged frame-start entry marks the new frame bad,
+and also the open frame if it closes one. A frame start that comes while a
+frame is still open (its end marker was lost) first closes the open frame by
+the rules above.
 
 A bad frame keeps the delay-memory schedule in step: it is stored and walked
 like a good one. It updates neither the motion estimate nor the accumulators.
@@ -102,6 +108,74 @@ again from the next frame whose first line starts after the enable, the end
 of a flush or the clearing of ``CTRL.TRAIN``, and a frame whose first line
 has already started at that point is skipped whole. After an enable or a
 flush, the first frame taken starts a new scan.
+
+Pixel buffer
+------------
+
+The FIFO is followed on ``clk`` by a buffer of 64 words (``u_pixel_buffer``,
+module ``hsr_pixel_buffer``) in front of the framer. It takes a word from the
+FIFO in every cycle in which one shows. While the buffer is empty and the
+framer takes the word, the word passes straight through. Otherwise it is
+stored, and the framer is given the oldest stored word. A word is the FIFO's
+102-bit entry, so the storage is 6,528 flops. It has no reset, because a word
+is read only after it has been written. The pointers and the count reset with
+the framer.
+
+The buffer is emptied at once whenever the framer drops the FIFO's words:
+while ``CTRL.ENABLE`` is clear, while ``CTRL.TRAIN`` is set and while a flush
+sequence runs. The FIFO's words then pass straight through, so the lane
+checkers still get every training word in order.
+
+The depth follows from the time in which the core takes no pixel. Each
+arrival step reads the stored frame's pixel at the address that it writes,
+so the next frame's first arrival must wait until the pass of the frame just
+stored has started. Counted from the ``pix_clk`` edge E that writes a frame's
+end marker, the core takes the next frame's first word no later than this,
+in ``clk`` cycles taken from the RTL:
+
+====================================================  ======
+Part                                                  Cycles
+====================================================  ======
+the marker through the FIFO's pointer synchronizer    3
+the framer loads pixel 1,023 with the marker          1
+the estimate after the last arrival, at most          35
+the start of the pass                                 2
+the four tail steps, counted as if in series          4
+total                                                 45
+====================================================  ======
+
+45 cycles are 351.6 ns, or 35.2 pixel clocks. The tail steps in fact overlap
+the estimate, so 41 cycles is the exact figure. A padded second line adds one
+cycle for every missing pixel before the marker is released. The next
+frame's words wait in the buffer for the rest of that time:
+
+============================================================  ================  ==============
+Frame timing                                                  Next frame's      Words that
+                                                              first pixel       wait, at most
+============================================================  ================  ==============
+full lines, all the blanking before the frame end (in the     E + 1             36
+line gap, or frame valid held high after the second line)
+second line short by 64 pixels, frame valid high for the 64   E + 64            22
+missing pixel clocks, the next frame at the sensor's cadence
+============================================================  ================  ==============
+
+The second case takes 109 cycles (85.2 pixel clocks) with the 64 padded
+words. While a line runs, the core takes 1.28 words for every word written,
+so a backlog shrinks by 0.28 words a pixel clock. 36 words are gone within
+129 pixel clocks, inside the next frame's first line, so the backlogs of two
+frames never add up. The buffer leaves 28 of its 64 entries spare over the
+worst legal backlog, without the FIFO's eight.
+
+The 64 pixel clocks that a frame with a short second line needs after its end
+("Frame structure and malformed frames") come from the second case. If a
+padded line is combined with blanking that is squeezed before the frame end,
+the next frame needs about 82 words of the buffer (64 padded words and the
+exact 41 cycles, from E + 1). That is more than the 72 that the buffer and
+the FIFO hold together, so the FIFO can overflow.
+
+If the blanking outlasts the units' hold ("Power"), their clocks have shut,
+and the next frame's first word also waits for them to wake. The buffer
+absorbs those few cycles too.
 
 Training mode
 -------------
@@ -147,6 +221,7 @@ Unit              Level  Job
 ================  =====  ==============================================================================
 capture           top    registers the eight lanes on ``pix_clk`` at the PHY and writes the FIFO
 FIFO              top    asynchronous, Gray-coded pointers, depth 8, ``pix_clk`` to ``clk``
+pixel buffer      top    64 words on ``clk`` behind the FIFO, bypassed while empty
 framer            top    counts pixels and lines, drops, pads or ends the scan as above
 lane check        top    eight PRBS15 checkers, lock and error counters
 motion            top    column profile, SAD over 33 shifts, minimum, subpixel fit, cumulative offset
@@ -225,9 +300,12 @@ after the one that launches the frame's last pixel. The core takes the last
 pixel only with the frame-end marker, because only the fall of frame valid
 shows that no third line makes the frame bad. The estimate is ready at most
 35 cycles after the core takes the marker, which is at most 38 cycles after
-the fall of frame valid with the capture and the FIFO, so it is in place
-before the frame's processing starts with the next frame. The shift reaches
-the slices on the common step bus, so every slice gets it in the same cycle.
+the fall of frame valid with the capture and the FIFO. A padded frame is bad
+and gets no estimate. The frame's processing starts with the next frame's
+first arrival, which the sequencer takes only once the estimate is in place.
+Words of the next frame that come earlier, when the blanking falls before the
+frame end, wait in the pixel buffer. The shift reaches the slices on the
+common step bus, so every slice gets it in the same cycle.
 
 Frame modes
 -----------
@@ -354,7 +432,8 @@ The flush sequence runs on a ``COMMAND.FLUSH`` write and when a malformed
 frame, or training set inside a frame, ends the scan. While ``CTRL.ENABLE`` is clear, or while a flush sequence
 runs, a FLUSH command is ignored.
 
-1. The pixel arriving frame, if any, is abandoned.
+1. The pixel arriving frame, if any, is abandoned, and the pixel buffer is
+   emptied.
 2. If a complete frame is stored, its processing pass is completed: from the
    first step that has not been made, the sequencer makes the remaining
    steps of the schedule (with reads, without writes) and the tail steps, with
@@ -456,6 +535,20 @@ stages and then passes one register stage for each region, so every region
 of the core leaves reset on the third ``clk`` edge after ``rst_n`` rises. The
 register reset is synchronized to ``cfg_clk`` in two stages.
 
+The register block sees the core reset through a flop that the core reset
+sets at once (``u_regs.core_reset_seen``) and a flop that takes it on every
+``cfg_clk`` edge (``u_regs.core_reset_state``). Every flop that decides an
+AXI4-Lite access reads the second one, so they all see the core reset from
+the same edge, the first after ``rst_n`` falls. The core's column-table
+acknowledge, which the core reset clears at once, is taken on ``cfg_clk`` in
+the same way (``u_regs.table_ack``) before the handshake acts on it. Both are
+single synchronizing stages. A reset that falls within a flop's setup and
+hold window can leave it metastable, with one ``cfg_clk`` period less the
+logic delay behind it to settle. A second stage can't be added to
+``core_reset_state``, because an access accepted after ``rst_n`` falls must
+be refused. Either value that such a flop settles to gives one of the
+outcomes that the interface description ("Registers") lists.
+
 =================  ============================================================================================
 Reset              Effect
 =================  ============================================================================================
@@ -464,22 +557,39 @@ Reset              Effect
                    low from the assertion on. The counters and ``LANE_ERRORS`` clear. ``OFFSET``, ``SHIFT``
                    and ``LANE_LOCK`` read 0 until the core sets them again. The other registers keep their
                    values. An access that reaches the core (the column table, FLUSH, and from release 1.2 a
-                   write to a counter or to ``LANE_ERRORS``) gets SLVERR while the core is in reset. With
-                   ``CTRL.ENABLE`` still set the core starts as after enable once the reset has ended.
+                   write to a counter or to ``LANE_ERRORS``) gets SLVERR while ``STATUS.CORE_RESET`` is
+                   set. With ``CTRL.ENABLE`` still set the core starts as after enable once the reset has
+                   ended.
 ``cfg_rst_n``      Resets the registers: ``CTRL`` clears, so the core stops as if disabled. The registers
-alone              that feed the core take the reset at a ``cfg_clk`` edge, so the core never sees a
-                   half-cleared setting. The AXI4-Lite port accepts nothing during the reset.
+alone              that feed the core and the AXI4-Lite channel state take the sampled reset at a
+                   ``cfg_clk`` edge, so the core never sees a half-cleared setting and no column-table
+                   access starts from a half-cleared address. The AXI4-Lite port accepts nothing from the
+                   fall on. The interface description ("AXI4-Lite") gives what becomes of an access that
+                   the port already holds.
 both               Everything starts as after power-up.
 =================  ============================================================================================
 
-Two groups of registers have no reset. The two flops that sample
-``cfg_rst_n`` for the core-facing registers (``u_cfg_reset_sample``) take
-the pin as their data, so the pin cannot reset them. From release 1.4 the
-write data that the AXI4-Lite port holds (``u_regs.w_data``, 32 bits) has no
-reset either, so that a register reset cannot change what a ``FRAME_COUNT``
-load takes on ``clk``. The write data is loaded only when the port takes a
-write's data half, which it does neither during a register reset, nor while
-it holds a write, nor while a write response waits. It is unknown after
+These registers have no reset:
+
+=================================================  ===============================================================
+Registers                                          Reason
+=================================================  ===============================================================
+``u_cfg_reset_sample`` (2 flops)                   they take ``cfg_rst_n`` as their data, so the pin cannot reset
+                                                   them
+``u_regs.core_reset_state``, ``u_regs.table_ack``  synchronizing stages, defined from the first ``cfg_clk`` edge
+                                                   of a core reset
+``u_regs.w_data`` (32 bits, from release 1.4)      a register reset must not change what a ``FRAME_COUNT`` load
+                                                   takes on ``clk``
+``u_core.u_broadcast.tbl_rdata`` (32 bits, from    a core reset must not change the read data under the
+release 1.6)                                       ``cfg_clk`` edge that samples the acknowledge
+``u_pixel_buffer`` storage (6,528 flops, from      a word is read only after it has been written
+release 1.6)
+=================================================  ===============================================================
+
+The write data is loaded in every cycle in which a data half is presented
+while the port holds none and no write response waits, also when the half is
+not taken, for example during a register reset. It therefore cannot change
+while the port holds a write or while its response waits. It is unknown after
 power-up until the first write. Each reader uses it only for a write that
 the port has taken since the last reset:
 
@@ -499,15 +609,27 @@ Column-table write data        At the ``cfg_clk`` edge that starts a column-tabl
 
 Frames that arrive while ``CTRL.ENABLE`` is clear are ignored and counted
 nowhere. Clearing ``CTRL.ENABLE`` stops the core at once: the stored frame, the passes
-and the bank contents are abandoned (run FLUSH first to keep them). The slices
-then empty their row queues and drop the words still in their pipelines, so
-nothing of the abandoned pass reaches the merge. Results that reach the merge
-while ``CTRL.ENABLE`` is clear are discarded, and a packet cut short by the
-disable is not counted in ``MERGE_ERROR_COUNT``. Packets already in the merge
-FIFO still leave. While ``CTRL.ENABLE`` is clear, ``OFFSET`` and ``SHIFT`` keep
-their values. Setting it clears them and starts a scan with the next frame
-whose first line starts after the write. A frame whose first line has already
-started then is skipped whole.
+and the bank contents are abandoned (run FLUSH first to keep them). The core
+sends a clear step, and each slice empties its row queues and drops the words
+still in its pipeline at the second edge after the step reaches its port.
+Results that are past that point by then, in the slice's result register and
+in the bus pipeline's return stages, still come back. The bus pipeline
+therefore follows each slice's clear step to that slice's result register and
+returns it as a clear marker beside the slice's results, through the same
+registers (``u_bus_pipe``, ``clear_port`` to ``stage0_clear``). Every result
+of the abandoned pass reaches the core before the marker. From the ``clk``
+edge at which the core sees ``CTRL.ENABLE`` clear until the marker of every
+slice has come back (``u_core.clear_outstanding``), the merge takes no result,
+also when ``CTRL.ENABLE`` has been set again. So nothing of the abandoned pass
+leaves but the packets already in the merge FIFO at the disable, and a packet
+cut short by the disable is not counted in ``MERGE_ERROR_COUNT``. The merge
+still takes slice 0's saturated bit while it is closed (interface
+description, "Registers").
+
+While ``CTRL.ENABLE`` is clear, ``OFFSET`` and ``SHIFT`` keep their values.
+Setting it clears them and starts a scan with the next frame whose first line
+starts after the write. A frame whose first line has already started then is
+skipped whole.
 
 The modes are ``func`` and ``shift``. In scan mode ``scan_mode`` selects
 ``clk`` for the pixel and register domains through test clock muxes and
@@ -519,28 +641,32 @@ Power
 
 Each slice gates its clock tree with ``active``; the top gates motion,
 broadcast and merge. The enables follow busy state and are held by flops on
-the free-running clock: a unit is on while frames arrive, for one frame period
-after the last one, while any of its queues holds data, and while a flush
-sequence or a column-table access is pending or running. Every SRAM has its
-enables low when unused.
+the free-running clock: a unit is on while frames arrive, for 1,392 cycles
+(``HOLD_CYCLES``, one frame period) after the last step, while any of its
+queues holds data, and while a flush sequence or a column-table access is
+pending or running. Every SRAM has its enables low when unused.
 
 From release 1.1 the top also gates the north-band pipeline and the lane
 checks. The pixel FIFO stays on ``pix_clk`` without a gate, because a gate
 ahead of its words would push the ``pix_clk`` tree past the capture's hold
 budget.
 
-=================================  ================================  ==========================================
-Gate                               Clocks                            Enable
-=================================  ================================  ==========================================
-``u_bus_pipe.u_group0_gate``       forward and return registers      ``slice_active``'s next state, and 16
-                                   above slice 0                     cycles after it falls (``hold_count``)
-``u_bus_pipe.u_group1_gate``       the same above slice 1            group 0's enable one cycle later
-``u_bus_pipe.u_group2_gate``       the same above slice 2            group 1's enable one cycle later
-``u_bus_pipe.u_group3_gate``       the same above slice 3            group 2's enable one cycle later
-``u_lane_checks.u_clock_gate``     the eight lane checks             ``CTRL.TRAIN``, 8 cycles after it clears
-                                                                     (``tail_count``), and any cycle in
-                                                                     which a lane's error count is cleared
-=================================  ================================  ==========================================
+======================================  ================================  ==========================================
+Gate                                    Clocks                            Enable
+======================================  ================================  ==========================================
+``u_bus_pipe.u_group0_gate``            forward and return registers      ``slice_active``'s next state, and 16
+                                        above slice 0                     cycles after it falls (``hold_count``)
+``u_bus_pipe.u_group1_gate``            the same above slice 1            group 0's enable one cycle later
+``u_bus_pipe.u_group2_gate``            the same above slice 2            group 1's enable one cycle later
+``u_bus_pipe.u_group3_gate``            the same above slice 3            group 2's enable one cycle later
+``u_lane_checks.u_clock_gate``          the eight lane checks             ``CTRL.TRAIN``, 8 cycles after it clears
+                                                                          (``tail_count``), and any cycle in
+                                                                          which a lane's error count is cleared
+``u_pixel_buffer.u_buffer_gate``        the 64 entry gates below, from    a word is stored in the buffer
+                                        release 1.6
+``u_pixel_buffer.g_entry[k].u_gate``    entry k (0 to 63) of the buffer,  a word is stored with the write pointer
+                                        102 flops                         at k
+======================================  ================================  ==========================================
 
 Group 0's enable register takes the value that ``slice_active`` is about to
 take, so its gate passes the edge at which the pipeline first captures
@@ -552,13 +678,33 @@ result to follow, and for that to pass the four return stages, so that every
 stopped register holds what a running idle pipeline holds. In the bus
 pipeline check over every testbench run, a hold of 9 cycles is the least
 that gives no mismatch; 16 leaves 7 cycles of margin.
-``active`` reaches each slice's port 3 cycles before the first step there, as
-in release 1.0, since the sequencer waits for ``WAKE_CYCLES`` (2) after it
-raises ``slice_active`` before it takes a step; at least 2 are needed. A lane
-clear is taken whatever the training state, so the clear itself opens the
-lane checks' gate. Error counts and lock hold their values while it is shut.
-Every gate's test input is ``scan_en``, and its enable and hold flops are
-scan flops on the chain of their region.
+
+The sequencer takes a step only when ``slice_active`` is high in the step's
+own cycle and in the ``WAKE_CYCLES`` (2) cycles before it (``clocks_ready``).
+This holds for every kind of step (arrival, tail, walk, drain and clear) and
+for the start of a scan, a pass and a drain. Every gate that a step needs is
+open in a cycle in which ``slice_active`` is high, and the step reloads the
+hold, so the gates stay open behind it. When the hold runs out, the gates
+shut at the edge at which ``slice_active`` falls, and a word that comes in
+that cycle or later waits for a new wake-up. ``active`` reaches each slice's
+port 3 cycles before the first step there, as in release 1.0. At least 2
+wake-up cycles are needed.
+
+A lane clear is taken whatever the training state, so the clear itself opens
+the lane checks' gate. Error counts and lock hold their values while it is
+shut. Every gate's test input is ``scan_en``, and its enable and hold flops
+are scan flops on the chain of their region.
+
+From release 1.6 the pixel buffer's storage is gated in two levels, as the
+slice's row-queue entries are. ``u_buffer_gate`` runs from the free-running
+``clk`` and opens only in a cycle that stores a word, and the gate of each
+entry below it opens when the write pointer is at that entry. So an entry
+needs no hold mux, and a write clocks 102 flops. When the blanking follows
+the frame end, the core is ready again before the next frame's first pixel,
+and nearly every word passes straight through. The buffer's gates have no
+enable flop, since their enables are decoded from the FIFO's valid, the
+framer's take and the write pointer. The top holds 73 gates from release 1.6
+against 8 before, and with four slices of 27 the design holds 181.
 
 From release 1.5 each slice also gates its dividers, its row-queue entries
 and its result value and tag registers, to lower the power at full load
@@ -661,9 +807,9 @@ The slice outline follows from the measured area (see the floorplan).
 Floorplan
 ---------
 
-The outlines of the slice and the top are derived in ``doc/floorplan.rst``
-from the measured cell area, together with the memory placement, the pin
-groups, the power grids and the scan chains. The layout scripts recompute
+The outlines of the slice and the top are derived in the floorplan
+description from the measured cell area, together with the memory placement,
+the pin groups, the power grids and the scan chains. The layout scripts recompute
 every size there from the current netlist, so the outlines follow the design
 until RTL freeze.
 
@@ -738,6 +884,12 @@ Release 1.5 makes the fifth change, for the slices' power at full load: the
 dividers, the row-queue entries and the result value and tag registers of
 each slice take clock gates of their own ("Power" above, "Release 1.5"
 below).
+
+Release 1.6 makes the sixth change, which mends six faults of release 1.5's
+top: a step lost when the unit clocks shut, an overflow of the pixel FIFO with
+legal frame timing, packets of an abandoned pass after a quick re-enable, a
+read served behind a later write, and two reset races in the register block
+("Release 1.6" below). The slices are those of release 1.5.
 
 Release 1.5
 -----------
@@ -834,3 +986,67 @@ Other groups of 16 flops or more that load in under half the full-load cycles
 words of the accumulate's last stage) stay on ``gated_clk`` in release 1.5.
 With gates of their own the clock tree put every register about 0.1 ns later
 than release 1.3's, which the top can't absorb.
+
+Release 1.6
+-----------
+
+Release 1.6 mends six faults of release 1.5, all in the top's RTL. The
+slices, the ports, the registers and the outlines are those of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Unit
+     - Fault in release 1.5
+     - Change
+   * - sequencer
+     - A step taken in the first cycle after the unit clocks had shut was
+       seen by the sequencer but not by the gated units, so a frame lost its
+       estimate, a flush never ended or packets were discarded.
+     - A step needs ``slice_active`` in its own cycle as well as in the
+       ``WAKE_CYCLES`` before it ("Power").
+   * - pixel FIFO
+     - With the blanking before the frame end, or a padded second line, the
+       next frame's words overflowed the FIFO's eight entries while the core
+       finished a frame, and the scan ended.
+     - A 64-word buffer on ``clk`` behind the FIFO ("Pixel buffer").
+   * - merge
+     - Clearing ``CTRL.ENABLE`` and setting it again at once let results of
+       the abandoned pass that were still in the slices or the bus pipeline
+       out as packets.
+     - The merge stays closed until every slice's clear marker has come back
+       ("Clocks, resets and modes").
+   * - registers
+     - A read accepted while the previous read's response waited could be
+       served behind a later write and return the written value.
+     - ``s_axil_arready`` stays low while a read response waits, and a held
+       read keeps its order against a write that completes later (interface
+       description, "AXI4-Lite").
+   * - registers
+     - A core reset that fell at the edge that starts a column-table access
+       could split the flops that decide it, so the port hung, or a write
+       answered SLVERR still landed.
+     - The core reset state and the table acknowledge are taken on
+       ``cfg_clk`` before use, so ``CORE_RESET`` is set at the first edge
+       after ``rst_n`` falls, and the table read data has no reset
+       (interface description, "Registers").
+   * - registers
+     - A register reset that fell at the edge that starts a column-table
+       write could write the wrong entry or leave the handshake waiting for
+       an acknowledge that never came.
+     - The channel state clears at the sampled register reset, not at once
+       (interface description, "AXI4-Lite").
+
+A column-table access takes two ``cfg_clk`` cycles longer than in release
+1.5, one in each phase of its handshake. The pixel buffer adds 6,547 flops to
+the top (6,528 of storage and 19 of control) and 65 clock gates, and every
+new gate takes ``scan_en`` on its test input.
+
+The patches in ``eco/release_1_6/`` are applied after release 1.5's patches
+to a copy of their own (``make fix-sources``, ``build/eco_1_6``), so the
+copies of the earlier releases stay as they are and still build them.
+
+The top is laid out again (level ``hsr_top_fix``) on release 1.1's
+floorplan, around release 1.5's slices, which are not changed. The
+floorplan description gives the details of this layout.
