@@ -125,6 +125,8 @@ tie_reset = awk -v flop='$(1)' 'BEGIN { count = 0 } \
 XCHECK_BAD_SLICE_FLOP ?= result_valid[0]
 XCHECK_BAD_TOP_FLOP ?= u_regs.s_axil_bvalid
 XCHECK_BAD_TOP_OUTPUT ?= s_axil_bvalid
+# Checked cycles before the unknown output shows, as a pattern
+XCHECK_BAD_TOP_CYCLES ?= 0
 
 # Tie off the reset pin of one flop in a copy of each routed netlist, which must end in an unknown output
 xcheck-routed-selftest: xcheck-routed-inputs
@@ -135,4 +137,4 @@ xcheck-routed-selftest: xcheck-routed-inputs
 	$(call xcheck_bad,$(XCHECK_ROUTED)/bad/slice,$(XCHECK_TOP_RTL) $(XCHECK_ROUTED)/bad/hsr_slice.v,,$\
 	the slice with $(XCHECK_BAD_SLICE_FLOP) unreset,unknown output after)
 	$(call xcheck_bad,$(XCHECK_ROUTED)/bad/top,$(XCHECK_ROUTED)/inputs/hsr_slice.v $(XCHECK_ROUTED)/bad/hsr_top.v,$\
-	-DXCHECK_NETLIST,the top with $(XCHECK_BAD_TOP_FLOP) unreset,unknown output after 0 checked cycles:.* $(XCHECK_BAD_TOP_OUTPUT))
+	-DXCHECK_NETLIST,the top with $(XCHECK_BAD_TOP_FLOP) unreset,unknown output after $(XCHECK_BAD_TOP_CYCLES) checked cycles:.* $(XCHECK_BAD_TOP_OUTPUT))
