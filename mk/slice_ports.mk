@@ -7,11 +7,13 @@ SLICE_PORTS_PERIOD := 7.8125
 SLICE_PORTS_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)
 
 # Each fault's patch, and the bench section in which its first error must appear
-SLICE_PORTS_FAULTS ?= clear_without_step frame_start_stuck
+SLICE_PORTS_FAULTS ?= clear_without_step frame_start_stuck row_bit_not_reset
 SLICE_PORTS_PATCH_clear_without_step := tests/slice_power/faults/clear_without_step.patch
 SLICE_PORTS_SECTION_clear_without_step := frame_clear without a step
 SLICE_PORTS_PATCH_frame_start_stuck := tests/unit/faults/slice_frame_start_stuck.patch
 SLICE_PORTS_SECTION_frame_start_stuck := frame [0-9]+, pass [a-z]+, frame_init flipped
+SLICE_PORTS_PATCH_row_bit_not_reset := tests/slice_power/faults/row_bit_not_reset.patch
+SLICE_PORTS_SECTION_row_bit_not_reset := reset with words in flight
 
 # Write the file list and run the bench on an RTL folder: $(call slice_ports_run,FOLDER,RTL)
 # Leaves the exit status in $$status, the bench's last verdict in $$last and the time in $$seconds.

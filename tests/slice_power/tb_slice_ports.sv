@@ -8,6 +8,10 @@ module tb_slice_ports;
   // Cycles from a pair's release in the reference to its result, past which it counts as lost
   localparam int RESULT_DUE_CYCLES = 64;
 
+  // Cycles after a clear step in which result_row may still carry the row bit of a
+  // dropped word, because the row bits of divider A move on without the valid bits
+  localparam int CLEAR_ROW_CYCLES = 24;
+
   // Offset of each frame in 1/16 column
   int frame_column [FRAMES] = '{0, 2, 0, 9, 18, 27, 25, 23, 23, 23, 24, 20};
   int frame_fraction [FRAMES] = '{0, 5, 11, 0, 3, 15, 8, 8, 1, 0, 12, 6};
@@ -140,6 +144,9 @@ module tb_slice_ports;
   int cleared_entries = 0;
   int clear_cycles = 0;
   int steps_driven = 0;
+  int row_checks = 0;
+  int reset_dropped = 0;
+  longint clear_cycle = -1000;
   int latency_min = 1000000;
   int latency_max = 0;
   int release_latency_max = 0;
@@ -430,8 +437,15 @@ module tb_slice_ports;
   // Compare every result with the reference, in order
   always @(posedge clk) begin : monitor
     cycle <= cycle + 1;
-    if (rst_n && $isunknown({result_valid, result_saturated}))
-      fail("unknown result_valid or result_saturated");
+    if (rst_n && $isunknown({result_valid, result_saturated, result_row}))
+      fail("unknown result_valid, result_saturated or result_row");
+
+    // Release 1.4's row is 0 without a result, except for a dropped word's bit after a clear step
+    if (rst_n && result_valid == 2'b00 && cycle > clear_cycle + CLEAR_ROW_CYCLES) begin
+      row_checks++;
+      if (result_row !== 1'b0)
+        fail("result_row set without a result");
+    end
     if (result_saturated)
       saturated_seen++;
     if (rst_n && result_valid != 2'b00) begin
@@ -528,6 +542,7 @@ module tb_slice_ports;
     col_right_en     = 1'b0;
     col_drain        = 1'b0;
     steps_driven++;
+    clear_cycle = cycle;
     @(negedge clk);
     lane_valid  = 1'b0;
     frame_clear = 1'b0;
@@ -558,6 +573,52 @@ module tb_slice_ports;
     end
   endtask
 
+  // Assert rst_n while drained words are in flight and wake as after power-up.
+  // The banks keep their words, but the core reads none until an init pass.
+  task automatic reset_in_flight(int last_column, int delay);
+    int dropped;
+    drain_columns(last_column, 16);
+    idle(0);
+    repeat (delay) @(negedge clk);
+    rst_n  = 1'b0;
+    active = 1'b0;
+    dropped = expected.size() + model_queue[0].size() + model_queue[1].size();
+    if (dropped == 0)
+      fail("no word was in flight at the reset");
+    reset_dropped += dropped;
+    expected.delete();
+    model_queue[0].delete();
+    model_queue[1].delete();
+    model_init = 1'b0;
+    foreach (model_first[i])
+      model_first[i] = '0;
+    foreach (model_buffer[i])
+      model_buffer[i] = '0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    active = 1'b1;
+    @(negedge clk);
+  endtask
+
+  // Drain every bank word and check that each written word came back
+  task automatic read_back_banks(int last_column);
+    int words_written;
+    int results_before;
+    words_written = 0;
+    for (int row = 0; row < 2; row++)
+      for (int xi = 0; xi < 512; xi++)
+        if (model_weight[0][row][xi] != 0 || model_weight[1][row][xi] != 0)
+          words_written++;
+    results_before = results_seen;
+    drain_pass(last_column);
+    wait_results();
+    if (results_seen - results_before != words_written)
+      fail($sformatf("the drain returned %0d words, want %0d", results_seen - results_before,
+                     words_written));
+    $display("  read back %0d of %0d words", results_seen - results_before, words_written);
+  endtask
+
   // Give up after a bound, because an unknown result_valid never reads as quiet
   task automatic wait_results();
     int quiet = 0;
@@ -586,8 +647,6 @@ module tb_slice_ports;
     int last_column;
     int pixel [2];
     int dropped;
-    int results_before;
-    int words_written;
 
     for (int c = 0; c < 512; c++) begin
       weight[c] = (c * 7 + 3) % 45;
@@ -718,18 +777,26 @@ module tb_slice_ports;
     // valid bits and tag there, not by its sum and weight.
     section = "last drain, bank contents";
     $display("slice ports: read every bank word back with a drain");
-    words_written = 0;
-    for (int row = 0; row < 2; row++)
-      for (int xi = 0; xi < 512; xi++)
-        if (model_weight[0][row][xi] != 0 || model_weight[1][row][xi] != 0)
-          words_written++;
-    results_before = results_seen;
-    drain_pass(last_column);
+    read_back_banks(last_column);
+
+    // Hit both phases of the row bits in divider A, which alternate in a drain
+    section = "reset with words in flight";
+    for (int delay = 0; delay < 2; delay++) begin
+      $display("slice ports: reset %0d cycles after a drain, words in flight", delay + 1);
+      reset_in_flight(last_column, delay);
+      wait_results();
+      check_section();
+    end
+
+    // Start a new scan with one stored frame, flush it in an init pass and drain it
+    section = "new scan after the reset";
+    $display("slice ports: store a frame, init pass in a flush, drain");
+    frame_period(FRAMES, -1, 1, 1'b0, 1'b0, 1'b0, 0, 0, last_column, 0);
+    frame_period(-1, FRAMES, 2, 1'b0, 1'b1, 1'b0, 0, 0, last_column, 0);
+    last_column = 0;
     wait_results();
-    if (results_seen - results_before != words_written)
-      fail($sformatf("the drain returned %0d words, want %0d", results_seen - results_before,
-                     words_written));
-    $display("  read back %0d of %0d words", results_seen - results_before, words_written);
+    check_section();
+    read_back_banks(last_column);
 
     section = "end";
     if (expected.size() != 0)
@@ -744,12 +811,16 @@ module tb_slice_ports;
       fail("no step finished two words");
     if (drain_finishes == 0)
       fail("no drain step finished a word");
+    if (reset_dropped == 0)
+      fail("no reset dropped a word in flight");
 
     $display("slice ports: %0d steps, %0d results, %0d checks", steps_driven, results_seen, checks);
     $display("slice ports: %0d saturated steps, %0d steps with two finishes, %0d drain finishes",
              saturated_expected, double_finish_steps, drain_finishes);
     $display("slice ports: %0d finished words dropped by clear steps, %0d cycles of frame_clear without a step",
              cleared_entries, clear_cycles);
+    $display("slice ports: %0d words dropped by resets, result_row checked in %0d cycles without a result",
+             reset_dropped, row_checks);
     $display("slice ports: step to result_valid %0d to %0d cycles, release to result_valid at most %0d",
              latency_min, latency_max, release_latency_max);
     $display("slice ports: %0d passed, %0d failed", checks - errors, errors);
