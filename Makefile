@@ -101,41 +101,48 @@ early-slice: $(BUILD)/hsr_slice/synth.v
 early-top: $(BUILD)/hsr_top/synth.v
 	signoff run signoff/hsr_top.toml -j 8 --early $< --out $(SIGNOFF_OUT)/hsr_top.early
 
-# Whole sign-off of one release, one level at a time. Every release's layout is rebuilt on the
-# way, and the final netlists of the releases before it must keep the MD5 sums of their records
-# (runs/released_md5.tsv). The top's LVS takes the slice as clean only from the slice's finished
-# sign-off, and two top-level DRC runs side by side would need more memory than the machine has.
-# The runs write their figures to runs/signoff.csv, and make release then holds the same build
-# to them. From release 1.4 on, a level's own checks start once its run ends, beside the next
-# level's run, which then takes one thread fewer.
+# Whole sign-off of one release, one level at a time. The release's layouts are rebuilt on the
+# way, and the final netlists that earlier releases recorded and this one rebuilds must keep
+# their MD5 sums (runs/released_md5.tsv). The top's LVS takes the slice as clean only from the
+# slice's finished sign-off, and two top-level DRC runs side by side would need more memory than
+# the machine has. The runs write their figures to runs/signoff.csv, and make release then holds
+# the same build to them. A level's own checks start once its run ends, beside the next level's
+# run, which then takes one thread fewer.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
-SIGNOFF_RELEASE ?= 1.5
+SIGNOFF_RELEASE ?= 1.6
 RELEASE_LEVELS_1.1 := hsr_slice hsr_top
 RELEASE_LEVELS_1.2 := hsr_slice hsr_top hsr_top_eco
 RELEASE_LEVELS_1.3 := hsr_slice_spares hsr_top_spares
 RELEASE_LEVELS_1.4 := hsr_slice_spares hsr_top_spares hsr_top_metal
 RELEASE_LEVELS_1.5 := hsr_slice_power hsr_top_power
+RELEASE_LEVELS_1.6 := hsr_slice_power hsr_top_fix
 RELEASE_CHECKS_1.1 := signoff-scripts
 RELEASE_CHECKS_1.2 := signoff-scripts eco-signoff-scripts
 RELEASE_CHECKS_1.3 := spare-signoff-scripts
 RELEASE_CHECKS_1.4 :=
 RELEASE_CHECKS_1.5 :=
+RELEASE_CHECKS_1.6 :=
 # Own checks that start as soon as their level is signed off, beside the next level's run,
 # one set at a time; their logs are $(SIGNOFF_OUT)/CHECKS.log
 LEVEL_CHECKS_1.4_hsr_top_spares := spare-signoff-scripts
 LEVEL_CHECKS_1.4_hsr_top_metal := metal-signoff-scripts
 LEVEL_CHECKS_1.5_hsr_top_power := power-signoff-scripts
+LEVEL_CHECKS_1.6_hsr_slice_power := fix-checks-slice
+LEVEL_CHECKS_1.6_hsr_top_fix := fix-signoff-scripts
 RELEASE_LAYOUTS_1.1 := layout-1.1
 RELEASE_LAYOUTS_1.2 := layout-1.1 layout-1.2
 RELEASE_LAYOUTS_1.3 := layout-1.1 layout-1.2 layout-1.3
 RELEASE_LAYOUTS_1.4 := layout-1.1 layout-1.2 layout-1.3 layout-1.4
 RELEASE_LAYOUTS_1.5 := layout-1.1 layout-1.2 layout-1.3 layout-1.4 layout-1.5
+RELEASE_LAYOUTS_1.6 := layout-1.6
+# Released netlists that each release rebuilds, when not all of those before it
+RELEASE_MD5_LEVELS_1.6 := hsr_slice hsr_slice_spares hsr_slice_power
 SIGNOFF_LEVELS := $(RELEASE_LEVELS_$(SIGNOFF_RELEASE))
 signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict; exit $$status
 
-.PHONY: layout-1.1 layout-1.2 layout-1.3 layout-1.4 layout-1.5 released-md5 released-md5-test
+.PHONY: layout-1.1 layout-1.2 layout-1.3 layout-1.4 layout-1.5 layout-1.6 released-md5 released-md5-test
 layout-1.1: synth views
 	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target"; exit 1)
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target"; exit 1)
@@ -152,21 +159,31 @@ layout-1.4:
 layout-1.5:
 	$(MAKE) synth-power layout-power power-lef synth-top-power top-power gds-top-power
 
+# Release 1.6 lays the top out again, so of the earlier layouts it rebuilds only the slices
+# that release 1.5's slice stands on
+layout-1.6: synth-slice views
+	$(MAKE) $(LAYOUT_SLICE)
+	$(MAKE) spares-slice views-spares-slice spares-slice-lef
+	$(MAKE) synth-power layout-power power-lef
+	$(MAKE) synth-top-fix layout-top-fix
+
 # Final netlists of the signed-off releases against their records
 released-md5:
-	python3 scripts/released_md5.py runs/released_md5.tsv --release $(SIGNOFF_RELEASE)
+	python3 scripts/released_md5.py runs/released_md5.tsv --release $(SIGNOFF_RELEASE) \
+	  $(if $(RELEASE_MD5_LEVELS_$(SIGNOFF_RELEASE)),--levels $(RELEASE_MD5_LEVELS_$(SIGNOFF_RELEASE)))
 
 released-md5-test:
 	@mkdir -p $(BUILD)
 	awk -F'\t' -v OFS='\t' 'NR == 2 { $$4 = "00000000000000000000000000000000" } 1' runs/released_md5.tsv \
 	  > $(BUILD)/released_md5_bad.tsv
-	@if python3 scripts/released_md5.py $(BUILD)/released_md5_bad.tsv --release $(SIGNOFF_RELEASE); then \
+	@if python3 scripts/released_md5.py $(BUILD)/released_md5_bad.tsv --release $(SIGNOFF_RELEASE) \
+	  $(if $(RELEASE_MD5_LEVELS_$(SIGNOFF_RELEASE)),--levels $(RELEASE_MD5_LEVELS_$(SIGNOFF_RELEASE))); then \
 	  echo "released-md5-test: a changed record was not rejected"; exit 1; \
 	else echo "released-md5-test: a changed record rejected as it should be"; fi
 
 # A failed level or check lets the rest run, and the target fails at the end.
 signoff:
-	@test -n "$(SIGNOFF_LEVELS)" || { echo "signoff: no release $(SIGNOFF_RELEASE), releases are 1.1, 1.2, 1.3, 1.4 and 1.5"; exit 1; }
+	@test -n "$(SIGNOFF_LEVELS)" || { echo "signoff: no release $(SIGNOFF_RELEASE), releases are 1.1 to 1.6"; exit 1; }
 	@echo "signoff: release $(SIGNOFF_RELEASE), levels $(SIGNOFF_LEVELS)"
 	for step in $(RELEASE_LAYOUTS_$(SIGNOFF_RELEASE)); do $(MAKE) $$step || exit 1; done
 	$(MAKE) released-md5
@@ -221,52 +238,12 @@ eco-signoff-scripts:
 
 # Continuous integration: the test command
 CI_OUT := $(BUILD)/ci
-.PHONY: ci ci-checks ci-model
+.PHONY: ci ci-model
 ci:
-	$(MAKE) ci-checks
+	$(MAKE) ci-fix-checks
 	$(MAKE) ci-model
-	$(MAKE) xcheck
-	$(MAKE) synth synth-eco
-	$(MAKE) -j 2 ci-checks-eco ci-layout-flow
-	$(MAKE) ci-layout
-	$(MAKE) equiv-final
-	$(MAKE) eco-top eco-check-equivalence
-	$(MAKE) -j 2 ci-spares ci-eco
-	$(MAKE) -j 2 ci-metal ci-late
-	$(MAKE) ci-power
-
-# The release 1.1 checks that close CI, beside the metal-only stage
-.PHONY: ci-late
-ci-late:
-	$(MAKE) phy-rails phy-rails-test
-	$(MAKE) xcheck-routed xcheck-routed-selftest
-	$(MAKE) scan-sim
-	$(MAKE) scan-sim-test
-	$(MAKE) lane-checks lane-checks-test
-	$(MAKE) active-lead active-lead-test
-	$(MAKE) bus-exact bus-exact-test
-	$(MAKE) mutant-proofs
-	$(MAKE) unit unit-test
-
-# The ECO's own checks run beside the spare stages
-.PHONY: ci-eco
-ci-eco:
-	$(MAKE) eco-check-scan-sim eco-check-xcheck-routed eco-clock-report
-	$(MAKE) unit-eco unit-eco-test
-	$(MAKE) unit-metal unit-metal-test
-
-ci-checks:
-	signoff run signoff/hsr_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_slice
-	signoff run signoff/hsr_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_top
-
-# The ECO's function checks run beside the layout, which keeps eight threads busy
-.PHONY: ci-checks-eco ci-layout-flow
-ci-checks-eco: eco-sources
-	signoff run signoff/hsr_top_eco.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_top_eco
-
-ci-layout-flow:
-	$(MAKE) layout
-	$(MAKE) route-slice gds-slice route-top
+	$(MAKE) layout-1.6
+	$(MAKE) ci-fix
 
 ci-model:
 	python3 -m unittest model.test_model

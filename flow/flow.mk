@@ -203,8 +203,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds scripts/
 # rebuild from a changed RTL would place the top again. The reports go beside the DEF unless
 # TOP_CLOCK_OUT names a folder for them.
 TOP_CLOCK_OUT ?=
+# Gated branches on clk that the report must find
+TOP_CLOCK_GATES ?= 8
 top_clock_report = test -f $(1) || { echo "clock: $(1) is missing"; exit 1; }; \
   LEVEL=top DEF=$(1) SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_LAYOUT_SLICE_VIEWS) THREADS=$(LAYOUT_THREADS) CORNER=$(2) \
+  TOP_CLOCK_GATES=$${TOP_CLOCK_GATES_ASKED:-$(TOP_CLOCK_GATES)} \
   $(if $(TOP_CLOCK_OUT),OUT=$(TOP_CLOCK_OUT) REPORT=$(TOP_CLOCK_OUT)/$(notdir $(basename $(1))),REPORT=$(basename $(1)))_clock_$(2).rpt \
   $(LAYOUT) scripts/clock_report_top.tcl 2>&1 | grep "^clock: "
 
@@ -222,8 +225,9 @@ clock-report-top-test:
 	if echo "$$output" | grep -q "^clock: FAIL.*pix_clk insertion .* over its budget"; then \
 	  echo "clock-report-top-test: a 1.0 ns capture hold floor rejected as it should be"; \
 	else echo "clock-report-top-test: a 1.0 ns capture hold floor was not rejected"; exit 1; fi
-	@output=$$(export TOP_CLOCK_GATES=9; $(call top_clock_report,$(TOP_CLOCK_DEF),slow) || true); echo "$$output" | tail -n 1; \
-	if echo "$$output" | grep -q "^clock: FAIL.*8 gated branches on clk, expected 9"; then \
+	@output=$$(export TOP_CLOCK_GATES_ASKED=$$(( $(TOP_CLOCK_GATES) + 1 )); $(call top_clock_report,$(TOP_CLOCK_DEF),slow) || true); \
+	echo "$$output" | tail -n 1; \
+	if echo "$$output" | grep -q "^clock: FAIL.*$(TOP_CLOCK_GATES) gated branches on clk, expected $$(( $(TOP_CLOCK_GATES) + 1 ))"; then \
 	  echo "clock-report-top-test: a missing gated branch rejected as it should be"; \
 	else echo "clock-report-top-test: a missing gated branch was not rejected"; exit 1; fi
 	@output=$$(export GATE_WINDOW=0.001; $(call top_clock_report,$(TOP_CLOCK_DEF),fast) || true); echo "$$output" | tail -n 1; \
@@ -301,7 +305,7 @@ antenna-strict: $(ANTENNA_GDS)
 # The newest layout of each level. These never rebuild the GDS, so an older release's can be
 # given in its place.
 ANTENNA_SLICE_GDS ?= $(BUILD)/hsr_slice_power/spares/final.gds
-ANTENNA_TOP_GDS ?= $(BUILD)/hsr_top_power/final.gds
+ANTENNA_TOP_GDS ?= $(BUILD)/hsr_top_fix/spares/final.gds
 ANTENNA_SLICE_OUT ?= $(BUILD)/antenna_slice
 ANTENNA_TOP_OUT ?= $(BUILD)/antenna_top
 

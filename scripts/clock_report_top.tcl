@@ -15,7 +15,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out/reports/clock.rpt"}]
 set slice_window [expr {[info exists ::env(SLICE_WINDOW)] ? $::env(SLICE_WINDOW) : 0.05}]
 set balance_window [expr {[info exists ::env(BALANCE_WINDOW)] ? $::env(BALANCE_WINDOW) : 0.25}]
-# Clock gates of the top: motion, broadcast and merge, four bus pipeline groups and the lane checks
+# Clock gates of the top: motion, broadcast and merge, four bus pipeline groups and the lane checks.
+# A gate that drives only other gates, as the pixel buffer's does, counts as a branch of its own.
 set top_clock_gates [expr {[info exists ::env(TOP_CLOCK_GATES)] ? $::env(TOP_CLOCK_GATES) : 8}]
 set gate_window [expr {[info exists ::env(GATE_WINDOW)] ? $::env(GATE_WINDOW) : $balance_window}]
 
@@ -210,7 +211,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   set gate_pin [sta::db_to_sta_pin [$inst findITerm CLK]]
   set gate_arrival [get_property $gate_pin arrival_max_rise]
   set items {}
+  set child_gates 0
   foreach pin [branch_sinks [$output getNet]] {
+    # Count a gate below this one apart, since its branch is reported on its own
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr child_gates
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} {
       lappend faults "[get_full_name $pin] behind [$inst getName] has no clock arrival"
@@ -218,13 +225,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     lappend items [list [get_full_name $pin] $arrival]
   }
+  set name [regsub {\.u_cell$} [$inst getName] ""]
+  if {[llength $items] == 0 && $child_gates > 0} {
+    incr gate_count
+    puts $report [format "%-40s %8s %10.3f   drives %d clock gates" $name - $gate_arrival $child_gates]
+    puts [format "clock: gated branch %s, gate clock at %.3f ns, drives %d clock gates and no register" \
+      $name $gate_arrival $child_gates]
+    continue
+  }
   if {[llength $items] == 0} {
     lappend faults "clock gate [$inst getName] clocks no register"
     continue
   }
   incr gate_count
   lassign [summary $items] count first last mean
-  set name [regsub {\.u_cell$} [$inst getName] ""]
   puts $report [format "%-40s %8d %10.3f %10.3f %10.3f %10.3f %10.3f %+10.3f" $name $count $gate_arrival $first $last $mean \
     [expr {$last - $first}] [expr {$mean - $register_mean(clk)}]]
   puts [format "clock: gated branch %s, %d registers, gate clock at %.3f ns, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, %+.3f ns from the register mean" \

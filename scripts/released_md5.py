@@ -13,6 +13,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("record")
     parser.add_argument("--release", required=True, help="check the records of this release and the ones before it")
+    parser.add_argument("--levels", nargs="+", help="check only these levels, every one of which must have a record")
     args = parser.parse_args()
 
     with open(args.record) as stream:
@@ -22,6 +23,7 @@ def main():
         return 1
     checked = 0
     failed = 0
+    recorded_levels = set()
     for line in lines[1:]:
         fields = line.split("\t")
         if len(fields) != 4:
@@ -30,6 +32,9 @@ def main():
         release, level, netlist, recorded = fields
         if version(release) > version(args.release):
             continue
+        if args.levels and level not in args.levels:
+            continue
+        recorded_levels.add(level)
         try:
             with open(netlist, "rb") as stream:
                 found = hashlib.md5(stream.read()).hexdigest()
@@ -43,6 +48,9 @@ def main():
         else:
             print(f"released-md5: release {release} {level}: {netlist} {found}, FAIL against the recorded {recorded}")
             failed += 1
+    for level in sorted(set(args.levels or []) - recorded_levels):
+        print(f"released-md5: {level} has no record up to release {args.release}")
+        failed += 1
     if checked == 0 and failed == 0:
         print(f"released-md5: {args.record} holds no release up to {args.release}")
         return 1
