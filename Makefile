@@ -160,8 +160,8 @@ layout-1.5:
 	$(MAKE) synth-power layout-power power-lef synth-top-power top-power gds-top-power
 
 # Release 1.6 lays the top out again, so of the earlier layouts it rebuilds only the slices
-# that release 1.5's slice stands on
-layout-1.6: synth-slice views
+# that release 1.5's slice stands on. The locked testbench reads its cases from release 1.2's copy.
+layout-1.6: synth-slice views eco-sources
 	$(MAKE) $(LAYOUT_SLICE)
 	$(MAKE) spares-slice views-spares-slice spares-slice-lef
 	$(MAKE) synth-power layout-power power-lef
