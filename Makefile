@@ -210,15 +210,20 @@ signoff:
 	if [ -n "$$open" ]; then echo "signoff: every own check passed; OPEN, with pending items, at:$$open"; \
 	else echo "signoff: every level and every own check passed"; fi
 
-# Release bars on the build that make signoff left, where no item may be open
+# Release bars on the build that make signoff left, where no item may be open. A failed level
+# lets the next one run.
 .PHONY: release
 release:
 	@for level in $(SIGNOFF_LEVELS); do \
 	  test -s $(SIGNOFF_OUT)/$$level/report.json || { echo "release: run make signoff first"; exit 1; }; \
 	done
-	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/$$level.release || exit 1; \
-	done
+	@failed=""; for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/$$level.release \
+	    > $(SIGNOFF_OUT)/$$level.release.log 2>&1 || failed="$$failed $$level"; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.release.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: FAILED:$$failed"; exit 1; fi; \
+	echo "release: every level passed the release bars"
 
 # The project's own checks that the sign-off command does not make
 .PHONY: signoff-scripts
