@@ -110,6 +110,12 @@ built = "build/phy/*.lib"
 committed = "views/phy/*.lef"
 built = "build/phy/*.lef"
 
+# Frames whose blanking sits inside the frame period fill the pixel buffer, which the locked
+# testbench's timing never does; the bench compares the packets with those of the usual timing
+[[extra_bench]]
+top = "tb_chip_backlog"
+files = ["tb/hsr_tb_pkg.sv", "tests/chip_backlog/tb_chip_backlog.sv"]
+
 [files]
 synth = "build/hsr_top_fix/synth.v"
 def = "build/hsr_top_fix/spares/final.def"
