@@ -46,10 +46,13 @@ idle-power-inputs:
 	cp $(POWER_TOP_SPEF) $(POWER_WORK)/inputs/hsr_top.spef
 	cp $(POWER_SLICE_SPEF) $(POWER_WORK)/inputs/hsr_slice.spef
 
+# The RTL run that places the windows, which must leave its log in $(POWER_WORK)/rtl/workload.log
+POWER_RTL_RUN ?= HSR_TB_BUILD=$(POWER_WORK)/rtl HSR_TB_THREADS=$(POWER_THREADS) tb/run_bench.sh workload
+
 # Place the windows by the RTL run, then dump them from the netlist run
 idle-power-activity: idle-power-inputs
 	@echo "power: RTL workload run to place the windows"
-	HSR_TB_BUILD=$(POWER_WORK)/rtl HSR_TB_THREADS=$(POWER_THREADS) tb/run_bench.sh workload
+	$(POWER_RTL_RUN)
 	$(POWER_SCRIPT) windows --log $(POWER_WORK)/rtl/workload.log --out $(POWER_WORK)/windows.json \
 	  | tee $(POWER_WORK)/windows.txt
 	@echo "power: workload on the routed netlists, log in $(POWER_WORK)/gate.log"
