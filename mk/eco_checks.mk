@@ -100,10 +100,14 @@ eco-check-phy-rails:
 # The judge holds idle power to 10% of full load at the typical corner, full load to
 # POWER_CEILING_MW and the netlists to POWER_GATES clock gates, which a release sets on the
 # command line. The windows are placed by the repository's RTL run, because the patched bench
-# must run from the project root and the runner moves into its own copy. The ECO leaves the
-# frame timing as it was.
+# must run from the project root and the runner moves into its own copy, unless ECO_POWER_COPY
+# names a copy whose RTL moves the workload's timeline: tests/idle_power/copy_workload.sh then
+# runs that copy's RTL from the root.
+ECO_POWER_COPY ?=
+
 eco-check-idle-power:
 	$(ECO_MAKE) idle-power POWER_WORK=$(abspath $(ECO_OUT))/idle_power POWER_THREADS=4 \
+	  $(if $(ECO_POWER_COPY),'POWER_RTL_RUN=tests/idle_power/copy_workload.sh $(ECO_POWER_COPY) $(abspath $(ECO_OUT))/idle_power/rtl') \
 	  POWER_TOP_NETLIST=$(ECO_LAYOUT)/final.v POWER_TOP_SPEF=$(ECO_LAYOUT)/final.spef \
 	  POWER_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/final.v POWER_SLICE_SPEF=$(ECO_SLICE_LAYOUT)/final.spef \
 	  POWER_GATES=$(POWER_GATES) POWER_CEILING_MW=$(POWER_CEILING_MW)

@@ -65,6 +65,9 @@ $(FIX_TOP_BUILD)/placed.def: $(FIX_TOP_BUILD)/floorplan.def flow/top/place.tcl
 $(FIX_TOP_BUILD)/cts.def: $(FIX_TOP_BUILD)/placed.def $(POWER_SLICE_VIEW_FILES) flow/top/cts.tcl flow/top/config.tcl $(FLOW_COMMON)
 	$(call layout_stage,top,cts,$(FIX_TOP_BUILD),$(FIX_TOP_NETLIST),$(TOP_SDC),slow fast)
 
+# The last repair round after routing takes the sign-off's 5% on-chip variation, since the
+# pixel buffer's read paths cross the north band and lost 0.68 ns to it at sign-off without it
+$(FIX_TOP_BUILD)/routed.def: export ROUTE_DERATE = 0.05
 $(FIX_TOP_BUILD)/routed.def: $(FIX_TOP_BUILD)/cts.def flow/top/route.tcl
 	$(call layout_stage,top,route,$(FIX_TOP_BUILD),$(FIX_TOP_NETLIST),$(TOP_SDC),slow fast)
 
@@ -103,7 +106,7 @@ FIX_CLOCK_GATES := 73
 fix_eco_settings = ECO_LEVEL=hsr_top_fix ECO_RTL_COPY=$(FIX_COPY) ECO_LAYOUT=$(FIX_SPARE_BUILD) \
   ECO_SIGNOFF=$(SIGNOFF_OUT)/hsr_top_fix ECO_OUT=$(FIX_OUT)/top \
   ECO_SLICE_LAYOUT=$(POWER_SPARE_BUILD) ECO_SLICE_SIGNOFF=$(SIGNOFF_OUT)/hsr_slice_power \
-  ECO_SLICE_VIEWS=$(POWER_SLICE_VIEWS) ECO_SPARE_DISTANCE=$(SPARE_DISTANCE) ECO_SPARE_USED= \
+  ECO_SLICE_VIEWS=$(POWER_SLICE_VIEWS) ECO_SPARE_DISTANCE=$(SPARE_DISTANCE) ECO_SPARE_USED= ECO_POWER_COPY=$(FIX_COPY) \
   POWER_GATES=$(FIX_RELEASE_GATES) POWER_CEILING_MW=$(FIX_RELEASE_CEILING_MW) TOP_CLOCK_GATES=$(FIX_CLOCK_GATES)
 
 fix-checks-top:

@@ -67,6 +67,10 @@ set repair_margin 20
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
 set route_slack_floor -0.39
+# On-chip variation of the last repair round after routing, as a fraction; 0 leaves it out
+set route_derate [expr {[info exists ::env(ROUTE_DERATE)] ? $::env(ROUTE_DERATE) : 0.0}]
+set route_derate_setup_margin 0.8
+set route_derate_hold_margin 0.05
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ECO

@@ -166,6 +166,31 @@ foreach round {1 2} {
   global_route -end_incremental
   detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 }
+
+# Repair once more with the sign-off's on-chip variation where a release asks for it. Long
+# paths across the north band lose more than the stage's margin to the derate, which the
+# extracted timing above leaves out, and sign-off's own extraction slows their weakest
+# drivers by a further 0.4 ns or more.
+if {$route_derate > 0} {
+  extract_for_timing $platform_dir/rcx_patterns.rules $out/route_repair.spef
+  set_timing_derate -early [expr {1.0 - $route_derate}]
+  set_timing_derate -late [expr {1.0 + $route_derate}]
+  puts [format "route: with %.0f%% derates, worst slack %.3f ns, worst hold slack %.3f ns before repair" \
+    [expr {100 * $route_derate}] [worst_slack -max] [worst_slack -min]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $route_derate_setup_margin
+  repair_timing -hold -hold_margin $route_derate_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+  unset_timing_derate
+  extract_for_timing $platform_dir/rcx_patterns.rules $out/route_repair.spef
+  set_timing_derate -early [expr {1.0 - $route_derate}]
+  set_timing_derate -late [expr {1.0 + $route_derate}]
+  puts [format "route: with %.0f%% derates, worst slack %.3f ns, worst hold slack %.3f ns after repair" \
+    [expr {100 * $route_derate}] [worst_slack -max] [worst_slack -min]]
+  unset_timing_derate
+}
 puts "route: [check_antennas -report_file $out/reports/antenna.rpt] nets over the antenna rules"
 
 # Fill the rows
