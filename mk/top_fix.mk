@@ -112,14 +112,22 @@ fix_eco_settings = ECO_LEVEL=hsr_top_fix ECO_RTL_COPY=$(FIX_COPY) ECO_LAYOUT=$(F
 fix-checks-top:
 	$(MAKE) eco-checks $(fix_eco_settings)
 
+# Checks that read only the layout flow's files run beside the top's sign-off run, on six
+# threads, and flat timing, which reads the sign-off's own extraction, after it
+FIX_EARLY_CHECKS := idle-power active-lead-routed phy-rails clock-report xcheck xcheck-routed scan-sim floorplan \
+  lane-checks bus-exact equivalence
+
 # Floorplan and scan targets of the placed top, before the tree
 fix-check-floorplan-placed:
 	@test -s $(FIX_TOP_BUILD)/placed.def || { echo "floorplan: $(FIX_TOP_BUILD)/placed.def is missing"; exit 1; }
 	$(call CHECK_FLOORPLAN,top,$(FIX_TOP_BUILD)/placed.def)
 
-fix-signoff-scripts:
+fix-signoff-scripts: fix-checks-early fix-checks-late
+
+.PHONY: fix-checks-early fix-checks-late
+fix-checks-early:
 	@failed=""; \
-	$(MAKE) fix-checks-top || failed="$$failed fix-checks-top"; \
+	$(MAKE) eco-checks $(fix_eco_settings) 'ECO_CHECKS=$(FIX_EARLY_CHECKS)' ECO_THREADS=6 || failed="$$failed eco-checks"; \
 	$(MAKE) idle-power-judge-test POWER_JUDGE_RUN=$(FIX_OUT)/top/idle_power POWER_JUDGE_WORK=$(FIX_OUT)/power_judge \
 	  POWER_GATES=$(FIX_RELEASE_GATES) POWER_CEILING_MW=$(FIX_RELEASE_CEILING_MW) || failed="$$failed idle-power-judge-test"; \
 	$(MAKE) antenna-strict-top ANTENNA_THREADS=4 || failed="$$failed antenna-strict-top"; \
@@ -128,8 +136,11 @@ fix-signoff-scripts:
 	$(MAKE) xcheck-wdata XCHECK_WDATA_BUILD=$(abspath $(FIX_OUT))/top/xcheck_wdata \
 	  XCHECK_WDATA_TOP_NETLIST=$(FIX_SPARE_BUILD)/final.v XCHECK_WDATA_SLICE_NETLIST=$(POWER_SPARE_BUILD)/final.v \
 	  || failed="$$failed xcheck-wdata"; \
-	if [ -n "$$failed" ]; then echo "fix-signoff-scripts: FAILED:$$failed"; exit 1; fi; \
-	echo "fix-signoff-scripts: every check passed"
+	if [ -n "$$failed" ]; then echo "fix-checks-early: FAILED:$$failed"; exit 1; fi; \
+	echo "fix-checks-early: every check passed"
+
+fix-checks-late:
+	$(MAKE) eco-checks $(fix_eco_settings) ECO_CHECKS=flat-timing ECO_THREADS=8
 
 # Unit benches of the six mends, on the release 1.6 copy, and on release 1.5's copy, where
 # every case of each fault must fail

@@ -69,8 +69,12 @@ set antenna_margin 30
 set route_slack_floor -0.39
 # On-chip variation of the last repair round after routing, as a fraction; 0 leaves it out
 set route_derate [expr {[info exists ::env(ROUTE_DERATE)] ? $::env(ROUTE_DERATE) : 0.0}]
-set route_derate_setup_margin 0.8
-set route_derate_hold_margin 0.05
+set route_derate_setup_margin 1.3
+set route_derate_hold_margin 0.12
+set route_derate_max_cap 0.25
+# Scan inputs that sign-off still found short of hold after the derated round, at the fast
+# corner, between two entry gates of the pixel buffer (-0.023 and -0.006 ns)
+set route_hold_eco_pins {u_pixel_buffer.g_entry\[49\].word\[41\]$_DFF_P_/SCD u_pixel_buffer.g_entry\[12\].word\[65\]$_DFF_P_/SCD}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ECO

@@ -178,8 +178,20 @@ if {$route_derate > 0} {
   puts [format "route: with %.0f%% derates, worst slack %.3f ns, worst hold slack %.3f ns before repair" \
     [expr {100 * $route_derate}] [worst_slack -max] [worst_slack -min]]
   global_route -start_incremental
+  set_max_capacitance $route_derate_max_cap [current_design]
+  repair_design -cap_margin 0 -slew_margin $repair_margin
   repair_timing -setup -setup_margin $route_derate_setup_margin
   repair_timing -hold -hold_margin $route_derate_hold_margin
+
+  # Give each listed scan input a delay cell of its own
+  foreach name $route_hold_eco_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "route: hold ECO pin $name is not in the design"
+    }
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin -buffer_name hold_eco
+  }
+  puts "route: [llength $route_hold_eco_pins] scan inputs given a delay cell"
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
