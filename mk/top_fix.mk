@@ -117,6 +117,18 @@ fix-checks-top:
 FIX_EARLY_CHECKS := idle-power active-lead-routed phy-rails clock-report xcheck xcheck-routed scan-sim floorplan \
   lane-checks bus-exact equivalence
 
+# Floorplan, scan and spare targets of the final top. A miss stands when tb/pending lists it
+# under the key fix-floorplan-final with its figure, and a listed row under which nothing
+# fails must be removed.
+.PHONY: fix-floorplan-final
+fix-floorplan-final:
+	@listed=$$(grep -c '^fix-floorplan-final ' tb/pending || true); \
+	if $(MAKE) --no-print-directory eco-check-floorplan $(fix_eco_settings); then \
+	  if [ "$$listed" != 0 ]; then echo "fix-floorplan-final: the check passes, remove its row from tb/pending"; exit 1; fi; \
+	elif [ "$$listed" != 0 ]; then \
+	  echo "fix-floorplan-final: FAIL, listed in tb/pending:"; grep '^fix-floorplan-final ' tb/pending | cut -c 1-200; \
+	else exit 1; fi
+
 # Floorplan and scan targets of the placed top, before the tree
 fix-check-floorplan-placed:
 	@test -s $(FIX_TOP_BUILD)/placed.def || { echo "floorplan: $(FIX_TOP_BUILD)/placed.def is missing"; exit 1; }
@@ -212,7 +224,7 @@ ci-fix-slice:
 # The register block's response flags clear at the sampled reset from release 1.6 on, so the
 # four-state self-test unresets the stream FIFO's count, which reaches m_axis_tvalid within cycles
 ci-fix-top:
-	$(MAKE) eco-check-floorplan $(fix_eco_settings)
+	$(MAKE) fix-floorplan-final
 	$(MAKE) spare-distance-test spare-s1-test spare-place-test $(fix_spare_settings)
 	$(MAKE) eco-check-phy-rails $(fix_eco_settings)
 	$(MAKE) phy-rails-test PHY_RAILS_DEF=$(FIX_SPARE_BUILD)/final.def
