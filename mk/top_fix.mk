@@ -112,7 +112,7 @@ fix_eco_settings = ECO_LEVEL=hsr_top_fix ECO_RTL_COPY=$(FIX_COPY) ECO_LAYOUT=$(F
 fix-checks-top:
 	$(MAKE) eco-checks $(fix_eco_settings)
 
-# Checks that read only the layout flow's files run beside the top's sign-off run, on six
+# Checks that read only the layout flow's files run beside the top's sign-off run, on eight
 # threads, and flat timing, which reads the sign-off's own extraction, after it
 FIX_EARLY_CHECKS := idle-power active-lead-routed phy-rails clock-report xcheck xcheck-routed scan-sim floorplan \
   lane-checks bus-exact equivalence
@@ -139,7 +139,7 @@ fix-signoff-scripts: fix-checks-early fix-checks-late
 .PHONY: fix-checks-early fix-checks-late
 fix-checks-early:
 	@failed=""; \
-	$(MAKE) eco-checks $(fix_eco_settings) 'ECO_CHECKS=$(FIX_EARLY_CHECKS)' ECO_THREADS=6 || failed="$$failed eco-checks"; \
+	$(MAKE) eco-checks $(fix_eco_settings) 'ECO_CHECKS=$(FIX_EARLY_CHECKS)' ECO_THREADS=8 || failed="$$failed eco-checks"; \
 	$(MAKE) idle-power-judge-test POWER_JUDGE_RUN=$(FIX_OUT)/top/idle_power POWER_JUDGE_WORK=$(FIX_OUT)/power_judge \
 	  POWER_GATES=$(FIX_RELEASE_GATES) POWER_CEILING_MW=$(FIX_RELEASE_CEILING_MW) || failed="$$failed idle-power-judge-test"; \
 	$(MAKE) antenna-strict-top ANTENNA_THREADS=4 || failed="$$failed antenna-strict-top"; \
