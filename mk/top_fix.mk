@@ -114,8 +114,8 @@ fix-checks-top:
 
 # Checks that read only the layout flow's files run beside the top's sign-off run, on eight
 # threads, and flat timing, which reads the sign-off's own extraction, after it
-FIX_EARLY_CHECKS := idle-power active-lead-routed phy-rails clock-report xcheck xcheck-routed scan-sim floorplan \
-  lane-checks bus-exact equivalence
+FIX_EARLY_CHECKS := idle-power active-lead-routed phy-rails clock-report xcheck xcheck-routed scan-sim lane-checks \
+  bus-exact equivalence
 
 # Floorplan, scan and spare targets of the final top. A miss stands when tb/pending lists it
 # under the key fix-floorplan-final with its figure, and a listed row under which nothing
@@ -140,6 +140,7 @@ fix-signoff-scripts: fix-checks-early fix-checks-late
 fix-checks-early:
 	@failed=""; \
 	$(MAKE) eco-checks $(fix_eco_settings) 'ECO_CHECKS=$(FIX_EARLY_CHECKS)' ECO_THREADS=8 || failed="$$failed eco-checks"; \
+	$(MAKE) fix-floorplan-final || failed="$$failed fix-floorplan-final"; \
 	$(MAKE) idle-power-judge-test POWER_JUDGE_RUN=$(FIX_OUT)/top/idle_power POWER_JUDGE_WORK=$(FIX_OUT)/power_judge \
 	  POWER_GATES=$(FIX_RELEASE_GATES) POWER_CEILING_MW=$(FIX_RELEASE_CEILING_MW) || failed="$$failed idle-power-judge-test"; \
 	$(MAKE) antenna-strict-top ANTENNA_THREADS=4 || failed="$$failed antenna-strict-top"; \
