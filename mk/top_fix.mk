@@ -190,9 +190,11 @@ fix-unit-test: power-sources
 # Continuous integration of release 1.6
 
 # Function checks of both levels. The locked testbench reads its cases from release 1.2's copy.
+# The slice's mutant verdict varies between runs of the same inputs (tb/pending), so its mutant
+# check runs in make signoff alone; the slice is release 1.5's, unchanged.
 .PHONY: ci-fix-checks ci-fix ci-fix-slice ci-fix-top equiv-fix-final
 ci-fix-checks: eco-sources power-sources fix-sources
-	signoff run signoff/hsr_slice_power.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_slice_power
+	signoff run signoff/hsr_slice_power.toml -j 8 --only lock,design,bench,coverage --out $(CI_OUT)/hsr_slice_power
 	signoff run signoff/hsr_top_fix.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hsr_top_fix
 
 # Equivalence of both levels' routed netlists with their RTL

@@ -3,10 +3,6 @@ include = "signoff/hsr_slice.limits.toml"
 name = "hsr_slice_power"
 design = "build/hsr_slice_power/design.json"
 
-# The mutant check's analysis of its survivors finished only on a quiet machine at the default
-# time-outs, so its verdict hung on the load; 4 times the time-outs let it finish beside other runs
-patience = 4
-
 [[mode]]
 name = "func"
 sdc = ["constraints/hsr_slice_func.sdc"]

@@ -4,9 +4,8 @@ include = "signoff/hsr_top.limits.toml"
 name = "hsr_top_fix"
 design = "build/eco_1_6/design.json"
 
-# DRC of the whole die, four slices included, runs longer than the default time-outs allow, and
-# the mutant check's analysis of its survivors needs more time than that on a busy machine
-patience = 12
+# DRC of the whole die, four slices included, runs longer than the default time-outs allow
+patience = 4
 
 # clk and cfg_clk enter on their own ports with rising edges aligned, cfg_clk at half the rate
 related_clocks = [["clk", "cfg_clk"]]
