@@ -137,7 +137,7 @@ RELEASE_LAYOUTS_1.4 := layout-1.1 layout-1.2 layout-1.3 layout-1.4
 RELEASE_LAYOUTS_1.5 := layout-1.1 layout-1.2 layout-1.3 layout-1.4 layout-1.5
 RELEASE_LAYOUTS_1.6 := layout-1.6
 # Released netlists that each release rebuilds, when not all of those before it
-RELEASE_MD5_LEVELS_1.6 := hsr_slice hsr_slice_spares hsr_slice_power
+RELEASE_MD5_LEVELS_1.6 := hsr_slice hsr_slice_spares hsr_slice_power hsr_top_fix
 SIGNOFF_LEVELS := $(RELEASE_LEVELS_$(SIGNOFF_RELEASE))
 signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict; exit $$status
