@@ -64,15 +64,15 @@ def command_windows(args):
                    for index, edge in enumerate(("from", "to"))))
 
 
-# Enable and gated clock of every clock gate cell
+# Enable, gated clock and clock input of every clock gate cell
 def clock_gates(netlists):
     gates = []
     for prefix, path in netlists:
         text = Path(path).read_text()
         for cell in re.finditer(r"sg13g2_\w*lgcp_\d+\s+(\S+)\s*\(([^;]*);", text):
-            pins = dict(re.findall(r"\.(GATE|GCLK)\(\s*\\?([^\s()]+)\s*\)", cell.group(2)))
-            if len(pins) == 2:
-                gates.append((prefix + pins["GATE"], prefix + pins["GCLK"]))
+            pins = dict(re.findall(r"\.(GATE|GCLK|CLK)\(\s*\\?([^\s()]+)\s*\)", cell.group(2)))
+            if "GATE" in pins and "GCLK" in pins:
+                gates.append((prefix + pins["GATE"], prefix + pins["GCLK"], prefix + pins.get("CLK", "")))
     return gates
 
 
@@ -98,7 +98,7 @@ def command_split(args):
     gates = clock_gates(netlists)
     if len(gates) != args.gates:
         raise PowerError(f"{len(gates)} clock gates found in the netlists, expected {args.gates}")
-    enables = [net for gate in gates for net in gate]
+    enables = list(dict.fromkeys(net for gate in gates for net in gate if net))
 
     header = []
     ids = {}
@@ -191,12 +191,16 @@ def command_split(args):
         if changes[name] == 0:
             raise PowerError(f"the {name} window holds no value change")
 
-    # Every clock gate must stay shut through the idle window, its enable low and its clock still
+    # Every clock gate must stay shut through the idle window, its enable low and its clock still. A
+    # gate whose own clock input stays still, below another gate, may hold its enable high, since no
+    # edge reaches it.
     open_gates = []
-    for enable, clock in gates:
+    for enable, clock, source in gates:
+        stopped_above = bool(source) and enable_toggles[source] == 0
         print(f"power: idle gate {enable} = {enable_values.get(enable)}, {enable_toggles[enable]} changes, "
-              f"clock {clock} = {enable_values.get(clock)}, {enable_toggles[clock]} changes")
-        if enable_values.get(enable) != "0" or enable_toggles[enable] or enable_toggles[clock]:
+              f"clock {clock} = {enable_values.get(clock)}, {enable_toggles[clock]} changes"
+              + (f", its clock input {source} still" if stopped_above else ""))
+        if enable_toggles[enable] or enable_toggles[clock] or (enable_values.get(enable) != "0" and not stopped_above):
             open_gates.append(enable)
     if open_gates:
         raise PowerError(f"{len(open_gates)} clock gates are open in the idle window: {', '.join(open_gates)}")
