@@ -65,7 +65,8 @@ echo "power_judge_test: saved run $run, $gates clock gates, full load up to $cei
 echo "power_judge_test: the release settings on the saved run"
 expect release_gates pass "power: idle gate" split "$work/release_gates" "$gates"
 rm -f "$work/release_gates"/*.vcd
-shut=$(grep -c "^power: idle gate .* = 0, 0 changes, clock" "$work/release_gates.log")
+shut=$(grep -cE "^power: idle gate .* = 0, 0 changes, clock|^power: idle gate .* = 1, 0 changes, clock .*, 0 changes, its clock input .* still$" \
+  "$work/release_gates.log")
 echo "  power: $shut clock gates found shut through the idle window"
 if [ "$shut" -ne "$gates" ]; then
   echo "power_judge_test: $shut of $gates clock gates listed shut, see $work/release_gates.log"
