@@ -855,3 +855,101 @@ open. Without the list the same check fails on the four connected outputs
 (``make metal-floorplan-test``). The record of the stage, with the timing of
 the reset branches and of the counter's load path before and after, is
 ``runs/metal_eco.rst``.
+
+Release 1.6 top
+---------------
+
+Release 1.6 mends six faults of the top's RTL (specification, "Release 1.6")
+and lays the top out again from its synthesis, with release 1.1's floorplan,
+placement, clock tree, routing and hold stages (``flow/top/``) and release
+1.3's spare stage, around release 1.5's slices (``make layout-top-fix``,
+build folder ``build/hsr_top_fix``). Floorplan and placement time the slices
+by the placed slice's views, as release 1.1 did, and the stages from the
+tree on by release 1.5's routed views. The die, the bands, the slice and PHY
+places, the memory places, the pins, the grid and the scan chain plan are
+release 1.1's, since the floorplan script derives them from the outline and
+the block sizes, which have not changed.
+
+The pixel buffer adds 6,528 storage flops and 65 clock gates, so the top
+holds 16,753 scan flops where release 1.1 held 10,204. The placer spreads
+the buffer over the west two thirds of the north band in two groups, among
+the framer and the core that it feeds, and the register block stays under
+the north-west corner.
+
+.. image:: images/hsr_top_fix.png
+   :width: 900
+   :alt: Routed top of release 1.6: the pixel buffer's cells in green over the west half of the north band, the register block in yellow at its north-west corner, the top memories in the west column, the PHY in the southwest corner and the four slices
+
+The picture (``make pictures-fix``) shows the routed top with the pixel
+buffer's cells in green and the register block's in yellow.
+
+==============================  ==========================  ==========================
+Figure                          Release 1.1                 Release 1.6
+==============================  ==========================  ==========================
+Cells at synthesis              39,461                      52,620
+Scan flops in the top           10,204                      16,753
+Cell area at the floorplan      ---                         1,398,730 um2
+Placed cell area                951,691 um2 (41.7%)         1,474,563 um2 (64.6%)
+Clock gates on ``clk``          8                           73 (the buffer's gate and
+                                                            one below it per entry)
+==============================  ==========================  ==========================
+
+The floorplan check allows up to 75% placed utilization. It reads 75.9% on
+the final layout, with the clock tree, the repairs, the hold cells and the
+spares counted, which ``tb/pending`` lists as a miss (``make
+fix-floorplan-final``). The derated repair round below took the top from
+about 73.4% to 75.9%. With a setup margin of 0.5 ns in place of 1.3 ns it
+read 75.3% and missed setup at sign-off by 0.086 ns.
+
+Every gated branch of the pixel buffer's entries reaches its flops within
++0.033 to +0.170 ns of the top's mean register arrival at the slow corner,
+inside the clock report's 0.25 ns window. The buffer's own gate
+drives only the 64 entry gates, so the clock report counts it as a branch
+without registers of its own.
+
+The route stage ends, for this top only (``ROUTE_DERATE`` = 0.05), with one
+more repair round under the sign-off's 5% on-chip variation. The pixel
+buffer's read paths and the sequencer's gate enables cross the north band on
+nets of 300 to 600 fF, and at their far pins sign-off's slews doubled the
+delays of the small gates that they drive, so a first layout that the
+stage's own timing passed by +0.3 ns missed setup at sign-off by 0.35 to
+0.38 ns. The round repairs every net over 0.25 pF (279 nets), then setup
+with a margin of 1.3 ns and hold with a margin of 0.12 ns, and gives the
+two scan inputs that sign-off still found short of hold a delay cell each
+(``route_hold_eco_pins`` in ``flow/top/config.tcl``), before it routes
+again. Slack is at the slow corner for setup and at both corners for hold,
+from the stage's own timing in the record run:
+
+==================  =========  ========  =========  =========  ========  =====  ========
+Stage               WNS (ns)   TNS (ns)  Hold slow  Hold fast  Overflow  DRC    Antennas
+==================  =========  ========  =========  =========  ========  =====  ========
+Placement           +0.551     0
+Clock tree          +0.595     0         +0.151     +0.090
+Global route        +0.586     0         +0.178     +0.030     0
+Detailed route      +0.814     0         +0.404     +0.165     0         0      0
+Spare stage         +0.626     0         +0.362     +0.149     0         0      0
+==================  =========  ========  =========  =========  ========  =====  ========
+
+The hold stage in shift mode mends the 41 outputs under 0.06 ns of hold
+with 56 delay cells in three rounds. The spare stage places the 56 clusters
+of release 1.3's grid, 1,176 cells. The farthest logic cell is 219.4 um
+from a cluster, against the 250 um rule.
+
+On the routed top with extracted wires, the clock report gives:
+
+==============================  ===================  ===================
+Figure                          Slow corner          Fast corner
+==============================  ===================  ===================
+``clk`` register insertion      2.216 to 2.563 ns    0.985 to 1.169 ns
+``clk`` mean register arrival   2.351 ns             1.048 ns
+``cfg_clk`` insertion           2.308 to 2.321 ns    0.986 to 0.993 ns
+``pix_clk`` insertion           0.705 to 0.745 ns    0.306 to 0.322 ns
+Least capture hold slack        +0.362 ns            +0.574 ns
+Slice clock pins                0.541 to 0.561 ns    0.259 to 0.272 ns
+Slice latest register offset    -0.031 to +0.006 ns  -0.010 to +0.001 ns
+==============================  ===================  ===================
+
+The figures are from the clock report of the record run (run record
+"Release 1.6 sign-off"). The ``pix_clk`` tree is 0.42 ns shorter than
+release 1.4's at the slow corner, within its budget of 1.003 ns for 0.1 ns
+of capture hold.

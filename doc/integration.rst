@@ -95,21 +95,21 @@ Nets                   Pins                                         Current
 
 The core grid is fed only at the two ends of its TopMetal2 straps, and the
 block's drop was computed with all strap ends ideal, so connect each of them
-on both edges. The top's sign-off run of release 1.1 (run record "Release
-1.1 sign-off") gave 195.8 mW over the testbench workload at the typical
-corner, slices included (202.9 mW in release 1.0). At 1.2 V that is about
-163 mA through each of ``VDD`` and ``VSS`` on average. The peak current was
-not measured. With clocks running and no frames, the standard cells draw
-6.6% of their full-load power (run record "Idle power of the routed top").
+on both edges. The top's sign-off run of release 1.6 (run record "Release
+1.6 sign-off") gave 164.6 mW over the testbench workload at the typical
+corner, slices included. At 1.2 V that is about 137 mA through each of
+``VDD`` and ``VSS`` on average. The peak current was not measured. With
+clocks running and no frames, the standard cells draw 7.84% of their
+full-load power (same run record).
 
 The specification allows a static drop of 3% on each rail and shares it out
 between the block's two levels, 1.5% to the top's grid and 1.5% to a
-slice's. Measured at that power, the top's grid drops 0.595% (7.14 mV) from
-the strap ends, and a slice's grid drops 0.069% (0.82 mV) from the slice's
-pins (both in the release 1.1 run). Any drop on your grid
-ahead of the strap ends adds to both, and the limits set no share for it.
-The two levels use 0.664% of the rail together, so up to 2.33% (28 mV at
-1.2 V) at the strap ends would keep the worst cell within 3% of the supply.
+slice's. Measured at that power, the top's grid drops 0.513% (6.15 mV) from
+the strap ends, and a slice's grid drops 0.090% (1.08 mV) from the slice's
+pins (both in the release 1.6 run). Any drop on your grid ahead of the
+strap ends adds to both, and the limits set no share for it. The two levels
+use 0.603% of the rail together, so up to 2.39% (28.7 mV at 1.2 V) at the
+strap ends would keep the worst cell within 3% of the supply.
 Take this as an estimate, since it adds the worst points of two separate
 static runs.
 
@@ -142,28 +142,28 @@ Clocks
 Clock             Source                  Period      Uncertainty,       Arrival at the registers
                                                       setup and hold     of the routed top
 ================  ======================  ==========  =================  ==========================
-``clk``           port                    7.8125 ns   0.25 and 0.05 ns   2.191 to 2.613 ns,
-                                                                         mean 2.287 ns
-``cfg_clk``       port, ``clk`` divided   15.625 ns   0.25 and 0.05 ns   2.342 to 2.350 ns
+``clk``           port                    7.8125 ns   0.25 and 0.05 ns   2.216 to 2.563 ns,
+                                                                         mean 2.351 ns
+``cfg_clk``       port, ``clk`` divided   15.625 ns   0.25 and 0.05 ns   2.308 to 2.321 ns
                   by two
 ``pix_clk``       PHY pin                 10 ns       0.25 and 0.05 ns
                   ``u_phy/pix_clk``
 ``clk`` in shift  port                    40 ns       0.25 and 0.05 ns
 ================  ======================  ==========  =================  ==========================
 
-The arrivals are from the clock report of the routed top (floorplan, "Top
-results"). The constraints create ``clk`` and ``cfg_clk`` at their ports
+The arrivals are from the clock report of release 1.6's routed top at the
+slow corner (floorplan, "Release 1.6 top"). The constraints create ``clk`` and ``cfg_clk`` at their ports
 with rising edges at 0 ns and time the paths between them as synchronous,
 because no synchronizer lies between the core and the registers. You must
 therefore drive ``cfg_clk`` at half the rate of ``clk`` with each of its
 rising edges on a rising edge of ``clk`` at the two ports. Jitter and any
 offset between the ports must fit inside the uncertainty above. Inside the
-block, a chain of 11 buffers ahead of the register clock mux brings the
-register domain to the core register mean (floorplan, "Clock trees"), so
-the two trees need nothing more from you.
+block, a chain of buffers ahead of the register clock mux (10 in release
+1.6's top) brings the register domain to the core register mean
+(floorplan, "Clock trees"), so the two trees need nothing more from you.
 
 Clock the flops that talk to the block with its insertion in mind. The port
-budgets above count from the mean register arrival, which is 2.287 ns after
+budgets above count from the mean register arrival, which is 2.351 ns after
 the ``clk`` pin, so a launch or capture on your side that is clocked at the
 pin loses that much of its budget.
 
@@ -176,9 +176,9 @@ synchronizer.
 The pixel clock tree is bounded by the capture's hold, not by a fixed
 figure (specification, "Clocks, resets and modes"): every PHY-to-capture
 path keeps at least 0.1 ns of hold slack at the slow and the fast corner.
-The routed top has 1.161 ns of insertion at the slow corner against a budget
-of 1.473 ns, and 0.506 ns at the fast corner against 1.001 ns (clock report
-of the routed top in the release 1.1 run). A PHY whose lanes launch earlier than 0.8 ns after its
+Release 1.6's routed top has 0.745 ns of insertion at the slow corner
+against a budget of 1.003 ns, and 0.322 ns at the fast corner against
+0.795 ns (clock report of the routed top in release 1.6's record run). A PHY whose lanes launch earlier than 0.8 ns after its
 clock pin would eat into that budget one for one.
 
 In scan mode the test clock muxes put the pixel and register domains on
@@ -314,7 +314,7 @@ list them with queries such as::
 The slices' spares show only where the slice's netlist is read, since the
 top's netlist holds each slice as one instance. You can also search the
 routed netlists of the hand-off and the layouts' DEF files
-(``build/hsr_slice_spares/final.def`` and ``build/hsr_top_spares/final.def``)
+(``build/hsr_slice_power/spares/final.def`` and ``build/hsr_top_fix/spares/final.def``)
 by name::
 
    grep -E "^ *sg13g2_[a-z0-9_]+ spare_" hsr_slice.v    # every spare of the slice with its master
@@ -351,19 +351,31 @@ it or extend those checks to it.
 Spares in use
 ~~~~~~~~~~~~~
 
-Release 1.4 uses four spares of the top, all free tie-high cells:
-``spare_t21_free_hi_0`` and ``_1`` and ``spare_t22_free_hi_0`` and ``_1``.
-Each holds 8 of the 32 ``RESET_B`` pins of the register block's write-data
-flops, on the nets ``spare_<cell>_net`` (floorplan, "Metal-only fix (release
-1.4)"). They are no longer free: their outputs carry 8 loads, the limit. The
-other spare cells of both levels are as release 1.3 left them. The
-floorplan check names the cells in use and fails on any other connected
-spare output.
+Every spare of both levels is free. Release 1.4 took four free tie-high
+cells of release 1.3's top for the write-data flops' reset pins. Release
+1.6's top is laid out again from RTL in which those flops have no reset, and
+its spare stage places all 56 clusters afresh. The floorplan check fails on
+any connected spare output.
 
 The hand-off's slice views come from release 1.5's gated slice
-(``build/hsr_slice_power/spares``), and the top's from release 1.4's
-metal-only top, unchanged in release 1.5 (``build/hsr_top_power``), whose
-GDS holds the release 1.5 slices.
+(``build/hsr_slice_power/spares``), and the top's from release 1.6's top
+(``build/hsr_top_fix/spares``), whose GDS holds the release 1.5 slices.
+
+Release 1.6 at the pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps the block's outline, pins, supplies and clocks. What
+changes for software and for the chip (interface description, "AXI4-Lite"
+and "Registers"):
+
+- A read is accepted only once the previous read's response has been taken.
+- A column-table access takes two ``cfg_clk`` cycles more than before, and
+  ``CORE_RESET`` is set from the first ``cfg_clk`` edge after ``rst_n``
+  falls.
+- An access that meets the fall of ``cfg_rst_n`` may or may not be taken and
+  gets no response, so reset the bus master with ``cfg_rst_n``.
+- Frames may place their 64 clocks of blanking anywhere in the 1,088-clock
+  period (specification, "Pixel buffer").
 
 Views of the release 1.5 slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,9 +1,9 @@
 Release notes
 =============
 
-Orographic-HSR was first signed off as release 1.0. Every later release
-makes one change on the signed-off layout of the release before it, so the
-earlier releases can still be rebuilt and checked. The frozen sources in
+Orographic-HSR was first signed off as release 1.0. Releases 1.1 to 1.5
+each make one change on the layout of the release before it, and release
+1.6 lays the top out again from its synthesis. The frozen sources in
 ``rtl/``, ``tb/``, ``tests/cases/`` and ``constraints/`` build release 1.1.
 Each later RTL change is a patch set under ``eco/``, applied after the
 patches of the releases before it to a copy of the sources of its own under
@@ -12,6 +12,8 @@ patches of the releases before it to a copy of the sources of its own under
 =======  ===========  ==================================================  ===========================================
 Release  Commit       Change                                              Levels signed off
 =======  ===========  ==================================================  ===========================================
+1.6      open         six mends of the top's RTL, the top laid out        none; ``hsr_slice_power`` and
+                      again around release 1.5's slices                   ``hsr_top_fix`` open
 1.5      open         clock gates on the slices' divider stages,          ``hsr_slice_power``; ``hsr_top_power`` open
                       row-queue entries and result registers
 1.4      ``44e8149``  write data without reset, as a metal-only fix of    ``hsr_slice_spares``, ``hsr_top_spares``,
@@ -24,12 +26,93 @@ Release  Commit       Change                                              Levels
 1.0      ``28a13a5``  the first signed-off design                         ``hsr_slice``, ``hsr_top``
 =======  ===========  ==================================================  ===========================================
 
-``make signoff`` signs off release 1.5. On the way it rebuilds releases 1.1
-to 1.4 and checks each released ``final.v`` against its recorded MD5 sum
-(``runs/released_md5.tsv``, ``make released-md5``). ``make signoff
-SIGNOFF_RELEASE=1.4`` (or ``1.3``, ``1.2``, ``1.1``) signs off an earlier release with
-its own checks, and ``make release`` follows the same variable. Release 1.0
-is rebuilt by checking out its commit and running the same targets.
+``make signoff`` signs off release 1.6. On the way it rebuilds the three
+slices that release 1.5's slice stands on (releases 1.1, 1.3 and 1.5) and
+checks their ``final.v`` against the MD5 sums recorded for them
+(``runs/released_md5.tsv``, ``make released-md5``). The ECO, spare and
+metal-only stages of the earlier tops stay in the tree, outside ``make
+signoff`` and CI. They were last run in full at commit ``dbb0ca8``, release
+1.5's record run, where ``make signoff SIGNOFF_RELEASE=1.5`` (or ``1.4``,
+``1.3``, ``1.2``, ``1.1``) rebuilds and signs off an earlier release with its
+own checks. Release 1.0 is rebuilt by checking out its commit and running
+the same targets.
+
+Release 1.6
+-----------
+
+Release 1.6 mends six faults of the top's RTL (specification, "Release
+1.6"): a step taken in the cycle in which the unit clocks stop, an overflow
+of the pixel FIFO with legal frame timing, packets of an abandoned pass after
+a fast re-enable, a read served behind a later write, and two reset races in
+the register block. The slice is release 1.5's. The mends are the patches in
+``eco/release_1_6/``, which ``make fix-sources`` applies after release 1.5's
+to a copy in ``build/eco_1_6``. The largest is a pixel buffer of 64 words on
+``clk`` behind the pixel FIFO, with 65 clock gates, which takes the top from
+39,461 to 52,620 cells at synthesis.
+
+Each fault has a case in the unit benches (``make fix-unit``), and each case
+fails on release 1.5's copy (``make fix-unit-test``): the chip timing bench
+``tests/unit/chip`` for the first three faults, and the register block's
+bench and reset race check ``tests/unit/regs_order`` for the last three.
+The backlog bench ``tests/chip_backlog`` fills the pixel buffer as the locked
+testbench can't, and runs as an extra bench of the top's mutant draw.
+
+The top is laid out again as ``hsr_top_fix`` with release 1.1's stages and
+release 1.3's spare stage (``make layout-top-fix``), on release 1.1's
+floorplan, around release 1.5's slices. The route stage ends with one more
+repair round under the sign-off's 5% on-chip variation, since the buffer's
+read paths and the gate enables cross the north band on long nets (floorplan,
+"Release 1.6 top").
+
+.. image:: images/hsr_top_fix.png
+   :width: 600
+   :alt: Routed top of release 1.6 with the pixel buffer's cells in green over the west two thirds of the north band and the register block in yellow
+
+The picture (``make pictures-fix``) shows the routed top with the pixel
+buffer's cells in green and the register block's in yellow.
+
+=======================================  ================  ================
+Figure (record run of ``3c2738b``)       Release 1.5       Release 1.6
+=======================================  ================  ================
+Top cells at synthesis                   39,752            52,611
+Top scan flops                           10,204            16,753
+Top placed utilization, placed / final   41.7% / ---       64.6% / 75.9%
+Top setup / hold (sign-off)              +0.201 / +0.052   +0.277 / +0.004
+Flat hold, shift at fast                 +0.033            +0.004
+Top power (sign-off's own run)           154.39 mW         164.64 mW
+Static IR drop, top                      0.586%            0.513%
+``pix_clk`` insertion, slow              1.161 ns          0.745 ns
+Full-load standard-cell power            117.60 mW         129.57 mW
+Idle power                               8.88%             7.84%
+=======================================  ================  ================
+
+The whole record is in `Release 1.6 sign-off`__.
+
+__ ../runs/release_1_6_signoff.rst
+
+Open points of release 1.6:
+
+- ``hsr_top_fix``'s mutant draw catches 25 of 30 (bar 26). The survivors are
+  the merge's tag compare held true, a stage gate enable of one lane in
+  slice 1, slice 0's clear marker held set and its reset stage in scan mode,
+  which change no output in legal traffic or act in scan mode alone, and the
+  pixel reset synchronizer's last stage held released, which no bench
+  catches (``tb/pending``).
+- The sign-off's mutant check gives the slice 25 or 26 of 30 on the same
+  inputs, as its analysis sets ``in_col_x`` aside or not. ``tb/pending``
+  holds it as a ``tool:`` row, and CI leaves the slice's mutants to ``make
+  signoff``.
+- The locked testbench's ``counters`` run fails at gate level from its third
+  random start: none of its timed ``FRAME_COUNT`` writes meets the event in
+  its own cycle. It was not traced (``tb/pending``).
+- The final top is at 75.9% placed utilization against the floorplan
+  check's 75% (``tb/pending``, ``make fix-floorplan-final``), after the
+  route stage's derated repair round, and its sign-off hold is +0.004 ns at
+  the fast corner.
+- A padded short second line followed by the next frame within 64 pixel
+  clocks of frame valid's fall can still overflow the pixel FIFO
+  (specification, "Pixel buffer").
+- ``make release`` was not run, because both levels carry open items.
 
 Release 1.5
 -----------

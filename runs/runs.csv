@@ -68,3 +68,17 @@ hsr_slice_power,route,0.675,0.000,0.084,0,0,-,-,runs/release_1_5_signoff.rst
 hsr_slice_power,spares,0.675,0.000,0.084,0,0,-,-,runs/release_1_5_signoff.rst
 hsr_slice_power,signoff,0.579,0.000,0.087,0,0,377900,-,runs/release_1_5_signoff.rst
 hsr_top_power,signoff,0.201,0.000,0.052,0,0,1023400,-,runs/release_1_5_signoff.rst
+hsr_top_fix,synthesis,-2.477,-704.221,-,-,-,-,-,runs/release_1_6_signoff.rst
+hsr_top_fix,signoff,-0.380,-2.287,-0.033,0,-,-,-,runs/release_1_6_signoff.rst
+hsr_top_fix,signoff,-0.354,-1.305,-0.033,0,-,-,-,runs/release_1_6_signoff.rst
+hsr_top_fix,signoff,-0.323,-1.505,-0.017,0,-,-,-,runs/release_1_6_signoff.rst
+hsr_top_fix,signoff,0.000,0.000,-0.023,0,-,-,-,runs/release_1_6_signoff.rst
+hsr_top_fix,signoff,-0.086,-0.086,0.009,0,-,-,75.3,runs/release_1_6_signoff.rst
+hsr_top_fix,placement,0.551,0.000,-,-,-,1474563,64.6,runs/release_1_6_signoff.rst
+hsr_top_fix,cts,0.595,0.000,0.090,-,-,-,-,runs/release_1_6_signoff.rst
+hsr_top_fix,global_route,0.586,0.000,0.030,0,-,-,-,runs/release_1_6_signoff.rst
+hsr_top_fix,route,0.814,0.000,0.165,0,0,-,-,runs/release_1_6_signoff.rst
+hsr_top_fix,eco,-,-,0.061,0,0,-,-,runs/release_1_6_signoff.rst
+hsr_top_fix,spares,0.626,0.000,0.149,0,0,-,75.9,runs/release_1_6_signoff.rst
+hsr_top_fix,signoff,0.277,0.000,0.004,0,0,1734247,-,runs/release_1_6_signoff.rst
+hsr_slice_power,signoff,0.579,0.000,0.087,0,0,377901,-,runs/release_1_6_signoff.rst

@@ -78,6 +78,23 @@ hsr_top_eco,setup_slack_ns,0.202875
 hsr_top_eco,synth_cells,39824
 hsr_top_eco,timed_endpoints,62422
 hsr_top_eco,wire_length_um,3.54352e+06
+hsr_top_fix,aspect_ratio,1.99914
+hsr_top_fix,bench_frame_cycles,1088
+hsr_top_fix,bench_idle_end_ns,229901
+hsr_top_fix,bench_idle_start_ns,204901
+hsr_top_fix,cell_area_um2,1.73425e+06
+hsr_top_fix,core_area_um2,8.65217e+06
+hsr_top_fix,die_area_um2,8.73528e+06
+hsr_top_fix,excepted_endpoints,14050
+hsr_top_fix,exceptions,16
+hsr_top_fix,hold_slack_ns,0.004018
+hsr_top_fix,max_delays_ns,15
+hsr_top_fix,period_ns,7.8125
+hsr_top_fix,power_mw,164.641
+hsr_top_fix,setup_slack_ns,0.277304
+hsr_top_fix,synth_cells,52611
+hsr_top_fix,timed_endpoints,88680
+hsr_top_fix,wire_length_um,6.26819e+06
 hsr_top_metal,aspect_ratio,1.99914
 hsr_top_metal,bench_frame_cycles,1088
 hsr_top_metal,bench_idle_end_ns,221402

@@ -9,71 +9,66 @@ finished scene column out on AXI4-Stream. Software controls it over
 AXI4-Lite. The top level `hsr_top` holds four hardened slices `hsr_slice`,
 four of the 24 SRAMs and the receive PHY as a black box.
 
-<img src="doc/images/hsr_top_power.png" width="600" alt="Routed top of release 1.4, which release 1.5 keeps: the top's own logic in the north band and the west column, the west column's SRAMs, the receive PHY in the south-west corner and the four hardened slices">
+<img src="doc/images/hsr_top_fix.png" width="600" alt="Routed top of release 1.6: the pixel buffer's cells in green over the west two thirds of the north band, the register block in yellow at its north-west corner, the top memories in the west column, the receive PHY in the south-west corner and the four hardened slices">
 
-The picture (`make pictures-power`) shows the routed top of release 1.4,
-which release 1.5 keeps around its new slices.
+The picture (`make pictures-fix`) shows the routed top of release 1.6 with
+the pixel buffer's cells in green and the register block's in yellow.
 
-Release 1.4 is the newest signed-off release, at commit `44e8149`. It takes
-the reset off the register block's 32 write-data flops as a metal-only fix of
-release 1.3's top, so a register reset in the cycle after a `FRAME_COUNT`
-write no longer reaches the `clk` counter through an untimed path. `make
-signoff` at that commit, from a fresh clone with an empty build folder,
-rebuilt releases 1.1 to 1.3 with their `final.v` MD5 sums unchanged and gave
-**SIGNOFF PASS for `hsr_slice_spares`, `hsr_top_spares` and
-`hsr_top_metal`**, and `make release` and `make handoff` passed on the same
-build. The [release notes](doc/releases.rst) describe every release with its
-pictures, open points and run record.
+Release 1.6 is the newest release. It mends six faults of the top's RTL:
+a step taken in the cycle in which the unit clocks stop, a pixel FIFO that
+overflowed with legal frame timing, packets of an abandoned pass after a
+fast re-enable, a read served behind a later write, and two reset races in
+the register block (specification, "Release 1.6"). The top is laid out again
+around release 1.5's gated slices. It is not signed off. The record run of
+commit `3c2738b` gave SIGNOFF OPEN for `hsr_slice_power`
+and SIGNOFF FAIL for `hsr_top_fix` on one gate-level run, with open items at
+both levels. `tb/pending` now lists each miss with its figure: the top's
+and the slice's mutant draws (25 of 30 against 26, the slice's a `tool:`
+row, since the same inputs also gave 26), the gate-level `counters` run, and
+the final top's placed utilization of 75.9% against the floorplan check's
+75%. Sign-off timing is met at both levels, DRC and LVS are clean, and
+`make handoff` passed. The own checks that the record run could not run,
+for a thread setting, ran afterwards on its build and passed, the final
+top's utilization aside.
 
-Release 1.5 is open. It puts each slice's divider stages, row-queue entries
-and result value and tag registers on clock gates of their own, in a
-drop-in slice under release 1.4's unchanged top. Full-load standard-cell
-power falls from 156.79 mW to 117.60 mW against a target of 141.1 mW, and
-`hsr_slice_power` is signed off. `hsr_top_power` stays open on two items,
-listed under "Open points" below, and the release bars fail on the slice's
-mutants while the testbench is locked
-([Release 1.5 sign-off](runs/release_1_5_signoff.rst)).
+The [release notes](doc/releases.rst) describe every release with its
+pictures, open points and run record, and
+[Release 1.6 sign-off](runs/release_1_6_signoff.rst) gives the record run.
 
-## Targets and results of release 1.4
+Release 1.4 (commit `44e8149`) is the newest release that passed SIGNOFF
+PASS at every level and the release bars.
 
-Every figure comes from the run named in its row. The record run is `make
-signoff` of commit `44e8149` in a fresh clone, with its own checks
-([Release 1.4 sign-off](runs/release_1_4_signoff.rst)). In it the top's
-figures are those of `hsr_top_metal` and the slice's those of
-`hsr_slice_spares`, which release 1.4 reuses. CI is the CI run of commit
-`2edb19b` on the same metal-only netlist. The sign-off figures are also in
-`runs/signoff.csv`, and the fix's own figures, before and after, in
-[Metal-only fix of release 1.4](runs/metal_eco.rst).
+## Targets and results of release 1.6
+
+Every figure comes from the record run, `make signoff` of commit `3c2738b`
+in a fresh clone, unless its row names another run. The slice's figures
+are those of release 1.5's slice, rebuilt with the same netlist.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS for `hsr_slice_spares` (31 checks), `hsr_top_spares` (33) and `hsr_top_metal` (33); release bars passed at all three | record run, release run on the same build |
-| Releases 1.1 to 1.3 rebuilt | `final.v` MD5 as recorded | all five as recorded (`runs/released_md5.tsv`); the metal-only top's is `b5f317d6...` | record run |
-| Metal-only fix: frozen start | release 1.3's final top | base layers (cells, places, fill), ports, pins, pin order, outline and Via3 to TopMetal2 held, 13 of 13 | record run |
-| Metal-only fix: masks changed | Metal1 to Metal3 and their vias | Metal1, Via1, Metal2, Via2 and Metal3, on 10 nets | record run |
-| Metal-only fix: cells | none added, removed, moved or resized | 0 by name; the sign-off counts the 4 tie cells used as added (goal exactly 4), 0 removed, moved, resized | record run |
-| Metal-only fix: nets rerouted | estimate 10 | 10 (the six reset branches and four tie nets) | record run |
-| Write-data reset pins | on spare tie-high cells, no recovery or removal check | all 32, 8 a tie cell, untimed at slow and fast; the other reset branches' recovery and removal positive before and after | record run |
-| Slice setup and hold | positive slack | setup +0.342 ns on its port-budget paths, hold +0.082 ns | record run |
-| Top setup and hold, both modes | positive slack | setup +0.201 ns (func, slow); hold +0.093 ns | record run |
-| Flat timing across both levels and the PHY | positive slack | setup +0.200 ns (func, slow); hold +0.082 ns (func, fast), +0.062 ns (shift, fast) | record run |
-| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.497 ns (slow), +0.633 ns (fast), from the clock report | record run |
-| Pixel clock insertion | within the capture's budget | 1.161 ns against 1.473 ns (slow) | record run |
-| Static IR drop, core | 1.5% a level | slice 0.069%, top 0.596% | record run |
-| Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV | record run |
-| Idle power, typical corner | 10% | 6.66% of full-load standard-cell power | record run |
-| Full-load standard-cell power, typical | at most 159.55 mW | 156.79 mW | record run |
+| Sign-off | SIGNOFF PASS at every level | `hsr_slice_power` OPEN (mutants); `hsr_top_fix` FAIL (gatesim, now listed) and OPEN (mutants, levels) | record run |
+| Released slice netlists rebuilt | `final.v` MD5 as recorded | releases 1.1, 1.3 and 1.5's slices as recorded; release 1.6's top `5be2a971...` in the record run and the working build | record run |
+| Six faults mended | each case fails on release 1.5 and passes on release 1.6 | 8 chip timing cases and 5 register block cases, each failing on release 1.5's copy (`make fix-unit-test`) and passing on release 1.6's (`make fix-unit`) | record run's own checks, CI |
+| Slice setup and hold | positive slack | +0.579 ns, +0.087 ns (release 1.5's slice) | record run |
+| Top setup and hold, both modes | positive slack | setup +0.277 ns (func, slow); hold +0.004 ns (func and shift, fast) | record run |
+| Flat timing across both levels and the PHY | positive slack | setup +0.277 ns; hold +0.004 ns (fast, both modes) | record run |
+| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.362 ns (slow), +0.574 ns (fast) | record run's own checks |
+| Pixel clock insertion | within the capture's budget | 0.745 ns against 1.003 ns (slow) | record run's own checks |
+| Static IR drop, core | 1.5% a level | slice 0.090%, top 0.513% | record run |
+| Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV | record run's own checks |
+| Idle power, typical corner | 10% | 7.84% | own check on the record build at `467e117` |
+| Full-load standard-cell power, typical | at most 141.1 mW | 129.57 mW | own check on the record build at `467e117` |
 | Frame rate | 1,088 pixel clocks a frame | 1,088 | record run |
-| Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2 (4,178.88 x 2,090.34 um), 1.9991, release 1.1's outline | record run |
-| Cells at synthesis | top 64,000 | 39,752 (the sign-off's synthesis of release 1.4's copy) | record run |
-| Testbench coverage | 90% of lines and branches | top 98.686% and 96.719%; slice 100% and 100% | record run |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 17 of 20; slice 27 of 30 and 20 of 20 | record run |
+| Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2, 1.9991, release 1.1's outline | record run |
+| Placed utilization, top | at most 75% (floorplan check) | 64.6% placed, 75.9% on the final layout (listed miss) | record run's own checks |
+| Cells at synthesis | top 64,000 | 52,611 | record run |
+| Testbench coverage | 90% of lines and branches | top 98.739% and 97.011%; slice 100% and 100% | record run |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 16 of 20 (listed); slice 25 of 30 and 18 of 20 (26 of 30 in other runs; listed as `tool:`) | record run |
 | DRC and LVS | clean | both levels clean (kit decks, PHY a black box, density not checked) | record run |
-| Scan shift | every chain | 8 chains holding all 25,747 scan flops of the top, 2 of the slice | record run |
-| Four-state checks | no unknown control output; `w_data` unknown until the first write | release 1.4's patched RTL and the routed metal-only top pass both; release 1.2's copy and release 1.3's top fail the second, as they must | CI |
-| Register reset after a `FRAME_COUNT` write | the written value | the written value at all four reset points of the unit case; release 1.2's RTL fails it | record run (release 1.4's copy), CI (release 1.2's copy) |
-| Clock gates (review P1, P2) | as release 1.1 | lane checks, bus pipeline and routed active lead pass | record run |
-| Spares | grid from the 250 um rule | farthest logic cell 215.9 um from a cluster; 4 of the top's 112 free tie-high cells in use | record run |
+| Scan shift | every chain | 8 chains holding all 32,321 scan flops of the top and its slices | record run's own checks |
+| Four-state checks | no unknown control output; `w_data` unknown until the first write | release 1.6's RTL and routed netlists pass both | record run's own checks, CI |
+| Clock gates | lane checks, bus pipeline, active lead; 73 gated branches on `clk` at the top | all pass, the pixel buffer's 64 entry gates within 0.170 ns of the register mean | record run's own checks |
+| Spares | grid from the 250 um rule | farthest logic cell 219.4 um from a cluster; every spare free | record run's own checks |
 
 ## Documents
 
@@ -81,7 +76,7 @@ figures are those of `hsr_top_metal` and the slice's those of
 |---|---|
 | [Specification](doc/specification.rst) | the behaviour: data order, units, memories, motion, finishing, flush, clocks and resets, power, size, the frozen outline and each release's change |
 | [Interfaces](doc/interface.rst) | ports, registers, AXI4-Stream packets, PHY pins, slice ports, and the outcome wherever requests meet |
-| [Floorplan](doc/floorplan.rst) | outlines, bands, keep-outs, grids, PHY rails, clock trees, scan chains, the ECO, the spares and the metal-only fix, derived from the netlists |
+| [Floorplan](doc/floorplan.rst) | outlines, bands, keep-outs, grids, PHY rails, clock trees, scan chains, the ECO, the spares, the metal-only fix and release 1.6's top, derived from the netlists |
 | [Integration](doc/integration.rst) | the block as the chip sees it: outline, pins, supplies, clocks, resets, scan, fill, spares, estimates and hand-off views |
 | [Design review](doc/design_review.rst) | the review findings and the run that covers each |
 | [Release notes](doc/releases.rst) | each release's change, pictures, targets, open points and run record |
@@ -98,41 +93,52 @@ Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`. The test command is
     make ci
 
 which runs the sign-off command's lock, design, testbench, coverage and mutant
-checks at both levels, the reference model's tests, the four-state reset
-check, synthesis, floorplan, placement, clock trees, detailed routing and the
-top's ECO stage at full size, the floorplan check (with its bad-input test),
-the early sign-off checks on both placed layouts, the equivalence of the
-routed netlists with the RTL, the PHY rail drop and the four-state check of
-the routed netlists (each with its bad-input test), the scan shift
-simulation through every chain (with its bad-netlist test), the clock gate
-checks on the RTL (lane checks, active lead and bus pipeline, each with its
-faults), the mutant proofs with their bad inputs, and the unit benches with a
-fault for each. For releases 1.2 to 1.5 it also runs each release's stage and
-checks, which the release notes list; for release 1.5 these are the slice's
-layout through detailed routing and the spare stage, its early sign-off
-checks, the abstract against release 1.3's, the tree's register means, the
-dividers' bench, the port bench and the lockstep with release 1.4's slices,
-each with its planted faults. `.ci/run` installs what it needs and calls
-it.
+checks of release 1.6's two levels (the slice's mutant check in `make
+signoff` alone, because its verdict varies between runs, `tb/pending`), the
+reference model's tests, and release
+1.6's layouts at full size: the three slices that release 1.5's slice
+stands on, through detailed routing and the spare stages, and the top from
+synthesis through detailed routing, the hold stage and the spare stage. It
+then runs the released slices' netlists against their records, the
+floorplan checks of the placed layouts and of the final top, the early
+sign-off checks on both placed layouts, the equivalence of both routed
+netlists with their RTL, the slice's checks of release 1.5 (floorplan,
+dividers' bench, port bench and lockstep, each with its planted faults), the
+mutant proofs, the unit benches with their faults (`make unit` includes the
+release 1.6 benches, and `make unit-test` requires each of their cases to
+fail on release 1.5's copy), and the top's checks on the routed netlists
+with their bad inputs: PHY rail drop, clock report, four-state checks of the
+RTL and of the routed netlists, scan shift through every chain, lane
+checks, active lead and bus pipeline. `.ci/run` installs what it needs and
+calls it.
 
     make signoff
     make release
     make handoff
 
-`make signoff` rebuilds releases 1.1 to 1.5, checks the released `final.v`
-files against their records, and runs the whole sign-off of release 1.5's
-two levels with `--record`, followed by release 1.5's own checks (`make
-power-signoff-scripts`). `make release` runs the sign-off with the release
-bars on the build that `make signoff` left. `SIGNOFF_RELEASE=1.4` (or `1.3`,
-`1.2`, `1.1`) does the same for an earlier release. `make handoff` builds
-every hand-off view into `build/handoff/` from a clean checkout and reads
-each back: GDS, LEF abstract, Liberty at three corners, the routed netlist
-with scan, SPEF for each extraction corner and an SDC for each mode at both
-levels, the PHY's views, the slice budgets and `build/handoff/manifest.csv`,
-which names the commit and the run behind each view. The slice's views come
-from release 1.5, the top's from release 1.4 with its GDS merged with the
-release 1.5 slices. The integration guide describes them, and nothing that
-`make handoff` writes is committed.
+`make signoff` builds release 1.6's layouts from a clean checkout, checks
+the three released slice netlists that it rebuilds against their records,
+and runs the whole sign-off of `hsr_slice_power` and `hsr_top_fix` with
+`--record`. The top's own checks that read only the layout flow's files
+(`make fix-checks-early`) and the slice's checks of release 1.5 run beside
+the top's sign-off run, and flat timing (`make fix-checks-late`) after it.
+`make release` runs the release bars on the build that `make signoff` left.
+`make handoff` builds every hand-off view into `build/handoff/` from a clean
+checkout and reads each back: GDS, LEF abstract, Liberty at three corners,
+the routed netlist with scan, SPEF for each extraction corner and an SDC for
+each mode at both levels, the PHY's views, the slice budgets and
+`build/handoff/manifest.csv`, which names the commit and the run behind each
+view. The slice's views come from release 1.5, the top's from release 1.6.
+The integration guide describes them, and nothing that `make handoff`
+writes is committed.
+
+The ECO, spare and metal-only stages of releases 1.2 to 1.5's tops and
+their checks stay in the tree (`mk/eco.mk`, `mk/spares.mk`, `mk/metal.mk`,
+`mk/slice_power.mk`, `flow/top/eco_counters.tcl`, `flow/top/metal.tcl`),
+outside `make signoff` and CI. They were last run in full at commit
+`dbb0ca8`, release 1.5's record run, where `make signoff
+SIGNOFF_RELEASE=1.5` (or `1.4`, `1.3`, `1.2`, `1.1`) rebuilds and signs off
+an earlier release.
 
 Other targets:
 
@@ -141,7 +147,13 @@ Other targets:
 | `make bench` | builds the testbench in Verilator and runs every run |
 | `make synth` | synthesizes the slice, then the top |
 | `make layout` | floorplan, placement and views of the slice, then the top |
-| `make cts-top route-top gds-top` | clock trees, routing, the ECO stage and GDS of the top, on the routed slice |
+| `make cts-top route-top gds-top` | clock trees, routing, the ECO stage and GDS of release 1.1's top, on the routed slice |
+| `make fix-sources` | applies release 1.6's patches (`eco/release_1_6/`) after release 1.5's to a copy in `build/eco_1_6` |
+| `make synth-top-fix layout-top-fix` | synthesis and layout of release 1.6's top, through the spare stage and the GDS |
+| `make fix-unit` | the unit benches of the release 1.6 mends on its copy; `make fix-unit-test` runs them on release 1.5's copy, where every case must fail |
+| `make fix-floorplan-final` | the floorplan, scan and spare check of the final top, which a row of `tb/pending` with its figure can hold open |
+| `make fix-checks-early fix-checks-late` | release 1.6's own checks of the top |
+| `make pictures-fix` | the picture of the routed top with the pixel buffer marked |
 | `make flat-timing` | times the top flat with every slice's netlist and parasitics, both corners and modes; `make flat-timing-test` feeds it bad inputs |
 | `make clock-report-top` | insertion and skew of the top clocks and of each gated branch at the slow and fast corners, and the pixel tree against the capture's hold budget |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
@@ -164,24 +176,35 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 
 ## Open points and known weaknesses
 
-The open points of each release are in the release notes. Release 1.5's
-keep it open:
+The open points of each release are in the release notes. Release 1.6's:
 
-- `hsr_top_power` is SIGNOFF OPEN on two items in `tb/pending`. The
-  sign-off's frozen check stops on a start that equals the final layout,
-  which release 1.5's top is by design, so the check and its cell and net
-  goals are `tool:` rows and `make top-power-frozen` stands in (the DEF and
-  netlist byte-equal to release 1.4's). The top's mutant draw now reaches
-  the slices' stage gates, and one survivor there changes no output of the
-  chip, so the bar reads 25 of 30 against 26.
-- The release bars count the locked chip testbench alone. It catches 24 of
-  the slice's 30 mutants, so `make release` fails on `hsr_slice_power`
-  until the testbench can take the port bench's clear and pass-mode runs.
-- The slice abstract keeps release 1.3's geometry byte for byte, but its
-  pins' antenna figures follow the new wiring (`make power-lef`).
-- Seven more slice register groups that load in under half the full-load
-  cycles stay ungated, because gating them moved the slice's clock tree
-  beyond the 0.02 ns bound that the frozen top needs.
+- The top's mutant draw catches 25 of 30 (bar 26) with the locked testbench
+  and the backlog bench. Four survivors change no output in legal traffic
+  or act in scan mode only, and the fifth, the pixel reset synchronizer's
+  last stage held released, is caught by no bench (`tb/pending`).
+- The locked testbench's `counters` run fails at gate level from one of its
+  three random starts: no timed `FRAME_COUNT` write meets its event in that
+  start. It was not traced further (`tb/pending`).
+- The final top is at 75.9% placed utilization against the floorplan
+  check's 75%, after the derated repair round that closed sign-off timing
+  (`tb/pending`, `make fix-floorplan-final`). Sign-off's hold slack is
+  +0.004 ns at the fast corner.
+- The sign-off's timing differs from the route stage's own by up to 1 ns on
+  the long nets of the north band, so the stage ends with a repair round
+  under the sign-off's 5% variation and two named hold fixes
+  (floorplan, "Release 1.6 top").
+- A padded short second line followed by the next frame with less than 64
+  pixel clocks between frame valid's fall and its first pixel can still
+  overflow the pixel FIFO (specification, "Pixel buffer").
+- `CORE_RESET`'s sample and the take flops of the AXI4-Lite channels are
+  single flops on asynchronous inputs, each with a metastability window
+  (interface description, "Registers").
+- The sign-off's mutant check gives the slice 25 or 26 of 30 on the same
+  inputs, as its analysis sets survivor `in_col_x` (left out of the reset)
+  aside or not. `tb/pending` holds it as a `tool:` row, and CI leaves the
+  slice's mutant check to `make signoff`.
+- `make release` was not run for release 1.6, because both levels carry
+  open items, which the release bars fail by rule.
 
 These hold for the design as a whole:
 
@@ -200,12 +223,10 @@ These hold for the design as a whole:
 - The routed active-lead check runs the `workload` run alone in `make
   signoff`, because `flush` on the routed netlists takes over an hour. The
   routed `flush` run passed once (lead 3 at all 27 restarts) outside it.
-- The top's pixel tree is 0.42 ns longer at the slow corner than in
-  release 1.0, because placement moved the pixel FIFO to the north band.
-  Four layouts that held the FIFO by the PHY or the mux at the PHY pin
-  overflowed global routing or gave a later tree, so none was kept. The
-  capture keeps its hold margin through 112 delay cells on the PHY data
-  inputs ([Pixel clock insertion](runs/pixel_clock.rst)).
+- The capture keeps its hold margin through 112 delay cells on the PHY
+  data inputs ([Pixel clock insertion](runs/pixel_clock.rst)). In release
+  1.6's top the pixel tree has 0.744 ns of insertion at the slow corner,
+  against a budget of 1.003 ns for 0.1 ns of capture hold.
 - What is left of idle power is the ungated trees of `clk`, `pix_clk` and
   `cfg_clk`, the pixel FIFO (not gated, review finding P3) and the front-end
   flops ([Idle power of the routed top](runs/idle_power.rst)).
