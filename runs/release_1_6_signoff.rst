@@ -193,7 +193,10 @@ Hand-off and CI
    readback: PASS, 29 views read back, summary in build/handoff_work/readback/summary.csv
 
 The CI run of commit ``a5ec8b4`` on a clean clone with an empty HOME passed
-in 1,958 s, beside the record run's last hour. CI_LATER
+in 1,958 s, beside the record run's last hour, and that of commit
+``467e117``, which adds release 1.6's top to the checked MD5 sums, in
+2,090 s. The later commits change records, documents, a README and the
+idle-power judge's bad-input test, which CI does not run.
 
 Not run
 -------
