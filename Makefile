@@ -110,19 +110,21 @@ early-top: $(BUILD)/hsr_top/synth.v
 # run, which then takes one thread fewer.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 8
-SIGNOFF_RELEASE ?= 1.6
+SIGNOFF_RELEASE ?= 1.7
 RELEASE_LEVELS_1.1 := hsr_slice hsr_top
 RELEASE_LEVELS_1.2 := hsr_slice hsr_top hsr_top_eco
 RELEASE_LEVELS_1.3 := hsr_slice_spares hsr_top_spares
 RELEASE_LEVELS_1.4 := hsr_slice_spares hsr_top_spares hsr_top_metal
 RELEASE_LEVELS_1.5 := hsr_slice_power hsr_top_power
 RELEASE_LEVELS_1.6 := hsr_slice_power hsr_top_fix
+RELEASE_LEVELS_1.7 := hsr_slice_power hsr_top_mend
 RELEASE_CHECKS_1.1 := signoff-scripts
 RELEASE_CHECKS_1.2 := signoff-scripts eco-signoff-scripts
 RELEASE_CHECKS_1.3 := spare-signoff-scripts
 RELEASE_CHECKS_1.4 :=
 RELEASE_CHECKS_1.5 :=
 RELEASE_CHECKS_1.6 :=
+RELEASE_CHECKS_1.7 :=
 # Own checks that start as soon as their level is signed off, beside the next level's run,
 # one set at a time; their logs are $(SIGNOFF_OUT)/CHECKS.log
 LEVEL_CHECKS_1.4_hsr_top_spares := spare-signoff-scripts
@@ -130,19 +132,23 @@ LEVEL_CHECKS_1.4_hsr_top_metal := metal-signoff-scripts
 LEVEL_CHECKS_1.5_hsr_top_power := power-signoff-scripts
 LEVEL_CHECKS_1.6_hsr_slice_power := fix-checks-slice fix-checks-early
 LEVEL_CHECKS_1.6_hsr_top_fix := fix-checks-late
+LEVEL_CHECKS_1.7_hsr_slice_power := fix-checks-slice mend-checks-early
+LEVEL_CHECKS_1.7_hsr_top_mend := mend-checks-late
 RELEASE_LAYOUTS_1.1 := layout-1.1
 RELEASE_LAYOUTS_1.2 := layout-1.1 layout-1.2
 RELEASE_LAYOUTS_1.3 := layout-1.1 layout-1.2 layout-1.3
 RELEASE_LAYOUTS_1.4 := layout-1.1 layout-1.2 layout-1.3 layout-1.4
 RELEASE_LAYOUTS_1.5 := layout-1.1 layout-1.2 layout-1.3 layout-1.4 layout-1.5
 RELEASE_LAYOUTS_1.6 := layout-1.6
+RELEASE_LAYOUTS_1.7 := layout-1.7
 # Released netlists that each release rebuilds, when not all of those before it
 RELEASE_MD5_LEVELS_1.6 := hsr_slice hsr_slice_spares hsr_slice_power hsr_top_fix
+RELEASE_MD5_LEVELS_1.7 := hsr_slice hsr_slice_spares hsr_slice_power hsr_top_mend
 SIGNOFF_LEVELS := $(RELEASE_LEVELS_$(SIGNOFF_RELEASE))
 signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict; exit $$status
 
-.PHONY: layout-1.1 layout-1.2 layout-1.3 layout-1.4 layout-1.5 layout-1.6 released-md5 released-md5-test
+.PHONY: layout-1.1 layout-1.2 layout-1.3 layout-1.4 layout-1.5 layout-1.6 layout-1.7 released-md5 released-md5-test
 layout-1.1: synth views
 	$(if $(LAYOUT_SLICE),$(MAKE) $(LAYOUT_SLICE),@echo "signoff: flow/flow.mk names no slice layout target"; exit 1)
 	$(if $(LAYOUT_TOP),$(MAKE) $(LAYOUT_TOP),@echo "signoff: flow/flow.mk names no top layout target"; exit 1)
@@ -167,6 +173,13 @@ layout-1.6: synth-slice views eco-sources
 	$(MAKE) synth-power layout-power power-lef
 	$(MAKE) synth-top-fix layout-top-fix
 
+# Release 1.7 lays the top out again in the same way, on its own copy of the sources
+layout-1.7: synth-slice views eco-sources
+	$(MAKE) $(LAYOUT_SLICE)
+	$(MAKE) spares-slice views-spares-slice spares-slice-lef
+	$(MAKE) synth-power layout-power power-lef
+	$(MAKE) synth-top-mend layout-top-mend
+
 # Final netlists of the signed-off releases against their records
 released-md5:
 	python3 scripts/released_md5.py runs/released_md5.tsv --release $(SIGNOFF_RELEASE) \
@@ -183,7 +196,7 @@ released-md5-test:
 
 # A failed level or check lets the rest run, and the target fails at the end.
 signoff:
-	@test -n "$(SIGNOFF_LEVELS)" || { echo "signoff: no release $(SIGNOFF_RELEASE), releases are 1.1 to 1.6"; exit 1; }
+	@test -n "$(SIGNOFF_LEVELS)" || { echo "signoff: no release $(SIGNOFF_RELEASE), releases are 1.1 to 1.7"; exit 1; }
 	@echo "signoff: release $(SIGNOFF_RELEASE), levels $(SIGNOFF_LEVELS)"
 	for step in $(RELEASE_LAYOUTS_$(SIGNOFF_RELEASE)); do $(MAKE) $$step || exit 1; done
 	$(MAKE) released-md5
@@ -245,10 +258,10 @@ eco-signoff-scripts:
 CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-model
 ci:
-	$(MAKE) ci-fix-checks
+	$(MAKE) ci-mend-checks
 	$(MAKE) ci-model
-	$(MAKE) layout-1.6
-	$(MAKE) ci-fix
+	$(MAKE) layout-1.7
+	$(MAKE) ci-mend
 
 ci-model:
 	python3 -m unittest model.test_model

@@ -305,7 +305,7 @@ antenna-strict: $(ANTENNA_GDS)
 # The newest layout of each level. These never rebuild the GDS, so an older release's can be
 # given in its place.
 ANTENNA_SLICE_GDS ?= $(BUILD)/hsr_slice_power/spares/final.gds
-ANTENNA_TOP_GDS ?= $(BUILD)/hsr_top_fix/spares/final.gds
+ANTENNA_TOP_GDS ?= $(BUILD)/hsr_top_mend/spares/final.gds
 ANTENNA_SLICE_OUT ?= $(BUILD)/antenna_slice
 ANTENNA_TOP_OUT ?= $(BUILD)/antenna_top
 

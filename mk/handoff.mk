@@ -11,9 +11,9 @@ HANDOFF_TOP := $(HANDOFF)/hsr_top
 HANDOFF_PHY := $(HANDOFF)/phy
 HANDOFF_BUDGETS := $(HANDOFF)/budgets
 
-# The views come from release 1.6: release 1.5's gated slice and the top laid out again around it
+# The views come from release 1.7: release 1.5's gated slice and the top laid out again around it
 HANDOFF_SLICE_BUILD := $(BUILD)/hsr_slice_power/spares
-HANDOFF_TOP_BUILD := $(BUILD)/hsr_top_fix/spares
+HANDOFF_TOP_BUILD := $(BUILD)/hsr_top_mend/spares
 ifndef HANDOFF_RUN
 HANDOFF_RUN := make $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL)) at $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
 endif

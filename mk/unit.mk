@@ -15,7 +15,7 @@ unit:
 	BUILD_DIR=$(UNIT_BUILD)/top_core sh tests/unit/top_core/run.sh
 	BUILD_DIR=$(UNIT_BUILD)/motion sh tests/unit/motion/run.sh
 	BUILD_DIR=$(UNIT_BUILD)/slice tests/unit/slice/run.sh
-	$(MAKE) --no-print-directory fix-unit
+	$(MAKE) --no-print-directory mend-unit
 	@echo "unit: every unit bench passed"
 
 unit-test:
@@ -23,6 +23,6 @@ unit-test:
 	for entry in $(UNIT_FAULTS); do \
 	  BUILD_DIR=$(UNIT_BUILD)/faults tests/unit/run_fault.sh $${entry%%:*} $${entry#*:} || failed="$$failed $${entry%%:*}"; \
 	done; \
-	$(MAKE) --no-print-directory fix-unit-test || failed="$$failed release_1_5"; \
+	$(MAKE) --no-print-directory mend-unit-test || failed="$$failed earlier_releases"; \
 	if [ -n "$$failed" ]; then echo "unit: faults not caught:$$failed"; exit 1; fi; \
 	echo "unit: every fault was caught by its bench"

@@ -6,7 +6,7 @@ here=$root/tests/chip_backlog
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 # RTL_ROOT names a copy of rtl/ with its design.json beside it
-rtl=$(cd "${RTL_ROOT:-$root/build/eco_1_6/rtl}" 2>/dev/null && pwd) || { echo "FAIL: no RTL at ${RTL_ROOT}"; exit 1; }
+rtl=$(cd "${RTL_ROOT:-$root/build/eco_1_7/rtl}" 2>/dev/null && pwd) || { echo "FAIL: no RTL at ${RTL_ROOT}"; exit 1; }
 copy=$(dirname "$rtl")
 [ -f "$copy/design.json" ] || { echo "FAIL: no design.json in $copy"; exit 1; }
 mkdir -p "$build" || { echo "FAIL: cannot make $build"; exit 1; }
