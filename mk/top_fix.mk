@@ -165,9 +165,8 @@ FIX_UNIT_CASES_regs_order := reset_race read_order_irq_enable read_order_column_
 
 .PHONY: fix-unit fix-unit-test
 fix-unit: fix-sources
-	@for bench in $(FIX_UNIT_BENCHES); do \
-	  RTL_ROOT=$(abspath $(FIX_COPY))/rtl BUILD_DIR=$(FIX_UNIT_BUILD)/$$bench tests/unit/$$bench/run.sh || exit 1; \
-	done
+	RTL_ROOT=$(abspath $(FIX_COPY))/rtl BUILD_DIR=$(FIX_UNIT_BUILD)/chip tests/unit/chip/run.sh $(FIX_UNIT_CASES_chip)
+	RTL_ROOT=$(abspath $(FIX_COPY))/rtl BUILD_DIR=$(FIX_UNIT_BUILD)/regs_order tests/unit/regs_order/run.sh
 	BUILD_DIR=$(FIX_UNIT_BUILD)/counters ECO_COPY=$(FIX_COPY) eco/unit/run.sh
 	$(call metal_unit,$(FIX_COPY),release_1_6)
 	$(call metal_x_unit,$(FIX_COPY),release_1_6)

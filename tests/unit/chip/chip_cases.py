@@ -29,6 +29,8 @@ class Case:
         self.model = None
         self.emitted = 0
         self.offset = 0
+        self.label = "scan"
+        self.frame_number = 0
 
     def op(self, *fields):
         self.ops.append(" ".join(str(field) for field in fields))
@@ -39,13 +41,17 @@ class Case:
         self.model = self.model_class(self.table)
         self.emitted = 0
         self.offset = 0
+        self.label = "scan"
+        self.frame_number = 0
 
-    def collect(self, kind="exact"):
+    def collect(self, kind="exact", label=None):
         fresh = self.model.packets[self.emitted:]
         self.emitted = len(self.model.packets)
+        if label is None:
+            label = "%s_frame_%d" % (self.label.replace(" ", "_"), self.frame_number)
         if fresh:
             self.packets.extend(fresh)
-            self.op("expect", kind, len(fresh))
+            self.op("expect", kind, len(fresh), label)
 
     def offset_now(self, value):
         if value != self.offset:
@@ -55,6 +61,7 @@ class Case:
     def frame(self, position, lead=LEAD, line0=COLUMNS, gap=GAP, line1=COLUMNS, tail=TAIL, blank=BLANK,
               model=True, kind="exact"):
         self.op("frame", position, lead, line0, gap, line1, tail, blank)
+        self.frame_number += 1
         if not model:
             return
         estimates = len(self.model.estimates)
@@ -77,22 +84,33 @@ class Case:
         self.op("flush", at)
         self.model.flush()
         self.offset_now(0)
-        self.collect()
+        self.collect(label="flush")
 
     # Clear and set CTRL.ENABLE in the model, which then starts a new scan
     def restart(self):
         self.model.disable()
         self.model.enable()
         self.offset_now(0)
+        self.frame_number = 0
+
+    # Clear CTRL.ENABLE after the last frame's fall and check that OFFSET and
+    # SHIFT hold, with either the estimate before that frame or its own
+    def hold(self, delay):
+        before, own = self.model.estimates[-2], self.model.estimates[-1]
+        self.op("hold_after_fall", delay, before["offset"], before["shift"] & 0x3FF, own["offset"], own["shift"] & 0x3FF)
+        self.op("offset_maybe", own["offset"])
+        self.restart()
 
     def scan_end(self):
         self.op("scan_end")
 
-    # Compare the counters; a FRAME_COUNT of -1 leaves it out
-    def check(self, frames=None):
+    # Compare the counters; a FRAME_COUNT of -1 leaves it out, and slack lets
+    # it fall short of the model by that many passes
+    def check(self, frames=None, slack=0):
         counters = self.model.counters
         frames = counters["frame_done"] if frames is None else frames
-        self.op("check", frames, counters["bad_frames"], counters["merge_error"], 1 if counters["scan_end"] else 0)
+        self.op("check", frames, counters["bad_frames"], counters["merge_error"], 1 if counters["scan_end"] else 0,
+                slack)
 
     def write(self, folder):
         with open(os.path.join(folder, self.name + ".ops"), "w") as ops:
@@ -233,11 +251,113 @@ def rewrite_enable(case):
         case.op("flush_start")
         case.op("toggle_packets", count)
         case.model.flush()
-        case.collect("prefix")
+        case.collect("prefix", label="flush")
         case.restart()
         case.frames(position + 600, 3)
         case.flush()
         case.check(frames=-1)
+
+
+# Fault 4: a padded frame with its blanking before the frame end, at the
+# sensor's period of 1,088 pixel clocks
+
+SHORT = 448
+
+
+def padded_section(case, title, phase, position, padded, next_lead=LEAD, after=()):
+    case.section(title)
+    case.op("phase", phase)
+    case.label = "scan"
+    position = case.frames(position, 3, blank=CADENCE_BLANK)
+    case.label = "padded"
+    for timing in padded:
+        case.frame(position, line1=SHORT, **timing)
+        position += STEP
+    case.label = "after"
+    for timing in after:
+        case.frame(position, **timing)
+        position += STEP
+    case.frame(position, lead=next_lead, blank=CADENCE_BLANK)
+    case.frames(position + STEP, 2, blank=CADENCE_BLANK)
+    case.flush()
+    case.check()
+
+
+def padded_cadence(case):
+    timings = (("held", dict(gap=62, tail=64, blank=1)), ("gap", dict(gap=126, blank=1)))
+    for index, (name, timing) in enumerate(timings):
+        for phase in PHASES:
+            padded_section(case, "%s phase %d" % (name, phase), phase, 9000 + 300 * index + 40 * phase, [timing])
+
+
+def padded_sweep(case):
+    for phase in (PHASES[0], PHASES[2]):
+        for missing, low in ((64, 1), (64, 4), (64, 8), (64, 12), (56, 1), (56, 4), (48, 1)):
+            timing = dict(gap=63 - low, line1=COLUMNS - missing, tail=missing, blank=low)
+            case.section("missing %d low %d phase %d" % (missing, low, phase))
+            case.op("phase", phase)
+            case.label = "scan"
+            position = case.frames(9600 + 4 * missing + 10 * low + 20 * phase, 3, blank=CADENCE_BLANK)
+            case.label = "padded"
+            case.frame(position, **timing)
+            case.label = "after"
+            case.frames(position + STEP, 3, blank=CADENCE_BLANK)
+            case.flush()
+            case.check()
+
+
+# Frame valid low for one clock and the next frame's first line rising with
+# its frame valid
+def padded_extreme(case):
+    held = dict(gap=63, tail=64, blank=1)
+    sections = (
+        ("held", [held], ()),
+        ("gap", [dict(gap=127, blank=1)], ()),
+        ("twice", [held, dict(held, lead=0)], ()),
+        ("next gap", [held], [dict(lead=0, gap=63, blank=1)]),
+    )
+    for index, (name, padded, after) in enumerate(sections):
+        for phase in PHASES[:3]:
+            padded_section(case, "%s phase %d" % (name, phase), phase, 10200 + 300 * index + 40 * phase, padded,
+                           next_lead=0, after=after)
+
+
+# Fault 5: CTRL.ENABLE cleared after a frame's fall, while its estimate is
+# under way. Each scan has four frames, so the third frame's packets come from
+# a whole pass, and the bench places the write at the aimed delay.
+
+RESTART_DELAYS = list(range(0, 41))
+HOLD_DELAYS = list(range(0, 41)) + list(range(44, 81, 4))
+
+
+def abandon_sweep(case, delays, group_size, base, abandon):
+    for group, start in enumerate(range(0, len(delays), group_size)):
+        chosen = delays[start:start + group_size]
+        case.section("delays %d to %d" % (chosen[0], chosen[-1]))
+        case.op("phase", PHASES[group % len(PHASES)])
+        case.label = "scan"
+        position = base + 30 * start
+        for delay in chosen:
+            case.op("aim", delay)
+            position = case.frames(position, 3)
+            case.frame(position, kind="prefix")
+            position += STEP
+            abandon(delay)
+            case.label = "after %d" % delay
+        case.frames(position, 3)
+        case.flush()
+        case.check(slack=len(chosen))
+
+
+def enable_restart(case):
+    def toggle(delay):
+        case.op("toggle_after_fall", delay)
+        case.restart()
+    abandon_sweep(case, RESTART_DELAYS, 7, 11500, toggle)
+
+
+def disable_hold(case):
+    abandon_sweep(case, HOLD_DELAYS, 9, 12500, case.hold)
 
 
 CASES = {
@@ -249,6 +369,11 @@ CASES = {
     "gap_blank": gap_blank,
     "held_valid": held_valid,
     "rewrite_enable": rewrite_enable,
+    "padded_cadence": padded_cadence,
+    "padded_sweep": padded_sweep,
+    "padded_extreme": padded_extreme,
+    "enable_restart": enable_restart,
+    "disable_hold": disable_hold,
 }
 
 

@@ -7,7 +7,8 @@ rtl=$(cd "${RTL_ROOT:-$root/rtl}" 2>/dev/null && pwd) || { echo "FAIL: no RTL at
 copy=$(dirname "$rtl")
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 here=$root/tests/unit/chip
-cases=${*:-"long_blank reenable line_gap drain_edge short_line gap_blank held_valid rewrite_enable"}
+cases=${*:-"long_blank reenable line_gap drain_edge short_line gap_blank held_valid rewrite_enable
+  padded_cadence padded_sweep padded_extreme enable_restart disable_hold"}
 mkdir -p "$build" || { echo "FAIL: cannot make $build"; exit 1; }
 
 # Take the model next to the RTL copy, else the project's own
@@ -52,12 +53,19 @@ echo "Writing cases from the model in $model_root/model"
 python3 -B "$here/chip_cases.py" "$model_root" "$generator_root" "$build/data" $cases \
   || { echo "FAIL: case generation"; exit 1; }
 
+# Report the pixel buffer's fill where the copy has the buffer
+buffer_define=""
+# shellcheck disable=SC2086
+if grep -q "^module hsr_pixel_buffer" $files; then
+  buffer_define=-DPIXEL_BUFFER
+fi
+
 # Build
 echo "Building in $build from $rtl"
 rm -rf "$build/obj"
 # shellcheck disable=SC2086
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  -DFUNCTIONAL --top-module tb_chip_timing --Mdir "$build/obj" -o tb_chip_timing \
+  -DFUNCTIONAL $buffer_define --top-module tb_chip_timing --Mdir "$build/obj" -o tb_chip_timing \
   $bench $files $cells $macros >"$build/build.log" 2>&1 \
   || { grep -E "%Error" "$build/build.log" | head -30; echo "FAIL: build"; exit 1; }
 
@@ -71,8 +79,10 @@ for name in $cases; do
     failed=1
     continue
   fi
+  start=$(date +%s)
   timeout 600 "$build/obj/tb_chip_timing" "+case=$name" "+data=$build/data" >"$log" 2>&1
   grep -v -e '^- ' "$log" | sed 's/^/  /'
+  echo "  $name ran for $(($(date +%s) - start)) s"
   if [ "$(grep -v -e '^- ' "$log" | tail -n 1)" = "PASS" ]; then
     echo "$name PASS"
   else

@@ -14,6 +14,7 @@ module tb_chip_timing;
   localparam logic [11:0] DROP_COUNT        = 12'h01C;
   localparam logic [11:0] MERGE_ERROR_COUNT = 12'h024;
   localparam logic [11:0] OFFSET            = 12'h028;
+  localparam logic [11:0] SHIFT             = 12'h02C;
   localparam logic [11:0] COLUMN_TABLE      = 12'h800;
 
   localparam int FLUSH_DONE = 1;
@@ -28,6 +29,10 @@ module tb_chip_timing;
   // beat a cycle. Four more cycles cover the disable reaching the merge.
   localparam int FIFO_BOUND = 12;
 
+  // OFFSET and SHIFT are read again this long after a disable, well past the
+  // 64-cycle deadline of the estimate that the disable abandoned
+  localparam int HOLD_WAIT = 400;
+
   localparam int PACKETS_MAX = 65536;
 
   // Clocks, resets and ports
@@ -36,6 +41,7 @@ module tb_chip_timing;
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
   real  clk_period = 7.8125;
+  real  pixel_period = 10.0;
   real  drive_delay = 1.0;
   real  clk_sample_delay = 5.5;
   real  cfg_sample_delay = 11.0;
@@ -201,13 +207,15 @@ module tb_chip_timing;
     s_axil_bready = 1'b0;
   endtask
 
-  task automatic read_raw(input logic [11:0] address, output logic [31:0] data, output int response);
+  task automatic read_raw(input logic [11:0] address, input bit at_drive_point, output logic [31:0] data,
+                          output int response);
     bit ar_pending = 1'b1;
     int cycles = 0;
     response = -1;
     data = '0;
     s_axil_araddr = address;
-    cfg_drive_point();
+    if (!at_drive_point)
+      cfg_drive_point();
     forever begin
       s_axil_arvalid = ar_pending;
       s_axil_rready = !ar_pending;
@@ -245,7 +253,7 @@ module tb_chip_timing;
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
     int response;
     axi_acquire();
-    read_raw(address, data, response);
+    read_raw(address, 1'b0, data, response);
     axi_busy = 1'b0;
     if (response != 0)
       fail($sformatf("read 0x%03h got response %0d", address, response));
@@ -265,6 +273,13 @@ module tb_chip_timing;
   longint  lead_after_fall = 0;
   bit      frame_open = 1'b0;
   bit      line_high = 1'b0;
+  int      falls_seen = 0;
+  realtime fall_edge = 0;
+  int      rises_seen = 0;
+  realtime rise_edge = 0;
+  longint  frame_lead [$];
+  longint  frame_gap [$];
+  longint  frame_tail [$];
 
   always @(posedge dut.u_phy.pix_clk) begin
     pixel_clock <= pixel_clock + 1;
@@ -273,6 +288,8 @@ module tb_chip_timing;
     if (dut.u_phy.lane_frame_valid[0] && !frame_open) begin
       frame_open = 1'b1;
       line_count = 0;
+      rise_edge = $realtime - 4.0;
+      rises_seen++;
     end
     if (dut.u_phy.lane_line_valid[0] && !line_high) begin
       if (line_count == 0) begin
@@ -290,7 +307,22 @@ module tb_chip_timing;
       frame_open = 1'b0;
       fall_clock = pixel_clock;
       tail_clocks = pixel_clock - last_pixel_clock - 1;
+      fall_edge = $realtime - 4.0;
+      falls_seen++;
+      frame_lead.push_back(lead_after_fall);
+      frame_gap.push_back(gap_clocks);
+      frame_tail.push_back(tail_clocks);
     end
+  end
+
+  // The clock generator rounds to 1 ps, so take the cfg_clk period as it runs
+  realtime cfg_edge_last = 0;
+  realtime cfg_period = 15.625;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_edge_last > 0)
+      cfg_period = $realtime - cfg_edge_last;
+    cfg_edge_last = $realtime;
   end
 
   // ---------------------------------------------------------------------
@@ -336,6 +368,7 @@ module tb_chip_timing;
   bit          poll_on = 1'b0;
   logic [13:0] offsets_seen [$];
   int          offsets_due [$];
+  bit          offsets_maybe [$];
 
   initial begin
     logic [31:0] data;
@@ -358,9 +391,11 @@ module tb_chip_timing;
   int           received_base = 0;
   string        segment_kind [$];
   int           segment_size [$];
+  string        segment_label [$];
   int           flush_base = 0;
-  realtime      disable_edge = 0;
+  realtime      disable_edges [$];
   realtime      enable_edge = 0;
+  bit           cadence_due = 1'b0;
   int           jobs_pushed = 0;
   int           section_jobs = 0;
 
@@ -401,11 +436,10 @@ module tb_chip_timing;
   task automatic report_frame(int number);
     fork
       begin
-        while (phy_jobs_ended < number)
+        while (falls_seen < number)
           wait_ns(10.0);
-        wait_ns(20.0);
         note($sformatf("frame %0d on the lanes: first pixel %0d pixel clocks after the last fall, line gap %0d, frame valid high %0d after the last line",
-                       number - section_jobs, lead_after_fall, gap_clocks, tail_clocks));
+                       number - section_jobs, frame_lead[number - 1], frame_gap[number - 1], frame_tail[number - 1]));
       end
     join_none
   endtask
@@ -418,14 +452,169 @@ module tb_chip_timing;
     realtime unused;
     axi_acquire();
     write_raw(CTRL, 32'h0, 1'b0, response, presented, answered);
-    disable_edge = answered;
-    write_raw(CTRL, 32'h1, 1'b1, response, unused, answered);
-    enable_edge = answered;
+    disable_edges.push_back(answered);
+    write_raw(CTRL, 32'h1, 1'b1, response, unused, enable_edge);
     axi_busy = 1'b0;
     if (response != 0)
       fail($sformatf("CTRL write got response %0d", response));
     note($sformatf("CTRL 0 answered at %0.3f us, CTRL 1 answered %0.0f cfg_clk cycles later",
-                   disable_edge / 1000.0, (enable_edge - disable_edge) / (2.0 * clk_period)));
+                   answered / 1000.0, (enable_edge - answered) / (2.0 * clk_period)));
+  endtask
+
+  task automatic write_raw_checked(input logic [11:0] address, input logic [31:0] data, output realtime presented,
+                                   output realtime answered);
+    int response;
+    write_raw(address, data, 1'b1, response, presented, answered);
+    if (response != 0)
+      fail($sformatf("write 0x%03h = 0x%08h got response %0d", address, data, response));
+  endtask
+
+  task automatic read_pair(output logic [31:0] offset, output logic [31:0] shift);
+    int response;
+    read_raw(OFFSET, 1'b1, offset, response);
+    if (response != 0)
+      fail($sformatf("OFFSET read got response %0d", response));
+    read_raw(SHIFT, 1'b1, shift, response);
+    if (response != 0)
+      fail($sformatf("SHIFT read got response %0d", response));
+  endtask
+
+  // Place a CTRL write at a whole number of clk cycles after the fall of
+  // frame valid that ends the fourth frame of a scan. The write can go only at
+  // a cfg_clk edge, so the bench sets frame valid low for 62 or 63 clocks in
+  // the second and third frames, which moves the fall in 10 ns steps against
+  // cfg_clk, and writes from the fall it has worked out.
+  int      aim_delay = -1;
+  int      aim_frames = 0;
+  int      aim_blank = 0;
+  int      aim_first_clocks = 0;
+  realtime aim_fall = 0;
+
+  function automatic int job_clocks(phy_job_t job);
+    return job.lead + job.line0 + job.gap + job.line1 + job.tail + job.blank;
+  endfunction
+
+  function automatic realtime write_edge(realtime fall, int delay);
+    return cfg_edge_last + $ceil((fall + delay * clk_period - 0.01 - cfg_edge_last) / cfg_period) * cfg_period;
+  endfunction
+
+  // Choose the blanks of the second and third frames once the first has begun
+  task automatic aim_frame(ref phy_job_t job);
+    int  chosen_sum = 126;
+    real chosen_delay = -1.0;
+    aim_frames++;
+    if (aim_frames == 1) begin
+      aim_first_clocks = job_clocks(job);
+    end else if (aim_frames == 2) begin
+      while (rises_seen < jobs_pushed)
+        wait_ns(1.0);
+      for (int sum = 126; sum >= 124; sum--) begin
+        realtime fall = rise_edge + pixel_period * (aim_first_clocks + 3 * (job_clocks(job) - job.blank) + sum);
+        real     delay = (write_edge(fall, aim_delay) - fall) / clk_period;
+        if (chosen_delay < 0 || (delay - aim_delay - 0.5) ** 2 < (chosen_delay - aim_delay - 0.5) ** 2) begin
+          chosen_sum = sum;
+          chosen_delay = delay;
+          aim_fall = fall;
+        end
+      end
+      job.blank = chosen_sum > 125 ? 63 : 62;
+      aim_blank = chosen_sum - job.blank;
+    end else if (aim_frames == 3) begin
+      job.blank = aim_blank;
+    end
+  endtask
+
+  // Take the master late in the fourth frame, so the poller still sees the
+  // estimate of the frame before it, and write at the aimed edge
+  task automatic ctrl_after_fall(input int delay, input logic [31:0] value, output int number,
+                                 output realtime presented, output realtime answered);
+    number = jobs_pushed;
+    if (aim_delay != delay || aim_frames != 4)
+      fail($sformatf("stimulus: a write %0d clk cycles after the fall without its aim over four frames", delay));
+    while (!(phy_jobs_ended >= number || (phy_jobs_started == number && phy_job_cycle >= 900)))
+      wait_ns(10.0);
+    axi_acquire();
+    cfg_drive_point();
+    while ($realtime - drive_delay < aim_fall + delay * clk_period - 0.01)
+      cfg_drive_point();
+    write_raw_checked(CTRL, value, presented, answered);
+  endtask
+
+  // Check the write against the fall as the pins showed it
+  task automatic check_aim(input int number, input realtime presented);
+    real delay = (presented - fall_edge) / clk_period;
+    if (falls_seen != number || fall_edge < aim_fall - 0.01 || fall_edge > aim_fall + 0.01)
+      fail($sformatf("stimulus: fall %0d of frame valid at %0.3f ns, fall %0d due at %0.3f ns", falls_seen, fall_edge,
+                     number, aim_fall));
+    else if (delay < aim_delay || delay >= aim_delay + 1)
+      fail($sformatf("stimulus: CTRL 0 presented %0.2f clk cycles after the fall, %0d to %0d aimed", delay, aim_delay,
+                     aim_delay + 1));
+    aim_delay = -1;
+  endtask
+
+  // Clear CTRL.ENABLE a given number of clk cycles after a frame's fall and
+  // set it again as soon as the response is taken
+  task automatic toggle_after_fall(input int delay);
+    int      number;
+    realtime presented;
+    realtime answered;
+    realtime unused;
+    ctrl_after_fall(delay, 32'h0, number, presented, answered);
+    disable_edges.push_back(answered);
+    write_raw_checked(CTRL, 32'h1, unused, enable_edge);
+    check_aim(number, presented);
+    axi_busy = 1'b0;
+    cadence_due = 1'b1;
+    note($sformatf("CTRL 0 presented %0.1f clk cycles after the fall, answered at %0.1f, CTRL 1 answered %0.0f clk cycles after CTRL 0",
+                   (presented - fall_edge) / clk_period, (answered - fall_edge) / clk_period,
+                   (enable_edge - answered) / clk_period));
+  endtask
+
+  // Clear CTRL.ENABLE a given number of clk cycles after a frame's fall.
+  // OFFSET and SHIFT must then show the estimate of the frame before or of
+  // this frame, and still show it HOLD_WAIT cycles later. The enable that
+  // follows must clear both.
+  task automatic hold_after_fall(input int delay, input int before_offset, input int before_shift,
+                                 input int own_offset, input int own_shift);
+    int          number;
+    realtime     presented;
+    realtime     answered;
+    realtime     unused;
+    logic [31:0] offset;
+    logic [31:0] shift;
+    logic [31:0] offset_later;
+    logic [31:0] shift_later;
+    string       values;
+    ctrl_after_fall(delay, 32'h0, number, presented, answered);
+    disable_edges.push_back(answered);
+    read_pair(offset, shift);
+    axi_busy = 1'b0;
+    check_aim(number, presented);
+    values = $sformatf("OFFSET 0x%0h SHIFT 0x%0h", offset[13:0], shift[9:0]);
+    note($sformatf("CTRL 0 presented %0.1f clk cycles after the fall, answered at %0.1f, then %s", (presented - fall_edge) / clk_period,
+                   (answered - fall_edge) / clk_period, values));
+    if (!(offset[13:0] == 14'(before_offset) && shift[9:0] == 10'(before_shift)) &&
+        !(offset[13:0] == 14'(own_offset) && shift[9:0] == 10'(own_shift)))
+      fail($sformatf("after the disable %s, due 0x%0h 0x%0h or 0x%0h 0x%0h", values, before_offset, before_shift,
+                     own_offset, own_shift));
+
+    // Read both again after the abandoned estimate's deadline
+    wait_ns(HOLD_WAIT * clk_period);
+    axi_acquire();
+    cfg_drive_point();
+    read_pair(offset_later, shift_later);
+    if (offset_later[13:0] != offset[13:0] || shift_later[9:0] != shift[9:0])
+      fail($sformatf("while disabled OFFSET 0x%0h SHIFT 0x%0h changed to 0x%0h 0x%0h within %0d clk cycles",
+                     offset[13:0], shift[9:0], offset_later[13:0], shift_later[9:0], HOLD_WAIT));
+
+    // Enable, then read both
+    write_raw_checked(CTRL, 32'h1, unused, enable_edge);
+    read_pair(offset, shift);
+    axi_busy = 1'b0;
+    if (offset[13:0] != 0 || shift[9:0] != 0)
+      fail($sformatf("after the enable OFFSET 0x%0h SHIFT 0x%0h, 0 due", offset[13:0], shift[9:0]));
+    else
+      note("after the enable OFFSET and SHIFT 0");
   endtask
 
   // Clear CTRL.ENABLE, set it 11 cfg_clk cycles later, and start the next
@@ -522,45 +711,89 @@ module tb_chip_timing;
     int total = 0;
     int matched = 0;
     int shown = 0;
+    int abandoned = 0;
     for (int segment = 0; segment < segment_size.size(); segment++) begin
-      int size = segment_size[segment];
+      int      size = segment_size[segment];
+      string   label = segment_label[segment];
+      int      differing = 0;
+      realtime disable_edge;
       total += size;
       if (segment_kind[segment] == "exact") begin
         for (int index = 0; index < size; index++) begin
           if (rx >= received.size()) begin
-            fail($sformatf("%0d of %0d model packets of a segment missing", size - index, size));
+            fail($sformatf("%0d of %0d model packets of %s missing", size - index, size, label));
             break;
           end
           if (received[rx] === expected[ex + index]) begin
             matched++;
-          end else if (shown++ < 3) begin
-            fail($sformatf("packet %0d differs from the model\n      got      %s\n      expected %s", rx - received_base,
-                           packet_text(received[rx]), packet_text(expected[ex + index])));
           end else begin
-            errors++;
-            section_errors++;
+            differing++;
+            if (shown++ < 3) begin
+              fail($sformatf("packet %0d (%0d of %s) differs from the model\n      got      %s\n      expected %s",
+                             rx - received_base, index, label, packet_text(received[rx]),
+                             packet_text(expected[ex + index])));
+            end else begin
+              errors++;
+              section_errors++;
+            end
           end
           rx++;
         end
+        if (differing > 0)
+          note($sformatf("%s: %0d of its %0d packets differ from the model", label, differing, size));
       end else begin
         int prefix = 0;
+        int equal = 0;
         realtime last = 0;
-        while (prefix < size && rx < received.size() && received[rx] === expected[ex + prefix]) begin
+        if (abandoned < disable_edges.size()) begin
+          disable_edge = disable_edges[abandoned];
+        end else begin
+          fail($sformatf("no disable for the abandoned pass of %s", label));
+          disable_edge = 0;
+        end
+        abandoned++;
+
+        // Take every packet that left up to the bound, and any later one
+        // that continues the list. A packet beyond the list that left by the
+        // bound is an extra one, so the next scan's packets still line up.
+        while (rx < received.size() &&
+               (received_time[rx] <= disable_edge + FIFO_BOUND * clk_period ||
+                (prefix < size && received[rx] === expected[ex + prefix]))) begin
+          if (prefix >= size) begin
+            differing++;
+            fail($sformatf("packet %0d left before the disable of %s, beyond the model's, %s", rx - received_base, label,
+                           packet_text(received[rx])));
+            rx++;
+            continue;
+          end
+          if (received[rx] !== expected[ex + prefix]) begin
+            differing++;
+            if (shown++ < 3)
+              fail($sformatf("packet %0d (%0d of %s) differs from the model\n      got      %s\n      expected %s",
+                             rx - received_base, prefix, label, packet_text(received[rx]),
+                             packet_text(expected[ex + prefix])));
+            else
+              fail($sformatf("packet %0d (%0d of %s) differs from the model", rx - received_base, prefix, label));
+          end else begin
+            equal++;
+            if (received_time[rx] > disable_edge + FIFO_BOUND * clk_period)
+              fail($sformatf("packet %0d of the abandoned pass left %0.0f clk cycles after the disable, %0d allowed",
+                             prefix, (received_time[rx] - disable_edge) / clk_period, FIFO_BOUND));
+          end
           last = received_time[rx];
-          if (received_time[rx] > disable_edge + FIFO_BOUND * clk_period)
-            fail($sformatf("packet %0d of the abandoned pass left %0.0f clk cycles after the disable, %0d allowed",
-                           prefix, (received_time[rx] - disable_edge) / clk_period, FIFO_BOUND));
           prefix++;
           rx++;
         end
-        note($sformatf("abandoned pass: the first %0d of its %0d packets left, the last %0.0f clk cycles after the disable",
-                       prefix, size, prefix > 0 ? (last - disable_edge) / clk_period : 0.0));
+        note($sformatf("abandoned pass of %s: the first %0d of its %0d packets left, the last %0.0f clk cycles after the disable",
+                       label, prefix, size, prefix > 0 ? (last - disable_edge) / clk_period : 0.0));
+        if (differing > 0)
+          note($sformatf("%s: %0d packets before the disable differ from the model or go beyond it", label, differing));
         for (int later = rx; later < received.size(); later++)
           for (int index = prefix; index < size; index++)
             if (received[later] === expected[ex + index])
               fail($sformatf("packet %0d of the abandoned pass left %0.0f clk cycles after the disable, after packet %0d was missing",
                              index, (received_time[later] - disable_edge) / clk_period, prefix));
-        matched += prefix;
+        matched += equal;
         total -= size - prefix;
       end
       ex += size;
@@ -571,32 +804,56 @@ module tb_chip_timing;
     expected_base = ex;
   endtask
 
+  // A value marked maybe (shown with ?) may be missing from the sequence
   task automatic check_offsets();
     string seen = "";
     string due = "";
-    bit    same;
+    bit    same = 1'b1;
+    int    index = 0;
     foreach (offsets_seen[i])
       seen = {seen, $sformatf(" 0x%0h", offsets_seen[i])};
-    foreach (offsets_due[i])
+    foreach (offsets_due[i]) begin
       due = {due, $sformatf(" 0x%0h", offsets_due[i])};
-    same = offsets_seen.size() == offsets_due.size();
-    foreach (offsets_due[i])
-      if (same && offsets_seen[i] != 14'(offsets_due[i]))
+      if (offsets_maybe[i])
+        due = {due, "?"};
+    end
+    foreach (offsets_due[i]) begin
+      if (index < offsets_seen.size() && offsets_seen[index] == 14'(offsets_due[i]))
+        index++;
+      else if (!offsets_maybe[i])
         same = 1'b0;
-    if (same)
-      note($sformatf("OFFSET took%s, %0d values as due", seen, offsets_due.size()));
+    end
+    if (same && index == offsets_seen.size())
+      note($sformatf("OFFSET took%s, as due%s", seen, due));
     else
       fail($sformatf("OFFSET took%s, due%s", seen, due));
   endtask
 
-  task automatic check_section(input int frames, input int bad, input int merge, input int scan_end);
+  // Pixel buffer fill: the most words held in a section
+  int buffer_peak = 0;
+`ifdef PIXEL_BUFFER
+  always @(posedge clk)
+    if (int'(dut.u_pixel_buffer.count) > buffer_peak)
+      buffer_peak = int'(dut.u_pixel_buffer.count);
+`endif
+
+  task automatic check_section(input int frames, input int bad, input int merge, input int scan_end, input int slack);
     logic [31:0] data;
     wait_phy_idle();
     wait_ns(5000.0);
+`ifdef PIXEL_BUFFER
+    note($sformatf("pixel buffer: at most %0d of 64 words held", buffer_peak));
+`endif
     poll_on = 1'b0;
     while (axi_busy)
       cfg_drive_point();
-    if (frames >= 0) begin
+    if (frames >= 0 && slack > 0) begin
+      axi_read(FRAME_COUNT, data);
+      if (int'(data) > frames || int'(data) < frames - slack)
+        fail($sformatf("FRAME_COUNT %0d, %0d to %0d due", data, frames - slack, frames));
+      else
+        note($sformatf("FRAME_COUNT %0d, %0d to %0d due", data, frames - slack, frames));
+    end else if (frames >= 0) begin
       axi_read(FRAME_COUNT, data);
       if (data != frames)
         fail($sformatf("FRAME_COUNT %0d of %0d", data, frames));
@@ -634,14 +891,20 @@ module tb_chip_timing;
     section_errors = 0;
     note($sformatf("section %s", name));
     core_reset();
+    buffer_peak = 0;
     received_base = received.size();
     section_jobs = jobs_pushed;
     segment_kind.delete();
     segment_size.delete();
+    segment_label.delete();
     offsets_seen.delete();
     offsets_due.delete();
+    offsets_maybe.delete();
     offsets_due.push_back(0);
-    disable_edge = 0;
+    offsets_maybe.push_back(1'b0);
+    disable_edges.delete();
+    cadence_due = 1'b0;
+    aim_delay = -1;
     poll_on = 1'b1;
   endtask
 
@@ -652,6 +915,7 @@ module tb_chip_timing;
     string    line;
     string    op;
     string    word;
+    string    label;
     int       fields [16];
     int       file;
     phy_job_t job;
@@ -675,8 +939,10 @@ module tb_chip_timing;
       case (op)
         "section":
           void'($sscanf(line, "%s %s", op, word));
-        "expect":
-          void'($sscanf(line, "%s %s %d", op, word, fields[0]));
+        "expect": begin
+          label = "";
+          void'($sscanf(line, "%s %s %d %s", op, word, fields[0], label));
+        end
         default:
           void'($sscanf(line, "%s %d %d %d %d %d %d %d %d", op, fields[0], fields[1], fields[2], fields[3],
                         fields[4], fields[5], fields[6], fields[7]));
@@ -696,6 +962,11 @@ module tb_chip_timing;
 
         "frame": begin
           job = frame_job(fields);
+          if (aim_delay >= 0)
+            aim_frame(job);
+          if (cadence_due && !(phy_busy && phy_jobs_started == jobs_pushed))
+            fail("stimulus: the frame after the toggle was pushed too late for the usual timing");
+          cadence_due = 1'b0;
           if (reenable_distance > 0) begin
             // Push the job so that the first pixel is launched at the first
             // pixel clock edge past the distance less one. The PHY raises
@@ -769,16 +1040,35 @@ module tb_chip_timing;
           reenable(fields[0], fields[1]);
         end
 
+        "aim": begin
+          aim_delay = fields[0];
+          aim_frames = 0;
+        end
+
+        "toggle_after_fall":
+          toggle_after_fall(fields[0]);
+
+        "hold_after_fall":
+          hold_after_fall(fields[0], fields[1], fields[2], fields[3], fields[4]);
+
         "expect": begin
           segment_kind.push_back(word);
           segment_size.push_back(fields[0]);
+          segment_label.push_back(label.len() > 0 ? label : $sformatf("segment %0d", segment_size.size()));
         end
 
-        "offset":
+        "offset": begin
           offsets_due.push_back(fields[0]);
+          offsets_maybe.push_back(1'b0);
+        end
+
+        "offset_maybe": begin
+          offsets_due.push_back(fields[0]);
+          offsets_maybe.push_back(1'b1);
+        end
 
         "check":
-          check_section(fields[0], fields[1], fields[2], fields[3]);
+          check_section(fields[0], fields[1], fields[2], fields[3], fields[4]);
 
         "end":
           break;
