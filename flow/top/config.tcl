@@ -63,6 +63,9 @@ set register_clock_step 0.05
 
 # Routing
 set port_buffer_cell sg13g2_buf_2
+# Also buffer an output that logic drives alone (s_axil_wready from release 1.6 on); 0 keeps
+# the earlier tops, where the hold stage happened to buffer it
+set port_buffer_logic [expr {[info exists ::env(PORT_BUFFER_LOGIC)] ? $::env(PORT_BUFFER_LOGIC) : 0}]
 set repair_margin 20
 set diode_cell sg13g2_antennanp
 set antenna_margin 30

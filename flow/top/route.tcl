@@ -12,7 +12,8 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 run_hook route
 
-# Buffer each output pin whose register also feeds logic inside the top
+# Buffer each output pin whose register also feeds logic inside the top, and with
+# port_buffer_logic each one that logic drives
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
@@ -23,12 +24,18 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads 0
+  set logic_driver 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf_|dly|s?df|dll)} $master]} {
+        set logic_driver 1
+      }
     }
   }
-  if {$loads == 0} {
+  if {$loads == 0 && !($port_buffer_logic && $logic_driver)} {
     continue
   }
   # Move the register and its loads to a new net, so that the net named after the port holds
