@@ -314,7 +314,7 @@ list them with queries such as::
 The slices' spares show only where the slice's netlist is read, since the
 top's netlist holds each slice as one instance. You can also search the
 routed netlists of the hand-off and the layouts' DEF files
-(``build/hsr_slice_power/spares/final.def`` and ``build/hsr_top_fix/spares/final.def``)
+(``build/hsr_slice_power/spares/final.def`` and ``build/hsr_top_mend/spares/final.def``)
 by name::
 
    grep -E "^ *sg13g2_[a-z0-9_]+ spare_" hsr_slice.v    # every spare of the slice with its master
@@ -352,14 +352,14 @@ Spares in use
 ~~~~~~~~~~~~~
 
 Every spare of both levels is free. Release 1.4 took four free tie-high
-cells of release 1.3's top for the write-data flops' reset pins. Release
-1.6's top is laid out again from RTL in which those flops have no reset, and
-its spare stage places all 56 clusters afresh. The floorplan check fails on
+cells of release 1.3's top for the write-data flops' reset pins. Releases
+1.6 and 1.7 lay the top out again from RTL in which those flops have no
+reset, and their spare stage places all 56 clusters afresh. The floorplan check fails on
 any connected spare output.
 
 The hand-off's slice views come from release 1.5's gated slice
-(``build/hsr_slice_power/spares``), and the top's from release 1.6's top
-(``build/hsr_top_fix/spares``), whose GDS holds the release 1.5 slices.
+(``build/hsr_slice_power/spares``), and the top's from release 1.7's top
+(``build/hsr_top_mend/spares``), whose GDS holds the release 1.5 slices.
 
 Release 1.6 at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,6 +376,21 @@ and "Registers"):
   gets no response, so reset the bus master with ``cfg_rst_n``.
 - Frames may place their 64 clocks of blanking anywhere in the 1,088-clock
   period (specification, "Pixel buffer").
+
+Release 1.7 at the pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 keeps release 1.6's outline, pins, supplies, clocks, port
+budgets and register map. What changes for software and for the chip:
+
+- A frame whose second line is padded may be followed by the next frame one
+  pixel clock after its frame valid falls, whatever the placement of its
+  blanking (specification, "Pixel buffer").
+- An estimate that is under way when ``CTRL.ENABLE`` is cleared is dropped.
+  ``OFFSET`` and ``SHIFT`` keep the values that they had at the disable
+  until the enable clears them (specification, "Clocks, resets and modes").
+- ``s_axil_wready`` leaves the top through a buffer, as every other output
+  does.
 
 Views of the release 1.5 slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -83,10 +83,7 @@ lanes disagree on line or frame valid                  the frame is bad
 
 Padding of a short second line starts as soon as the shortfall is known,
 either at the frame end or when a third line starts. The pixels of that third
-line are discarded. A frame with a short second line must be followed by at
-least 64 pixel clocks from the fall of its frame valid to the next frame's
-first pixel. The sensor's cadence gives them when the missing pixel clocks
-follow the short line and the blanking follows the frame.
+line are discarded.
 
 With legal traffic the pixel FIFO cannot overflow ("Pixel buffer" below). If
 it does, the next entry written carries an overflow flag, which marks the
@@ -145,33 +142,45 @@ total                                                 45
 ====================================================  ======
 
 45 cycles are 351.6 ns, or 35.2 pixel clocks. The tail steps in fact overlap
-the estimate, so 41 cycles is the exact figure. A padded second line adds one
-cycle for every missing pixel before the marker is released. The next
-frame's words wait in the buffer for the rest of that time:
+the estimate, so 41 cycles is the exact figure.
+
+A second line that ends short is padded before the marker is released, one
+word a cycle, and the padded frame is bad. A bad frame waits for no fit, so
+its pass can start 8 cycles after the core takes its last word ("Motion"):
+
+====================================================  ======
+Part                                                  Cycles
+====================================================  ======
+the marker through the FIFO's pointer synchronizer    3
+64 padded words, the last one with the marker         64
+the bad frame's offset after the last word            8
+the start of the pass                                 2
+total                                                 77
+====================================================  ======
+
+The four tail steps overlap the estimate's 8 cycles. The next frame's words
+wait in the buffer for the rest of that time. The worst case puts all the
+blanking before the frame end, in the line gap or with frame valid held
+high after the second line, and frame valid low for one pixel clock only:
 
 ============================================================  ================  ==============
 Frame timing                                                  Next frame's      Words that
                                                               first pixel       wait, at most
 ============================================================  ================  ==============
-full lines, all the blanking before the frame end (in the     E + 1             36
-line gap, or frame valid held high after the second line)
-second line short by 64 pixels, frame valid high for the 64   E + 64            22
-missing pixel clocks, the next frame at the sensor's cadence
+full lines, all the blanking before the frame end             E + 1             36
+second line short by 64 pixels, all the blanking before the   E + 1             61
+frame end
 ============================================================  ================  ==============
 
-The second case takes 109 cycles (85.2 pixel clocks) with the 64 padded
-words. While a line runs, the core takes 1.28 words for every word written,
-so a backlog shrinks by 0.28 words a pixel clock. 36 words are gone within
-129 pixel clocks, inside the next frame's first line, so the backlogs of two
-frames never add up. The buffer leaves 28 of its 64 entries spare over the
-worst legal backlog, without the FIFO's eight.
-
-The 64 pixel clocks that a frame with a short second line needs after its end
-("Frame structure and malformed frames") come from the second case. If a
-padded line is combined with blanking that is squeezed before the frame end,
-the next frame needs about 82 words of the buffer (64 padded words and the
-exact 41 cycles, from E + 1). That is more than the 72 that the buffer and
-the FIFO hold together, so the FIFO can overflow.
+The second case takes 77 cycles (60.2 pixel clocks), and the synchronizer
+and the phase of ``pix_clk`` add about one word. While a line runs, the core
+takes 1.28 words for every word written, so a backlog shrinks by 0.28 words
+a pixel clock. 61 words are gone within 218 pixel clocks, inside the next
+frame's first line, so the backlogs of two frames never add up. The worst
+legal backlog leaves 3 of the buffer's 64 entries spare, with the FIFO's
+eight entries behind them. The chip timing bench's padded cases send this
+case at up to four phases of ``pix_clk`` against ``clk``, and the buffer
+held at most 61 words in them (``make mend-unit``).
 
 If the blanking outlasts the units' hold ("Power"), their clocks have shut,
 and the next frame's first word also waits for them to wake. The buffer
@@ -300,8 +309,10 @@ after the one that launches the frame's last pixel. The core takes the last
 pixel only with the frame-end marker, because only the fall of frame valid
 shows that no third line makes the frame bad. The estimate is ready at most
 35 cycles after the core takes the marker, which is at most 38 cycles after
-the fall of frame valid with the capture and the FIFO. A padded frame is bad
-and gets no estimate. The frame's processing starts with the next frame's
+the fall of frame valid with the capture and the FIFO. A bad frame, a padded
+one included, waits for no fit. The offset for its pass, that of the last
+good frame, leaves the motion unit 8 cycles after the core takes the frame's
+last word, as the first frame of a scan does. The frame's processing starts with the next frame's
 first arrival, which the sequencer takes only once the estimate is in place.
 Words of the next frame that come earlier, when the blanking falls before the
 frame end, wait in the pixel buffer. The shift reaches the slices on the
@@ -630,6 +641,12 @@ While ``CTRL.ENABLE`` is clear, ``OFFSET`` and ``SHIFT`` keep their values.
 Setting it clears them and starts a scan with the next frame whose first line
 starts after the write. A frame whose first line has already started then is
 skipped whole.
+
+An estimate that is under way at the disable belongs to the abandoned scan
+and is dropped. The clear step also restarts the motion unit, and the
+sequencer takes no estimate from the disable until the new scan's start has
+reached the motion unit, one cycle after ``motion_scan_start``. This holds
+however soon ``CTRL.ENABLE`` is set again.
 
 The modes are ``func`` and ``shift``. In scan mode ``scan_mode`` selects
 ``clk`` for the pixel and register domains through test clock muxes and
@@ -1050,3 +1067,25 @@ copies of the earlier releases stay as they are and still build them.
 The top is laid out again (level ``hsr_top_fix``) on release 1.1's
 floorplan, around release 1.5's slices, which are not changed. The
 floorplan description gives the details of this layout.
+
+Release 1.7
+-----------
+
+Release 1.7 changes two units of the top's RTL. The slices, the ports, the
+registers and the outlines are those of release 1.6.
+
+=========  ===================================================================  ================================
+Unit       Change                                                               Section
+=========  ===================================================================  ================================
+motion     A bad frame waits for no fit, so the pass after a padded frame       "Pixel buffer", "Motion"
+           starts 27 cycles sooner, and no legal frame timing overflows the
+           pixel FIFO.
+sequencer  The clear step restarts the motion unit, and no estimate is taken    "Clocks, resets and modes"
+           from the disable until the new scan's start has reached it.
+=========  ===================================================================  ================================
+
+The patches in ``eco/release_1_7/`` are applied after release 1.6's patches
+to a copy of their own (``make mend-sources``, ``build/eco_1_7``). The top
+is laid out again (level ``hsr_top_mend``) in the same way as release 1.6's,
+around release 1.5's slices. The floorplan description gives the details of
+this layout.
