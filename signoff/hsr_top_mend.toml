@@ -116,6 +116,12 @@ built = "build/phy/*.lef"
 top = "tb_chip_backlog"
 files = ["tb/hsr_tb_pkg.sv", "tests/chip_backlog/tb_chip_backlog.sv"]
 
+# A core reset inside a frame must leave no trace of that frame, which a pixel domain that the
+# reset missed would break; the bench compares each placement of the pulse with one in the blanking
+[[extra_bench]]
+top = "tb_chip_reset"
+files = ["tb/hsr_tb_pkg.sv", "tests/chip_reset/tb_chip_reset.sv"]
+
 [files]
 synth = "build/hsr_top_mend/synth.v"
 def = "build/hsr_top_mend/spares/final.def"
