@@ -67,6 +67,7 @@ $(MEND_TOP_BUILD)/cts.def: $(MEND_TOP_BUILD)/placed.def $(POWER_SLICE_VIEW_FILES
 
 # The last repair round after routing takes the sign-off's 5% on-chip variation, since the
 # pixel buffer's read paths cross the north band and lost 0.68 ns to it at sign-off without it
+$(MEND_TOP_BUILD)/cts.def: export SLICE_PIN_BALANCE = 1
 $(MEND_TOP_BUILD)/routed.def: export ROUTE_DERATE = 0.05
 $(MEND_TOP_BUILD)/routed.def: export PORT_BUFFER_LOGIC = 1
 $(MEND_TOP_BUILD)/routed.def: $(MEND_TOP_BUILD)/cts.def flow/top/route.tcl

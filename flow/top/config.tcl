@@ -58,6 +58,10 @@ set test_clock_tap_strength 4
 set test_clock_leads {0.0 0.3}
 set slice_clock_buffer sg13g2_buf_4
 set slice_clock_step 0.05
+# Also balance the four slice clock pins against each other, since the tree builder can leave
+# them further apart than the clock report's 0.05 ns; 0 keeps the earlier tops
+set slice_pin_balance [expr {[info exists ::env(SLICE_PIN_BALANCE)] ? $::env(SLICE_PIN_BALANCE) : 0}]
+set slice_balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set register_clock_buffer sg13g2_buf_4
 set register_clock_step 0.05
 

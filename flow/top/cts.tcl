@@ -86,6 +86,63 @@ foreach slice [get_cells u_slice*] {
     [get_full_name $pin] $arrival $added [expr {-$gap}]]
 }
 
+# Bring each slice clock pin that lands half a step or more before the latest one closer to the
+# others with a buffer, whose size is then chosen for the least spread of the four pins. One
+# buffer adds 0.1 to 0.15 ns, more than the clock report's window, so the size decides.
+proc slice_pin_spread {scene} {
+  set arrivals [lmap slice [get_cells -filter "ref_name == hsr_slice" u_slice*] {pin_clock_arrival [get_pins [get_full_name $slice]/clk] clk $scene}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+if {$slice_pin_balance} {
+  set arrivals {}
+  foreach slice [get_cells -filter "ref_name == hsr_slice" u_slice*] {
+    lappend arrivals [list [get_full_name $slice] [pin_clock_arrival [get_pins [get_full_name $slice]/clk] clk $scene]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 1}]]
+  foreach item [lsort -real -index 1 $arrivals] {
+    lassign $item name arrival
+    if {$latest - $arrival < $slice_clock_step / 2} {
+      continue
+    }
+    set pin [get_pins $name/clk]
+    set pin_box [[[sta::sta_to_db_inst [get_cells $name]] findITerm clk] getBBox]
+    set location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMax] / 1000.0 + 2 * $slice_channel}]]
+    set spread_before [slice_pin_spread $scene]
+    insert_buffer -buffer_cell $slice_clock_buffer -load_pins $pin -location $location \
+      -buffer_name ${name}_clock_balance -net_name ${name}_clock_balance
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    set best_cell none
+    set best_spread $spread_before
+    foreach cell $slice_balance_cells {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set spread [slice_pin_spread $scene]
+      if {$spread < $best_spread} {
+        set best_spread $spread
+        set best_cell $cell
+      }
+    }
+
+    # Take the buffer out again where no size narrows the spread
+    if {$best_cell eq "none"} {
+      set db_buffer [sta::sta_to_db_inst $buffer]
+      set input_net [[$db_buffer findITerm A] getNet]
+      set output_net [[$db_buffer findITerm X] getNet]
+      set slice_iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+      $slice_iterm disconnect
+      $slice_iterm connect $input_net
+      odb::dbInst_destroy $db_buffer
+      odb::dbNet_destroy $output_net
+    } else {
+      replace_cell $buffer $best_cell
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %s was %.3f ns before the latest slice pin; balance buffer %s, spread %.3f ns, was %.3f ns" \
+      $name/clk [expr {$latest - $arrival}] $best_cell $best_spread $spread_before]
+  }
+}
+
 # Delay the register clock ahead of its mux until its registers meet the core registers.
 # The two clocks are related at the ports, and the short tree behind the mux would otherwise
 # take some 500 hold buffers on the paths from the registers into the core. The chain sits
