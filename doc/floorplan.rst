@@ -953,3 +953,82 @@ The figures are from the clock report of the record run (run record
 "Release 1.6 sign-off"). The ``pix_clk`` tree is 0.42 ns shorter than
 release 1.4's at the slow corner, within its budget of 1.003 ns for 0.1 ns
 of capture hold.
+
+Release 1.7 top
+---------------
+
+Release 1.7 changes two units of the top's RTL (specification, "Release 1.7")
+and lays the top out again with release 1.6's stages, around release 1.5's
+slices (``make layout-top-mend``, build folder ``build/hsr_top_mend``). The
+die, bands, places, pins, grid and chain plan are release 1.6's, and the
+cell count at synthesis moves by a few cells.
+
+.. image:: images/hsr_top_mend.png
+   :width: 900
+   :alt: Routed top of release 1.7: the pixel buffer's cells in green over the west two thirds of the north band, the register block in yellow at its north-west corner, the top memories in the west column, the PHY in the southwest corner and the four slices
+
+The picture (``make pictures-mend``) shows the routed top with the pixel
+buffer's cells in green and the register block's in yellow.
+
+Two stages take a step of their own for this top only, each set by an
+environment variable in ``mk/top_mend.mk``, so that the earlier tops
+rebuild as recorded:
+
+* The clock tree stage balances the four slice clock pins against each
+  other (``SLICE_PIN_BALANCE``). The tree builder drove ``u_slice0/clk``
+  from a branch of its own, 0.12 ns before the other three, and the clock
+  report allows 0.05 ns. A pin at least half a step before the latest gets
+  a buffer, whose size (``buf_1`` to ``buf_16``) is chosen for the least
+  spread of the four pins, and the buffer is taken out again where no size
+  narrows it. One ``buf_4`` alone added 0.146 ns, more than the window.
+  The stage put a ``buf_8`` ahead of slice 0.
+* The route stage also buffers an output that logic drives alone
+  (``PORT_BUFFER_LOGIC``). Since release 1.6, ``s_axil_wready`` comes from
+  a gate of the channel's take flags, and the sign-off requires a buffer at
+  every output that switches.
+
+Slack is at the slow corner for setup and at both corners for hold, from the
+stage's own timing:
+
+==================  =========  ========  =========  =========  ========  =====  ========
+Stage               WNS (ns)   TNS (ns)  Hold slow  Hold fast  Overflow  DRC    Antennas
+==================  =========  ========  =========  =========  ========  =====  ========
+Placement           +0.669     0
+Clock tree          +0.585     0         +0.123     +0.095
+Global route        +0.277     0         +0.149     -0.006     0
+Detailed route      +1.074     0         +0.416     +0.160     0         0      0
+Spare stage         +0.894     0         +0.364     +0.147     0         0      0
+==================  =========  ========  =========  =========  ========  =====  ========
+
+The hold stage in shift mode mends 38 outputs with 38 delay cells in one
+round. The spare stage places the 56 clusters of release 1.3's grid.
+
+The floorplan check reads 75.7% placed utilization on the final layout
+(64.7% after placement), against its 75%, which ``tb/pending`` lists
+(``make mend-floorplan-final``). The final top holds 13,028 hold and delay
+cells. They end on 6,865 scan inputs, 1,283 data inputs and 216 other pins
+(``make hold-cells-mend``), and 5,503 of the scan inputs lie in the pixel
+buffer's entries. The chains are stitched by place,
+so neighbours in a chain often sit under different entry gates, whose
+branches arrive up to 0.17 ns apart. Chains that keep each entry's flops
+together would need far fewer of these cells. That change was not made in
+this release.
+
+On the routed top with extracted wires, the clock report gives:
+
+==============================  ===================  ===================
+Figure                          Slow corner          Fast corner
+==============================  ===================  ===================
+``clk`` register insertion      2.278 to 2.645 ns    0.994 to 1.166 ns
+``clk`` mean register arrival   2.433 ns             1.067 ns
+``cfg_clk`` insertion           2.390 to 2.408 ns    1.019 to 1.032 ns
+``pix_clk`` insertion           0.827 to 0.872 ns    0.353 to 0.381 ns
+Least capture hold slack        +0.366 ns            +0.568 ns
+Slice clock pins                0.597 to 0.628 ns    0.278 to 0.306 ns
+Slice latest register offset    -0.043 to -0.021 ns  -0.007 to +0.020 ns
+Entry gates from register mean  -0.005 to +0.165 ns
+==============================  ===================  ===================
+
+The figures are from the clock report on the working build's layout, whose
+``final.v`` and DEF equal the record run's (run record "Release 1.7
+sign-off").

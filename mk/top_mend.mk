@@ -259,3 +259,10 @@ doc/images/hsr_top_mend.png: $(MEND_SPARE_BUILD)/final.def scripts/picture_buffe
 	@grep "^picture: " $(MEND_SPARE_BUILD)/picture.log
 	convert $(MEND_SPARE_BUILD)/buffer_full.png -resize 900x -colors 64 PNG8:$@
 	@echo "pictures: wrote $@ ($$(stat -c %s $@) bytes)"
+
+# Pins that the final top's delay and hold cells end on, by kind and region
+.PHONY: hold-cells-mend
+hold-cells-mend: $(MEND_SPARE_BUILD)/final.def
+	ODB=$(MEND_SPARE_BUILD)/final.odb $(LAYOUT) scripts/hold_cell_pins.tcl > $(MEND_SPARE_BUILD)/hold_cells.log 2>&1 \
+	  || { tail -n 20 $(MEND_SPARE_BUILD)/hold_cells.log; exit 1; }
+	@grep "^hold cells: " $(MEND_SPARE_BUILD)/hold_cells.log
