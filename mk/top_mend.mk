@@ -32,8 +32,9 @@ $(hsr_top_mend_RTL): $(MEND_COPY)/design.json ;
 $(MEND_TOP_BUILD)/synth.v: $(hsr_top_mend_RTL) $(hsr_top_mend_SDC) $(PHY_VIEWS) $(SLICE_VIEW) tools/synth.tcl | $(PHY_REBUILT)
 	$(call synthesize,hsr_top_mend)
 
+# The PHY's stub stays in, as in make lint, since the linter knows no module without a source
 lint-mend: mend-sources
-	$(call lint_rtl,hsr_top,$(filter-out $(MEND_COPY)/rtl/phy/%,$(call design_files,$(MEND_COPY)/design.json)))
+	$(call lint_rtl,hsr_top,$(call design_files,$(MEND_COPY)/design.json))
 
 # Layout of the release 1.7 top: release 1.1's floorplan, placement, tree, routing and hold
 # stages on the new netlist, then release 1.3's spare stage. Floorplan and placement time the
