@@ -30,7 +30,7 @@ set_propagated_clock [all_clocks]
 
 # Load each level's parasitics
 read_spef $::env(POWER_TOP_SPEF)
-set slices [get_cells u_slice*]
+set slices [get_cells -filter "ref_name == hsr_slice" u_slice*]
 if {[llength $slices] != 4} {
   error "power: [llength $slices] slice instances, expected 4"
 }
