@@ -2,8 +2,8 @@ Release notes
 =============
 
 Orographic-HSR was first signed off as release 1.0. Releases 1.1 to 1.5
-each make one change on the layout of the release before it, and release
-1.6 lays the top out again from its synthesis. The frozen sources in
+each make one change on the layout of the release before it, and releases
+1.6 and 1.7 lay the top out again from its synthesis. The frozen sources in
 ``rtl/``, ``tb/``, ``tests/cases/`` and ``constraints/`` build release 1.1.
 Each later RTL change is a patch set under ``eco/``, applied after the
 patches of the releases before it to a copy of the sources of its own under
@@ -12,6 +12,8 @@ patches of the releases before it to a copy of the sources of its own under
 =======  ===========  ==================================================  ===========================================
 Release  Commit       Change                                              Levels signed off
 =======  ===========  ==================================================  ===========================================
+1.7      open         two mends of the top's RTL, the top laid out        ``hsr_slice_power``; ``hsr_top_mend`` open
+                      again around release 1.5's slices
 1.6      open         six mends of the top's RTL, the top laid out        none; ``hsr_slice_power`` and
                       again around release 1.5's slices                   ``hsr_top_fix`` open
 1.5      open         clock gates on the slices' divider stages,          ``hsr_slice_power``; ``hsr_top_power`` open
@@ -26,16 +28,89 @@ Release  Commit       Change                                              Levels
 1.0      ``28a13a5``  the first signed-off design                         ``hsr_slice``, ``hsr_top``
 =======  ===========  ==================================================  ===========================================
 
-``make signoff`` signs off release 1.6. On the way it rebuilds the three
+``make signoff`` signs off release 1.7. On the way it rebuilds the three
 slices that release 1.5's slice stands on (releases 1.1, 1.3 and 1.5) and
-checks their ``final.v`` against the MD5 sums recorded for them
-(``runs/released_md5.tsv``, ``make released-md5``). The ECO, spare and
-metal-only stages of the earlier tops stay in the tree, outside ``make
-signoff`` and CI. They were last run in full at commit ``dbb0ca8``, release
-1.5's record run, where ``make signoff SIGNOFF_RELEASE=1.5`` (or ``1.4``,
-``1.3``, ``1.2``, ``1.1``) rebuilds and signs off an earlier release with its
-own checks. Release 1.0 is rebuilt by checking out its commit and running
-the same targets.
+release 1.7's top, and checks their ``final.v`` against the MD5 sums
+recorded for them (``runs/released_md5.tsv``, ``make released-md5``). The
+ECO, spare and metal-only stages of the earlier tops stay in the tree,
+outside ``make signoff`` and CI. They were last run in full at commit
+``dbb0ca8``, release 1.5's record run, where ``make signoff
+SIGNOFF_RELEASE=1.5`` (or ``1.4``, ``1.3``, ``1.2``, ``1.1``) rebuilds and
+signs off an earlier release with its own checks. Release 1.6's top
+(``mk/top_fix.mk``) was last run in full at commit ``3c2738b``, its record
+run. Release 1.0 is rebuilt by checking out its commit and running the same
+targets.
+
+Release 1.7
+-----------
+
+Release 1.7 changes two units of the top's RTL (specification, "Release
+1.7"). The motion unit lets a bad frame leave without its fit, so the pass
+after a padded frame starts 27 cycles sooner and no legal frame timing
+overflows the pixel FIFO. The sequencer drops an estimate that is under way
+at a disable, so ``OFFSET`` and ``SHIFT`` hold while ``CTRL.ENABLE`` is
+clear and a quick re-enable starts the next scan as any enable does. The
+slice is release 1.5's. The changes are the patches in
+``eco/release_1_7/``, which ``make mend-sources`` applies after release
+1.6's to a copy in ``build/eco_1_7``.
+
+Five cases of the chip timing bench send the two faults (``make
+mend-unit``), and each fails on release 1.6's copy (``make
+mend-unit-test``): three with padded frames whose blanking falls before the
+frame end, and two that clear ``CTRL.ENABLE`` at each cycle of a frame's
+estimate, with and without setting it again at once. A new bench
+``tests/chip_reset`` pulses ``rst_n`` inside a frame and runs as an extra
+bench of the top's mutant draw, where it catches the pixel reset
+synchronizer held released, the one survivor that no bench reached in
+release 1.6.
+
+The top is laid out again as ``hsr_top_mend`` with release 1.6's stages
+(``make layout-top-mend``). Two steps are switched on for this top only:
+the clock tree stage balances the four slice clock pins with a buffer of
+chosen size, and the route stage buffers an output that logic drives alone
+(floorplan, "Release 1.7 top").
+
+.. image:: images/hsr_top_mend.png
+   :width: 600
+   :alt: Routed top of release 1.7 with the pixel buffer's cells in green over the west two thirds of the north band and the register block in yellow
+
+The picture (``make pictures-mend``) shows the routed top with the pixel
+buffer's cells in green and the register block's in yellow.
+
+=======================================  ================  ================
+Figure (record run of ``04a8d4a``)       Release 1.6       Release 1.7
+=======================================  ================  ================
+Top cells at synthesis                   52,611            52,585
+Top placed utilization, placed / final   64.6% / 75.9%     64.7% / 75.7%
+Top setup / hold (sign-off)              +0.277 / +0.004   +0.717 / +0.044
+Flat hold, shift at fast                 +0.004            +0.044
+Top power (sign-off's own run)           164.64 mW         166.10 mW
+Static IR drop, top                      0.513%            0.507%
+``pix_clk`` insertion, slow              0.745 ns          0.872 ns
+Full-load standard-cell power            129.57 mW         131.41 mW
+Idle power                               7.84%             8.06%
+Mutants, top / slice                     25 / 25 of 30     26 / 26 of 30
+=======================================  ================  ================
+
+The whole record is in `Release 1.7 sign-off`__.
+
+__ ../runs/release_1_7_signoff.rst
+
+Open points of release 1.7:
+
+- The locked testbench's ``counters`` run fails from its third random
+  start, on both netlists and on the RTL alike, because its timed writes
+  can step over the event's ``cfg_clk`` cycle (``tb/pending``).
+- The final top is at 75.7% placed utilization against the floorplan
+  check's 75% (``tb/pending``, ``make mend-floorplan-final``). Most of its
+  hold and delay cells end on the pixel buffer's scan inputs.
+- The sign-off's mutant check gives the slice 25 or 26 of 30 on the same
+  inputs (26 in the record run), which ``tb/pending`` holds as a ``tool:``
+  row.
+- The record run's idle-power check stopped on a fault of its script, which
+  took the new balance buffer for a fifth slice. It passed on the same
+  build once mended, but ``make signoff`` was not run again in full.
+- ``make release`` was not run, because the top carries an open item.
 
 Release 1.6
 -----------
@@ -110,8 +185,8 @@ Open points of release 1.6:
   route stage's derated repair round, and its sign-off hold is +0.004 ns at
   the fast corner.
 - A padded short second line followed by the next frame within 64 pixel
-  clocks of frame valid's fall can still overflow the pixel FIFO
-  (specification, "Pixel buffer").
+  clocks of frame valid's fall could still overflow the pixel FIFO.
+  Release 1.7 mends it.
 - ``make release`` was not run, because both levels carry open items.
 
 Release 1.5

@@ -82,3 +82,11 @@ hsr_top_fix,eco,-,-,0.061,0,0,-,-,runs/release_1_6_signoff.rst
 hsr_top_fix,spares,0.626,0.000,0.149,0,0,-,75.9,runs/release_1_6_signoff.rst
 hsr_top_fix,signoff,0.277,0.000,0.004,0,0,1734247,-,runs/release_1_6_signoff.rst
 hsr_slice_power,signoff,0.579,0.000,0.087,0,0,377901,-,runs/release_1_6_signoff.rst
+hsr_top_mend,placement,0.669,0.000,-,-,-,1477524,64.7,runs/release_1_7_signoff.rst
+hsr_top_mend,cts,0.585,0.000,0.095,-,-,-,-,runs/release_1_7_signoff.rst
+hsr_top_mend,global_route,0.277,0.000,-0.006,0,-,-,-,runs/release_1_7_signoff.rst
+hsr_top_mend,route,1.074,0.000,0.160,0,0,-,-,runs/release_1_7_signoff.rst
+hsr_top_mend,eco,-,-,0.062,0,0,-,-,runs/release_1_7_signoff.rst
+hsr_top_mend,spares,0.894,0.000,0.147,0,0,-,75.7,runs/release_1_7_signoff.rst
+hsr_top_mend,signoff,0.717,0.000,0.044,0,0,1727848,-,runs/release_1_7_signoff.rst
+hsr_slice_power,signoff,0.579,0.000,0.087,0,0,377901,-,runs/release_1_7_signoff.rst

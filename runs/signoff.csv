@@ -95,6 +95,23 @@ hsr_top_fix,setup_slack_ns,0.277304
 hsr_top_fix,synth_cells,52611
 hsr_top_fix,timed_endpoints,88680
 hsr_top_fix,wire_length_um,6.26819e+06
+hsr_top_mend,aspect_ratio,1.99914
+hsr_top_mend,bench_frame_cycles,1088
+hsr_top_mend,bench_idle_end_ns,229901
+hsr_top_mend,bench_idle_start_ns,204901
+hsr_top_mend,cell_area_um2,1.72785e+06
+hsr_top_mend,core_area_um2,8.65217e+06
+hsr_top_mend,die_area_um2,8.73528e+06
+hsr_top_mend,excepted_endpoints,14050
+hsr_top_mend,exceptions,16
+hsr_top_mend,hold_slack_ns,0.044293
+hsr_top_mend,max_delays_ns,15
+hsr_top_mend,period_ns,7.8125
+hsr_top_mend,power_mw,166.102
+hsr_top_mend,setup_slack_ns,0.716533
+hsr_top_mend,synth_cells,52585
+hsr_top_mend,timed_endpoints,88680
+hsr_top_mend,wire_length_um,6.4346e+06
 hsr_top_metal,aspect_ratio,1.99914
 hsr_top_metal,bench_frame_cycles,1088
 hsr_top_metal,bench_idle_end_ns,221402

@@ -9,65 +9,65 @@ finished scene column out on AXI4-Stream. Software controls it over
 AXI4-Lite. The top level `hsr_top` holds four hardened slices `hsr_slice`,
 four of the 24 SRAMs and the receive PHY as a black box.
 
-<img src="doc/images/hsr_top_fix.png" width="600" alt="Routed top of release 1.6: the pixel buffer's cells in green over the west two thirds of the north band, the register block in yellow at its north-west corner, the top memories in the west column, the receive PHY in the south-west corner and the four hardened slices">
+<img src="doc/images/hsr_top_mend.png" width="600" alt="Routed top of release 1.7: the pixel buffer's cells in green over the west two thirds of the north band, the register block in yellow at its north-west corner, the top memories in the west column, the receive PHY in the south-west corner and the four hardened slices">
 
-The picture (`make pictures-fix`) shows the routed top of release 1.6 with
+The picture (`make pictures-mend`) shows the routed top of release 1.7 with
 the pixel buffer's cells in green and the register block's in yellow.
 
-Release 1.6 is the newest release. It mends six faults of the top's RTL:
-a step taken in the cycle in which the unit clocks stop, a pixel FIFO that
-overflowed with legal frame timing, packets of an abandoned pass after a
-fast re-enable, a read served behind a later write, and two reset races in
-the register block (specification, "Release 1.6"). The top is laid out again
-around release 1.5's gated slices. It is not signed off. The record run of
-commit `3c2738b` gave SIGNOFF OPEN for `hsr_slice_power`
-and SIGNOFF FAIL for `hsr_top_fix` on one gate-level run, with open items at
-both levels. `tb/pending` now lists each miss with its figure: the top's
-and the slice's mutant draws (25 of 30 against 26, the slice's a `tool:`
-row, since the same inputs also gave 26), the gate-level `counters` run, and
-the final top's placed utilization of 75.9% against the floorplan check's
-75%. Sign-off timing is met at both levels, DRC and LVS are clean, and
-`make handoff` passed. The own checks that the record run could not run,
-for a thread setting, ran afterwards on its build and passed, the final
-top's utilization aside.
+Release 1.7 is the newest release. It changes two units of the top's RTL
+(specification, "Release 1.7"). A bad frame no longer waits for the motion
+unit's fit, so no legal frame timing overflows the pixel FIFO after a
+padded frame. An estimate under way at a disable is dropped, so `OFFSET`
+and `SHIFT` hold while `CTRL.ENABLE` is clear and a quick re-enable starts
+the next scan as any enable does. The top is laid out again around release
+1.5's gated slices. It is not signed off. The record run of commit
+`04a8d4a` gave SIGNOFF PASS for `hsr_slice_power` and SIGNOFF OPEN for
+`hsr_top_mend`, whose only open item is one gate-level run of the locked
+testbench (`tb/pending`). Two own checks of that run stopped on a fault of
+the idle-power script, and passed on the same build once it was mended at
+`afba360`. The final top's placed utilization of 75.7% against the
+floorplan check's 75% stays a listed miss. Sign-off timing is met at both
+levels, DRC and LVS are clean, and `make handoff` passed.
 
 The [release notes](doc/releases.rst) describe every release with its
 pictures, open points and run record, and
-[Release 1.6 sign-off](runs/release_1_6_signoff.rst) gives the record run.
+[Release 1.7 sign-off](runs/release_1_7_signoff.rst) gives the record run.
 
 Release 1.4 (commit `44e8149`) is the newest release that passed SIGNOFF
 PASS at every level and the release bars.
 
-## Targets and results of release 1.6
+## Targets and results of release 1.7
 
-Every figure comes from the record run, `make signoff` of commit `3c2738b`
+Every figure comes from the record run, `make signoff` of commit `04a8d4a`
 in a fresh clone, unless its row names another run. The slice's figures
 are those of release 1.5's slice, rebuilt with the same netlist.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | `hsr_slice_power` OPEN (mutants); `hsr_top_fix` FAIL (gatesim, now listed) and OPEN (mutants, levels) | record run |
-| Released slice netlists rebuilt | `final.v` MD5 as recorded | releases 1.1, 1.3 and 1.5's slices as recorded; release 1.6's top `5be2a971...` in the record run and the working build | record run |
-| Six faults mended | each case fails on release 1.5 and passes on release 1.6 | 8 chip timing cases and 5 register block cases, each failing on release 1.5's copy (`make fix-unit-test`) and passing on release 1.6's (`make fix-unit`) | record run's own checks, CI |
+| Sign-off | SIGNOFF PASS at every level | `hsr_slice_power` PASS; `hsr_top_mend` OPEN (gatesim, listed) | record run |
+| Released netlists rebuilt | `final.v` MD5 as recorded | releases 1.1, 1.3 and 1.5's slices and release 1.7's top `57be96cf...` as recorded | record run |
+| Two faults mended | each case fails on release 1.6 and passes on release 1.7 | 5 chip timing cases, each failing on release 1.6's copy and passing on release 1.7's (`make mend-unit-test`, `make mend-unit`); release 1.6's 13 cases still fail on release 1.5's copy | record run's own checks, CI |
+| Pixel buffer fill, worst legal frame timing | at most 64 words | 61 (padded frame, blanking before its end, frame valid low one clock) | `make mend-unit` |
 | Slice setup and hold | positive slack | +0.579 ns, +0.087 ns (release 1.5's slice) | record run |
-| Top setup and hold, both modes | positive slack | setup +0.277 ns (func, slow); hold +0.004 ns (func and shift, fast) | record run |
-| Flat timing across both levels and the PHY | positive slack | setup +0.277 ns; hold +0.004 ns (fast, both modes) | record run |
-| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.362 ns (slow), +0.574 ns (fast) | record run's own checks |
-| Pixel clock insertion | within the capture's budget | 0.745 ns against 1.003 ns (slow) | record run's own checks |
-| Static IR drop, core | 1.5% a level | slice 0.090%, top 0.513% | record run |
+| Top setup and hold, both modes | positive slack | setup +0.717 ns (func, slow); hold +0.044 ns (func and shift, fast) | record run |
+| Flat timing across both levels and the PHY | positive slack | setup +0.579 ns; hold +0.044 ns (fast, both modes) | record run |
+| Pixel capture hold, flat | at least 0.1 ns at slow and fast | +0.366 ns (slow), +0.568 ns (fast) | record run's own checks |
+| Pixel clock insertion | within the capture's budget | 0.872 ns against 1.104 ns (slow) | record run's own checks |
+| Slice clock pins | within 0.05 ns | 0.031 ns (slow), 0.027 ns (fast) | record run's own checks |
+| Static IR drop, core | 1.5% a level | slice 0.090%, top 0.507% | record run |
 | Static drop, `VDDRX` and `VSSRX` route | 18 mV (1.5%) at 10 mA | 1.42 mV and 6.73 mV | record run's own checks |
-| Idle power, typical corner | 10% | 7.84% | own check on the record build at `467e117` |
-| Full-load standard-cell power, typical | at most 141.1 mW | 129.57 mW | own check on the record build at `467e117` |
+| Idle power, typical corner | 10% | 8.06% | own check on the record build at `afba360` |
+| Full-load standard-cell power, typical | at most 141.1 mW | 131.41 mW | own check on the record build at `afba360` |
 | Frame rate | 1,088 pixel clocks a frame | 1,088 | record run |
 | Die area and shape, top | at most 8,735,300 um2, width over height 1.99 to 2.01 | 8,735,280.0 um2, 1.9991, release 1.1's outline | record run |
-| Placed utilization, top | at most 75% (floorplan check) | 64.6% placed, 75.9% on the final layout (listed miss) | record run's own checks |
-| Cells at synthesis | top 64,000 | 52,611 | record run |
+| Placed utilization, top | at most 75% (floorplan check) | 64.7% placed, 75.7% on the final layout (listed miss) | record run's own checks |
+| Cells at synthesis | top 64,000 | 52,585 | record run |
 | Testbench coverage | 90% of lines and branches | top 98.739% and 97.011%; slice 100% and 100% | record run |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 16 of 20 (listed); slice 25 of 30 and 18 of 20 (26 of 30 in other runs; listed as `tool:`) | record run |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 26 of 30 and 16 of 20; slice 26 of 30 and 18 of 20 (25 of 30 in other runs; listed as `tool:`) | record run |
 | DRC and LVS | clean | both levels clean (kit decks, PHY a black box, density not checked) | record run |
-| Scan shift | every chain | 8 chains holding all 32,321 scan flops of the top and its slices | record run's own checks |
-| Four-state checks | no unknown control output; `w_data` unknown until the first write | release 1.6's RTL and routed netlists pass both | record run's own checks, CI |
-| Clock gates | lane checks, bus pipeline, active lead; 73 gated branches on `clk` at the top | all pass, the pixel buffer's 64 entry gates within 0.170 ns of the register mean | record run's own checks |
+| Scan shift | every chain | 8 chains holding all scan flops of the top and its slices | record run's own checks |
+| Four-state checks | no unknown control output; `w_data` unknown until the first write | release 1.7's RTL and routed netlists pass both | record run's own checks, CI |
+| Clock gates | lane checks, bus pipeline, active lead; 73 gated branches on `clk` at the top | all pass, the pixel buffer's 64 entry gates within -0.005 to +0.165 ns of the register mean | record run's own checks |
 | Spares | grid from the 250 um rule | farthest logic cell 219.4 um from a cluster; every spare free | record run's own checks |
 
 ## Documents
@@ -76,7 +76,7 @@ are those of release 1.5's slice, rebuilt with the same netlist.
 |---|---|
 | [Specification](doc/specification.rst) | the behaviour: data order, units, memories, motion, finishing, flush, clocks and resets, power, size, the frozen outline and each release's change |
 | [Interfaces](doc/interface.rst) | ports, registers, AXI4-Stream packets, PHY pins, slice ports, and the outcome wherever requests meet |
-| [Floorplan](doc/floorplan.rst) | outlines, bands, keep-outs, grids, PHY rails, clock trees, scan chains, the ECO, the spares, the metal-only fix and release 1.6's top, derived from the netlists |
+| [Floorplan](doc/floorplan.rst) | outlines, bands, keep-outs, grids, PHY rails, clock trees, scan chains, the ECO, the spares, the metal-only fix and the tops of releases 1.6 and 1.7, derived from the netlists |
 | [Integration](doc/integration.rst) | the block as the chip sees it: outline, pins, supplies, clocks, resets, scan, fill, spares, estimates and hand-off views |
 | [Design review](doc/design_review.rst) | the review findings and the run that covers each |
 | [Release notes](doc/releases.rst) | each release's change, pictures, targets, open points and run record |
@@ -93,10 +93,10 @@ Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`. The test command is
     make ci
 
 which runs the sign-off command's lock, design, testbench, coverage and mutant
-checks of release 1.6's two levels (the slice's mutant check in `make
+checks of release 1.7's two levels (the slice's mutant check in `make
 signoff` alone, because its verdict varies between runs, `tb/pending`), the
 reference model's tests, and release
-1.6's layouts at full size: the three slices that release 1.5's slice
+1.7's layouts at full size: the three slices that release 1.5's slice
 stands on, through detailed routing and the spare stages, and the top from
 synthesis through detailed routing, the hold stage and the spare stage. It
 then runs the released slices' netlists against their records, the
@@ -105,8 +105,9 @@ sign-off checks on both placed layouts, the equivalence of both routed
 netlists with their RTL, the slice's checks of release 1.5 (floorplan,
 dividers' bench, port bench and lockstep, each with its planted faults), the
 mutant proofs, the unit benches with their faults (`make unit` includes the
-release 1.6 benches, and `make unit-test` requires each of their cases to
-fail on release 1.5's copy), and the top's checks on the routed netlists
+release benches, and `make unit-test` requires each release 1.7 case to
+fail on release 1.6's copy and each release 1.6 case on release 1.5's), and
+the top's checks on the routed netlists
 with their bad inputs: PHY rail drop, clock report, four-state checks of the
 RTL and of the routed netlists, scan shift through every chain, lane
 checks, active lead and bus pipeline. `.ci/run` installs what it needs and
@@ -116,19 +117,19 @@ calls it.
     make release
     make handoff
 
-`make signoff` builds release 1.6's layouts from a clean checkout, checks
-the three released slice netlists that it rebuilds against their records,
-and runs the whole sign-off of `hsr_slice_power` and `hsr_top_fix` with
+`make signoff` builds release 1.7's layouts from a clean checkout, checks
+the four released netlists that it rebuilds against their records, and
+runs the whole sign-off of `hsr_slice_power` and `hsr_top_mend` with
 `--record`. The top's own checks that read only the layout flow's files
-(`make fix-checks-early`) and the slice's checks of release 1.5 run beside
-the top's sign-off run, and flat timing (`make fix-checks-late`) after it.
+(`make mend-checks-early`) and the slice's checks of release 1.5 run beside
+the top's sign-off run, and flat timing (`make mend-checks-late`) after it.
 `make release` runs the release bars on the build that `make signoff` left.
 `make handoff` builds every hand-off view into `build/handoff/` from a clean
 checkout and reads each back: GDS, LEF abstract, Liberty at three corners,
 the routed netlist with scan, SPEF for each extraction corner and an SDC for
 each mode at both levels, the PHY's views, the slice budgets and
 `build/handoff/manifest.csv`, which names the commit and the run behind each
-view. The slice's views come from release 1.5, the top's from release 1.6.
+view. The slice's views come from release 1.5, the top's from release 1.7.
 The integration guide describes them, and nothing that `make handoff`
 writes is committed.
 
@@ -138,7 +139,11 @@ their checks stay in the tree (`mk/eco.mk`, `mk/spares.mk`, `mk/metal.mk`,
 outside `make signoff` and CI. They were last run in full at commit
 `dbb0ca8`, release 1.5's record run, where `make signoff
 SIGNOFF_RELEASE=1.5` (or `1.4`, `1.3`, `1.2`, `1.1`) rebuilds and signs off
-an earlier release.
+an earlier release. Release 1.6's top and checks (`mk/top_fix.mk`,
+`eco/release_1_6/`, whose patches release 1.7 applies too) were last run in
+full at commit `3c2738b`, its record run. The layout steps that only
+release 1.7's top takes are switched on by variables in `mk/top_mend.mk`,
+so the shared stage scripts still build the earlier tops as recorded.
 
 Other targets:
 
@@ -148,12 +153,13 @@ Other targets:
 | `make synth` | synthesizes the slice, then the top |
 | `make layout` | floorplan, placement and views of the slice, then the top |
 | `make cts-top route-top gds-top` | clock trees, routing, the ECO stage and GDS of release 1.1's top, on the routed slice |
-| `make fix-sources` | applies release 1.6's patches (`eco/release_1_6/`) after release 1.5's to a copy in `build/eco_1_6` |
-| `make synth-top-fix layout-top-fix` | synthesis and layout of release 1.6's top, through the spare stage and the GDS |
-| `make fix-unit` | the unit benches of the release 1.6 mends on its copy; `make fix-unit-test` runs them on release 1.5's copy, where every case must fail |
-| `make fix-floorplan-final` | the floorplan, scan and spare check of the final top, which a row of `tb/pending` with its figure can hold open |
-| `make fix-checks-early fix-checks-late` | release 1.6's own checks of the top |
-| `make pictures-fix` | the picture of the routed top with the pixel buffer marked |
+| `make mend-sources` | applies release 1.7's patches (`eco/release_1_7/`) after release 1.6's to a copy in `build/eco_1_7`; `make fix-sources` builds release 1.6's copy in `build/eco_1_6` |
+| `make synth-top-mend layout-top-mend` | synthesis and layout of release 1.7's top, through the spare stage and the GDS |
+| `make mend-unit` | the unit benches of the release 1.6 and 1.7 mends on release 1.7's copy; `make mend-unit-test` runs the release 1.7 cases on release 1.6's copy and the release 1.6 cases on release 1.5's, where every case must fail |
+| `make mend-floorplan-final` | the floorplan, scan and spare check of the final top, which a row of `tb/pending` with its figure can hold open |
+| `make mend-checks-early mend-checks-late` | release 1.7's own checks of the top |
+| `make hold-cells-mend` | counts the loads at the end of the final top's delay and hold cells, by pin kind and region |
+| `make pictures-mend` | the picture of the routed top with the pixel buffer marked |
 | `make flat-timing` | times the top flat with every slice's netlist and parasitics, both corners and modes; `make flat-timing-test` feeds it bad inputs |
 | `make clock-report-top` | insertion and skew of the top clocks and of each gated branch at the slow and fast corners, and the pixel tree against the capture's hold budget |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
@@ -176,35 +182,41 @@ makes are in `tests/cases/` with their generator `tests/gen_cases.py`.
 
 ## Open points and known weaknesses
 
-The open points of each release are in the release notes. Release 1.6's:
+The open points of each release are in the release notes. Release 1.7's:
 
-- The top's mutant draw catches 25 of 30 (bar 26) with the locked testbench
-  and the backlog bench. Four survivors change no output in legal traffic
-  or act in scan mode only, and the fifth, the pixel reset synchronizer's
-  last stage held released, is caught by no bench (`tb/pending`).
-- The locked testbench's `counters` run fails at gate level from one of its
-  three random starts: no timed `FRAME_COUNT` write meets its event in that
-  start. It was not traced further (`tb/pending`).
-- The final top is at 75.9% placed utilization against the floorplan
-  check's 75%, after the derated repair round that closed sign-off timing
-  (`tb/pending`, `make fix-floorplan-final`). Sign-off's hold slack is
-  +0.004 ns at the fast corner.
+- The locked testbench's `counters` run fails from its third random start,
+  on both netlists and on the RTL alike: none of its eight timed
+  `FRAME_COUNT` writes meets the event in its own cycle. The bench finds
+  each job cycle by polling in 10 ns steps from a drifting phase, and the
+  event moves by a `cfg_clk` cycle between jobs, so the writes can step
+  over the event's cycle (`tb/pending`, run record "Release 1.7 sign-off").
+- The final top is at 75.7% placed utilization against the floorplan
+  check's 75% (`tb/pending`, `make mend-floorplan-final`). Most of its
+  13,028 hold and delay cells end on scan inputs of the pixel buffer, whose
+  chains cross entry gates that arrive up to 0.17 ns apart (floorplan,
+  "Release 1.7 top"). Chains kept within each entry were not tried.
 - The sign-off's timing differs from the route stage's own by up to 1 ns on
   the long nets of the north band, so the stage ends with a repair round
   under the sign-off's 5% variation and two named hold fixes
   (floorplan, "Release 1.6 top").
-- A padded short second line followed by the next frame with less than 64
-  pixel clocks between frame valid's fall and its first pixel can still
-  overflow the pixel FIFO (specification, "Pixel buffer").
+- The worst legal frame timing, a padded frame with all its blanking before
+  its end and frame valid low one clock, fills 61 of the pixel buffer's 64
+  words (specification, "Pixel buffer").
 - `CORE_RESET`'s sample and the take flops of the AXI4-Lite channels are
   single flops on asynchronous inputs, each with a metastability window
   (interface description, "Registers").
 - The sign-off's mutant check gives the slice 25 or 26 of 30 on the same
   inputs, as its analysis sets survivor `in_col_x` (left out of the reset)
-  aside or not. `tb/pending` holds it as a `tool:` row, and CI leaves the
-  slice's mutant check to `make signoff`.
-- `make release` was not run for release 1.6, because both levels carry
-  open items, which the release bars fail by rule.
+  aside or not (26 in the record run). `tb/pending` holds it as a `tool:`
+  row, and CI leaves the slice's mutant check to `make signoff`.
+- A step of an abandoned pass that skipped an update can still count in
+  `SATURATE_COUNT` after the disable, as the interface description states.
+- The chip bench's disable cases read `OFFSET` and `SHIFT` a few cycles
+  after the disable takes effect, so a change inside that window would
+  pass them, and each disable delay is sent at one phase of `pix_clk`
+  ([chip bench](tests/unit/chip/README.rst)).
+- `make release` was not run for release 1.7, because the top carries an
+  open item, which the release bars fail by rule.
 
 These hold for the design as a whole:
 
@@ -225,8 +237,8 @@ These hold for the design as a whole:
   routed `flush` run passed once (lead 3 at all 27 restarts) outside it.
 - The capture keeps its hold margin through 112 delay cells on the PHY
   data inputs ([Pixel clock insertion](runs/pixel_clock.rst)). In release
-  1.6's top the pixel tree has 0.744 ns of insertion at the slow corner,
-  against a budget of 1.003 ns for 0.1 ns of capture hold.
+  1.7's top the pixel tree has 0.872 ns of insertion at the slow corner,
+  against a budget of 1.104 ns for 0.1 ns of capture hold.
 - What is left of idle power is the ungated trees of `clk`, `pix_clk` and
   `cfg_clk`, the pixel FIFO (not gated, review finding P3) and the front-end
   flops ([Idle power of the routed top](runs/idle_power.rst)).
